@@ -189,8 +189,11 @@ Second review of the plan
      - Fixed. An eight-entry hold buffer shared by both lanes. Only requests
        to the held bucket wait, and a lane stalls only when the buffer is
        full or behind an older stalled request to its bucket (M1).
-     - ``directed_hold``, ``workload`` (its hits do not yet reach buckets
-       whose fill is in flight)
+     - ``directed_hold``, ``workload`` (hits drawn evenly from the buckets
+       the cache holds, fills in flight included, 1.987 requests per cycle,
+       seed 10), ``workload_recent`` (hits concentrated on the 32 buckets
+       that missed last, 1.893 in ``make sim``, seed 10, below the 1.9
+       target and open)
    * - P5
      - Macros clocked 60 ps late. The macro inputs then need 50 + 60 ps of
        hold, which takes several delay cells on each of a slice's 338 macro

@@ -132,8 +132,10 @@ Units
    * - distribution
      - top, north
      - one queue per slice (depth 4, a head register and three entries, one
-       read port, write ports for the hold buffer's release and both lanes),
-       credit flow to the slice
+       read port, two write ports), credit flow to the slice. The two
+       writes go to the hold buffer's release, the older lane and the
+       younger lane in that order, so a release stops the younger lane only
+       when the release and the older lane write the same queue
    * - response merge
      - top, north
      - one queue per slice and lane (depth 4), one 8:1 round-robin arbiter per
@@ -298,10 +300,19 @@ Throughput
 The target is 1.9 accepted requests per cycle with both lanes offering a
 request every cycle, two probes to each insert, 90% of the requests to cached
 buckets and the 100-cycle in-order memory model. The derivation below is an
-estimate. The testbench measures 1.995 requests per cycle in the ``workload``
-run and 1.990 with inserts only (``workload_inserts``). The workload does not
-yet send hits to buckets whose fill is in flight, the case of finding P4 of
-the design review.
+estimate. The ``workload`` run draws its requests to cached buckets evenly
+from the buckets that the cache holds at that moment, the last bucket brought
+into each slice and set, fills in flight included. Requests therefore meet
+buckets whose fill is in flight at their natural rate (finding P4 of the
+design review). On that workload ``make sim`` measures 1.987 requests per
+cycle (seed 10) and 1.977 to 1.985 with seeds 13 to 15. With inserts only
+(``workload_inserts``, seed 11) it measures 1.974.
+
+The ``workload_recent`` run sends each of the 32 buckets that missed last as
+many hits as each of 256 warm buckets, which holds about eight times as many
+requests (``HOLD_COUNT`` 480 against 57, seed 10). It measures 1.893
+requests per cycle (seed 10) and 1.876 to 1.902 with seeds 13 to 15, below
+the target, and is listed as open.
 
 Lane offer
    Both lanes offer 2 requests per cycle. The slice is picked by
@@ -1008,6 +1019,10 @@ drops its outstanding reads when rst_n is asserted. The runs are these.
        memory link, long stalls of one response lane (seeds 8 and 9)
    * - ``+test=workload``
      - the throughput workload, counters checked, activity for power
+   * - ``+test=workload_recent``
+     - the throughput workload with hits concentrated on the 32 buckets that
+       missed last, held to 1.9 requests per cycle by the run itself (``make
+       sim`` only, since a failing run stops coverage and mutants in sign-off)
    * - ``+test=workload_inserts``
      - the throughput workload with inserts only, which keeps the lock table
        busiest, held to 1.9 requests per cycle by the run itself
@@ -1017,7 +1032,8 @@ drops its outstanding reads when rst_n is asserted. The runs are these.
 The workload run prints ``FIGURE requests_per_cycle``, which is held to at
 least 1.9. The uncontended run prints ``FIGURE hit_latency_cycles``, counted
 from handshake to handshake, which is held to at most 9. No other run prints
-them. The inserts-only run prints its rate as plain text.
+them. The ``workload_recent`` and inserts-only runs print their rates as
+plain text.
 
 .. list-table:: Testbench results
    :header-rows: 1
@@ -1028,13 +1044,16 @@ them. The inserts-only run prints its rate as plain text.
      - Run
    * - runs passed
      - 12 of 12
-     - all of the above
+     - all of the above except ``workload_recent``
    * - ``requests_per_cycle``
-     - 1.995
-     - ``workload``
+     - 1.987
+     - ``workload``, seed 10
+   * - requests per cycle, hits on recent misses
+     - 1.893 (below the 1.9 target)
+     - ``workload_recent``, seed 10, ``make sim``
    * - requests per cycle, inserts only
-     - 1.990
-     - ``workload_inserts``
+     - 1.974
+     - ``workload_inserts``, seed 11
    * - ``hit_latency_cycles``
      - 9
      - ``uncontended``

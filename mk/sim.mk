@@ -22,6 +22,12 @@ $(SIM_DIR)/fpi_top_tb: $(SIM_DESIGN) $(SIM_RTL) $(SIM_TB) $(wildcard tb/*.svh) $
 	  --top-module $(SIM_TB_TOP) -Itb --Mdir $(SIM_DIR)/obj -o ../fpi_top_tb \
 	  $(SIM_MODELS) $(SIM_RTL) $(SIM_TB) > $(SIM_DIR)/build.log 2>&1 || (tail -30 $(SIM_DIR)/build.log; exit 1)
 
+# Runs beyond the sign-off list: more seeds of the workload, and workload_recent, which fails below 1.9
+# requests per cycle. It stays out of the sign-off list because a failing run stops coverage and mutants.
+SIM_MORE_RUNS := "+test=workload +seed=13" "+test=workload +seed=14" "+test=workload +seed=15" \
+  "+test=workload_recent +seed=10" "+test=workload_recent +seed=13" "+test=workload_recent +seed=14" \
+  "+test=workload_recent +seed=15"
+
 # Every run must end with BENCH PASS and print no BENCH FAIL.
 sim: $(SIM_DIR)/fpi_top_tb
 	@status=0; \
@@ -33,9 +39,9 @@ sim: $(SIM_DIR)/fpi_top_tb
 	  if grep -q "BENCH FAIL" $(SIM_DIR)/$$name.log || ! grep -qx "BENCH PASS" $(SIM_DIR)/$$name.log; then \
 	    status=1; printf "FAIL  %-28s %6.2f s  %s\n" "$$name" "$$seconds" "$$(grep -m1 'BENCH FAIL' $(SIM_DIR)/$$name.log)"; \
 	  else \
-	    printf "pass  %-28s %6.2f s  %s\n" "$$name" "$$seconds" "$$(grep FIGURE $(SIM_DIR)/$$name.log)"; \
+	    printf "pass  %-28s %6.2f s  %s\n" "$$name" "$$seconds" "$$(grep -E 'FIGURE|per cycle' $(SIM_DIR)/$$name.log)"; \
 	  fi; \
-	done < <($(call SIM_JSON,d["bench"]["plusargs"])); \
+	done < <($(call SIM_JSON,d["bench"]["plusargs"]); printf '%s\n' $(SIM_MORE_RUNS)); \
 	exit $$status
 
 # Four-state check of the control outputs after reset (Icarus).

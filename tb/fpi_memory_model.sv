@@ -38,6 +38,8 @@ module fpi_memory_model
 
   read_t pending [$];
   int reads_of [bucket_t];
+  bucket_t read_order [$];
+  bucket_t write_order [$];
   bit offering = 1'b0;
   bit offering_stray = 1'b0;
 
@@ -86,6 +88,7 @@ module fpi_memory_model
           end
           pending.push_back('{bucket: bucket, due: cycle + longint'(latency) - 1, data: dram_row(bucket)});
           reads++;
+          read_order.push_back(bucket);
           reads_of[bucket] = reads_of.exists(bucket) ? reads_of[bucket] + 1 : 1;
           if (pending.size() > outstanding_peak) begin
             outstanding_peak = pending.size();
@@ -97,6 +100,7 @@ module fpi_memory_model
         end else if (op == MEM_OP_WRITE) begin
           dram[bucket] = data;
           writes++;
+          write_order.push_back(bucket);
         end else begin
           bench_fail($sformatf("link request with operation %0d", op));
         end

@@ -153,9 +153,11 @@ module fpi_top_tb;
   longint last_accept [2] = '{-1, -1};
   longint last_response [2] = '{-1, -1};
   longint last_progress = 0;
+  longint last_quiet = 0;           // last cycle with no request open
   longint first_watched_accept = -1;  // first acceptance after watch_accepts()
   longint ready_low_cycles [2] = '{0, 0};   // request offered and not taken
   longint no_offer_cycles [2] = '{0, 0};
+  int response_slices [2][$];       // slice of each response, in the order of the lane
   bit measure_latency = 1'b0;
   int latency_worst = 0;
   int latency_samples = 0;
@@ -165,6 +167,7 @@ module fpi_top_tb;
   bit clk_reset_seen = 1'b0;
   logic [5:0] software_floor = '0;
   int next_location = 1;
+  int track_depth = 0;              // CONFIG.MISS_TRACK_DEPTH
 
   // RESET GATING
   // Every handshake output of the clk domain must be low at an edge where rst_n is low.
@@ -212,6 +215,7 @@ module fpi_top_tb;
     end
     expected[lane][tag].open = 1'b0;
     tag_used[lane][tag] = 1'b0;
+    response_slices[lane].push_back(slice_of(expected[lane][tag].request.fp[27:0]));
     outstanding--;
     lane_open[lane]--;
     last_response[lane] = cycle;
@@ -330,6 +334,9 @@ module fpi_top_tb;
           no_offer_cycles[lane]++;
         end
       end
+      if (outstanding == 0) begin
+        last_quiet = cycle;
+      end
       if (drain_expected && req_ready != 2'b00) begin
         bench_fail($sformatf("cycle %0d: request port ready while CTRL.DRAIN is 1", cycle));
       end
@@ -414,7 +421,19 @@ module fpi_top_tb;
     if (!aborted && error && read_data !== '0) begin
       bench_fail($sformatf("APB access to 0x%03h ended with PSLVERR and read data 0x%08h", address, read_data));
     end
+    if (!write && !aborted && !error && address == REG_STATUS) begin
+      check_idle(read_data);
+    end
   endtask
+
+  // STATUS comes from one clk cycle of the access, so IDLE needs a cycle in it with every accepted
+  // request answered. Two cycles of slack cover the handshake edge against the status register.
+  function automatic void check_idle(logic [31:0] status);
+    if ((status[STATUS_IDLE] || status[STATUS_DRAINED]) && last_quiet < apb_start_cycle - 2) begin
+      bench_fail($sformatf("STATUS 0x%08h read in cycles %0d to %0d, but requests were open from cycle %0d on",
+                           status, apb_start_cycle, cycle, last_quiet + 1));
+    end
+  endfunction
 
   // An access that the clk side serves crosses both ways and takes two to four wait states.
   function automatic void check_wait_states(bit recent, logic [11:0] address);
@@ -488,7 +507,12 @@ module fpi_top_tb;
   endtask
 
   task automatic software_start();
+    logic [31:0] config_value;
     wait_ready();
+    if (track_depth == 0) begin
+      reg_read(REG_CONFIG, config_value);
+      track_depth = int'(config_value[3:0]);
+    end
     reg_write(REG_EPOCH_FLOOR, 32'(software_floor));
     reg_write(REG_CTRL, 32'h0);
   endtask

@@ -145,6 +145,42 @@
     end
   endtask
 
+  task automatic wait_link_reads(int count, string what);
+    for (int waited = 0; u_memory.reads < count; waited++) begin
+      if (waited > 400) begin
+        bench_fail($sformatf("%s: %0d link reads, expected %0d", what, u_memory.reads, count));
+      end
+      wait_cycles(1);
+    end
+  endtask
+
+  // Exactly one fill crosses the link, the oldest, once it is due.
+  task automatic release_one_fill();
+    int taken = u_memory.fills;
+    u_memory.fills_held = 1'b0;
+    while (!u_memory.offering && u_memory.fills == taken) begin
+      wait_cycles(1);
+    end
+    u_memory.fills_held = 1'b1;
+    while (u_memory.fills == taken) begin
+      wait_cycles(1);
+    end
+  endtask
+
+  // A fresh bucket of the slice in a set that none of the given buckets uses.
+  function automatic bucket_t bucket_apart(int slice, bucket_t others [$]);
+    bucket_t bucket;
+    bit clash;
+    do begin
+      bucket = fresh_bucket(slice);
+      clash = 1'b0;
+      foreach (others[index]) begin
+        clash |= set_of(others[index]) == set_of(bucket);
+      end
+    end while (clash);
+    return bucket;
+  endfunction
+
   task automatic wait_writeback_offered(bucket_t bucket, string what);
     for (int waited = 0; !(mem_req_valid && mem_req_data[287:284] == MEM_OP_WRITE &&
                            mem_req_data[283:256] == bucket); waited++) begin
@@ -182,7 +218,85 @@
     wait_responses();
   endtask
 
+  // The insert to X waits in the hold buffer for X's fill, which comes last, behind inserts to other
+  // locked buckets that take the first hold buffer entries. Probes of X sent after each of the other
+  // fills must find X's insert still held and go in behind it.
+  task automatic held_across_fills(int ahead);
+    bucket_t others [$];
+    bucket_t target = fresh_bucket(0);
+    logic [23:0] tag = 24'(random_word());
+    logic [31:0] holds;
+    int held = 1;
+    int reads;
+    for (int index = 0; index < (ahead > 2 ? ahead : 2); index++) begin
+      others.push_back(fresh_bucket(1 + index % 7));
+    end
+    reg_read(REG_HOLD_COUNT, holds);
+    u_memory.fills_held = 1'b1;
+    foreach (others[index]) begin
+      reads = u_memory.read_count(others[index]);
+      send(index % 2, 1'b0, others[index], 24'(random_word()));
+      wait_fill_read(others[index], reads, "held across fills");
+    end
+    reads = u_memory.read_count(target);
+    send(0, 1'b0, target, 24'(random_word()));
+    wait_fill_read(target, reads, "held across fills");
+    for (int index = 0; index < ahead; index++) begin
+      send(index % 2, 1'b1, others[index], 24'(random_word()));
+      wait_cycles(2);
+    end
+    send(1, 1'b1, target, tag);
+    wait_cycles(10);
+
+    foreach (others[index]) begin
+      send(0, 1'b0, others[index], 24'(random_word()));
+      send(1, 1'b0, others[index], 24'(random_word()));
+      held += index < ahead ? 2 : 0;
+      send_hits(0, 2);
+      send_hits(1, 2);
+      wait_cycles(20);
+      release_one_fill();
+      wait_cycles(20);
+      send(index % 2, 1'b0, target, tag);
+      held++;
+      wait_cycles(10);
+    end
+    u_memory.fills_held = 1'b0;
+    wait_responses();
+    check_hold_count(longint'(holds), ahead + held,
+                     $sformatf("probes behind an insert held across other fills, %0d ahead", ahead));
+  endtask
+
   // ORDER OF REQUESTS THAT MEET
+  // Responses of two slices wait on one lane, four in each slice's queue and more in the slices. Once the
+  // lane is ready the two slices take turns.
+  task automatic responses_take_turns(int lane, int first, int second);
+    bucket_t cached [2];
+    int start;
+    cached[0] = fresh_bucket(first);
+    cached[1] = fresh_bucket(second);
+    touch(cached[0]);
+    touch(cached[1]);
+    rsp_ready_percent[lane] = 0;
+    wait_cycles(2);
+    foreach (cached[index]) begin
+      repeat (2 * RSP_QUEUE_DEPTH) begin
+        send(lane, 1'b0, cached[index], 24'(random_word()));
+      end
+    end
+    wait_open_at_most(4 * RSP_QUEUE_DEPTH, 200, "responses held on one lane");
+    wait_cycles(50);
+    start = response_slices[lane].size();
+    rsp_ready_percent[lane] = 100;
+    wait_responses();
+    for (int index = start + 1; index < start + 2 * RSP_QUEUE_DEPTH; index++) begin
+      if (response_slices[lane][index] == response_slices[lane][index - 1]) begin
+        bench_fail($sformatf("lane %0d: slice %0d sent two responses in a row, slices %0d and %0d both waiting",
+                             lane, response_slices[lane][index], first, second));
+      end
+    end
+  endtask
+
   task automatic test_order();
     bucket_t first;
     bucket_t second;
@@ -246,10 +360,74 @@
       wait_responses();
     end
 
+    // responses of two slices on one lane
+    for (int lane = 0; lane < 2; lane++) begin
+      responses_take_turns(lane, 0, 5);
+      responses_take_turns(lane, 7, 2);
+    end
+
     finish_with_flush("order");
   endtask
 
   // HELD REQUESTS AND THE LOCK TABLE
+  // Fillers in four other slices take every lock entry, then two slices each queue a tracking entry's
+  // worth of misses. As the fillers' fills free one entry at a time, the two slices must take turns.
+  // Each time the second slice has been granted, a lone miss of a third, lower slice is sent, so that it
+  // turns up while the first slice holds the next grant. It must not take the second slice's turn.
+  task automatic notices_take_turns(int first, int second, int late);
+    bucket_t buckets [$];
+    int slices [2] = '{first, second};
+    int start;
+    int late_misses = 0;
+    int turns [$];
+    u_memory.fills_held = 1'b1;
+    for (int slice = 0; slice < 8 && buckets.size() < LOCK_ENTRIES; slice++) begin
+      if (slice != first && slice != second && slice != late) begin
+        for (int index = 0; index < LOCK_ENTRIES / 4; index++) begin
+          buckets.push_back(bucket_of(slice, 96 + index, int'(random_word())));
+        end
+      end
+    end
+    foreach (buckets[index]) begin
+      send(index % 2, 1'b0, buckets[index], 24'(random_word()));
+    end
+    wait_link_reads(u_memory.reads + LOCK_ENTRIES, "lock table filled");
+    for (int index = 0; index < track_depth; index++) begin
+      foreach (slices[lane]) begin
+        send(lane, 1'b0, bucket_of(slices[lane], 105 + index, int'(random_word())), 24'(random_word()));
+      end
+    end
+    wait_cycles(100);
+
+    start = u_memory.read_order.size();
+    repeat (LOCK_ENTRIES / 2) begin
+      release_one_fill();
+      wait_cycles(15);
+      if (late >= 0 && slice_of(u_memory.read_order[$]) == second) begin
+        send(0, 1'b0, bucket_of(late, 105 + late_misses, int'(random_word())), 24'(random_word()));
+        late_misses++;
+      end
+      wait_cycles(25);
+    end
+    for (int index = start; index < u_memory.read_order.size(); index++) begin
+      if (slice_of(u_memory.read_order[index]) != late) begin
+        turns.push_back(slice_of(u_memory.read_order[index]));
+      end
+    end
+    for (int index = 1; index < turns.size(); index++) begin
+      if (turns[index] == turns[index - 1]) begin
+        bench_fail($sformatf("slices %0d and %0d wait for lock entries, and slice %0d was granted twice in a row",
+                             first, second, turns[index]));
+      end
+    end
+    if (u_memory.read_order.size() - start != LOCK_ENTRIES / 2) begin
+      bench_fail($sformatf("%0d fill reads after %0d lock entries were freed", u_memory.read_order.size() - start,
+                           LOCK_ENTRIES / 2));
+    end
+    u_memory.fills_held = 1'b0;
+    wait_responses();
+  endtask
+
   task automatic test_hold();
     bucket_t target;
     bucket_t spread [40];
@@ -278,6 +456,11 @@
     check_hold_count(longint'(holds), 2, "inserts held behind a fill");
     send(1, 1'b0, target, tags[0]);
     wait_responses();
+
+    // a held insert stays held while the fills of other buckets go in, so later probes queue behind it
+    for (int ahead = 0; ahead < 8; ahead++) begin
+      held_across_fills(ahead);
+    end
 
     // inserts held behind a writeback, from one lane and from both
     held_behind_writeback(1'b0, "one lane");
@@ -350,11 +533,191 @@
       u_memory.fills_held = 1'b0;
       wait_responses();
     end
+    notices_take_turns(0, 7, -1);
+    notices_take_turns(1, 7, 0);
+    notices_take_turns(5, 6, 2);
 
     finish_with_flush("hold");
   endtask
 
   // MISSES, TRACKING ENTRIES AND REPLAYS
+  // Once a fill is in, the requests waiting on it replay, whatever other fills of the slice are still
+  // out. Every tracking entry is in use: the early miss, the insert miss to the target on lane 0, the
+  // miss to the other set and probes of the target on lane 1. The other miss comes before or after the
+  // probes, and the request that takes the early miss's entry goes to the target's or the other set.
+  task automatic replay_beside_fill(int slice, bit owner_last);
+    bucket_t early = fresh_bucket(slice);
+    bucket_t target = bucket_apart(slice, '{early});
+    bucket_t other = bucket_apart(slice, '{early, target});
+    logic [23:0] tag = 24'(random_word());
+    int reads;
+    u_memory.fills_held = 1'b1;
+    reads = u_memory.read_count(early);
+    send(1, 1'b0, early, 24'(random_word()));
+    wait_fill_read(early, reads, "replay beside a fill");
+    reads = u_memory.read_count(target);
+    send(0, 1'b1, target, tag);
+    wait_fill_read(target, reads, "replay beside a fill");
+    if (!owner_last) begin
+      send(1, 1'b0, other, 24'(random_word()));
+    end
+    for (int index = 0; index < track_depth - 3; index++) begin
+      send(1, 1'b0, target, tag);
+    end
+    if (owner_last) begin
+      send(1, 1'b0, other, 24'(random_word()));
+      send(1, 1'b0, target, tag);
+    end else begin
+      send(1, 1'b0, other, 24'(random_word()));
+    end
+    wait_cycles(150);
+
+    // the early fill frees an entry for the last request, then the target's goes in, the other held
+    release_one_fill();
+    wait_cycles(40);
+    release_one_fill();
+    wait_open_at_most(owner_last ? 1 : 2, 300, "requests waiting on an installed fill, another fill held");
+    u_memory.fills_held = 1'b0;
+    wait_responses();
+  endtask
+
+  // Misses to the starter bucket keep all but two tracking entries busy, and a hit in their burst
+  // leaves a free entry at the given place. A hit to the cached bucket takes it, and a miss to its set
+  // takes the last entry right behind. Once the hit has left, a miss to the third set takes the entry
+  // and its fill is held. The first miss must still replay as soon as its own fill is in. All eight
+  // slices run at once, four on each lane, so that no lane runs out of tags.
+  bucket_t reuse_cached [8];   // held in the first miss's set
+  bucket_t reuse_hit [8];      // cached in another set
+  bucket_t reuse_third [8];    // a bucket of the third set
+
+  task automatic entry_reuse_round(int entry);
+    bucket_t starter [8];
+    bucket_t missed [8];
+    int reads;
+    u_memory.fills_held = 1'b1;
+    reads = u_memory.reads;
+    for (int slice = 0; slice < 8; slice++) begin
+      starter[slice] = bucket_apart(slice, '{reuse_cached[slice], reuse_hit[slice], reuse_third[slice]});
+      send(slice / 4, 1'b0, starter[slice], 24'(random_word()));
+    end
+    wait_link_reads(reads + 8, "entry reuse");
+    for (int slice = 0; slice < 8; slice++) begin
+      for (int index = 1; index <= track_depth - 2; index++) begin
+        send(slice / 4, 1'b0, index == entry ? reuse_hit[slice] : starter[slice], 24'(random_word()));
+      end
+    end
+    wait_open_at_most(8 * (track_depth - 2), 200, "entry reuse");
+    wait_cycles(10);
+
+    reads = u_memory.reads;
+    for (int slice = 0; slice < 8; slice++) begin
+      missed[slice] = bucket_of(slice, set_of(reuse_cached[slice]), int'(random_word()));
+      send(slice / 4, 1'b0, reuse_cached[slice], 24'(random_word()));
+      send(slice / 4, 1'b0, missed[slice], 24'(random_word()));
+    end
+    wait_link_reads(reads + 8, "entry reuse");
+    wait_open_at_most(8 * (track_depth - 1), 200, $sformatf("hits in entry %0d beside held misses", entry));
+    reads = u_memory.reads;
+    for (int slice = 0; slice < 8; slice++) begin
+      reuse_third[slice] = bucket_of(slice, set_of(reuse_third[slice]), int'(random_word()));
+      send(slice / 4, 1'b0, reuse_third[slice], 24'(random_word()));
+    end
+    wait_link_reads(reads + 8, "entry reuse");
+
+    // the fills of the starters and of the first misses go in, those of the third set stay held
+    repeat (16) begin
+      release_one_fill();
+    end
+    wait_open_at_most(8, 300, $sformatf("misses with entry %0d reused by a held miss", entry));
+    u_memory.fills_held = 1'b0;
+    wait_responses();
+    reuse_cached = missed;
+  endtask
+
+  localparam int QUEUE_DEPTH = 4;   // distribution queue of a slice
+
+  // Slices 0 and 1 are full, and slice 1's fill comes first. Lane 0 stalls on slice 0, lane 1 sends an
+  // insert to a cached bucket of slice 1, then lane 0 a probe of that bucket behind its stalled request.
+  // Once slice 1 has room the insert must go on, because it is older than the probe and the stalled
+  // request is to another bucket.
+  task automatic insert_beside_stalled_lane();
+    bucket_t stalled = fresh_bucket(0);
+    bucket_t cached = fresh_bucket(1);
+    bucket_t busy = bucket_apart(1, '{cached});
+    logic [23:0] tag = 24'(random_word());
+    int reads;
+    touch(cached);
+    u_memory.fills_held = 1'b1;
+    reads = u_memory.reads;
+    repeat (track_depth + QUEUE_DEPTH) begin
+      send(1, 1'b0, busy, 24'(random_word()));
+    end
+    wait_link_reads(reads + 1, "slice 1 filled");
+    repeat (track_depth + QUEUE_DEPTH + 1) begin
+      send(0, 1'b0, stalled, 24'(random_word()));
+    end
+    wait_link_reads(reads + 2, "slice 0 filled");
+    wait_open_at_most(2 * (track_depth + QUEUE_DEPTH) + 1, 200, "both slices filled");
+    wait_cycles(10);
+    send(1, 1'b1, cached, tag);
+    wait_cycles(5);
+    send(0, 1'b0, cached, tag);
+    send_hits(1, 6);
+    wait_cycles(20);
+
+    release_one_fill();
+    for (int waited = 0; lane_open[1] > 0 || pending[1].size() > 0 || presenting[1]; waited++) begin
+      if (waited > 400) begin
+        bench_fail("lane 1 stopped behind a younger lane 0 probe of its bucket");
+      end
+      wait_cycles(1);
+    end
+    u_memory.fills_held = 1'b0;
+    wait_responses();
+  endtask
+
+  // Two held misses share every tracking entry. The early one owns entry 0 and also waits in entries k
+  // and k + 1, the late one owns entry 1 and waits in the rest. Once the early fill is in, three hits take
+  // the entries it freed and must finish beside the older entries still waiting on the late fill.
+  task automatic hits_into_freed_entries(int entry);
+    bucket_t early [8];
+    bucket_t late [8];
+    int reads;
+    u_memory.fills_held = 1'b1;
+    foreach (early[slice]) begin
+      early[slice] = bucket_apart(slice, '{reuse_cached[slice], reuse_hit[slice], reuse_third[slice]});
+      late[slice] = bucket_apart(slice, '{reuse_cached[slice], reuse_hit[slice], reuse_third[slice], early[slice]});
+    end
+    reads = u_memory.reads;
+    foreach (early[slice]) begin
+      send(slice / 4, 1'b0, early[slice], 24'(random_word()));
+    end
+    wait_link_reads(reads + 8, "freed entries");
+    foreach (late[slice]) begin
+      send(slice / 4, 1'b0, late[slice], 24'(random_word()));
+    end
+    wait_link_reads(reads + 16, "freed entries");
+    foreach (early[slice]) begin
+      for (int index = 2; index < track_depth; index++) begin
+        send(slice / 4, 1'b0, index == entry || index == entry + 1 ? early[slice] : late[slice], 24'(random_word()));
+      end
+    end
+    wait_open_at_most(8 * track_depth, 200, "freed entries");
+
+    repeat (8) begin
+      release_one_fill();
+    end
+    wait_open_at_most(8 * (track_depth - 3), 200, "freed entries");
+    foreach (early[slice]) begin
+      repeat (3) begin
+        send(slice / 4, 1'b0, reuse_hit[slice], 24'(random_word()));
+      end
+    end
+    wait_open_at_most(8 * (track_depth - 3), 200, $sformatf("hits in freed entries 0, %0d and %0d", entry, entry + 1));
+    u_memory.fills_held = 1'b0;
+    wait_responses();
+  endtask
+
   task automatic test_miss();
     bucket_t first;
     bucket_t second;
@@ -381,6 +744,9 @@
     wait_cycles(200);
     u_memory.fills_held = 1'b0;
     wait_responses();
+
+    // lane 0 stalls on a full slice, a lane 1 insert follows, then a lane 0 probe of that bucket
+    insert_beside_stalled_lane();
 
     // the same with both lanes, inserts and probes mixed
     first = fresh_bucket(0);
@@ -421,6 +787,26 @@
       send(0, 1'b0, first, tag);
       send(1, offset[0], second, 24'(random_word()));
       wait_responses();
+    end
+
+    // every tracking entry in use, replays after one fill while another is held
+    for (int slice = 0; slice < 8; slice++) begin
+      reuse_cached[slice] = fresh_bucket(slice);
+      reuse_hit[slice] = bucket_apart(slice, '{reuse_cached[slice]});
+      reuse_third[slice] = bucket_apart(slice, '{reuse_cached[slice], reuse_hit[slice]});
+      send(slice % 2, 1'b0, reuse_cached[slice], 24'(random_word()));
+      send(slice % 2, 1'b0, reuse_hit[slice], 24'(random_word()));
+    end
+    wait_responses();
+    for (int entry = 1; entry < track_depth - 1; entry++) begin
+      entry_reuse_round(entry);
+    end
+    for (int entry = 2; entry < track_depth - 1; entry++) begin
+      hits_into_freed_entries(entry);
+    end
+    for (int slice = 0; slice < 8; slice++) begin
+      replay_beside_fill(slice, 1'b0);
+      replay_beside_fill(slice, 1'b1);
     end
 
     // a miss in a set with a fill pending
@@ -577,6 +963,8 @@
   // FLUSH AND THE DRAM EDITING SEQUENCE
   task automatic test_flush();
     bucket_t cached [8];
+    bucket_t dirty [$];
+    bucket_t written [$];
     logic [23:0] tags [8];
     logic [31:0] status;
     longint busy_start = -1;
@@ -621,6 +1009,48 @@
     if (u_memory.reads - reads != 8) begin
       bench_fail($sformatf("%0d fills for 8 buckets after a flush, expected 8", u_memory.reads - reads));
     end
+
+    // a flush writes back the dirty buckets and leaves the clean ones
+    for (int index = 0; index < 8; index++) begin
+      dirty.push_back(bucket_of(index, 160 + index, int'(random_word())));
+      send(index % 2, 1'b1, dirty[index], tags[index]);
+    end
+    wait_responses();
+    drain();
+    writes = u_memory.write_order.size();
+    flush();
+    compare_dram("flush of clean and dirty buckets");
+    written = u_memory.write_order[writes:$];
+    if (written.size() != dirty.size()) begin
+      bench_fail($sformatf("flush of 8 dirty and 8 clean buckets wrote %0d buckets back", written.size()));
+    end
+    foreach (written[index]) begin
+      if (!(written[index] inside {dirty})) begin
+        bench_fail($sformatf("flush wrote back bucket 0x%07h, which no insert had changed", written[index]));
+      end
+    end
+    undrain();
+    foreach (cached[index]) begin
+      send(index % 2, 1'b0, cached[index], tags[index]);
+    end
+    wait_responses();
+
+    // responses waiting in the response queues keep the block from IDLE, so a flush is ignored
+    rsp_ready_percent = '{0, 0};
+    wait_cycles(2);
+    foreach (cached[index]) begin
+      send(index % 2, 1'b0, cached[index], tags[index]);
+    end
+    wait_open_at_most(8, 200, "responses held in the queues");
+    wait_cycles(50);
+    reg_write(REG_CTRL, 32'h1);
+    reg_expect(REG_STATUS, 32'h1, "responses waiting in the queues");
+    reg_write(REG_CTRL, 32'h3);
+    reg_expect(REG_STATUS, 32'h1, "flush written while responses wait");
+    rsp_ready_percent = '{100, 100};
+    poll_status(STATUS_DRAINED, 1'b1, "drain once the responses are taken");
+    wait_responses();
+    undrain();
 
     // FLUSH on an open block, and FLUSH with DRAIN cleared by the same write, are ignored
     for (int round = 0; round < 2; round++) begin
@@ -862,34 +1292,65 @@
     finish_with_flush("random");
   endtask
 
-  // THROUGHPUT WORKLOAD
+  // THROUGHPUT WORKLOADS
   bit workload_on = 1'b0;
 
-  task automatic test_workload(bit inserts_only);
-    localparam int POOL = 256;
+  // Both lanes offer a request every cycle, one insert to two probes, and 90% go to cached buckets. The
+  // main workload ("cached") keeps a map of what the cache holds, one bucket per slice and set, and moves
+  // a set to its new bucket as the miss is sent, so that hits meet buckets whose fill is still in flight
+  // at their natural rate. The other two draw hits from 256 warm buckets in sets 0 to 31 and send misses
+  // to the other sets: "recent" adds, with the same weight per bucket, the buckets of the last misses,
+  // and "inserts" sends only inserts.
+  task automatic test_workload(string mode);
+    localparam int WARM = 256;
+    localparam int CACHED = 2048;
     localparam int WINDOW = 8000;
-    bucket_t pool [POOL];
-    logic [23:0] pool_tags [POOL][3];
+    bit inserts_only = mode == "inserts";
+    bit whole_cache = mode == "cached";
+    int pool_size = whole_cache ? CACHED : WARM;
+    bucket_t pool [CACHED];
+    logic [23:0] pool_tags [CACHED][3];
+    bucket_t recent [$];
+    logic [23:0] recent_tags [$];
+    longint recent_requests = 0;
     longint start;
     longint accepted;
     longint stalls [2];
     longint gaps [2];
+    logic [31:0] holds;
+    logic [31:0] misses;
+    logic [31:0] writebacks;
     real rate;
     software_start();
 
     // warm-up: the cached buckets, with entries
-    for (int index = 0; index < POOL; index++) begin
-      pool[index] = bucket_of(index % 8, index / 8, int'(random_word()));
-      for (int way = 0; way < 3; way++) begin
-        pool_tags[index][way] = 24'(random_word());
-        send(index % 2, 1'b1, pool[index], pool_tags[index][way]);
+    if (whole_cache) begin
+      // Every set takes its miss before any second insert is sent, so that no insert is held.
+      for (int index = 0; index < CACHED; index++) begin
+        pool[index] = bucket_of(index % 8, index / 8, int'(random_word()));
       end
+      for (int way = 0; way < 3; way++) begin
+        for (int index = 0; index < CACHED; index++) begin
+          pool_tags[index][way] = 24'(random_word());
+          send(index % 2, 1'b1, pool[index], pool_tags[index][way]);
+        end
+        wait_responses();
+      end
+    end else begin
+      for (int index = 0; index < WARM; index++) begin
+        pool[index] = bucket_of(index % 8, index / 8, int'(random_word()));
+        for (int way = 0; way < 3; way++) begin
+          pool_tags[index][way] = 24'(random_word());
+          send(index % 2, 1'b1, pool[index], pool_tags[index][way]);
+        end
+      end
+      wait_responses();
     end
-    wait_responses();
     reg_write(REG_CTRL, 32'h4);
     counters_cleared();
 
-    // both lanes offer a request every cycle: one insert to two probes, 90% to cached buckets
+    // In "recent" the list of missed buckets is as long as the lock table can hold fills, and a miss in
+    // the set of a listed bucket takes that bucket's place, since it evicts it.
     workload_on = 1'b1;
     fork
       begin
@@ -897,17 +1358,44 @@
           @(negedge clk);
           for (int lane = 0; lane < 2; lane++) begin
             while (pending[lane].size() < 4) begin
-              int index = int'(random_below(POOL));
               bit insert = inserts_only || random_below(3) == 0;
+              bucket_t bucket;
+              logic [23:0] tag = 24'(random_word());
               if (chance(90)) begin
-                pending[lane].push_back(make_request(insert, pool[index], chance(50) ? pool_tags[index][random_below(3)] : 24'(random_word()),
-                                                     live_epoch(), new_location(), 6'(random_below(64))));
+                int index = int'(random_below(pool_size + recent.size()));
+                if (index < pool_size) begin
+                  bucket = pool[index];
+                  tag = chance(50) ? pool_tags[index][random_below(3)] : tag;
+                end else begin
+                  bucket = recent[index - pool_size];
+                  tag = chance(50) ? recent_tags[index - pool_size] : tag;
+                  recent_requests++;
+                end
+              end else if (whole_cache) begin
+                do begin
+                  bucket = bucket_of(int'(random_below(8)), int'(random_below(256)), int'(random_word()));
+                end while (bucket == pool[bucket[10:0]]);
+                pool[bucket[10:0]] = bucket;
+                pool_tags[bucket[10:0]] = '{tag, tag, tag};
               end else begin
-                pending[lane].push_back(make_request(insert, bucket_of(int'(random_below(8)),
-                                                     32 + int'(random_below(224)), int'(random_word())),
-                                                     24'(random_word()), live_epoch(), new_location(),
-                                                     6'(random_below(64))));
+                bucket = bucket_of(int'(random_below(8)), 32 + int'(random_below(224)), int'(random_word()));
+                if (!inserts_only) begin
+                  for (int index = recent.size() - 1; index >= 0; index--) begin
+                    if (bucket[10:0] == recent[index][10:0]) begin
+                      recent.delete(index);
+                      recent_tags.delete(index);
+                    end
+                  end
+                  recent.push_back(bucket);
+                  recent_tags.push_back(tag);
+                  if (recent.size() > LOCK_ENTRIES) begin
+                    void'(recent.pop_front());
+                    void'(recent_tags.pop_front());
+                  end
+                end
               end
+              pending[lane].push_back(make_request(insert, bucket, tag, live_epoch(), new_location(),
+                                                   6'(random_below(64))));
             end
           end
         end
@@ -928,17 +1416,26 @@
     pending[0].delete();
     pending[1].delete();
     wait_responses();
-    if (inserts_only) begin
-      $display("inserts only: %.3f requests per cycle", rate);
-    end else begin
-      $display("FIGURE requests_per_cycle %.3f", rate);
+    reg_read(REG_HOLD_COUNT, holds);
+    reg_read(REG_MISS_COUNT, misses);
+    reg_read(REG_WRITEBACK_COUNT, writebacks);
+    if (mode == "recent") begin
+      $display("%0d requests to recently missed buckets", recent_requests);
     end
+    $display("HOLD_COUNT %0d, MISS_COUNT %0d, WRITEBACK_COUNT %0d", holds, misses, writebacks);
+    case (mode)
+      "cached": $display("FIGURE requests_per_cycle %.3f", rate);
+      "recent": $display("hits on recently missed buckets: %.3f requests per cycle", rate);
+      default: $display("inserts only: %.3f requests per cycle", rate);
+    endcase
 
     // event counters against the bench's own counts
     check_counters("workload");
     reg_expect(REG_FILL_ERROR_COUNT, 32'h0, "FILL_ERROR_COUNT after the workload");
-    if (rate < 1.9) begin
-      bench_fail($sformatf("%.3f requests per cycle accepted, below 1.9", rate));
+
+    // The main workload's rate is held to 1.9 by the sign-off goal on its figure.
+    if (!whole_cache && rate < 1.9) begin
+      bench_fail($sformatf("%.3f requests per cycle accepted (%s workload), below 1.9", rate, mode));
     end
   endtask
 
@@ -1223,8 +1720,9 @@
       "directed_resets": test_resets();
       "directed_apb": test_apb();
       "random_backpressure": test_random();
-      "workload": test_workload(1'b0);
-      "workload_inserts": test_workload(1'b1);
+      "workload": test_workload("cached");
+      "workload_recent": test_workload("recent");
+      "workload_inserts": test_workload("inserts");
       "uncontended": test_uncontended();
       default: bench_fail($sformatf("unknown test %s", test_name));
     endcase

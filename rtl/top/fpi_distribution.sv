@@ -11,8 +11,8 @@ module fpi_distribution
   input  logic [SLICES-1:0]        target_bus1,
   input  logic [SLICES-1:0]        commit_bus0,
   input  logic [SLICES-1:0]        commit_bus1,
-  input  logic [99:0]              bus0_word,
-  input  logic [99:0]              bus1_word,
+  input  logic [SLICES-1:0][99:0]  bus0_word,
+  input  logic [SLICES-1:0][99:0]  bus1_word,
   output logic [SLICES-1:0]        space_one,
   output logic [SLICES-1:0]        space_two,
 
@@ -23,13 +23,14 @@ module fpi_distribution
 );
 
   // The slice bits fp[2:0] are implied by the queue.
-  logic [96:0] bus0_slice_word;
-  logic [96:0] bus1_slice_word;
-
-  assign bus0_slice_word = {bus0_word[99:52], bus0_word[51:3]};
-  assign bus1_slice_word = {bus1_word[99:52], bus1_word[51:3]};
 
   for (genvar slice = 0; slice < SLICES; slice++) begin : g_queue
+    logic [96:0] bus0_slice_word;
+    logic [96:0] bus1_slice_word;
+
+    assign bus0_slice_word = {bus0_word[slice][99:52], bus0_word[slice][51:3]};
+    assign bus1_slice_word = {bus1_word[slice][99:52], bus1_word[slice][51:3]};
+
     fpi_request_queue u_queue (
       .clk           (clk),
       .rst_n         (rst_n),

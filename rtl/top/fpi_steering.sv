@@ -34,8 +34,8 @@ module fpi_steering
   output logic [SLICES-1:0]                 target_bus1,
   output logic [SLICES-1:0]                 commit_bus0,      // late: whether the write counts
   output logic [SLICES-1:0]                 commit_bus1,
-  output logic [99:0]                       bus0_word,
-  output logic [99:0]                       bus1_word
+  output logic [SLICES-1:0][99:0]           bus0_word,
+  output logic [SLICES-1:0][99:0]           bus1_word
 );
 
   logic [1:0][BUCKET_BITS-1:0] bucket;
@@ -64,8 +64,6 @@ module fpi_steering
   logic [1:0]                  hold_write;
   logic                        hold_pending_q;
   logic                        hold_lane_q;
-  logic [SLICES-1:0]           first_commit;
-  logic [SLICES-1:0]           second_commit;
 
   always_comb begin
     for (int lane = 0; lane < 2; lane++) begin
@@ -109,8 +107,15 @@ module fpi_steering
   // Each head's room if it were the older one, and if it were the younger one.
   assign fits_first[0] = (|(release_target & target[0])) ? queue_space_two[slice[0]] : queue_space_one[slice[0]];
   assign fits_first[1] = (|(release_target & target[1])) ? queue_space_two[slice[1]] : queue_space_one[slice[1]];
-  assign fits_second[0] = !release_go & (same_slice ? queue_space_two[slice[0]] : queue_space_one[slice[0]]);
-  assign fits_second[1] = !release_go & (same_slice ? queue_space_two[slice[1]] : queue_space_one[slice[1]]);
+  // Each queue takes its two writes from the release and the heads in that order, so a release
+  // stops the younger head only when the release and the older head both target its queue.
+  logic [1:0] release_same;
+  assign release_same[0] = |(release_target & target[0]);
+  assign release_same[1] = |(release_target & target[1]);
+  assign fits_second[0] = !(release_same[0] & same_slice)
+                          & ((release_same[0] | same_slice) ? queue_space_two[slice[0]] : queue_space_one[slice[0]]);
+  assign fits_second[1] = !(release_same[1] & same_slice)
+                          & ((release_same[1] | same_slice) ? queue_space_two[slice[1]] : queue_space_one[slice[1]]);
 
   // OLDER AND YOUNGER HEAD
   // Written as few terms after the compares as possible, since they arrive late in the cycle.
@@ -151,13 +156,23 @@ module fpi_steering
   assign hold_lane = hold_lane_q;
 
   // QUEUE WRITES
-  assign first_commit = lane1_first ? (target[1] & {SLICES{to_queue[1]}}) : (target[0] & {SLICES{to_queue[0]}});
-  assign second_commit = lane1_first ? (target[0] & {SLICES{to_queue[0]}}) : (target[1] & {SLICES{to_queue[1]}});
-  assign bus0_word = release_go ? release_word : (lane1_first ? head_word[1] : head_word[0]);
-  assign bus1_word = release_go ? (lane1_first ? head_word[1] : head_word[0]) : (lane1_first ? head_word[0] : head_word[1]);
-  assign target_bus0 = release_go ? release_target : (lane1_first ? target[1] : target[0]);
-  assign target_bus1 = release_go ? (lane1_first ? target[1] : target[0]) : (lane1_first ? target[0] : target[1]);
-  assign commit_bus0 = release_go ? release_target : first_commit;
-  assign commit_bus1 = release_go ? first_commit : second_commit;
+  // Each queue's two ports take the release, the older head and the younger head, in that order.
+  always_comb begin
+    for (int queue = 0; queue < SLICES; queue++) begin
+      logic from_release;
+      logic from_older;
+      logic from_younger;
+      from_release = release_target[queue];
+      from_older = target[older][queue];
+      from_younger = target[younger][queue];
+      target_bus0[queue] = from_release | from_older | from_younger;
+      target_bus1[queue] = from_release ? (from_older | from_younger) : (from_older & from_younger);
+      commit_bus0[queue] = from_release | (from_older ? older_to_queue : (from_younger & younger_to_queue));
+      commit_bus1[queue] = from_release ? (from_older ? older_to_queue : (from_younger & younger_to_queue))
+                                        : (from_older & from_younger & younger_to_queue);
+      bus0_word[queue] = from_release ? release_word : (from_older ? head_word[older] : head_word[younger]);
+      bus1_word[queue] = (from_release & from_older) ? head_word[older] : head_word[younger];
+    end
+  end
 
 endmodule

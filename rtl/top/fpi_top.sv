@@ -122,8 +122,8 @@ module fpi_top
   logic [SLICES-1:0]                        target_bus1;
   logic [SLICES-1:0]                        commit_bus0;
   logic [SLICES-1:0]                        commit_bus1;
-  logic [99:0]                              bus0_word;
-  logic [99:0]                              bus1_word;
+  logic [SLICES-1:0][99:0]                  bus0_word;
+  logic [SLICES-1:0][99:0]                  bus1_word;
   logic [1:0]                               hold_event;
 
   // LOCK TABLE AND NOTICES

@@ -18,7 +18,7 @@ Figures below come from the runs named, whose records are in `runs/`.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| accepted requests per cycle, 90% hits, 100-cycle memory | at least 1.9 | 1.995 | bench `workload` |
+| accepted requests per cycle, 90% hits, 100-cycle memory | at least 1.9 | 1.987 (1.893, not met, with hits on the last 32 misses) | `make sim`, bench `workload` (`workload_recent`, outside sign-off), seed 10 |
 | hit latency, handshake to handshake | at most 9 cycles | 9 | bench `uncontended` |
 | clk at SS, 0.63 V, 100 C, 5% OCV, 35 ps uncertainty | 1.111 ns, slack >= 0 | slice +52.8 ps, top +2.9 ps (placed, ideal clocks) | runs/slice_placement, runs/top_placement (run 2) |
 | placed slack within 5% of the period | -55.5 ps or better | met at both levels | as above |
@@ -44,7 +44,7 @@ with read_slang, Verilator, Icarus Verilog, KLayout, the ASAP7 kit with its fake
 | command | what it does |
 | --- | --- |
 | `make test` | what CI runs: `signoff run --only lock,design,bench,mutants` at both levels, the slice flow through placement, `signoff run --early` at both levels, the floorplan and scan target check, the four-state simulation |
-| `make sim` | the twelve testbench runs on the RTL |
+| `make sim` | the twelve testbench runs on the RTL, then `workload` at seeds 13 to 15 and `workload_recent` at seeds 10 and 13 to 15 |
 | `make model` | the Murphi models of the protocol and the slice pipeline (outside CI) |
 | `make slice-place`, `make slice-abstract` | the slice through placement, and its LEF and Liberty views |
 | `make top-place` | the top through placement |
