@@ -7,6 +7,7 @@ namespace eval outline {
   variable edge_x 4.0           ;# west and east edges to the columns
   variable edge_y 5.0           ;# north and south bands, port buffers
   variable core_inset 1.08      ;# keeps rows off the pin edges
+  variable grid 2.16            ;# common multiple of the 0.27 um rows and the 0.048 um M4 and M5 tracks
   variable rows 4
   variable bump_pitch 50.0      ;# between bumps of one rail
   variable bump_pad 16.0
@@ -25,16 +26,25 @@ namespace eval outline {
     return [format %.3f [expr {round($value / $grid) * $grid}]]
   }
 
+  # Rows of slices repeat on the placement grid, so that every copy's pins fall on the same tracks and the
+  # channels come out equal.
+  proc row_pitch {lef} {
+    variable channel
+    variable grid
+    lassign [slice_size $lef] width height
+    return [snap [expr {$height + $channel}] $grid]
+  }
+
   # {x0 y0 x1 y1} of the die
   proc die {lef} {
     variable strip_width
-    variable channel
     variable edge_x
     variable edge_y
     variable rows
+    variable grid
     lassign [slice_size $lef] width height
     set die_width [expr {2 * $edge_x + 2 * $width + $strip_width}]
-    set die_height [expr {2 * $edge_y + $rows * $height + ($rows - 1) * $channel}]
+    set die_height [expr {2 * [snap $edge_y $grid] + ($rows - 1) * [row_pitch $lef] + $height}]
     return [list 0 0 [snap $die_width 0.054] [snap $die_height 0.27]]
   }
 
@@ -47,14 +57,14 @@ namespace eval outline {
   # Lower-left corner of each slice frame, before snapping to tracks. Row 0 is the north row.
   proc slice_origin {lef column row} {
     variable strip_width
-    variable channel
     variable edge_y
     variable rows
+    variable grid
     lassign [slice_size $lef] width height
     lassign [die $lef] x0 y0 x1 y1
     set centre [expr {$x1 / 2.0}]
     set x [expr {$column eq "w" ? $centre - $strip_width / 2.0 - $width : $centre + $strip_width / 2.0}]
-    set y [expr {$y1 - $edge_y - ($row + 1) * $height - $row * $channel}]
+    set y [expr {[snap $edge_y $grid] + ($rows - 1 - $row) * [row_pitch $lef]}]
     return [list $x $y]
   }
 
