@@ -527,7 +527,13 @@ site and of the M5 pitch, and its height of the row and of the M4 pitch.
 
 The five macros stand in a row along the slice's north edge, from y 43.20 to
 85.20 um. Their pins are on one side, so they are placed in pairs whose pin
-edges face a shared channel of 8.0 um, with the tag macro nearest the spine.
+edges face a shared channel of 10.01 um (10 um rounded up to the site grid),
+with the tag macro nearest the spine.
+A channel carries the pins of two ways, 278 nets, which leave it downwards on
+M3 and M5. At 8 um the channels held about 290 such tracks after the global
+router's adjustment and overflowed (runs/slice_layout.rst), and 10 um is the
+specification's limit on channels. Rows stop 5 um from a macro's side, so a
+channel holds no cells.
 
 .. list-table:: Macro placement in the slice (R0 view, spine edge east)
    :header-rows: 1
@@ -541,20 +547,23 @@ edges face a shared channel of 8.0 um, with the tag macro nearest the spine.
      - 1.08 to 17.80
    * - way 1
      - R0
-     - 25.81 to 42.53
+     - 27.81 to 44.53
    * - way 2
      - MY
-     - 42.55 to 59.27
+     - 44.55 to 61.27
    * - way 3
      - R0
-     - 67.28 to 84.00
+     - 71.28 to 88.00
    * - tag
      - MY
-     - 84.02 to 92.38
+     - 88.02 to 96.38
 
-The logic fills the 42 um band below the macros and the 26 um strip between
-the tag macro and the spine edge, where the ports are. The token register
-sits in the middle of the band.
+The logic fills the 42 um band below the macros and the 22 um strip between
+the tag macro and the spine edge, where the ports are. The token bus runs
+down that strip on M5, every other track from x 98.84 to 116.03 um, clear of
+the straps, because over the macros only M5 is open and the global router
+did not use it there. The token register sits under the bus in the middle of
+the band, in a fence of its own.
 
 The die follows from the slices: two columns of four, 5 um channels between
 the rows of a column, and the 60 um spine strip between the columns.
@@ -679,12 +688,16 @@ Clock tree
 
 clk enters at the south end of the spine. A scripted H-tree on M6 and M7, with
 its buffers in the spine strip, runs a trunk to the strip's centre and
-branches symmetrically in three levels to eight taps. Each tap is a slice's
+branches symmetrically in three levels to eight taps (flow/top/htree.tcl). Each tap is a slice's
 clock pin on its spine edge at mid-height (the branch points lie at the
 centre, at the row-pair centres and at the row centres, and the last level
 splits west and east). Every tap sees the same wire, about 190 um of trunk and
 about 170 um of branches, and the same buffer chain. The spine's own registers
-hang on the same tree through a balanced branch.
+hang on a spine tap beside each row point. The tree builder buffers only
+below those taps, and buffers at the head of each tap's branch then bring the
+spine's mean register arrival to the slices' (the tap arrival plus the
+slice's own mean insertion, which the slice's timing view records), within
+half a buffer at SS (flow/top/spine_balance.tcl).
 
 .. list-table:: Clock tree budget
    :header-rows: 1
@@ -709,9 +722,11 @@ hang on the same tree through a balanced branch.
      - 100 ps
      - 100 ps
 
-The macros are clocked early. Their clock pins are taken off the slice's tree
-one level above the registers, so that they arrive about 60 ps earlier than
-the registers that drive them at SS. The tree's buffers run about 1.8 times
+The macros are clocked early. Their clock pins leave the clock net before the
+tree is built, and afterwards each returns through a BUFx4 beside it, hung on
+the ungated tree net whose arrival puts the pin about 60 ps ahead of the
+registers' mean at SS (flow/slice/macro_clock.tcl). Nets behind a clock gate
+are never used, since their enable would stop the macro. The tree's buffers run about 1.8 times
 faster at FF, so the advance is about 33 ps there. The macros have a typical
 view only, with a 218 ps read, a 50 ps setup and a 50 ps hold on every input.
 The arithmetic below uses the SDFHx1 clock-to-output of about 60 ps at SS and

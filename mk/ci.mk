@@ -19,9 +19,9 @@ CI_TOP_NETLIST = $(CI_TOP_BUILD)/results/asap7/fpi_top/base/1_2_yosys.v
 CI_FLOW = $(MAKE) -j1 --no-print-directory SLICE_BUILD=$(CI_SLICE_BUILD) TOP_BUILD=$(CI_TOP_BUILD) \
   THREADS=$(CI_THREADS) TOP_THREADS=$(CI_THREADS)
 
-CI_BENCH_CHECKS := lock,design,bench,mutants
+CI_BENCH_CHECKS := lock,design,bench,coverage,mutants
 CI_STEPS := bench-slice bench-top slice-place fourstate top-synth early-slice floorplan-slice \
-  floorplan-selftest early-top $(if $(filter 1,$(CI_TOP_PLACE)),top-place floorplan-top)
+  floorplan-selftest early-top scripts-selftest $(if $(filter 1,$(CI_TOP_PLACE)),top-place floorplan-top)
 
 # A signoff run passes with SIGNOFF PARTIAL or SIGNOFF OPEN on its last line and exit 0.
 # $(1) level, $(2) options, $(3) output folder, $(4) cores
@@ -66,6 +66,9 @@ ci-bench-top:
 ci-fourstate:
 	$(call ci_step,fourstate,$(MAKE) --no-print-directory sim-fourstate SIM_DIR=$(CI_DIR)/sim)
 
+ci-scripts-selftest:
+	$(call ci_step,scripts-selftest,$(MAKE) --no-print-directory scripts-selftest SCRIPTS_OUT=$(CI_DIR)/scripts)
+
 ci-slice-place:
 	$(call ci_step,slice-place,$(CI_FLOW) slice-place)
 
@@ -78,9 +81,9 @@ ci-floorplan-slice: ci-slice-place
 ci-floorplan-selftest: ci-slice-place
 	$(call ci_step,floorplan-selftest,$(MAKE) --no-print-directory check-floorplan-selftest SLICE_BUILD=$(CI_SLICE_BUILD))
 
-# The top is synthesized against the slice's abstract, which has no rule of its own in the flow.
+# The top is synthesized against the placed slice's views.
 ci-top-synth: ci-slice-place
-	$(call ci_step,top-synth,$(CI_FLOW) slice-abstract && $(CI_FLOW) top-synth)
+	$(call ci_step,top-synth,$(CI_FLOW) top-synth)
 
 ci-early-top: ci-top-synth
 	$(call ci_step,early-top,$(call ci_signoff,fpi_top,--early $(CI_TOP_NETLIST),early_fpi_top,$(CI_THREADS)))

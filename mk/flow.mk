@@ -26,6 +26,11 @@ SLICE_FLOORPLAN_INPUTS := flow/slice/config.mk flow/slice/macros.tcl flow/slice/
   flow/common/scan_replace.tcl
 SLICE_PLACE_INPUTS := flow/slice/config.mk flow/common/scan_stitch.tcl flow/common/repair_setup.tcl \
   flow/common/connect_supplies.tcl
+SLICE_CTS_INPUTS := flow/slice/layout.mk flow/slice/pre_cts.tcl flow/slice/macro_clock.tcl flow/common/post_cts.tcl \
+  constraints/fpi_slice.sdc
+SLICE_GRT_INPUTS := flow/slice/layout.mk flow/slice/global_route.tcl
+SLICE_ROUTE_INPUTS := flow/slice/layout.mk
+SLICE_FINAL_INPUTS := flow/slice/layout.mk
 SLICE_SETTINGS = $(DONT_USE) $(THREADS) $(shell openroad -version) $(shell yosys -V)
 
 # A stage reruns when the content of its inputs, or of the stage before it, changes. Dates are not
@@ -40,9 +45,10 @@ define slice_stage
 	fi
 endef
 
-.PHONY: slice slice-synth slice-floorplan slice-place slice-abstract
+.PHONY: slice slice-synth slice-floorplan slice-place slice-cts slice-grt slice-route slice-final slice-abstract \
+  slice-place-abstract slice-cts-abstract
 
-slice: slice-place
+slice: slice-final
 
 slice-synth:
 	$(call slice_stage,synth,$(SLICE_SYNTH_INPUTS),$(SLICE_ORFS) do-yosys-canonicalize do-yosys do-1_synth,\
@@ -57,15 +63,43 @@ slice-place: slice-floorplan
 	  $(SLICE_RESULTS)/3_place.odb)
 	$(SLICE_ORFS) run RUN_SCRIPT=$(abspath flow/common/check_placed.tcl) RUN_LOG_NAME_STEM=3_check
 
+slice-cts: slice-place
+	$(call slice_stage,cts,$(SLICE_STAMPS)/place $(SLICE_CTS_INPUTS),$(SLICE_ORFS) do-cts,$(SLICE_RESULTS)/4_cts.odb)
+
+slice-grt: slice-cts
+	$(call slice_stage,grt,$(SLICE_STAMPS)/cts $(SLICE_GRT_INPUTS),$(SLICE_ORFS) do-grt,$(SLICE_RESULTS)/5_1_grt.odb)
+
+slice-route: slice-grt
+	$(call slice_stage,route,$(SLICE_STAMPS)/grt $(SLICE_ROUTE_INPUTS),\
+	  $(SLICE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,$(SLICE_RESULTS)/5_route.odb)
+
+slice-final: slice-route
+	$(call slice_stage,final,$(SLICE_STAMPS)/route $(SLICE_FINAL_INPUTS),$(SLICE_ORFS) do-finish do-gds,\
+	  $(SLICE_RESULTS)/6_final.gds)
+
 # Each corner's view is written in a session of its own: with both corners loaded, the fast view
-# would get the slow clock-to-output and hide hold misses at the top.
+# would get the slow clock-to-output and hide hold misses at the top. The placed slice's views let
+# the top be placed early; the top is timed from its tree on against the final ones.
+SLICE_PLACE_ABSTRACT := $(SLICE_WORK)/abstract_place
 SLICE_ABSTRACT := $(SLICE_WORK)/abstract
-# The typical view is for sign-off's typical corner at the top; the flow itself times slow and fast.
-SLICE_VIEWS = $(foreach corner,slow typical fast,$(SLICE_ORFS) run RUN_SCRIPT=$(abspath flow/common/write_views.tcl) \
-  RUN_LOG_NAME_STEM=3_views_$(corner) CORNERS=$(corner) VIEW_SOURCE=3_place VIEW_DIR=$(SLICE_ABSTRACT) \
+slice_views = $(foreach corner,slow typical fast,$(SLICE_ORFS) run RUN_SCRIPT=$(abspath flow/common/write_views.tcl) \
+  RUN_LOG_NAME_STEM=$(1)_views_$(corner) CORNERS=$(corner) VIEW_SOURCE=$(1) VIEW_DIR=$(2) \
   TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' &&) true
 
-slice-abstract: slice-place
+slice-place-abstract: slice-place
+	@mkdir -p $(SLICE_PLACE_ABSTRACT)
+	$(call slice_stage,abstract_place,$(SLICE_STAMPS)/place constraints/fpi_slice.sdc flow/common/write_views.tcl,\
+	  $(call slice_views,3_place,$(SLICE_PLACE_ABSTRACT)),$(SLICE_PLACE_ABSTRACT)/fpi_slice_typical.lib)
+
+# Views of the slice with its tree but before routing, from which the top may start its own tree
+# while the slice routes (TOP_VIEWS_FROM=cts). Their insertion is an estimate from placement.
+SLICE_CTS_ABSTRACT := $(SLICE_WORK)/abstract_cts
+slice-cts-abstract: slice-cts
+	@mkdir -p $(SLICE_CTS_ABSTRACT)
+	$(call slice_stage,abstract_cts,$(SLICE_STAMPS)/cts constraints/fpi_slice.sdc flow/common/write_views.tcl,\
+	  $(call slice_views,4_cts,$(SLICE_CTS_ABSTRACT)),$(SLICE_CTS_ABSTRACT)/fpi_slice_typical.lib)
+
+slice-abstract: slice-final
 	@mkdir -p $(SLICE_ABSTRACT)
-	$(call slice_stage,abstract,$(SLICE_STAMPS)/place constraints/fpi_slice.sdc flow/common/write_views.tcl,\
-	  $(SLICE_VIEWS),$(SLICE_ABSTRACT)/fpi_slice_typical.lib)
+	$(call slice_stage,abstract,$(SLICE_STAMPS)/final constraints/fpi_slice.sdc flow/common/write_views.tcl,\
+	  $(call slice_views,6_final,$(SLICE_ABSTRACT)),$(SLICE_ABSTRACT)/fpi_slice_typical.lib)

@@ -4,6 +4,9 @@
 set ::clock_tree_built 1
 read_sdc $::env(CONSTRAINTS_FILE)
 estimate_parasitics -placement
+if {[info exists ::env(TREE_ADJUST_TCL)]} {
+  source $::env(TREE_ADJUST_TCL)
+}
 
 # TIMING REPAIR
 repair_timing_helper -setup

@@ -5,11 +5,29 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(VIEW_SOURCE).odb
 set ::timing_views 1
-read_sdc $::env(SDC_FILE)
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
-
 set corner [lindex $::env(CORNERS) 0]
+
+# A block with its tree is timed on that tree, with extracted parasitics once routed. A placed
+# block has an ideal clock.
+if {$::env(VIEW_SOURCE) ne "3_place"} {
+  set ::clock_tree_built 1
+}
+read_sdc $::env(SDC_FILE)
+set spef $::env(RESULTS_DIR)/$::env(VIEW_SOURCE).spef
+if {[file exists $spef]} {
+  read_spef $spef
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+}
+
+# The top balances its own registers against the slice's mean register arrival.
+set arrival [mean_clock_arrival clk $corner]
+set file [open $::env(VIEW_DIR)/$::env(DESIGN_NAME)_$corner.clock w]
+puts $file [format "%.1f" $arrival]
+close $file
+puts [format "Mean register clock arrival at %s: %.1f ps" $corner $arrival]
+
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -scene $corner $::env(VIEW_DIR)/$::env(DESIGN_NAME)_$corner.lib
 write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$::env(DESIGN_NAME).lef

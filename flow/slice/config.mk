@@ -39,12 +39,12 @@ export CORE_AREA = 1.08 1.08 118.584 85.32
 export POST_FLOORPLAN_TCL = $(COMMON_FLOW_DIR)/scan_replace.tcl
 export SCAN_EXCLUDE = *sync_stage*_q* *rst_stage*_q*
 export MACRO_PLACEMENT_TCL = $(SLICE_FLOW_DIR)/macros.tcl
-export MACRO_CHANNEL = 8.0
+export MACRO_CHANNEL = 10.0
 export POST_MACRO_PLACE_TCL = $(SLICE_FLOW_DIR)/pins.tcl
 export EAST_PIN_LAYERS = M4 M2
 
-# Rows stop 4 um short of a macro's side, so the pin channels between facing macros hold no cells.
-export MACRO_ROWS_HALO_X = 4.0
+# Rows stop 5 um short of a macro's side, so the 10 um pin channels between facing macros hold no cells.
+export MACRO_ROWS_HALO_X = 5.0
 export MACRO_ROWS_HALO_Y = 2.0
 export PDN_TCL = $(SLICE_FLOW_DIR)/pdn.tcl
 export STRAP_PITCH = 5.4
@@ -58,7 +58,5 @@ export SCAN_CHAINS = clk {0 1 2 3}
 export POST_RESIZE_TCL = $(COMMON_FLOW_DIR)/repair_setup.tcl
 export POST_DETAIL_PLACE_TCL = $(COMMON_FLOW_DIR)/connect_supplies.tcl
 
-# CLOCK TREE
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(COMMON_FLOW_DIR)/post_cts.tcl
-export CONSTRAINTS_FILE = $(SDC_FILE)
+# CLOCK TREE, ROUTING AND FINISH
+include $(SLICE_FLOW_DIR)/layout.mk

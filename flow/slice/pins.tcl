@@ -113,27 +113,19 @@ dict for {interface members} $east_pins {
 
 # TOKEN BUS
 # tok_in[i] on the north edge and tok_out[i] on the south edge share one x on M5, so that a column's
-# bus runs straight through its slices. The bus crosses the macro row over the back-to-back seam
-# nearest the centre, where M5 is free, and keeps clear of the supply straps.
+# bus runs straight through its slices. The bus runs down the strip between the macro row and the
+# spine edge, where every layer is open, clear of the supply straps. Over the macros, where only M5
+# is free, the global router put the bus on the blocked layers and did not converge.
 set centre [expr {([to_microns [$die xMin]] + [to_microns [$die xMax]]) / 2}]
-set seam {}
 set macros {}
+set row_end [$core xMin]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     lappend macros $inst
+    set row_end [expr {max($row_end, [[$inst getBBox] xMax])}]
   }
 }
-foreach left $macros {
-  foreach right $macros {
-    set x [to_microns [[$left getBBox] xMax]]
-    if {abs($x - [to_microns [[$right getBBox] xMin]]) < 0.1 && ($seam eq "" || abs($x - $centre) < abs($seam - $centre))} {
-      set seam $x
-    }
-  }
-}
-if {$seam eq ""} {
-  set seam $centre
-}
+set bus_centre [expr {([to_microns $row_end] + [to_microns [$core xMax]]) / 2}]
 
 set strap_pitch $::env(STRAP_PITCH)
 set strap_clearance [expr {$::env(STRAP_WIDTH) / 2 + 0.1}]
@@ -143,7 +135,7 @@ foreach x [tracks M5 X] {
   incr index
   set from_strap [expr {fmod(abs($x - $centre), $strap_pitch / 2)}]
   if {$index % 2 == 0 && min($from_strap, $strap_pitch / 2 - $from_strap) > $strap_clearance} {
-    lappend candidates [list [expr {abs($x - $seam)}] $x]
+    lappend candidates [list [expr {abs($x - $bus_centre)}] $x]
   }
 }
 set token_width [llength [get_ports tok_in*]]
@@ -193,8 +185,10 @@ set band_top [$core yMax]
 foreach inst $macros {
   set band_top [expr {min($band_top, [[$inst getBBox] yMin] - round($::env(MACRO_ROWS_HALO_Y) * $dbu))}]
 }
-set fence_left [expr {round(([lindex $columns 0] - 0.5) * $dbu)}]
-set fence_right [expr {round(([lindex $columns end] + 0.5) * $dbu)}]
+# Its sides lie on the site grid, since the legalizer lets a cell end on the next site edge.
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set fence_left [expr {[$core xMin] + int(ceil((([lindex $columns 0] - 0.5) * $dbu - [$core xMin]) / double($site_width))) * $site_width}]
+set fence_right [expr {[$core xMin] + int(floor((([lindex $columns end] + 0.5) * $dbu - [$core xMin]) / double($site_width))) * $site_width}]
 set fence_rows [expr {int(ceil(2.0 * $flop_area / ($fence_right - $fence_left) / $row_height))}]
 set fence_bottom [expr {[$core yMin] + (($band_top - [$core yMin]) / $row_height - $fence_rows) / 2 * $row_height}]
 set fence_top [expr {$fence_bottom + $fence_rows * $row_height}]

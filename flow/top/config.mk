@@ -55,15 +55,9 @@ export PRE_RESIZE_TCL = $(TOP_FLOW)/place_buffers.tcl
 export POST_RESIZE_TCL = $(COMMON_FLOW_DIR)/repair_setup.tcl
 export POST_DETAIL_PLACE_TCL = $(COMMON_FLOW_DIR)/connect_supplies.tcl
 
-# CLOCK TREE
-export PRE_CTS_TCL = $(TOP_FLOW)/htree.tcl
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(COMMON_FLOW_DIR)/post_cts.tcl
-export CONSTRAINTS_FILE = $(SDC_FILE)
-
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
-# FINAL REPORT
-export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/top_layer_rc.tcl
+# CLOCK TREE, ROUTING AND FINISH
+include $(TOP_FLOW)/layout.mk

@@ -124,7 +124,8 @@ foreach inst [$block getInsts] {
     lappend built_nets [[[$inst findITerm GCLK] getNet] getName]
   }
 }
-set ::env(CTS_ARGS) [list -clk_nets $built_nets -sink_clustering_enable -repair_clock_nets \
+# The tree builder splits -clk_nets at spaces, so the names go in as a plain string, not a Tcl list.
+set ::env(CTS_ARGS) [list -clk_nets [join $built_nets] -sink_clustering_enable -repair_clock_nets \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}]
 
 # ROUTING RULE

@@ -1,0 +1,30 @@
+# SIGN-OFF
+# make signoff builds both levels to GDS, runs the sign-off command on each and then the project's
+# own scripts. Every step runs even after a failure, and the target fails if any of them did.
+
+SIGNOFF_DIR := $(BUILD)/signoff
+SIGNOFF_THREADS ?= 8
+SIGNOFF_LOGS := $(SIGNOFF_DIR)/logs
+
+.PHONY: signoff signoff-slice signoff-top
+
+# $(1) level
+define signoff_level
+	@mkdir -p $(SIGNOFF_LOGS)
+	set -o pipefail; signoff run signoff/$(1).toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_DIR)/$(1) 2>&1 \
+	  | tee $(SIGNOFF_LOGS)/$(1).out
+endef
+
+signoff-slice: slice-abstract
+	$(call signoff_level,fpi_slice)
+
+signoff-top: top-final
+	$(call signoff_level,fpi_top)
+
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-slice || status=1; \
+	$(MAKE) --no-print-directory signoff-top || status=1; \
+	$(MAKE) --no-print-directory signoff-scripts || status=1; \
+	for level in fpi_slice fpi_top; do tail -n 1 $(SIGNOFF_LOGS)/$$level.out 2>/dev/null | sed "s/^/$$level: /"; done; \
+	exit $$status
