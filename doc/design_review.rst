@@ -117,7 +117,9 @@ First review of the plan
      - high
      - One shared fill bus with a valid per slice and one request bus per
        column joined row by row (see S7 for the recount).
-     - global route of ``fpi_top``, not run yet
+     - global route of ``fpi_top`` (runs/top_layout.rst): no overflow on
+       any layer, M3 and M5 at 50% and 48% of their tracks; the guide map
+       of the spine's south end is in the record
    * - R11
      - Hold buffers over 10% of the cell area with BUFx2 as the only delay
        cell, about 12% with the boundary margin, macro inputs, scan and the
@@ -125,7 +127,9 @@ First review of the plan
      - high
      - HB1xp67 to HB4xp67 freed for hold repair, macro clocks moved (see
        P5), the receiving side owns the boundary margin (see S5).
-     - hold-buffer area and flat timing scripts, not run yet
+     - hold repair on the slice's tree: 4.3% of cell area at a 5 ps
+       margin (runs/slice_layout.rst); the cell-mix and flat timing scripts
+       on the routed levels
    * - R12
      - IR share. A mesh with bumps 50 um apart dropped 2.7% at 1.6 W/mm2 fed
        at one point a bump and 1.3% fed across the pad, and the macro rows
@@ -188,7 +192,10 @@ Second review of the plan
      - medium
      - Fixed. An eight-entry hold buffer shared by both lanes. Only requests
        to the held bucket wait, and a lane stalls only when the buffer is
-       full or behind an older stalled request to its bucket (M1).
+       full or behind an older stalled request to its bucket (M1). Measured,
+       a held request also costs its lane about one cycle for the registered
+       hold mark. A hold release now stops the other head only when both
+       write the same distribution queue.
      - ``directed_hold``, ``workload`` (hits drawn evenly from the buckets
        the cache holds, fills in flight included, 1.987 requests per cycle,
        seed 10), ``workload_recent`` (hits concentrated on the 32 buckets
@@ -202,8 +209,11 @@ Second review of the plan
      - Fixed in the plan. The macro clock pins are taken one level up the
        tree, about 60 ps earlier than the registers that drive them, which
        moves 60 ps from the address setup to the read path (see S6).
-     - slice hold at FF and hold-buffer area script, not run yet (the clock
-       tree stage has not run)
+     - Built: each macro's clock pin is driven by a buffer of its own on the
+       ungated tree net that puts it about 60 ps ahead (53 to 65 ps at SS in
+       the slice's tree stage, runs/slice_layout.rst). Hold repair after the
+       tree found no macro input short. Hold at FF and the hold-cell share
+       come from sign-off and the cell-mix script.
 
 Review of the specification
 ===========================
@@ -273,7 +283,9 @@ Review of the specification
        spine adds about 30 ps, one HB4xp67 a bit, about 6 to 9%. The slice
        owns all 60 ps at its inputs (minimum input delay -0.050 ns), about
        8% of its placed cell area.
-     - hold-buffer area and flat timing scripts, not run yet
+     - hold repair on the slice's tree: 4.3% of cell area at a 5 ps
+       margin (runs/slice_layout.rst); the cell-mix and flat timing scripts
+       on the routed levels
    * - S6
      - The macro clock advance of P5 is an SS figure. At FF it is about
        33 ps, and the macro input hold needs 30 + d + 33 >= 50 + 10 + 3, so
@@ -295,7 +307,9 @@ Review of the specification
      - No change before the first global route of the top. The die width is
        held open to about 317 um (a 70 um strip with about 3,370 tracks) in
        case that route overflows at this cut.
-     - global route of ``fpi_top``, not run yet
+     - global route of ``fpi_top`` (runs/top_layout.rst): no overflow on
+       any layer, M3 and M5 at 50% and 48% of their tracks; the guide map
+       of the spine's south end is in the record
    * - S8
      - The spine stores about 12,000 flops: queues 3,104, response queues
        3,072, memory request merges 2,416, lock table 928, hold buffer 800,

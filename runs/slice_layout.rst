@@ -46,8 +46,25 @@ routing.
 Global route 2: wider channels
 ------------------------------
 
-The channels cleared, but the token bus still failed: 1,259 congested gcells at iteration 10,
-between y 70 and 85 um over ways 1 and 2. Routed alone, the 160 token nets gave 2,103 overflows
-on M2 to M4 and used almost no M5, so the global router did not take the one free layer over the
-macros. Moved to the strip between the macro row and the spine edge (x 98.8 to 116.0 um), where
-every layer is open, the token nets alone routed with no overflow.
+The token bus still failed: 1,259 congested gcells at iteration 10, most between y 70 and 85 um
+over ways 1 and 2, with 320 of them short of vertical capacity. Routed alone, the 160 token nets
+gave 2,103 overflows on M2 to M4 and used almost no M5, so the global router did not take the one
+free layer over the macros. We did not find why. Moved to the strip between the macro row and the
+spine edge (x 98.84 to 116.03 um), where every layer is open, the token nets alone routed with no
+overflow, and the whole placed slice routed globally with none (44 to 47% on M2 to M4, 20% on M5).
+
+Global route 3: hold cells beside the ports
+-------------------------------------------
+
+After the tree, the same slice had 2,414 congested gcells at iteration 5, at x 70 to 100 um and y
+40 to 60 um, where nets of way 3 and the tag macro detoured over the macros. Hold repair had added
+3,421 cells (349 um2), 534 of them fed straight from ports and most of them in the strip beside the
+tag macro, since every slice input needs about 85 ps of delay for its -50 ps hold budget. We cut the
+hold margin from 15 to 5 ps, which removed about 1,100 cells (6.4% to 4.3% of cell area), and gave
+M2 to M4 80% of their tracks in global routing.
+
+That left about 20 gcells one track over, beside the VSS strap column at x 78.7 um, and the router
+did not clear them. Between its rounds it drops the wide-spacing rule of one clock net and starts
+again, once for each of the 63 clock nets that have one, and after 40 minutes it was still at it.
+The clock nets now route at the default rule, and the router leaves the last overflow to detailed
+routing.
