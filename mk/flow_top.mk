@@ -35,7 +35,7 @@ TOP_PLACE_INPUTS := flow/top/config.mk flow/top/place_buffers.tcl flow/common/sc
 TOP_CTS_INPUTS = flow/top/layout.mk flow/top/htree.tcl flow/top/spine_balance.tcl flow/common/post_cts.tcl constraints/fpi_top.sdc $(TOP_FINAL_VIEWS)
 TOP_GRT_INPUTS := flow/top/layout.mk
 TOP_ROUTE_INPUTS := flow/top/layout.mk
-TOP_FINAL_INPUTS := flow/top/layout.mk flow/top/top_layer_rc.tcl
+TOP_FINAL_INPUTS := flow/top/layout.mk flow/top/top_layer_rc.tcl flow/common/unique_names.tcl
 TOP_SETTINGS = $(DONT_USE) $(TOP_THREADS) $(shell openroad -version) $(shell yosys -V)
 
 # A stage reruns when the content of its inputs, or the stamp of the stage before it, changes.

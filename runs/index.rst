@@ -3,8 +3,9 @@ Runs
 
 Every run that decided something has a record beside this table. Timing is at the slow corner (SS,
 0.63 V, 100 C) with 5% OCV, 10% derate on the macros and 35 ps of setup uncertainty, on ideal
-clocks before the clock tree. Hold is at the fast corner. Areas are placed standard cells without
-taps and fill, macros excluded.
+clocks before the clock tree and on the built tree after it. Figures of the flow are its own view,
+in which scan enable is free; sign-off holds it constant in each mode. Hold is at the fast corner.
+Areas are placed standard cells without taps and fill, macros excluded.
 
 .. list-table::
    :header-rows: 1
@@ -79,3 +80,73 @@ taps and fill, macros excluded.
      - not run
      - about 9,000 (spine)
      - top_placement.rst
+   * - top placement 3 (rows on a 2.16 um grid, die 307.314 x 367.2 um)
+     - fpi_top
+     - detailed placement
+     - +9.9
+     - 0
+     - not read
+     - not run
+     - not run
+     - not read
+     - top_layout.rst
+   * - slice layout 1 (8 um channels, token bus over the macros)
+     - fpi_slice
+     - global route, stopped
+     - +0.2 (tree)
+     - 0
+     - -6.9 (tree)
+     - 5,432 gcells at iteration 25
+     - not run
+     - not read
+     - slice_layout.rst
+   * - slice layout 2 (10 um channels)
+     - fpi_slice
+     - global route, stopped
+     - not read
+     - not read
+     - not read
+     - 1,259 gcells at iteration 10
+     - not run
+     - not read
+     - slice_layout.rst
+   * - slice layout 3 (token bus beside the spine edge)
+     - fpi_slice
+     - global route, stopped
+     - not read
+     - not read
+     - not read
+     - 2,414 gcells at iteration 5, then about 20
+     - not run
+     - not read
+     - slice_layout.rst
+   * - top placement 4 (distribution queue ports)
+     - fpi_top
+     - detailed placement
+     - +8.2
+     - 0
+     - not read
+     - not run
+     - not run
+     - not read
+     - top_layout.rst
+   * - slice layout 4 (routed, sign-off)
+     - fpi_slice
+     - GDS, sign-off
+     - -28.4 (sign-off)
+     - -0.25 (sign-off)
+     - -30.0 at FF (sign-off)
+     - 0
+     - 2 router markers
+     - 2,605
+     - slice_layout.rst
+   * - top layout 1 (against the slice's tree-stage views)
+     - fpi_top
+     - detailed route, not finished
+     - -91 (flow's view, scan enable free)
+     - not read
+     - +10 (flow's view)
+     - 0
+     - not finished
+     - not read
+     - top_layout.rst

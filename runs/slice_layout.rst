@@ -68,3 +68,49 @@ did not clear them. Between its rounds it drops the wide-spacing rule of one clo
 again, once for each of the 63 clock nets that have one, and after 40 minutes it was still at it.
 The clock nets now route at the default rule, and the router leaves the last overflow to detailed
 routing.
+
+Layout 4: routed slice
+----------------------
+
+With those settings the global route converged with no overflow (M2 to M4 at 45 to 49% of their
+tracks, M5 at 22%), and repair on the router's parasitics brought setup to +10 ps. Detailed routing
+ended with two markers, both at one M4 pin edge of way 3 (net2682). The macro clock buffers now
+have names of their own (macro_clock_buffer_*): the first routed run gave each buffer its output
+net's name, and sign-off could not read that netlist.
+
+Sign-off ran on the routed slice in both modes at all three corners. Bench, coverage, mutants,
+equivalence, LVS, DRC, grid, power, IR drop, clocks, constraints and crossings pass; the misses are
+in ``signoff/pending``. Gate simulation failed every run from its all-ones start: two assertions of
+the spine, simulated as RTL around the slice, fired at the first clock edge, before the registered
+reset had acted. They now wait for a first reset, a change that synthesis does not see, and gate
+simulation then passed all 24 runs on the synthesized and the routed netlist (``signoff run --only
+gatesim``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - routed slice
+   * - cells (standard, with taps, fill excluded)
+     - 16,653, 2,605 um2, 59% of the core with macros
+   * - SLVT share, hold cells (cell_mix.tcl)
+     - 10.5%; 2,329 cells, 9.1% of cell area
+   * - setup at SS, TT, FF (func)
+     - -28.4 ps (16 endpoints), +118.9 ps, +188.1 ps
+   * - hold at SS, TT, FF
+     - -12.8 ps, -18.5 ps, -30.0 ps (255 endpoints at FF)
+   * - clock insertion, skew, slew (sign-off)
+     - 294 ps, 72 ps, 44 ps
+   * - max slew
+     - 75 pins over 0.32 ns at SS, worst 0.407 ns
+   * - power at TT, IR drop
+     - 26.3 mW (22.2 mW in the macros), 0.72% (5.1 mV)
+   * - router markers
+     - 2 (Metal Spacing and end-of-line spacing on M4)
+
+The setup misses are long wires: the address of the far ways and the response data, whose extracted
+delay exceeds the router's estimate. The hold misses are scan inputs and the spine inputs at FF,
+where the tree stage repaired with a 5 ps margin on placement parasitics. Both, the slew misses and
+the two markers are left to an ECO on the routed database, which has not been written. The scan
+shift through the routed slice's netlist passes on all four chains (803, 803, 803 and 800 flops,
+``scripts/scan_shift.py`` with the slice as the top).

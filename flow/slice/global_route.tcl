@@ -19,8 +19,7 @@ foreach net [[ord::get_db_block] getNets] {
 set ::env(GLOBAL_ROUTE_ARGS) "-congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose"
 
 # REPAIR
-# Repair after global routing found hold short by up to 38 ps, worst at scan enable pins, which
-# sign-off holds constant in both modes. Its buffers made the incremental route overflow (GRT-0232),
-# which can't be left to detailed routing, so repair ends with the tree stage and sign-off judges
-# the routed slice.
-set ::env(SKIP_INCREMENTAL_REPAIR) 1
+# Repair after global routing fixes setup alone. Hold was repaired on the tree; here it found up to
+# 38 ps short, worst at scan enable pins, which sign-off holds constant, and its buffers made the
+# incremental route overflow (GRT-0232), which can't be left to detailed routing.
+set ::env(HOLD_SLACK_MARGIN) -1000

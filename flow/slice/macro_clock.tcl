@@ -56,7 +56,7 @@ foreach entry $::macro_clock_pins {
   set name [$macro getName]
   regsub -all {[^A-Za-z0-9_]} $name _ label
 
-  set buffer [odb::dbInst_create $block $master macro_clock_$label]
+  set buffer [odb::dbInst_create $block $master macro_clock_buffer_$label]
   $buffer setLocation [expr {$pin_x - [$master getWidth] / 2}] [expr {$pin_y - [$master getHeight] / 2}]
   $buffer setPlacementStatus PLACED
   set branch [odb::dbNet_create $block macro_clock_$label]

@@ -2,3 +2,6 @@
 # those of the kit's extraction rules.
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
+
+# NAMES
+source $::env(PROJECT_DIR)/flow/common/unique_names.tcl

@@ -118,8 +118,17 @@ module fpi_lock_table
     match_q <= match;
   end
 
+  // The check waits for a first reset, since registers may start at any value. The flag drives
+  // nothing else, so synthesis removes it.
+  logic reset_seen = 1'b0;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   for (genvar entry = 0; entry < LOCK_ENTRIES; entry++) begin : g_victim_check
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
       !(held_valid & held_victim_valid & valid_q[entry] & (bucket_q[entry] == held_victim_bucket)));
   end
 

@@ -139,8 +139,17 @@ module fpi_steering
                         & !(same_bucket & !older_pop);
   assign hold_wait = lane1_first ? {older_wait, younger_wait} : {younger_wait, older_wait};
 
+  // The check waits for a first reset, since registers may start at any value. The flag drives
+  // nothing else, so synthesis removes it.
+  logic reset_seen = 1'b0;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // A marked head never passes an older entry of its bucket: the mark waited for those.
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !((|(hold_write & blocked)) | (hold_write[younger] & same_bucket & !older_pop)));
 
   always_ff @(posedge clk) begin

@@ -9,8 +9,12 @@ at 900 MHz as two levels: the hardened slice `fpi_slice`, placed eight times, an
 
 ![fpi_top after placement: eight slices (abstracts) around the spine strip](doc/images/fpi_top_placed.png)
 
-The design is **not signed off**. Both levels are placed; clock trees, routing, GDS and the full
-`signoff` run have not been done yet.
+![fpi_slice routed: macro row along the north edge, M4 orange, M5 blue, the token bus at the spine edge](doc/images/fpi_slice_routed.png)
+
+The design is **not signed off**. The slice has been through clock tree, routing and GDS, and
+`signoff` ran on it with misses in setup, hold, slew and two router markers, listed in
+`signoff/pending`. The top has its H-tree and global route; its detailed routing, GDS, sign-off and
+the flat timing and clock scripts have not been run to the end. The RTL is frozen (see below).
 
 ## Targets and results
 
@@ -20,20 +24,28 @@ Figures below come from the runs named, whose records are in `runs/`.
 | --- | --- | --- | --- |
 | accepted requests per cycle, 90% hits, 100-cycle memory | at least 1.9 | 1.987 (1.893, not met, with hits on the last 32 misses) | `make sim`, bench `workload` (`workload_recent`, outside sign-off), seed 10 |
 | hit latency, handshake to handshake | at most 9 cycles | 9 | bench `uncontended` |
-| clk at SS, 0.63 V, 100 C, 5% OCV, 35 ps uncertainty | 1.111 ns, slack >= 0 | slice +52.8 ps, top +2.9 ps (placed, ideal clocks) | runs/slice_placement, runs/top_placement (run 2) |
-| placed slack within 5% of the period | -55.5 ps or better | met at both levels | as above |
-| SLVT share of cells | at most 28% | slice 12.2% (placed) | runs/slice_placement |
-| insertion delay, skew, tap spread | 595 ps, 100 ps, 20 ps | not built yet | |
-| hold on boundary paths at FF, hold buffers | met, under 10% of cell area | not built yet | |
-| static IR drop | 1.0% slice, 2.0% top | not run yet | |
-| slice cells | about 24,000 | 12,532 after synthesis, 13,644 placed | runs/trial_synthesis |
-| spine cells | about 16,000 | 47,540 in the top's synthesis (estimate 37,400 mapped) | runs/trial_synthesis |
-| slice outline | 1.4:1 at 54% | 119.664 x 86.4 um, 54% | runs/slice_placement |
-| die | about 320 x 385 um | 307.314 x 370.710 um | runs/top_placement |
+| clk at SS, 0.63 V, 100 C, 5% OCV, 35 ps uncertainty | 1.111 ns, slack >= 0 | slice -27.9 ps routed (flow's view, 6_finish report); top +8.2 ps placed | runs/slice_layout, runs/top_layout |
+| SLVT share of cells | at most 28% | slice 10.5% (routed) | `scripts/cell_mix.tcl` on the routed slice |
+| hold buffers | under 10% of cell area | slice 9.1% (2,329 cells, routed) | as above |
+| insertion delay, skew, tap spread | 595 ps, 100 ps, 20 ps | taps 233 ps, spine and slice registers about 491 ps at SS (tree stage, estimate); skew and tap spread not measured flat yet | runs/top_layout |
+| global route overflow | none | slice 0, top 0 | runs/slice_layout, runs/top_layout |
+| hold on boundary paths at FF, static IR drop | met, 3% per rail | see `signoff/pending` | sign-off |
+| slice cells | about 24,000 | 16,653 routed (12,532 after synthesis) | runs/slice_layout |
+| spine cells | about 16,000 | 47,540 in the top's synthesis | runs/trial_synthesis |
+| slice outline | 1.4:1 at 54% | 119.664 x 86.4 um, 54% placed | runs/slice_layout |
+| die | about 320 x 385 um | 307.314 x 367.2 um | runs/top_layout |
 
-`signoff run --only lock,design,bench` passes at both levels. Coverage passed at `fpi_top`.
-Mutants are open at both levels in the last CI trial (25 of 30 caught against 26).
-`signoff/pending` lists every known miss.
+`signoff run --only lock,design,bench,coverage,mutants` passes at both levels (top mutants 29 of
+30, slice 27 of 30). `signoff/pending` lists every known miss.
+
+## RTL freeze
+
+The RTL is frozen from this pass on. Later changes need a reason from a report, a review finding or
+a failing test. The slice outline is 119.664 x 86.4 um (1.385:1), with cells, taps and macros at
+54% of its core after placement; the die is 307.314 x 367.2 um, with the eight slices in two
+columns of four around a 60 um spine strip, 4.32 um between the rows of a column. The last change
+before the freeze gave each distribution queue its own write ports for the hold release and both
+request heads, from the stall counts of the throughput workload.
 
 ## Using it
 
@@ -43,11 +55,13 @@ with read_slang, Verilator, Icarus Verilog, KLayout, the ASAP7 kit with its fake
 
 | command | what it does |
 | --- | --- |
-| `make test` | what CI runs: `signoff run --only lock,design,bench,mutants` at both levels, the slice flow through placement, `signoff run --early` at both levels, the floorplan and scan target check, the four-state simulation |
+| `make test` | what CI runs: `signoff run --only lock,design,bench,coverage,mutants` at both levels, the slice flow through placement, `signoff run --early` at both levels, the top's synthesis, the floorplan and scan target check, the four-state simulation and the self-test of the project's sign-off scripts |
 | `make sim` | the twelve testbench runs on the RTL, then `workload` at seeds 13 to 15 and `workload_recent` at seeds 10 and 13 to 15 |
 | `make model` | the Murphi models of the protocol and the slice pipeline (outside CI) |
-| `make slice-place`, `make slice-abstract` | the slice through placement, and its LEF and Liberty views |
-| `make top-place` | the top through placement |
+| `make slice`, `make slice-abstract` | the slice to GDS, and its LEF, Liberty views and mean clock insertion |
+| `make top` | the top to GDS (`TOP_VIEWS_FROM=cts` times it against the slice's tree-stage views, so that both levels route at once) |
+| `make signoff` | both levels to GDS, `signoff run` on each, then `make signoff-scripts` |
+| `make signoff-scripts` | the project's own checks on the routed levels: flat timing with each slice copy's parasitics, clock insertion, skew and tap spread, SLVT share and hold-cell area, and a scan shift through all 36 chains |
 
 Stages rerun when the content of their inputs changes. `build/` holds every result and can be
 rebuilt from the committed files.
