@@ -74,3 +74,11 @@ figures, which have no overflow. The strip runs from x 123.7 to 183.7 um.
 
 After global routing, repair on the router's parasitics ended at -91 ps of setup on the same test
 paths and +10 ps of hold.
+
+Detailed route
+--------------
+
+Detailed routing ran at six threads beside the slice's runs. Its first pass took 56 minutes and
+left 32,403 markers, and the first repair pass brought them to 4,359. The run had not finished when
+this pass ended, so the top has no GDS, no sign-off run and no flat timing yet. Nothing about the
+top's timing after routing is known beyond the flow's estimates above.
