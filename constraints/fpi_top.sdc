@@ -71,7 +71,8 @@ set_output_delay {*}$clk_arrival -min 0 $scan_outputs
 
 # The scan enable is held low through functional operation and changes only while the tester switches
 # between shift and capture, with the clocks idle for more than a cycle around it. Its paths get two
-# cycles for setup, and hold stays on the launching edge.
+# cycles for setup, and hold stays on the launching edge. The testbench's scan enable check fails any
+# rising edge of clk that comes sooner than two periods less this input delay after a change.
 set_multicycle_path 2 -setup -from [get_ports scan_en]
 set_multicycle_path 1 -hold -from [get_ports scan_en]
 

@@ -46,6 +46,7 @@
       "rtl/top/fpi_top.sv",
       "tb/fpi_tb_pkg.sv",
       "tb/fpi_memory_model.sv",
+      "tb/fpi_scan_enable_check.sv",
       "tb/fpi_top_tb.sv"
     ],
     "instance": "dut.u_slice_w0",

@@ -50,6 +50,7 @@
     "files": [
       "tb/fpi_tb_pkg.sv",
       "tb/fpi_memory_model.sv",
+      "tb/fpi_scan_enable_check.sv",
       "tb/fpi_top_tb.sv"
     ],
     "inc": ["tb"],

@@ -138,6 +138,11 @@ chains are separate per clock domain: ``scan_in[4s+3:4s]`` and
 chains and bit 35 to its apb_pclk chain. In test mode both reset
 synchronizers pass their pins straight through.
 
+The tester must change scan_en and test_mode only while clk is stopped, and
+the next rising edge of clk must come at least 1.667 ns after the change. The
+functional constraints give the paths from scan_en two cycles for setup on
+that condition.
+
 Hand-off views
 ==============
 

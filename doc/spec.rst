@@ -832,8 +832,13 @@ link outputs come straight from registers, gated only by the reset. The
 memory link inputs and the request inputs go straight into registers.
 
 The scan ports in func take half the period of their clock, the default of
-the locked limits. In func scan_en is constant, so its setup paths are cut and
-its hold paths are kept.
+the locked limits. The tester changes scan_en only with the clocks stopped, so
+its paths get two clk cycles for setup and keep their hold check on the
+launching edge. The testbench's scan enable check fails a run in which a
+rising edge of clk comes less than 1.667 ns (two periods less the 0.5555 ns
+input delay) after a change of scan_en. The test scan_enable switches to shift
+and back in this way, and a run that moves scan_en with clk running must fail
+it (``make sim-scan-protocol``, in CI).
 
 rst_n is an asynchronous input. Its release is timed through the
 synchronizer as a clocked path. Its assertion path from the pin through the

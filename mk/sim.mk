@@ -12,7 +12,7 @@ SIM_TB = $(shell $(call SIM_JSON,d["bench"]["files"]))
 SIM_TB_TOP = $(shell $(call SIM_JSON,[d["bench"]["top"]]))
 SIM_MODELS := $(wildcard tb/models/*.sv)
 
-.PHONY: sim sim-build sim-fourstate
+.PHONY: sim sim-build sim-fourstate sim-scan-protocol sim-scan-protocol-selftest
 
 sim-build: $(SIM_DIR)/fpi_top_tb
 
@@ -22,11 +22,12 @@ $(SIM_DIR)/fpi_top_tb: $(SIM_DESIGN) $(SIM_RTL) $(SIM_TB) $(wildcard tb/*.svh) $
 	  --top-module $(SIM_TB_TOP) -Itb --Mdir $(SIM_DIR)/obj -o ../fpi_top_tb \
 	  $(SIM_MODELS) $(SIM_RTL) $(SIM_TB) > $(SIM_DIR)/build.log 2>&1 || (tail -30 $(SIM_DIR)/build.log; exit 1)
 
-# Runs beyond the sign-off list: more seeds of the workload, and workload_recent, which fails below 1.9
-# requests per cycle. It stays out of the sign-off list because a failing run stops coverage and mutants.
+# Runs beyond the sign-off list, which holds twelve: more seeds of the workload, scan_enable (the
+# tester's protocol behind the top's multicycle path from scan_en), and workload_recent, which fails
+# below 1.9 requests per cycle. A failing run in the sign-off list would stop coverage and mutants.
 SIM_MORE_RUNS := "+test=workload +seed=13" "+test=workload +seed=14" "+test=workload +seed=15" \
   "+test=workload_recent +seed=10" "+test=workload_recent +seed=13" "+test=workload_recent +seed=14" \
-  "+test=workload_recent +seed=15"
+  "+test=workload_recent +seed=15" "+test=scan_enable +seed=16"
 
 # Every run must end with BENCH PASS and print no BENCH FAIL.
 sim: $(SIM_DIR)/fpi_top_tb
@@ -43,6 +44,29 @@ sim: $(SIM_DIR)/fpi_top_tb
 	  fi; \
 	done < <($(call SIM_JSON,d["bench"]["plusargs"]); printf '%s\n' $(SIM_MORE_RUNS)); \
 	exit $$status
+
+# The scan enable check must pass the tester's protocol and reject a run that moves scan_en while clk
+# is running.
+sim-scan-protocol: $(SIM_DIR)/fpi_top_tb
+	@log=$(SIM_DIR)/scan_protocol.log; \
+	timeout 30 $(SIM_DIR)/fpi_top_tb +test=scan_enable +seed=16 +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1; \
+	if grep -q "BENCH FAIL" $$log || ! grep -qx "BENCH PASS" $$log; then \
+	  echo "FAIL  scan protocol run: $$(grep -m1 'BENCH FAIL' $$log)"; tail -5 $$log; exit 1; \
+	fi; \
+	echo "pass  scan protocol run: $$(grep 'scan_en changes checked' $$log)"
+	@$(MAKE) --no-print-directory sim-scan-protocol-selftest
+
+sim-scan-protocol-selftest: $(SIM_DIR)/fpi_top_tb
+	@log=$(SIM_DIR)/scan_protocol_selftest.log; \
+	timeout 30 $(SIM_DIR)/fpi_top_tb +test=scan_enable +seed=16 +scan_enable_violation +period_ns=$(SIM_PERIOD_NS) \
+	  > $$log 2>&1; \
+	if grep -q "^BENCH FAIL clk rose .* after scan_en changed" $$log; then \
+	  echo "pass  scan protocol self-test: $$(grep -m1 'BENCH FAIL' $$log)"; \
+	else \
+	  echo "FAIL  scan protocol self-test: no scan_en protocol failure in $$log"; \
+	  tail -5 $$log; \
+	  exit 1; \
+	fi
 
 # Four-state check of the control outputs after reset (Icarus).
 sim-fourstate:

@@ -18,13 +18,31 @@ module fpi_top_tb;
   logic apb_pclk = 1'b0;
   longint cycle = 0;
 
+  bit clk_hold = 1'b0;               // stop clk low at the end of the current cycle
+  bit clk_stopped = 1'b0;
+
   task automatic run_clk();
     real high = $floor(clk_period * 500.0 + 0.5) / 1000.0;
     real low = clk_period - high;
     forever begin
+      if (clk_hold) begin
+        clk_stopped = 1'b1;
+        wait (!clk_hold);
+        clk_stopped = 1'b0;
+      end
       #(low) clk = 1'b1;
       #(high) clk = 1'b0;
     end
+  endtask
+
+  task automatic stop_clk();
+    clk_hold = 1'b1;
+    wait (clk_stopped);
+  endtask
+
+  task automatic start_clk();
+    clk_hold = 1'b0;
+    wait (!clk_stopped);
   endtask
 
   task automatic run_apb_pclk();
@@ -123,6 +141,12 @@ module fpi_top_tb;
     .mem_fill_valid (mem_fill_valid),
     .mem_fill_ready (mem_fill_ready),
     .mem_fill_data  (mem_fill_data)
+  );
+
+  fpi_scan_enable_check u_scan_enable_check (
+    .clk       (clk),
+    .scan_en   (scan_en),
+    .period_ns (clk_period)
   );
 
   // SCOREBOARD STATE
@@ -739,6 +763,7 @@ module fpi_top_tb;
              u_memory.writes);
     $display("responses: %0d MISS, %0d HIT, %0d INSERTED, %0d EXISTS", status_count[STATUS_MISS],
              status_count[STATUS_HIT], status_count[STATUS_INSERTED], status_count[STATUS_EXISTS]);
+    $display("%0d scan_en changes checked", u_scan_enable_check.changes_checked);
     if (!failed) begin
       $display("BENCH PASS");
     end

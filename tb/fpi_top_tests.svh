@@ -1707,6 +1707,61 @@
     finish_with_flush("resets");
   endtask
 
+  // SCAN ENABLE
+  // The tester moves scan_en and test_mode only with clk stopped, and keeps clk stopped for three periods on
+  // each side of the change. +scan_enable_violation moves them at a falling edge of a running clk instead,
+  // which the scan enable check must reject.
+  task automatic scan_mode_step(logic level, bit violation);
+    if (violation) begin
+      wait_cycles(1);
+      scan_en = level;
+      test_mode = level;
+      return;
+    end
+    stop_clk();
+    #(3.0 * clk_period);
+    scan_en = level;
+    test_mode = level;
+    #(3.0 * clk_period);
+    start_clk();
+  endtask
+
+  task automatic test_scan_enable();
+    bit violation = $test$plusargs("scan_enable_violation");
+    software_start();
+    make_pool(16, 8, 4);
+    generating = 1'b1;
+    wait_cycles(300);
+    stop_traffic();
+
+    // shift with the ports quiet
+    // Shift opens every clock gate, so the gated registers lose their state until the reset below.
+    drain();
+    rsp_ready_percent = '{0, 0};
+    u_memory.link_stalled = 1'b1;
+    scan_mode_step(1'b1, violation);
+    wait_cycles(40);
+    scan_mode_step(1'b0, violation);
+    wait_cycles(8);
+
+    // reset, then traffic again
+    fork
+      pulse_reset(CLK_DOMAIN, RESET_NS);
+      pulse_reset(APB_DOMAIN, RESET_NS);
+    join
+    u_memory.link_stalled = 1'b0;
+    no_backpressure();
+    software_start();
+    generating = 1'b1;
+    wait_cycles(300);
+    finish_with_flush("scan enable");
+
+    if (u_scan_enable_check.changes_checked < 2) begin
+      bench_fail($sformatf("the scan enable check saw %0d scan_en changes, expected 2",
+                           u_scan_enable_check.changes_checked));
+    end
+  endtask
+
   task automatic run_test();
     fork
       run_generator();
@@ -1724,6 +1779,7 @@
       "workload_recent": test_workload("recent");
       "workload_inserts": test_workload("inserts");
       "uncontended": test_uncontended();
+      "scan_enable": test_scan_enable();
       default: bench_fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
