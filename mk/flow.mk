@@ -46,9 +46,9 @@ define slice_stage
 endef
 
 .PHONY: slice slice-synth slice-floorplan slice-place slice-cts slice-grt slice-route slice-final slice-abstract \
-  slice-place-abstract slice-cts-abstract
+  slice-place-abstract slice-cts-abstract slice-eco
 
-slice: slice-final
+slice: slice-abstract
 
 slice-synth:
 	$(call slice_stage,synth,$(SLICE_SYNTH_INPUTS),$(SLICE_ORFS) do-yosys-canonicalize do-yosys do-1_synth,\
@@ -77,12 +77,25 @@ slice-final: slice-route
 	$(call slice_stage,final,$(SLICE_STAMPS)/route $(SLICE_FINAL_INPUTS),$(SLICE_ORFS) do-finish do-gds,\
 	  $(SLICE_RESULTS)/6_final.gds)
 
+# The ECO repairs the routed database against its extracted wires and routes the nets that it
+# touched (flow/slice/eco.tcl). Its result, in the variant eco, is the slice that is signed off and
+# placed at the top.
+SLICE_ECO_RESULTS := $(SLICE_WORK)/results/asap7/fpi_slice/eco
+SLICE_ECO_INPUTS := flow/slice/layout.mk flow/slice/eco.tcl constraints/fpi_slice.sdc
+SLICE_ECO_ORFS = $(SLICE_ORFS) FLOW_VARIANT=eco
+slice-eco: slice-final
+	$(call slice_stage,eco,$(SLICE_STAMPS)/final $(SLICE_ECO_INPUTS),\
+	  $(SLICE_ECO_ORFS) run RUN_SCRIPT=$(abspath flow/slice/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco \
+	    CORNERS='slow typical fast' TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' \
+	    ECO_BASE=$(SLICE_RESULTS) ECO_BASE_DRC=$(SLICE_WORK)/reports/asap7/fpi_slice/base/5_route_drc.rpt && \
+	  $(SLICE_ECO_ORFS) do-6_final.sdc do-6_report do-gds,$(SLICE_ECO_RESULTS)/6_final.gds)
+
 # Each corner's view is written in a session of its own: with both corners loaded, the fast view
 # would get the slow clock-to-output and hide hold misses at the top. The placed slice's views let
 # the top be placed early; the top is timed from its tree on against the final ones.
 SLICE_PLACE_ABSTRACT := $(SLICE_WORK)/abstract_place
 SLICE_ABSTRACT := $(SLICE_WORK)/abstract
-slice_views = $(foreach corner,slow typical fast,$(SLICE_ORFS) run RUN_SCRIPT=$(abspath flow/common/write_views.tcl) \
+slice_views = $(foreach corner,slow typical fast,$(SLICE_ORFS) $(3) run RUN_SCRIPT=$(abspath flow/common/write_views.tcl) \
   RUN_LOG_NAME_STEM=$(1)_views_$(corner) CORNERS=$(corner) VIEW_SOURCE=$(1) VIEW_DIR=$(2) \
   TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' &&) true
 
@@ -99,7 +112,7 @@ slice-cts-abstract: slice-cts
 	$(call slice_stage,abstract_cts,$(SLICE_STAMPS)/cts constraints/fpi_slice.sdc flow/common/write_views.tcl,\
 	  $(call slice_views,4_cts,$(SLICE_CTS_ABSTRACT)),$(SLICE_CTS_ABSTRACT)/fpi_slice_typical.lib)
 
-slice-abstract: slice-final
+slice-abstract: slice-eco
 	@mkdir -p $(SLICE_ABSTRACT)
-	$(call slice_stage,abstract,$(SLICE_STAMPS)/final constraints/fpi_slice.sdc flow/common/write_views.tcl,\
-	  $(call slice_views,6_final,$(SLICE_ABSTRACT)),$(SLICE_ABSTRACT)/fpi_slice_typical.lib)
+	$(call slice_stage,abstract,$(SLICE_STAMPS)/eco constraints/fpi_slice.sdc flow/common/write_views.tcl,\
+	  $(call slice_views,6_final,$(SLICE_ABSTRACT),FLOW_VARIANT=eco),$(SLICE_ABSTRACT)/fpi_slice_typical.lib)

@@ -19,7 +19,7 @@ TOP_FINAL_VIEWS = $(call slice_views_of,$(TOP_TIMING_ABSTRACT)) $(TOP_TIMING_ABS
 
 # The cell bars and tool paths are the slice flow's (mk/flow.mk).
 top_orfs = $(MAKE) -j1 -C $(FLOW_HOME) --no-print-directory DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) \
-  NUM_CORES=$(TOP_THREADS) SLICE_ABSTRACT=$(abspath $(1)) SLICE_GDS=$(SLICE_RESULTS)/6_final.gds $(ORFS_TOOLS) \
+  NUM_CORES=$(TOP_THREADS) SLICE_ABSTRACT=$(abspath $(1)) SLICE_GDS=$(SLICE_ECO_RESULTS)/6_final.gds $(ORFS_TOOLS) \
   DONT_USE_CELLS="$(or $(DONT_USE),$(error DONT_USE is not set))" \
   $(if $(TOP_VERILOG),VERILOG_FILES="$(abspath $(TOP_VERILOG))")
 TOP_ORFS = $(call top_orfs,$(SLICE_PLACE_ABSTRACT))
@@ -72,8 +72,8 @@ top-route: top-grt
 	$(call top_stage,route,$(TOP_STAMPS)/grt $(TOP_ROUTE_INPUTS),\
 	  $(TOP_ORFS_FINAL) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,5_route.odb)
 
-top-final: top-route slice-final
-	$(call top_stage,final,$(TOP_STAMPS)/route $(TOP_FINAL_INPUTS) $(SLICE_RESULTS)/6_final.gds,$(TOP_ORFS_FINAL) do-finish do-gds,6_final.gds)
+top-final: top-route slice-eco
+	$(call top_stage,final,$(TOP_STAMPS)/route $(TOP_FINAL_INPUTS) $(SLICE_ECO_RESULTS)/6_final.gds,$(TOP_ORFS_FINAL) do-finish do-gds,6_final.gds)
 
 # Bump feed points for the IR-drop analysis, as the [power] table of the top's sign-off configuration.
 top-power-sources: top-floorplan

@@ -13,8 +13,8 @@ model = ["tb/models/fakeram7_256x32.sv"]
 # IMPLEMENTATION
 [files]
 synth = "build/fpi_slice/results/asap7/fpi_slice/base/1_2_yosys.v"
-odb = "build/fpi_slice/results/asap7/fpi_slice/base/6_final.odb"
-gds = "build/fpi_slice/results/asap7/fpi_slice/base/6_final.gds"
+odb = "build/fpi_slice/results/asap7/fpi_slice/eco/6_final.odb"
+gds = "build/fpi_slice/results/asap7/fpi_slice/eco/6_final.gds"
 
 # PORT BUDGETS
 # One set for all eight placements, from the mean clock arrival at the registers. The token stage
@@ -53,3 +53,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain ones after the floorplan, and the chains are stitched after global placement"
+
+# ECO
+# The signed-off slice is the base route with timing repair only (flow/slice/eco.tcl).
+[frozen]
+start = "build/fpi_slice/results/asap7/fpi_slice/base/6_final.odb"
+keep = ["logic", "pins", "outline"]
