@@ -119,7 +119,8 @@ First review of the plan
        column joined row by row (see S7 for the recount).
      - global route of ``fpi_top`` (runs/top_layout.rst): no overflow on
        any layer, M3 and M5 at 50% and 48% of their tracks; the guide map
-       of the spine's south end is in the record
+       of the spine's south end is in the record; detailed routing ended
+       with no marker
    * - R11
      - Hold buffers over 10% of the cell area with BUFx2 as the only delay
        cell, about 12% with the boundary margin, macro inputs, scan and the
@@ -127,9 +128,9 @@ First review of the plan
      - high
      - HB1xp67 to HB4xp67 freed for hold repair, macro clocks moved (see
        P5), the receiving side owns the boundary margin (see S5).
-     - hold repair on the slice's tree: 4.3% of cell area at a 5 ps
-       margin (runs/slice_layout.rst); the cell-mix and flat timing scripts
-       on the routed levels
+     - ``make cell-mix`` on both routed levels: hold cells are 9.52% of the
+       assembled cell area (slice 10.25% after its ECO, top 8.00%);
+       ``make flat-timing`` meets hold on every boundary path at FF
    * - R12
      - IR share. A mesh with bumps 50 um apart dropped 2.7% at 1.6 W/mm2 fed
        at one point a bump and 1.3% fed across the pad, and the macro rows
@@ -137,14 +138,17 @@ First review of the plan
      - medium
      - 1.0% in the slice and 2.0% at the top, each bump given as several
        points across its pad (see S11).
-     - IR check at both levels, not run yet
+     - IR check at both levels: the slice drops 0.72%, the top 10.3% in
+       the rows along the die edges that its straps do not reach (listed
+       in ``signoff/pending``)
    * - R13
      - The spine's south edge held about 707 pins against 625 slots on M5 at
        two tracks.
      - medium
      - The pins go on M5 and M7 and may spread under the inner halves of the
        columns.
-     - floorplan check (pin sides and layers), global route of ``fpi_top``, not run yet
+     - floorplan check (pin sides and layers), global and detailed route of
+       ``fpi_top`` with no overflow and no marker
 
 Second review of the plan
 =========================
@@ -283,9 +287,9 @@ Review of the specification
        spine adds about 30 ps, one HB4xp67 a bit, about 6 to 9%. The slice
        owns all 60 ps at its inputs (minimum input delay -0.050 ns), about
        8% of its placed cell area.
-     - hold repair on the slice's tree: 4.3% of cell area at a 5 ps
-       margin (runs/slice_layout.rst); the cell-mix and flat timing scripts
-       on the routed levels
+     - ``make cell-mix`` on both routed levels: hold cells are 9.52% of the
+       assembled cell area (slice 10.25% after its ECO, top 8.00%);
+       ``make flat-timing`` meets hold on every boundary path at FF
    * - S6
      - The macro clock advance of P5 is an SS figure. At FF it is about
        33 ps, and the macro input hold needs 30 + d + 33 >= 50 + 10 + 3, so
@@ -309,7 +313,8 @@ Review of the specification
        case that route overflows at this cut.
      - global route of ``fpi_top`` (runs/top_layout.rst): no overflow on
        any layer, M3 and M5 at 50% and 48% of their tracks; the guide map
-       of the spine's south end is in the record
+       of the spine's south end is in the record; detailed routing ended
+       with no marker
    * - S8
      - The spine stores about 12,000 flops: queues 3,104, response queues
        3,072, memory request merges 2,416, lock table 928, hold buffer 800,
@@ -351,7 +356,9 @@ Review of the specification
      - None yet. A 50 um bump cell covers at most 42 um of a macro row, so
        about 2.0% is expected. The top's ir check decides and the share is
        not raised.
-     - IR check of ``fpi_top``, not run yet
+     - IR check of ``fpi_top``: the spine strip drops at most 0.6% and the
+       die-edge rows 10.3%, a gap in the grid; the top's analysis holds no
+       cell over the slices, whose own run drops 0.72%
    * - S12
      - Scan chains are unbalanced. The three spine clk chains hold about
        4,000 flops each and the slice chains about 825, so the spine sets a

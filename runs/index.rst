@@ -142,11 +142,41 @@ Areas are placed standard cells without taps and fill, macros excluded.
      - slice_layout.rst
    * - top layout 1 (against the slice's tree-stage views)
      - fpi_top
-     - detailed route, not finished
-     - -91 (flow's view, scan enable free)
+     - GDS, sign-off without DRC and mutants in the first run
+     - -127.3 (sign-off)
      - not read
-     - +10 (flow's view)
+     - +2.4 at FF (sign-off)
      - 0
-     - not finished
-     - not read
+     - 0 router markers
+     - 10,166 (spine)
      - top_layout.rst
+   * - slice ECO round 1 (stock repair, full reroute)
+     - fpi_slice
+     - GDS, sign-off timing only
+     - -153.8 (sign-off)
+     - not read
+     - -30.9 at FF (sign-off)
+     - 0
+     - 0
+     - not read
+     - slice_layout.rst
+   * - slice ECO round 2 (own delay cells, nets rerouted in place)
+     - fpi_slice
+     - GDS, sign-off timing only
+     - -117.9 (sign-off)
+     - not read
+     - -1.5 at FF (sign-off)
+     - n/a
+     - 2 router markers
+     - not read
+     - slice_layout.rst
+   * - slice ECO round 3 (kept)
+     - fpi_slice
+     - GDS, sign-off
+     - -48.4 (sign-off)
+     - -0.84 (sign-off)
+     - -34.7 at FF (sign-off)
+     - n/a
+     - 2 router markers
+     - 2,641
+     - slice_layout.rst

@@ -78,7 +78,66 @@ paths and +10 ps of hold.
 Detailed route
 --------------
 
-Detailed routing ran at six threads beside the slice's runs. Its first pass took 56 minutes and
-left 32,403 markers, and the first repair pass brought them to 4,359. The run had not finished when
-this pass ended, so the top has no GDS, no sign-off run and no flat timing yet. Nothing about the
-top's timing after routing is known beyond the flow's estimates above.
+Detailed routing ran at six threads from the global route above and finished in 2 h 44 min with no
+marker (32,403, 4,359, 3,307, 102, 2, 2 and 0 after its passes; peak 26.8 GB). The final report,
+fill and the GDS with the slice's merged in took 7 minutes more. The layout was built from the
+top's synthesis made before two spine assertions were changed to wait for a first reset, a change
+that synthesis does not see. The make stages hash their inputs, so the top's stages count as stale
+against the committed RTL and rerun from synthesis. Sign-off's equivalence check compares this
+layout with the synthesis of the committed RTL and passes.
+
+.. image:: ../doc/images/fpi_top_routed.png
+   :width: 60%
+
+The picture is the flow's own view of the routed top (``make top``, final report).
+
+Sign-off and the project's scripts
+----------------------------------
+
+``signoff run`` on the routed top was split in two, because DRC takes most of a run at this size:
+every check but the function checks and DRC first (build/signoff/fpi_top), then those
+(build/signoff/fpi_top_rest). The slice's views are the final ones of its ECO; the top's own tree
+and repair had used the tree-stage views. Equivalence, RTL, LVS, routing, grid, placement,
+crossings, constraints, exceptions, bench, coverage and gate simulation (24 of 24 runs) pass.
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.12725 ns, scan_in[19] to u_slice_e0/scan_in[3]; 278 of 44391 endpoints miss
+   fail port_skew/func/SS/clk: 0.11894 ns (at most 0.05555); 1676 of 13180 port registers over
+   fail drop/VDD: 10.342 % (at most 2), 72.4 mV at output1533 (102.681, 1.35)
+   fail levels fpi_slice: no run of its own has judged this GDS
+   figures: hold_slack_ns=0.002438 power_mw=13.739 cell_area_um2=10166
+
+Hold passes at every corner, with the slices timed by their views. The setup misses are the scan
+inputs of the slices in func: each runs from its south port to its slice through a single BUFx12f
+(52 fF, 0.52 ns of slew at the slice pin). The drop sits in the rows along the south and north die
+edges outside the spine strip, which only the M1 rails feed; the strip itself drops at most 0.6%.
+
+Flat timing (``make flat-timing``) reads both levels' final netlists with each slice copy's own
+parasitics. Every boundary path meets hold at FF (at least +1.7 ps, spine to u_slice_w2), so the
+views did not hide a hold miss. Setup fails where the views were too kind: the fill bus reaches
+``install_data`` of the northern slices 161 ps late at SS (w0) and 143 ps (e0), a path that the
+slice's 0.45 ns input budget does not cover once the spine's wire is extracted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (SS unless stated)
+     - measured
+     - limit
+   * - insertion, latest register
+     - 627.9 ps (spine), 614.7 ps (slices)
+     - 595 ps
+   * - register skew across both levels
+     - 206.2 ps, 178.0 ps at FF
+     - 100 ps
+   * - slice taps
+     - 254.3 to 277.3 ps (23.0 ps spread)
+     - 20 ps spread
+   * - SLVT share, hold-cell area (assembled)
+     - 9.61%, 9.52%
+     - 28%, 10%
+
+The routed taps arrive 20 to 45 ps later than the tree stage's estimate of 233 ps, and the spine's
+registers spread from 422 to 628 ps, so both the insertion and the skew limits need a new balance
+of the spine tree against the routed H-tree. None of these misses was repaired in this pass.

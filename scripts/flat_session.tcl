@@ -40,8 +40,8 @@ set kit_corner [dict get $kit_corner_of $corner]
 # INPUT FILES
 set slice_netlist [existing $slice_signoff/layout/final.v]
 set top_netlist [existing $top_signoff/layout/final.v]
-set slice_spef [existing $slice_signoff/parasitics/$corner.spef]
-set top_spef [existing $top_signoff/parasitics/$corner.spef]
+set slice_spef [existing $slice_signoff/parasitics/$kit_corner.spef]
+set top_spef [existing $top_signoff/parasitics/$kit_corner.spef]
 set sdc [existing [expr {[info exists ::env(FLAT_SDC)] ? $::env(FLAT_SDC) : "$project_root/[dict get $sdc_of_mode $mode]"}]]
 
 # LIBERTY
