@@ -247,7 +247,9 @@ Review of the specification
        close. The slices take theirs through two registers. Open for the
        APB domain, whose flops still take their reset from the synchronizer
        that gates ``apb_pready``.
-     - ``directed_resets``, top timing with the constraint, not run yet
+     - ``directed_resets``; the top's sign-off passes constrained and
+       exceptions with the constraint, and the slack of the assertion path
+       itself was not read
    * - S2
      - ``DRAIN`` cleared during a flush. An insert reaches a set after the
        flush has read it for the writeback and before it writes the tag word
@@ -299,7 +301,10 @@ Review of the specification
      - The 60 ps advance at SS is kept, so the macro pins stay inside the
        skew budget, and hold repair may add one HB1xp67 per macro input (338
        a slice, about 20 um2).
-     - slice hold at FF and hold-buffer area script, not run yet
+     - slice sign-off after the ECO: hold at FF fails by 34.7 ps, its five
+       worst paths ending at registers behind spine inputs (the other 37
+       endpoints were not read for macro pins); hold cells are 10.25% of
+       the slice's cell area (``make cell-mix``)
    * - S7
      - The busiest spine cut is below the north row. The per-slice buses of
        the three lower rows, the column request buses, the fill bus and the
@@ -365,7 +370,8 @@ Review of the specification
        shift time five times that of the slices.
      - low
      - None, the 36 scan ports are fixed and the cost is test time only.
-     - scan shift simulation through every chain, not run yet
+     - ``make scan-shift`` on the final netlists: all 36 chains shift (spine
+       clk chains of 4,393 flops, slice chains of 800 to 803)
    * - S13
      - An APB access during rst_n cannot end in the next apb_pclk cycle. The
        APB side learns of the clk side's reset through a two-flop

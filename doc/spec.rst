@@ -506,10 +506,11 @@ slice has its ports on the edge that faces the spine. Slice s is
      - Figure
    * - cells
      - 13,644 and 924 taps, 3,209 flops placed (slice placement run 3);
-       16,653 routed with the tree and hold cells (slice layout 4)
+       16,653 routed with the tree and hold cells (slice layout 4), 17,124
+       after the ECO (round 3)
    * - cell area
      - 2,176 um2 placed (slice placement run 3), 2,605 um2 routed (slice
-       layout 4)
+       layout 4), 2,641 um2 after the ECO (sign-off run of round 3)
    * - macro area
      - 4 x 702.24 + 351.12 = 3,160 um2 (``fakeram_256x64`` is 16.72 x 42 um,
        ``fakeram7_256x32`` 8.36 x 42 um)

@@ -141,3 +141,21 @@ slice's 0.45 ns input budget does not cover once the spine's wire is extracted.
 The routed taps arrive 20 to 45 ps later than the tree stage's estimate of 233 ps, and the spine's
 registers spread from 422 to 628 ps, so both the insertion and the skew limits need a new balance
 of the spine tree against the routed H-tree. None of these misses was repaired in this pass.
+
+DRC (second run, 230 of the 1,147 windows that the deck samples) finds 847 markers on the H-tree
+trunk at the die's centre line: the tree's non-default rule doubles the width on M6 and M7 to
+0.064 um, and the kit forbids a width that is an even multiple of the minimum (M6.W.3, M7.W.3),
+and the merged trunk shapes exceed the largest vertical M6 width (M6.W.2). The rule must change
+and the tree and routing run again. Mutants pass there, as do the bench and coverage.
+
+``make scan-shift`` shifted a random pattern through all 36 chains of the final netlists of both
+levels (38,910 flops, 4,457 shift cycles, Icarus with the kit's cell models, about 55 minutes on
+one core): every chain traced and shifted.
+
+.. code-block:: text
+
+      0    803        0  u_slice_w0 scan_in[0] to scan_out[0] (803 flops)
+     32   4393        0  spine
+     35     59        0  spine
+   4457 shift cycles, chains of 59 to 4393 flops, 38910 flops in all
+   SCAN SHIFT PASS: 36 of 36 chains traced and shifted

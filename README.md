@@ -16,7 +16,7 @@ both modes at every corner, and the project's own scripts have run on the assemb
 miss is listed in `signoff/pending` with its figure. The slice misses setup on its token inputs
 (-48.4 ps) and hold at FF (-34.7 ps) after an ECO on the routed database. The top misses setup on
 the scan inputs of the slices in func, port skew of its own tree, and IR drop in the rows along the
-die edges (10.3%). Flat timing across both levels finds the fill bus to the northern slices
+die edges (10.3%), and its H-tree breaks the M6 and M7 width rules. Flat timing across both levels finds the fill bus to the northern slices
 161 ps short at SS, and the clock figures miss insertion (628 ps), skew (206 ps) and tap spread
 (23 ps). The RTL is frozen (see below).
 
@@ -35,7 +35,7 @@ Figures below come from the runs named, whose records are in `runs/`.
 | insertion delay, skew, tap spread at SS | 595 ps, 100 ps, 20 ps | 627.9 ps, 206.2 ps, 23.0 ps | `make clock-figures` |
 | global route overflow, router markers | none | slice 0 and 2, top 0 and 0 | runs/slice_layout, runs/top_layout |
 | static IR drop | slice 1%, top 2% | slice 0.72%, top 10.3% (die-edge rows) | sign-off |
-| scan shift through every chain | all 36 pass | see runs/top_layout | `make scan-shift` |
+| scan shift through every chain | all 36 pass | 36 of 36 (38,910 flops) | `make scan-shift` |
 | slice cells | about 24,000 | 17,124 after the ECO (12,532 after synthesis) | runs/slice_layout |
 | spine cells | about 16,000 | 63,069 routed, taps and fill excluded (52,374 in the top's synthesis) | `make cell-mix` |
 | slice outline | 1.4:1 at 54% | 119.664 x 86.4 um, 54% placed | runs/slice_layout |
