@@ -43,12 +43,14 @@ Ports of fpi_top
      - in
      - 36
      - clk, apb_pclk
-     - scan chain inputs, bits 0 to 34 on clk, bit 35 on apb_pclk
+     - scan chain inputs, bits 0 to 34 on clk, bit 35 on apb_pclk, bits 0
+       to 31 ignored while ``test_mode`` is 0
    * - ``scan_out``
      - out
      - 36
      - clk, apb_pclk
-     - scan chain outputs, as ``scan_in``
+     - scan chain outputs, as ``scan_in``, bits 0 to 31 held at 0 while
+       ``test_mode`` is 0, bits 32 to 35 at 0 in the RTL
    * - ``req0_valid``, ``req1_valid``
      - in
      - 1

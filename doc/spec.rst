@@ -145,7 +145,7 @@ Units
      - a request bus per column joined by each row through a 2:1 merge with a
        one-entry register, 2:1 round-robin arbiter between the columns, link
        request register, in-order table of 32 outstanding reads, one shared
-       256-bit fill bus
+       256-bit fill bus with a register for each row of slices
    * - registers
      - top, south
      - identification, control, status, ``EPOCH_FLOOR`` and counters in the
@@ -208,10 +208,73 @@ after it arrives. The install writes all five macros in one cycle, never waits
 behind a request and is not bypassed, and the slice unlocks the fill's lock
 entry one cycle later. The memory unit frees a victim's entry one cycle after
 the writeback's link handshake. A lock entry freed in a cycle still holds an
-insert checked in that cycle. The fill register of the memory unit drives the
-shared fill bus directly. The in-order table of outstanding reads needs 32
+insert checked in that cycle. The in-order table of outstanding reads needs 32
 entries at most, whatever ``MISS_TRACK_DEPTH`` is, and needs no full check,
 because every outstanding read holds a lock entry.
+
+Fill path
+---------
+
+The fill register of the memory unit drives one 256-bit fill bus up the spine,
+and each row of slices takes it through a register of its own beside the row
+(``g_fill_row`` in ``fpi_top``). Row r serves ``u_slice_w<r>`` and
+``u_slice_e<r>``. Its register holds ``fill_valid`` of its two slices
+(``fill_row_valid``) and one copy of ``fill_entry`` and ``fill_data``
+(``fill_row_entry``, ``fill_row_data``). The valid bits take the spine's
+synchronous reset like the request row registers, and the entry and data
+bits have no reset and load through a clock gate on either valid. We added
+the stage because the bus runs about 330 um from the south end to the north
+row, and flat timing of the routed top missed setup on it by 161.3 ps at
+``u_slice_w0`` and 143.2 ps at ``u_slice_e0`` (record Top clock tree and
+routing, flat timing). Fill latency is not part of the hit budget.
+
+.. list-table:: Fill path, fill accepted at the link at edge F
+   :header-rows: 1
+   :widths: 12 58 30
+
+   * - Edge
+     - Register
+     - Place
+   * - F
+     - fill register, read table popped
+     - spine, south
+   * - F+1
+     - row register (``fill_row_*``)
+     - spine, beside the row
+   * - F+2
+     - slice fill register
+     - slice
+   * - F+3
+     - install into the five macros, unlock register
+     - slice
+   * - F+4
+     - unlock register of the lock table, which frees the entry
+     - spine, north
+
+Nothing else is delayed with the fill, for the following reasons.
+
+- Notices, grants and the fill read all come before the fill, and the slice
+  unlocks only after its install, so the unlock moves with the fill and a held
+  insert still leaves the hold buffer only after the install. The row register
+  keeps each fill's lock entry one cycle longer, about 0.2 entries at the
+  workload's fill rate.
+- The memory unit pops its read table and raises ``fill_valid`` at the same
+  edge, so its ``empty`` can read 1 while a fill sits in a row register, where
+  the slice's ``idle`` does not see it either. ``STATUS.IDLE`` still stays 0,
+  because the fill's lock entry is held until the unlock and the request that
+  missed is still counted in flight. A flush therefore cannot start with a
+  fill on its way, and a flush walk's own writebacks ask for no fills.
+- ``FILL_ERROR_COUNT`` counts fills that are dropped in the memory unit, which
+  never reach the bus.
+- ``mem_fill_ready`` stays 0 in reset and during the tag clear, so no fill
+  reaches a row register before the slices have cleared their tags.
+- A reset of clk alone clears the row registers at the same edge as the fill
+  register and the read table. A fill that left a row register at that edge
+  is cleared by the slice's own reset, one edge later, and by its tag clear.
+  The rule that the fabric drops its outstanding reads in reset (design
+  review, R6) is unchanged, and so is the minimum length of rst_n.
+- The memory request ports, their handshakes and the writeback frees of lock
+  entries do not pass the fill path.
 
 The macro priority in a slice is fill install, then queued write (insert or
 miss tag write), then writeback read, then replay, then new request. Reads
@@ -304,15 +367,19 @@ estimate. The ``workload`` run draws its requests to cached buckets evenly
 from the buckets that the cache holds at that moment, the last bucket brought
 into each slice and set, fills in flight included. Requests therefore meet
 buckets whose fill is in flight at their natural rate (finding P4 of the
-design review). On that workload ``make sim`` measures 1.987 requests per
-cycle (seed 10) and 1.977 to 1.985 with seeds 13 to 15. With inserts only
-(``workload_inserts``, seed 11) it measures 1.974.
+design review). On that workload ``make sim`` measures 1.976 requests per
+cycle (seed 10) and 1.951 to 1.972 with seeds 13 to 15. With inserts only
+(``workload_inserts``, seed 11) it measures 1.990. Before the fill bus had
+its row registers the same runs gave 1.987, 1.977 to 1.985 and 1.974, so the
+extra cycle of fill latency moves the rate by about as much as a change of
+seed.
 
 The ``workload_recent`` run sends each of the 32 buckets that missed last as
 many hits as each of 256 warm buckets, which holds about eight times as many
-requests (``HOLD_COUNT`` 480 against 57, seed 10). It measures 1.893
-requests per cycle (seed 10) and 1.876 to 1.902 with seeds 13 to 15, below
-the target, and is listed as open.
+requests (``HOLD_COUNT`` 480 against 57, seed 10). It measures 1.871
+requests per cycle (seed 10) and 1.893 to 1.896 with seeds 13 to 15, below
+the target, and is listed as open. Without the fill row registers it gave
+1.893 and 1.876 to 1.902.
 
 Lane offer
    Both lanes offer 2 requests per cycle. The slice is picked by
@@ -344,7 +411,8 @@ Response queues
 Lock table
    Fills are requested at 1.9 x 0.1 = 0.19 per cycle. A fill's lock entry is
    held from the grant until the install, about 100 cycles of memory and about
-   10 of buses, link register, fill bus and install, so about 0.19 x 110 = 21
+   11 of buses, link register, fill bus, row register and install, so about
+   0.19 x 111 = 21
    entries are in use. A writeback's entry is held only until the link
    handshake, a few cycles, which adds less than one entry. Inserts that hit
    take no entry, so the figure holds for any mix of probes and inserts. The
@@ -485,6 +553,14 @@ The RTL passes the slice scan pins through the top and ties the spine's
 spine chains are about five times the length of the slice chains, which sets
 the shift time (about 44 us a load at 100 MHz). The 36 ports are fixed, so we
 accept the imbalance.
+
+Each bit of ``scan_in[31:0]`` reaches its slice through an AND with
+test_mode, and each bit of ``scan_out[31:0]`` leaves its slice through one.
+While test_mode is 0, ``scan_out[31:0]`` is held at 0 and ``scan_in[31:0]``
+is ignored, so func has no timing path through the slices' chains. Without
+the gates the top's sign-off timed those paths at 900 MHz and missed setup
+by 127.3 ps from ``scan_in[19]`` to ``u_slice_e0`` (record Top clock tree and
+routing, sign-off). In shift test_mode is 1 and the gates pass the chains.
 
 Partitions and floorplan
 ========================
@@ -833,9 +909,11 @@ link outputs come straight from registers, gated only by the reset. The
 memory link inputs and the request inputs go straight into registers.
 
 The scan ports in func take half the period of their clock, the default of
-the locked limits. The tester changes scan_en only with the clocks stopped, so
-its paths get two clk cycles for setup and keep their hold check on the
-launching edge. The testbench's scan enable check fails a run in which a
+the locked limits. With test_mode at 0 the slices' ports ``scan_in[31:0]``
+and ``scan_out[31:0]`` are constant (`Modes and scan`_), so in func these
+budgets time only the spine's chains. The tester changes scan_en only with
+the clocks stopped, so its paths get two clk cycles for setup and keep their
+hold check on the launching edge. The testbench's scan enable check fails a run in which a
 rising edge of clk comes less than 1.667 ns (two periods less the 0.5555 ns
 input delay) after a change of scan_en. The test scan_enable switches to shift
 and back in this way, and a run that moves scan_en with clk running must fail
@@ -917,9 +995,9 @@ Slice port budgets
 
 The slice has one set of budgets for all eight placements, given in the slice
 constraints. They are derived from the worst placement of each port group
-(the south row for the north end's buses, the north row for the fill bus, the
-north and south rows for the token ports) and count from the mean clock
-arrival at the slice's registers. Flat timing of the assembled block checks
+(the south row for the north end's buses, the north and south rows for the
+token ports, and any row for the fill bus, since each row has its own
+register) and count from the mean clock arrival at the slice's registers. Flat timing of the assembled block checks
 them, and it has not been run.
 
 .. list-table::
@@ -1069,13 +1147,13 @@ plain text.
      - 12 of 12
      - all of the above except ``workload_recent``
    * - ``requests_per_cycle``
-     - 1.987
+     - 1.976
      - ``workload``, seed 10
    * - requests per cycle, hits on recent misses
-     - 1.893 (below the 1.9 target)
+     - 1.871 (below the 1.9 target)
      - ``workload_recent``, seed 10, ``make sim``
    * - requests per cycle, inserts only
-     - 1.974
+     - 1.990
      - ``workload_inserts``, seed 11
    * - ``hit_latency_cycles``
      - 9

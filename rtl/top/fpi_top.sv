@@ -53,6 +53,8 @@ module fpi_top
   output logic [TOKEN_BITS-1:0]     tok_e_out
 );
 
+  localparam int ROWS = SLICES / 2;
+
   // RESET AND TEST
   logic                                     clk_reset_n;
   logic                                     logic_reset_n;
@@ -92,6 +94,11 @@ module fpi_top
   logic [SLICES-1:0]                        fill_valid;
   logic [ENTRY_INDEX_BITS-1:0]              fill_entry;
   logic [BUCKET_DATA_BITS-1:0]              fill_data;
+  logic [SLICES-1:0]                        fill_row_valid;
+  logic [ROWS-1:0][ENTRY_INDEX_BITS-1:0]    fill_row_entry;
+  logic [ROWS-1:0][BUCKET_DATA_BITS-1:0]    fill_row_data;
+  logic [4*SLICES-1:0]                      slice_scan_in;
+  logic [4*SLICES-1:0]                      slice_scan_out;
   logic [2:0][TOKEN_BITS-1:0]               tok_w_link;
   logic [2:0][TOKEN_BITS-1:0]               tok_e_link;
 
@@ -174,6 +181,10 @@ module fpi_top
     .slice_reset_n (slice_reset_n),
     .test_enable   (test_enable)
   );
+
+  // The slices' scan ports are held at 0 while test_mode is low, so that func does not time them.
+  assign slice_scan_in = scan_in[4*SLICES-1:0] & {4*SLICES{test_mode}};
+  assign scan_out[4*SLICES-1:0] = slice_scan_out & {4*SLICES{test_mode}};
 
   // The spine's own chains are stitched after placement.
   assign scan_out[SCAN_CHAINS-1:4*SLICES] = '0;
@@ -394,6 +405,34 @@ module fpi_top
     .fill_error_event     (fill_error_event)
   );
 
+  // FILL ROW REGISTERS
+  // Row r serves u_slice_w<r> (slice r) and u_slice_e<r> (slice r + 4) and sits beside them in the spine.
+  for (genvar row = 0; row < ROWS; row++) begin : g_fill_row
+    logic row_clk;
+
+    always_ff @(posedge clk) begin
+      if (!logic_reset_n) begin
+        fill_row_valid[row] <= 1'b0;
+        fill_row_valid[row + ROWS] <= 1'b0;
+      end else begin
+        fill_row_valid[row] <= fill_valid[row];
+        fill_row_valid[row + ROWS] <= fill_valid[row + ROWS];
+      end
+    end
+
+    fpi_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (fill_valid[row] | fill_valid[row + ROWS]),
+      .test_enable (test_enable),
+      .gated_clk   (row_clk)
+    );
+
+    always_ff @(posedge row_clk) begin
+      fill_row_entry[row] <= fill_entry;
+      fill_row_data[row] <= fill_data;
+    end
+  end
+
   // REGISTERS
   fpi_apb_interface u_apb_interface (
     .apb_pclk        (apb_pclk),
@@ -452,8 +491,8 @@ module fpi_top
     .rst_n                (slice_reset_n[0]),
     .test_mode            (test_mode),
     .scan_en              (scan_en),
-    .scan_in              (scan_in[3:0]),
-    .scan_out             (scan_out[3:0]),
+    .scan_in              (slice_scan_in[3:0]),
+    .scan_out             (slice_scan_out[3:0]),
     .epoch_floor          (epoch_floor),
     .flush_start          (flush_start),
     .clear_busy           (clear_busy[0]),
@@ -488,9 +527,9 @@ module fpi_top
     .mreq_lock            (mreq_lock[0]),
     .mreq_entry           (mreq_entry[0]),
     .mreq_data            (mreq_data[0]),
-    .fill_valid           (fill_valid[0]),
-    .fill_entry           (fill_entry),
-    .fill_data            (fill_data),
+    .fill_valid           (fill_row_valid[0]),
+    .fill_entry           (fill_row_entry[0]),
+    .fill_data            (fill_row_data[0]),
     .tok_in               (tok_w_in),
     .tok_out              (tok_w_link[0])
   );
@@ -500,8 +539,8 @@ module fpi_top
     .rst_n                (slice_reset_n[1]),
     .test_mode            (test_mode),
     .scan_en              (scan_en),
-    .scan_in              (scan_in[7:4]),
-    .scan_out             (scan_out[7:4]),
+    .scan_in              (slice_scan_in[7:4]),
+    .scan_out             (slice_scan_out[7:4]),
     .epoch_floor          (epoch_floor),
     .flush_start          (flush_start),
     .clear_busy           (clear_busy[1]),
@@ -536,9 +575,9 @@ module fpi_top
     .mreq_lock            (mreq_lock[1]),
     .mreq_entry           (mreq_entry[1]),
     .mreq_data            (mreq_data[1]),
-    .fill_valid           (fill_valid[1]),
-    .fill_entry           (fill_entry),
-    .fill_data            (fill_data),
+    .fill_valid           (fill_row_valid[1]),
+    .fill_entry           (fill_row_entry[1]),
+    .fill_data            (fill_row_data[1]),
     .tok_in               (tok_w_link[0]),
     .tok_out              (tok_w_link[1])
   );
@@ -548,8 +587,8 @@ module fpi_top
     .rst_n                (slice_reset_n[2]),
     .test_mode            (test_mode),
     .scan_en              (scan_en),
-    .scan_in              (scan_in[11:8]),
-    .scan_out             (scan_out[11:8]),
+    .scan_in              (slice_scan_in[11:8]),
+    .scan_out             (slice_scan_out[11:8]),
     .epoch_floor          (epoch_floor),
     .flush_start          (flush_start),
     .clear_busy           (clear_busy[2]),
@@ -584,9 +623,9 @@ module fpi_top
     .mreq_lock            (mreq_lock[2]),
     .mreq_entry           (mreq_entry[2]),
     .mreq_data            (mreq_data[2]),
-    .fill_valid           (fill_valid[2]),
-    .fill_entry           (fill_entry),
-    .fill_data            (fill_data),
+    .fill_valid           (fill_row_valid[2]),
+    .fill_entry           (fill_row_entry[2]),
+    .fill_data            (fill_row_data[2]),
     .tok_in               (tok_w_link[1]),
     .tok_out              (tok_w_link[2])
   );
@@ -596,8 +635,8 @@ module fpi_top
     .rst_n                (slice_reset_n[3]),
     .test_mode            (test_mode),
     .scan_en              (scan_en),
-    .scan_in              (scan_in[15:12]),
-    .scan_out             (scan_out[15:12]),
+    .scan_in              (slice_scan_in[15:12]),
+    .scan_out             (slice_scan_out[15:12]),
     .epoch_floor          (epoch_floor),
     .flush_start          (flush_start),
     .clear_busy           (clear_busy[3]),
@@ -632,9 +671,9 @@ module fpi_top
     .mreq_lock            (mreq_lock[3]),
     .mreq_entry           (mreq_entry[3]),
     .mreq_data            (mreq_data[3]),
-    .fill_valid           (fill_valid[3]),
-    .fill_entry           (fill_entry),
-    .fill_data            (fill_data),
+    .fill_valid           (fill_row_valid[3]),
+    .fill_entry           (fill_row_entry[3]),
+    .fill_data            (fill_row_data[3]),
     .tok_in               (tok_w_link[2]),
     .tok_out              (tok_w_out)
   );
@@ -644,8 +683,8 @@ module fpi_top
     .rst_n                (slice_reset_n[4]),
     .test_mode            (test_mode),
     .scan_en              (scan_en),
-    .scan_in              (scan_in[19:16]),
-    .scan_out             (scan_out[19:16]),
+    .scan_in              (slice_scan_in[19:16]),
+    .scan_out             (slice_scan_out[19:16]),
     .epoch_floor          (epoch_floor),
     .flush_start          (flush_start),
     .clear_busy           (clear_busy[4]),
@@ -680,9 +719,9 @@ module fpi_top
     .mreq_lock            (mreq_lock[4]),
     .mreq_entry           (mreq_entry[4]),
     .mreq_data            (mreq_data[4]),
-    .fill_valid           (fill_valid[4]),
-    .fill_entry           (fill_entry),
-    .fill_data            (fill_data),
+    .fill_valid           (fill_row_valid[4]),
+    .fill_entry           (fill_row_entry[0]),
+    .fill_data            (fill_row_data[0]),
     .tok_in               (tok_e_in),
     .tok_out              (tok_e_link[0])
   );
@@ -692,8 +731,8 @@ module fpi_top
     .rst_n                (slice_reset_n[5]),
     .test_mode            (test_mode),
     .scan_en              (scan_en),
-    .scan_in              (scan_in[23:20]),
-    .scan_out             (scan_out[23:20]),
+    .scan_in              (slice_scan_in[23:20]),
+    .scan_out             (slice_scan_out[23:20]),
     .epoch_floor          (epoch_floor),
     .flush_start          (flush_start),
     .clear_busy           (clear_busy[5]),
@@ -728,9 +767,9 @@ module fpi_top
     .mreq_lock            (mreq_lock[5]),
     .mreq_entry           (mreq_entry[5]),
     .mreq_data            (mreq_data[5]),
-    .fill_valid           (fill_valid[5]),
-    .fill_entry           (fill_entry),
-    .fill_data            (fill_data),
+    .fill_valid           (fill_row_valid[5]),
+    .fill_entry           (fill_row_entry[1]),
+    .fill_data            (fill_row_data[1]),
     .tok_in               (tok_e_link[0]),
     .tok_out              (tok_e_link[1])
   );
@@ -740,8 +779,8 @@ module fpi_top
     .rst_n                (slice_reset_n[6]),
     .test_mode            (test_mode),
     .scan_en              (scan_en),
-    .scan_in              (scan_in[27:24]),
-    .scan_out             (scan_out[27:24]),
+    .scan_in              (slice_scan_in[27:24]),
+    .scan_out             (slice_scan_out[27:24]),
     .epoch_floor          (epoch_floor),
     .flush_start          (flush_start),
     .clear_busy           (clear_busy[6]),
@@ -776,9 +815,9 @@ module fpi_top
     .mreq_lock            (mreq_lock[6]),
     .mreq_entry           (mreq_entry[6]),
     .mreq_data            (mreq_data[6]),
-    .fill_valid           (fill_valid[6]),
-    .fill_entry           (fill_entry),
-    .fill_data            (fill_data),
+    .fill_valid           (fill_row_valid[6]),
+    .fill_entry           (fill_row_entry[2]),
+    .fill_data            (fill_row_data[2]),
     .tok_in               (tok_e_link[1]),
     .tok_out              (tok_e_link[2])
   );
@@ -788,8 +827,8 @@ module fpi_top
     .rst_n                (slice_reset_n[7]),
     .test_mode            (test_mode),
     .scan_en              (scan_en),
-    .scan_in              (scan_in[31:28]),
-    .scan_out             (scan_out[31:28]),
+    .scan_in              (slice_scan_in[31:28]),
+    .scan_out             (slice_scan_out[31:28]),
     .epoch_floor          (epoch_floor),
     .flush_start          (flush_start),
     .clear_busy           (clear_busy[7]),
@@ -824,9 +863,9 @@ module fpi_top
     .mreq_lock            (mreq_lock[7]),
     .mreq_entry           (mreq_entry[7]),
     .mreq_data            (mreq_data[7]),
-    .fill_valid           (fill_valid[7]),
-    .fill_entry           (fill_entry),
-    .fill_data            (fill_data),
+    .fill_valid           (fill_row_valid[7]),
+    .fill_entry           (fill_row_entry[3]),
+    .fill_data            (fill_row_data[3]),
     .tok_in               (tok_e_link[2]),
     .tok_out              (tok_e_out)
   );
