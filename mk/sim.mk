@@ -60,7 +60,7 @@ sim-scan-protocol-selftest: $(SIM_DIR)/fpi_top_tb
 	@log=$(SIM_DIR)/scan_protocol_selftest.log; \
 	timeout 30 $(SIM_DIR)/fpi_top_tb +test=scan_enable +seed=16 +scan_enable_violation +period_ns=$(SIM_PERIOD_NS) \
 	  > $$log 2>&1; \
-	if grep -q "^BENCH FAIL clk rose .* after scan_en changed" $$log; then \
+	if grep -q "^BENCH FAIL \(clk\|apb_pclk\) rose .* after scan_en changed" $$log; then \
 	  echo "pass  scan protocol self-test: $$(grep -m1 'BENCH FAIL' $$log)"; \
 	else \
 	  echo "FAIL  scan protocol self-test: no scan_en protocol failure in $$log"; \

@@ -35,19 +35,30 @@ module fpi_top_tb;
     end
   endtask
 
+  // Both clocks stop and start together, each after a whole low phase.
+  logic apb_hold = 1'b0;
+  logic apb_stopped = 1'b0;
+
   task automatic stop_clk();
     clk_hold = 1'b1;
-    wait (clk_stopped);
+    apb_hold = 1'b1;
+    wait (clk_stopped && apb_stopped);
   endtask
 
   task automatic start_clk();
     clk_hold = 1'b0;
-    wait (!clk_stopped);
+    apb_hold = 1'b0;
+    wait (!clk_stopped && !apb_stopped);
   endtask
 
   task automatic run_apb_pclk();
     #(apb_phase);
     forever begin
+      if (apb_hold) begin
+        apb_stopped = 1'b1;
+        wait (!apb_hold);
+        apb_stopped = 1'b0;
+      end
       apb_pclk = 1'b1;
       #(apb_period / 2.0);
       apb_pclk = 1'b0;
@@ -145,6 +156,7 @@ module fpi_top_tb;
 
   fpi_scan_enable_check u_scan_enable_check (
     .clk       (clk),
+    .apb_pclk  (apb_pclk),
     .scan_en   (scan_en),
     .period_ns (clk_period)
   );
@@ -763,7 +775,8 @@ module fpi_top_tb;
              u_memory.writes);
     $display("responses: %0d MISS, %0d HIT, %0d INSERTED, %0d EXISTS", status_count[STATUS_MISS],
              status_count[STATUS_HIT], status_count[STATUS_INSERTED], status_count[STATUS_EXISTS]);
-    $display("%0d scan_en changes checked", u_scan_enable_check.changes_checked);
+    $display("%0d scan_en changes checked at clk, %0d at apb_pclk", u_scan_enable_check.changes_checked,
+             u_scan_enable_check.apb_changes_checked);
     if (!failed) begin
       $display("BENCH PASS");
     end

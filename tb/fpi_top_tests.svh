@@ -1708,9 +1708,9 @@
   endtask
 
   // SCAN ENABLE
-  // The tester moves scan_en and test_mode only with clk stopped, and keeps clk stopped for three periods on
-  // each side of the change. +scan_enable_violation moves them at a falling edge of a running clk instead,
-  // which the scan enable check must reject.
+  // The tester moves scan_en and test_mode only with both clocks stopped, and keeps them stopped for three clk
+  // periods on each side of the change. +scan_enable_violation moves them at a falling edge of a running clk
+  // instead, which the scan enable check must reject.
   task automatic scan_mode_step(logic level, bit violation);
     if (violation) begin
       wait_cycles(1);
@@ -1756,9 +1756,9 @@
     wait_cycles(300);
     finish_with_flush("scan enable");
 
-    if (u_scan_enable_check.changes_checked < 2) begin
-      bench_fail($sformatf("the scan enable check saw %0d scan_en changes, expected 2",
-                           u_scan_enable_check.changes_checked));
+    if (u_scan_enable_check.changes_checked < 2 || u_scan_enable_check.apb_changes_checked < 2) begin
+      bench_fail($sformatf("the scan enable check saw %0d scan_en changes at clk and %0d at apb_pclk, expected 2",
+                           u_scan_enable_check.changes_checked, u_scan_enable_check.apb_changes_checked));
     end
   endtask
 
