@@ -14,12 +14,14 @@ set_clock_uncertainty -setup 35 [get_clocks clk]
 set_clock_uncertainty -hold 10 [get_clocks clk]
 
 # TEST MODES
-# The flow leaves scan_en and test_mode free, so that it repairs hold on the scan paths too.
-# Sign-off holds both low in func and high in shift.
-if {$::sdc_mode ne "flow"} {
-  set test_level [expr {$::sdc_mode eq "shift" ? 1 : 0}]
-  set_case_analysis $test_level [get_ports scan_en]
-  set_case_analysis $test_level [get_ports test_mode]
+# The flow leaves scan_en and test_mode free, so that it repairs hold on the scan paths too. Func
+# holds both low. Shift holds only test_mode high and times scan_en as data, so that the scan enable
+# tree to every SE pin stays bounded in some mode.
+if {$::sdc_mode eq "func"} {
+  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports test_mode]
+} elseif {$::sdc_mode eq "shift"} {
+  set_case_analysis 1 [get_ports test_mode]
 }
 
 # DERATES
@@ -42,13 +44,16 @@ set_load 10 [all_outputs]
 # The budgets count from the registers' mean clock arrival and hold in all eight placements. A
 # spine input's 450 ps are the spine register's clock to output with one gate, 330 um of buffered
 # wire (230 ps) and 40 ps of tap spread and tree OCV. A spine output's 500 ps are the same wire and
-# spread, the spine's capture logic, delay cells and setup. The early input arrival of 50 ps, with
-# the 10 ps hold uncertainty, gives the slice its own 60 ps of hold margin at every input.
+# spread, the spine's capture logic, delay cells and setup.
+# Sender and receiver share the hold margin. Every output changes no sooner than 30 ps after the
+# mean arrival, which its own clock to output and wire give, and every input may change 10 ps
+# before it: the 40 ps between them cover the 20 ps tap spread and the tree's OCV at FF.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set spine_input_max 450
 set spine_output_max 500
-set early_input -50
+set early_input -10
+set early_output -30
 
 proc spine_inputs {ports} {
   set_input_delay -max $::spine_input_max {*}$::outside [get_ports $ports]
@@ -57,7 +62,7 @@ proc spine_inputs {ports} {
 
 proc spine_outputs {ports} {
   set_output_delay -max $::spine_output_max {*}$::outside [get_ports $ports]
-  set_output_delay -min 0 {*}$::outside [get_ports $ports]
+  set_output_delay -min $::early_output {*}$::outside [get_ports $ports]
 }
 
 # REQUESTS FROM DISTRIBUTION
@@ -90,7 +95,7 @@ if {$::sdc_mode eq "shift"} {
   set_input_delay -max 4500 {*}$outside [get_ports {scan_en test_mode scan_in[*]}]
   set_input_delay -min $early_input {*}$outside [get_ports {scan_en test_mode scan_in[*]}]
   set_output_delay -max 4500 {*}$outside [get_ports {scan_out[*]}]
-  set_output_delay -min 0 {*}$outside [get_ports {scan_out[*]}]
+  set_output_delay -min $early_output {*}$outside [get_ports {scan_out[*]}]
 } else {
   spine_inputs {scan_en test_mode scan_in[*]}
   spine_outputs {scan_out[*]}
@@ -102,4 +107,4 @@ if {$::sdc_mode eq "shift"} {
 set_input_delay -max 600 {*}$outside [get_ports {tok_in[*]}]
 set_input_delay -min $early_input {*}$outside [get_ports {tok_in[*]}]
 set_output_delay -max 560 {*}$outside [get_ports {tok_out[*]}]
-set_output_delay -min 0 {*}$outside [get_ports {tok_out[*]}]
+set_output_delay -min $early_output {*}$outside [get_ports {tok_out[*]}]

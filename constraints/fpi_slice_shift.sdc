@@ -1,3 +1,3 @@
-# Scan shift at 100 MHz, with scan_en and test_mode held high
+# Scan shift at 100 MHz, with test_mode held high and scan_en timed as data
 set ::sdc_mode shift
 source [file join [file dirname [info script]] fpi_slice.sdc]

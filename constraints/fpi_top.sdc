@@ -21,9 +21,14 @@ if {[llength $typical_only]} {
 }
 
 # MODE
-# The functional mode holds test mode low, which keeps both resets behind their synchronizers. The scan
-# enable stays free, so that the flow also repairs hold on the shift paths.
+# The functional mode holds test mode and the scan enable low. Test mode low keeps both resets behind
+# their synchronizers and holds the slices' scan inputs and outputs at 0. The flow reads this file
+# with ::sdc_mode unset and leaves the scan enable free, so that it also repairs hold on the shift
+# paths.
 set_case_analysis 0 [get_ports test_mode]
+if {[info exists ::sdc_mode]} {
+  set_case_analysis 0 [get_ports scan_en]
+}
 
 # PORT DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
@@ -69,12 +74,14 @@ set_input_delay {*}$clk_arrival -min 0 $scan_inputs
 set_output_delay {*}$clk_arrival -max 555.5 $scan_outputs
 set_output_delay {*}$clk_arrival -min 0 $scan_outputs
 
-# The scan enable is held low through functional operation and changes only while the tester switches
-# between shift and capture, with the clocks idle for more than a cycle around it. Its paths get two
-# cycles for setup, and hold stays on the launching edge. The testbench's scan enable check fails any
-# rising edge of clk that comes sooner than two periods less this input delay after a change.
-set_multicycle_path 2 -setup -from [get_ports scan_en]
-set_multicycle_path 1 -hold -from [get_ports scan_en]
+# The flow leaves the scan enable free. The tester changes it only with the clocks idle for more than a
+# cycle around the change, so its paths get two cycles for setup there, and hold stays on the launching
+# edge. The testbench's scan enable check fails any clock edge that comes sooner than two periods less
+# this input delay after a change. Sign-off holds it low here and times it as data in shift.
+if {![info exists ::sdc_mode]} {
+  set_multicycle_path 2 -setup -from [get_ports scan_en]
+  set_multicycle_path 1 -hold -from [get_ports scan_en]
+}
 
 # APB_PCLK: BUS AND SCAN CHAIN
 set apb_arrival [at_mean_arrival apb_pclk]

@@ -21,9 +21,8 @@ if {[llength $typical_only]} {
 }
 
 # MODE
-# Shift holds the scan enable and the test mode high, which selects the scan inputs of every flop, opens the
-# clock gates and hands both resets to their pins.
-set_case_analysis 1 [get_ports scan_en]
+# Shift holds test mode high, which opens the clock gates and hands both resets to their pins. The scan
+# enable is timed as data, so that its tree to every SE pin stays bounded.
 set_case_analysis 1 [get_ports test_mode]
 
 # PORT DRIVERS AND LOADS
@@ -47,6 +46,15 @@ set_input_delay {*}$clk_arrival -max 4000 $clk_inputs
 set_input_delay {*}$clk_arrival -min 0 $clk_inputs
 set_output_delay {*}$clk_arrival -max 4000 $clk_outputs
 set_output_delay {*}$clk_arrival -min 0 $clk_outputs
+
+# SCAN ENABLE
+# The tester changes scan_en with both clocks stopped, and the first edge of either clock comes no
+# sooner than two functional periods less 555.5 ps after it (1666.5 ps), which the testbench's scan
+# enable check enforces. The input delay leaves the tree that time within the shift period, and the
+# same bound holds towards the APB domain's scan flops.
+set_input_delay {*}$clk_arrival -max 8333.5 [get_ports scan_en]
+set_input_delay {*}$clk_arrival -min 0 [get_ports scan_en]
+set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks apb_pclk]
 
 # APB_PCLK: BUS AND SCAN CHAIN
 set apb_arrival [at_mean_arrival apb_pclk]

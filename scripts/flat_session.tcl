@@ -161,6 +161,7 @@ puts "Parasitics: [llength $unannotated] loaded drivers unannotated, $unloaded d
 # CONSTRAINTS
 # The port budgets in the SDC count from the registers' mean arrival on the built tree.
 set ::clock_tree_built 1
+set ::sdc_mode $mode
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 puts "Session: $mode at $corner ($kit_corner), [llength $slices] copies of $slice_design in $top_design"

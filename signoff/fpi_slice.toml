@@ -22,20 +22,20 @@ gds = "build/fpi_slice/results/asap7/fpi_slice/eco/6_final.gds"
 # cycle.
 [[timing.port]]
 name = ["tok_in*", "tok_out*"]
-input_ns = [-0.05, 0.6]
-output_ns = [0.0, 0.56]
+input_ns = [-0.01, 0.6]
+output_ns = [-0.03, 0.56]
 
 # In shift the scan ports carry the top's 4 ns tester budget and the spine's wires.
 [[timing.port]]
 name = ["scan_en", "test_mode", "scan_in*", "scan_out*"]
 modes = ["shift"]
-input_ns = [-0.05, 4.5]
-output_ns = [0.0, 4.5]
+input_ns = [-0.01, 4.5]
+output_ns = [-0.03, 4.5]
 
 [[timing.port]]
 name = ["*"]
-input_ns = [-0.05, 0.45]
-output_ns = [0.0, 0.5]
+input_ns = [-0.01, 0.45]
+output_ns = [-0.03, 0.5]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10.0
 
