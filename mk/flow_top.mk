@@ -5,7 +5,7 @@ TOP_WORK := $(abspath $(TOP_BUILD))
 TOP_RESULTS := $(TOP_WORK)/results/asap7/fpi_top/base
 TOP_STAMPS := $(TOP_WORK)/stamps
 TOP_CONFIG := $(abspath flow/top/config.mk)
-TOP_THREADS ?= 6
+TOP_THREADS ?= 12
 
 # The top is placed against the placed slice's views, and timed from its tree on against the final ones.
 slice_views_of = $(addprefix $(1)/,fpi_slice.lef fpi_slice_slow.lib fpi_slice_fast.lib)

@@ -12,9 +12,18 @@ set corner [lindex $::env(CORNERS) 0]
 if {$::env(VIEW_SOURCE) ne "3_place"} {
   set ::clock_tree_built 1
 }
-read_sdc $::env(SDC_FILE)
+# Hand-off views are written for each mode from that mode's SDC, on the sign-off extraction of their
+# corner. The flow's own views take the flow's SDC and the final report's extraction.
+if {[env_var_exists_and_non_empty VIEW_MODE]} {
+  set ::sdc_mode $::env(VIEW_MODE)
+  read_sdc $::env(VIEW_SDC)
+} else {
+  read_sdc $::env(SDC_FILE)
+}
 set spef $::env(RESULTS_DIR)/$::env(VIEW_SOURCE).spef
-if {[file exists $spef]} {
+if {[env_var_exists_and_non_empty VIEW_SPEF]} {
+  read_spef $::env(VIEW_SPEF)
+} elseif {[file exists $spef]} {
   read_spef $spef
 } else {
   source $::env(PLATFORM_DIR)/setRC.tcl

@@ -5,6 +5,11 @@ export POST_CTS_TCL = $(COMMON_FLOW_DIR)/post_cts.tcl
 export TREE_ADJUST_TCL = $(SLICE_FLOW_DIR)/macro_clock.tcl
 export CONSTRAINTS_FILE = $(SDC_FILE)
 
+# SLVT buffers no larger than x16 keep the tree shallow: with the default list every level was a
+# BUFx24, whose input load slowed the level above, and the tree took 294 ps at SS.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+  -buf_list {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} -root_buf BUFx16f_ASAP7_75t_SL
+
 # Every slice input needs about 85 ps of delay cells for its -50 ps hold budget, so the hold margin
 # is kept small: each 10 ps costs about 800 cells beside the ports.
 export HOLD_SLACK_MARGIN = 5

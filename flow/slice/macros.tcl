@@ -35,10 +35,15 @@ set x [$core xMin]
 set index 0
 foreach inst $row_macros {
   set orientation [lindex {MY R0} [expr {$index % 2}]]
+
+  # A pin channel rounds down to the site grid, so that it stays within its width. Back-to-back
+  # macros round up, so that they never overlap.
   if {$orientation eq "R0"} {
     incr x $channel
+    set sites [expr {($x - [$core xMin]) / [$site getWidth]}]
+  } else {
+    set sites [expr {($x - [$core xMin] + [$site getWidth] - 1) / [$site getWidth]}]
   }
-  set sites [expr {($x - [$core xMin] + [$site getWidth] - 1) / [$site getWidth]}]
   set x [expr {[$core xMin] + $sites * [$site getWidth]}]
   place_macro -macro_name [$inst getName] -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
     -orientation $orientation

@@ -55,6 +55,10 @@ export PRE_RESIZE_TCL = $(TOP_FLOW)/place_buffers.tcl
 export POST_RESIZE_TCL = $(COMMON_FLOW_DIR)/repair_setup.tcl
 export POST_DETAIL_PLACE_TCL = $(COMMON_FLOW_DIR)/connect_supplies.tcl
 
+# Repair aims 30% under the slew limit, because the estimates at placement and global route ran short
+# of the extracted wires on the long spine nets.
+export SLEW_MARGIN = 30
+
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7

@@ -129,9 +129,11 @@ set ::env(CTS_ARGS) [list -clk_nets [join $built_nets] -sink_clustering_enable -
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}]
 
 # ROUTING RULE
-# The H-tree nets get double width and spacing on M6 and M7. Clock wires are estimated on M5, whose
-# resistance is near that of the clock layers, in place of the platform's much higher average.
-create_ndr -name htree -spacing {M6 0.064 M7 0.064} -width {M6 0.064 M7 0.064}
+# The H-tree nets are wide on M6 and M7. The kit allows only the widths of its width table there, and
+# no even multiple of the minimum, so the rule takes its second width (0.16 um) with the wide wires'
+# spacing. Clock wires are estimated on M5, whose resistance is near that of the clock layers, in place
+# of the platform's much higher average.
+create_ndr -name htree -spacing {M6 0.072 M7 0.072} -width {M6 0.16 M7 0.16}
 foreach name {htree_trunk htree_centre htree_north htree_south htree_row0 htree_row1 htree_row2 htree_row3} {
   assign_ndr -ndr htree -net $name
 }
