@@ -470,7 +470,7 @@ proc chain_ends {net} {
         }
       } elseif {$pin eq "SI" && [matches $master $::scan_cells]} {
         lappend ends [list flop $inst]
-      } elseif {[matches $master $::repeaters]} {
+      } elseif {[matches $master $::repeaters] || ([string match AND2x* $master] && [opened_by_test_mode $iterm])} {
         foreach output [$inst getITerms] {
           if {[$output getIoType] eq "OUTPUT"} {
             lappend queue [$output getNet]
@@ -480,6 +480,38 @@ proc chain_ends {net} {
     }
   }
   return $ends
+}
+
+# The slices' scan ports pass the top through AND gates whose other input is test_mode, through buffers.
+proc opened_by_test_mode {iterm} {
+  set others {}
+  foreach other [[$iterm getInst] getITerms] {
+    if {[$other getIoType] eq "INPUT" && $other ne $iterm && [$other getNet] ne "NULL"} {
+      lappend others [$other getNet]
+    }
+  }
+  if {[llength $others] != 1} {
+    return 0
+  }
+  set net [lindex $others 0]
+  for {set depth 0} {$depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq "test_mode"} {
+        return 1
+      }
+    }
+    set next "NULL"
+    foreach driver [$net getITerms] {
+      if {[$driver getIoType] eq "OUTPUT" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        set next [[[$driver getInst] findITerm A] getNet]
+      }
+    }
+    if {$next eq "NULL"} {
+      return 0
+    }
+    set net $next
+  }
+  return 0
 }
 
 # The clock port behind a flop, through buffers, inverters and clock gates.

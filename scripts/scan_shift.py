@@ -15,6 +15,7 @@ FLAVOURS = ["L", "SL"]
 SCAN_FLOP = re.compile(r"SDF[HL]x\d+_ASAP7_75t_\w+$")
 BUFFER = re.compile(r"(BUFx\w+|HB[1-4]xp67)_ASAP7_75t_\w+$")
 INVERTER = re.compile(r"INVx\w+_ASAP7_75t_\w+$")
+AND2 = re.compile(r"AND2x\w+_ASAP7_75t_\w+$")
 FLOP_DELAY_NS = 0.05
 EXTRA_CYCLES = 64
 PERIOD_NS = 10
@@ -200,6 +201,21 @@ class Design:
                 return bit
         raise NetlistError(f"{module.name}: {instance} has no connection on {pin}")
 
+    def reaches_port(self, module, bit, port):
+        """Whether bit is the port itself or follows it through buffers."""
+        while bit != port:
+            driver = self.drivers[module.name].get(bit)
+            if driver is None:
+                return False
+            instance, pin = driver
+            if instance == "assign":
+                bit = pin
+                continue
+            if not BUFFER.match(module.instances[instance][0]):
+                return False
+            bit = self.connection(module, instance, "A")
+        return True
+
     def trace(self, chain):
         """Walks back from scan_out[chain] to scan_in[chain]: flops in shift order, inversion, blocks passed."""
         stack = [(self.modules[self.top], "", None)]
@@ -241,6 +257,13 @@ class Design:
             elif INVERTER.match(cell):
                 inverted ^= 1
                 bit = self.connection(module, instance, "A")
+            elif AND2.match(cell) and not path:
+                # The slices' scan ports pass the top through gates that test_mode opens.
+                inputs = [self.connection(module, instance, pin) for pin in ("A", "B")]
+                held = [each for each in inputs if self.reaches_port(module, each, "test_mode")]
+                if len(held) != 1:
+                    raise NetlistError(f"chain {chain} is cut: {instance} ({cell}) is not opened by test_mode alone")
+                bit = inputs[1 - inputs.index(held[0])]
             elif SCAN_FLOP.match(cell) and pin == "QN":
                 flops.append((f"{path}{instance}", cell))
                 inverted ^= 1
