@@ -13,6 +13,7 @@ help:
 	@echo "make test       the checks that CI runs"
 	@echo "make slice      fpi_slice through the flow"
 	@echo "make top        fpi_top through the flow"
-	@echo "make signoff    every level from a clean checkout to GDS, then sign-off"
+	@echo "make signoff    every level from a clean checkout to GDS, then sign-off and the hand-off views"
+	@echo "make views      the hand-off views of both levels, from the signed-off layouts"
 
 include $(wildcard mk/*.mk)

@@ -1,6 +1,7 @@
 # SIGN-OFF
-# make signoff builds both levels to GDS, runs the sign-off command on each and then the project's
-# own scripts. Every step runs even after a failure, and the target fails if any of them did.
+# make signoff builds both levels to GDS, runs the sign-off command on each, then the project's own
+# scripts, and writes the hand-off views. Every step runs even after a failure, and the target fails
+# if any of them did.
 
 SIGNOFF_DIR := $(BUILD)/signoff
 SIGNOFF_THREADS ?= 8
@@ -26,5 +27,6 @@ signoff:
 	$(MAKE) --no-print-directory signoff-slice || status=1; \
 	$(MAKE) --no-print-directory signoff-top || status=1; \
 	$(MAKE) --no-print-directory signoff-scripts || status=1; \
+	$(MAKE) --no-print-directory views || status=1; \
 	for level in fpi_slice fpi_top; do tail -n 1 $(SIGNOFF_LOGS)/$$level.out 2>/dev/null | sed "s/^/$$level: /"; done; \
 	exit $$status
