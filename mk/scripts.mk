@@ -1,6 +1,7 @@
 # OWN SIGN-OFF SCRIPTS
-# Flat timing, clock figures, cell mix and scan shift on the final layouts that signoff writes for
-# each level. Every session of a target runs even after a failure, and the target then fails.
+# Flat timing, clock figures, slice port budgets, cell mix and scan shift on the final layouts that
+# signoff writes for each level. Every session of a target runs even after a failure, and the target
+# then fails.
 
 SLICE_SIGNOFF ?= $(BUILD)/signoff/fpi_slice
 TOP_SIGNOFF ?= $(BUILD)/signoff/fpi_top
@@ -15,7 +16,8 @@ SCAN_SHIFT_MODELS := tb/models/fakeram_256x64.sv tb/models/fakeram7_256x32.sv
 
 # $(1) script, $(2) mode, $(3) corner, $(4) log and summary name, $(5) sign-off folders and extra settings
 define flat_sta
-FLAT_MODE=$(2) FLAT_CORNER=$(3) FLAT_SUMMARY=$(SCRIPTS_OUT)/$(4).json CLOCK_SUMMARY=$(SCRIPTS_OUT)/$(4).json $(5) \
+FLAT_MODE=$(2) FLAT_CORNER=$(3) FLAT_SUMMARY=$(SCRIPTS_OUT)/$(4).json CLOCK_SUMMARY=$(SCRIPTS_OUT)/$(4).json \
+  BUDGET_SUMMARY=$(SCRIPTS_OUT)/$(4).json $(5) \
   sta -threads $(SCRIPTS_THREADS) -no_init -exit scripts/$(1).tcl > $(SCRIPTS_OUT)/$(4).log 2>&1; \
   result=$$?; grep -q '^Parasitics:' $(SCRIPTS_OUT)/$(4).log && sed -n '/^Parasitics:/,$$p' $(SCRIPTS_OUT)/$(4).log \
   || grep '^FAIL' $(SCRIPTS_OUT)/$(4).log; [ $$result -eq 0 ] || { echo "See $(SCRIPTS_OUT)/$(4).log"; false; }
@@ -23,7 +25,7 @@ endef
 
 FLAT_LEVELS = SLICE_SIGNOFF=$(SLICE_SIGNOFF) TOP_SIGNOFF=$(TOP_SIGNOFF)
 
-.PHONY: flat-timing clock-figures cell-mix scan-shift signoff-scripts scripts-selftest
+.PHONY: flat-timing clock-figures budget-check cell-mix scan-shift signoff-scripts scripts-selftest
 
 flat-timing:
 	@mkdir -p $(SCRIPTS_OUT)
@@ -44,6 +46,18 @@ clock-figures:
 	done; \
 	exit $$status
 
+# Setup budgets are judged at the slow corner and hold budgets at the fast one.
+BUDGET_MODES := func
+budget-check:
+	@mkdir -p $(SCRIPTS_OUT)
+	@status=0; \
+	for mode in $(BUDGET_MODES); do \
+	  for corner in $(FLAT_CORNERS); do \
+	    $(call flat_sta,budget_check,$$mode,$$corner,budget_check_$${mode}_$$corner,$(FLAT_LEVELS)) || status=1; \
+	  done; \
+	done; \
+	exit $$status
+
 cell-mix:
 	@mkdir -p $(SCRIPTS_OUT)
 	CELL_MIX_ODB=$(TOP_FINAL_ODB) CELL_MIX_BLOCKS=$(SLICE_FINAL_ODB) CELL_MIX_SUMMARY=$(SCRIPTS_OUT)/cell_mix.json \
@@ -56,7 +70,7 @@ scan-shift:
 
 signoff-scripts:
 	@status=0; \
-	for target in flat-timing clock-figures cell-mix scan-shift; do \
+	for target in flat-timing clock-figures budget-check cell-mix scan-shift; do \
 	  $(MAKE) --no-print-directory $$target || { status=1; echo "$$target failed"; }; \
 	done; \
 	exit $$status
@@ -71,6 +85,10 @@ SCAN_SHIFT_FAULTS := python3 scripts/scan_shift.py --top-netlist tests/cases/sca
   --work $(SELFTEST_OUT)/scan_shift_faults
 SKEWED_TAP_LEVELS := SLICE_SIGNOFF=$(SKEWED_TAP)/fpi_slice TOP_SIGNOFF=$(SKEWED_TAP)/fpi_top \
   FLAT_SDC=$(SKEWED_TAP)/constraints.sdc
+# The budget case gives the skewed-tap copies a token output budget of 50 ps, less than the wire into
+# the next copy, its capture and the clock terms need.
+TIGHT_BUDGET_LEVELS := $(SKEWED_TAP_LEVELS) BUDGET_SDC=tests/cases/budget_token_tight.sdc \
+  TOP_DEF=tests/cases/budget_token_tight.def
 
 # $(1) case, $(2) command, $(3) message that the failure must print
 define expect_failure
@@ -94,3 +112,5 @@ scripts-selftest:
 	  TOP_FINAL_ODB=$(SELFTEST_OUT)/cell_mix_slvt.odb SLICE_FINAL_ODB= SCRIPTS_OUT=$(SELFTEST_OUT),FAIL: SLVT is)
 	$(call expect_failure,scan_shift_crossed,$(SCAN_SHIFT_FAULTS),chain 1 starts at scan_in\[0\])
 	$(call expect_failure,scan_shift_stuck,$(SCAN_SHIFT_FAULTS),FAIL: chain 2: .* bits differ)
+	$(call expect_failure,budget_check,$(MAKE) --no-print-directory budget-check FLAT_CORNERS=slow \
+	  SCRIPTS_OUT=$(SELFTEST_OUT) FLAT_LEVELS='$(TIGHT_BUDGET_LEVELS)',FAIL: u_slice_w0 output max tok_out)
