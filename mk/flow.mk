@@ -78,17 +78,23 @@ slice-final: slice-route
 	  $(SLICE_RESULTS)/6_final.gds)
 
 # The ECO repairs the routed database against its extracted wires and routes the nets that it
-# touched (flow/slice/eco.tcl). Its result, in the variant eco, is the slice that is signed off and
-# placed at the top.
+# touched (flow/slice/eco.tcl). The nets that a round adds have no parasitics until its final report
+# extracts them, so a second round repairs the first one's result on its own extraction. The second
+# round's result, in the variant eco, is the slice that is signed off and placed at the top.
 SLICE_ECO_RESULTS := $(SLICE_WORK)/results/asap7/fpi_slice/eco
-SLICE_ECO_INPUTS := flow/slice/layout.mk flow/slice/eco.tcl constraints/fpi_slice.sdc
-SLICE_ECO_ORFS = $(SLICE_ORFS) FLOW_VARIANT=eco
+SLICE_ECO_INPUTS := flow/slice/layout.mk flow/slice/eco.tcl constraints/fpi_slice.sdc mk/flow.mk
+
+# $(1) variant, $(2) variant it starts from
+slice_eco_round = $(SLICE_ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(abspath flow/slice/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco \
+    CORNERS='slow typical fast' TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' \
+    ECO_BASE=$(SLICE_WORK)/results/asap7/fpi_slice/$(2) \
+    ECO_BASE_DRC=$(SLICE_WORK)/reports/asap7/fpi_slice/$(2)/5_route_drc.rpt && \
+  $(SLICE_ORFS) FLOW_VARIANT=$(1) do-6_final.sdc do-6_report
+
 slice-eco: slice-final
 	$(call slice_stage,eco,$(SLICE_STAMPS)/final $(SLICE_ECO_INPUTS),\
-	  $(SLICE_ECO_ORFS) run RUN_SCRIPT=$(abspath flow/slice/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco \
-	    CORNERS='slow typical fast' TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' \
-	    ECO_BASE=$(SLICE_RESULTS) ECO_BASE_DRC=$(SLICE_WORK)/reports/asap7/fpi_slice/base/5_route_drc.rpt && \
-	  $(SLICE_ECO_ORFS) do-6_final.sdc do-6_report do-gds,$(SLICE_ECO_RESULTS)/6_final.gds)
+	  $(call slice_eco_round,eco_1,base) && $(call slice_eco_round,eco,eco_1) && \
+	  $(SLICE_ORFS) FLOW_VARIANT=eco do-gds,$(SLICE_ECO_RESULTS)/6_final.gds)
 
 # Each corner's view is written in a session of its own: with both corners loaded, the fast view
 # would get the slow clock-to-output and hide hold misses at the top. The placed slice's views let
