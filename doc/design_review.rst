@@ -9,12 +9,16 @@ gave P1 to P5, which were fixed in the plan as well. A review of this
 specification against the plan's figures, the kit's views and the locked
 limits gave S1 to S13, and the specification carries their fixes. The protocol
 models then gave M1 and M2, which were fixed in the rules and the RTL before
-the RTL was committed.
+the RTL was committed. After the first routed pass, its sign-off, flat timing
+and clock figures gave C1, C3, C4 and C7 to C9, and a review of the closure
+plan against the budgets gave C2, C5 and C6 and corrected the first wording
+of the rule in C1.
 
 The last column names the testbench run (``+test=`` name), ``make model``
 for the Murphi models of the document Protocol models, or the flow check that
 covers the row. Every testbench run named here passes and both models report
-no error. A check marked not run yet has not been run.
+no error. A check marked not run yet has not been run. The C rows name the
+checks of the closure run, whose results are pending.
 
 First review of the plan
 ========================
@@ -127,7 +131,8 @@ First review of the plan
        spine's captures.
      - high
      - HB1xp67 to HB4xp67 freed for hold repair, macro clocks moved (see
-       P5), the receiving side owns the boundary margin (see S5).
+       P5), the receiving side owns the boundary margin (see S5, replaced
+       by C1).
      - ``make cell-mix`` on both routed levels: hold cells are 9.52% of the
        assembled cell area (slice 10.25% after its ECO, top 8.00%);
        ``make flat-timing`` meets hold on every boundary path at FF
@@ -288,7 +293,8 @@ Review of the specification
        (about 30 ps at FF, every boundary path starts at a register), so the
        spine adds about 30 ps, one HB4xp67 a bit, about 6 to 9%. The slice
        owns all 60 ps at its inputs (minimum input delay -0.050 ns), about
-       8% of its placed cell area.
+       8% of its placed cell area. C1 replaced this with a margin shared by
+       sender and receiver.
      - ``make cell-mix`` on both routed levels: hold cells are 9.52% of the
        assembled cell area (slice 10.25% after its ECO, top 8.00%);
        ``make flat-timing`` meets hold on every boundary path at FF
@@ -419,3 +425,140 @@ Protocol models
        set is in use, counting an entry whose replay is in the pipeline, and
        a set stays marked until its last waiting request has passed compare.
      - ``make model``, ``directed_miss``
+
+Review of the closure plan
+==========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - C1
+     - The receiving pin paid the whole hold margin. Every slice input had a
+       minimum input delay of -50 ps, so with 10 ps of hold uncertainty each
+       input needed 60 ps of delay of its own. On the token stage (0.60 ns
+       in, 0.56 ns out) ``tok_in`` kept 0.476 ns to its register at SS, and
+       the delay cells overfilled it (setup -48.4 ps). The grant inputs had
+       no setup room for delay cells and missed hold at FF by -34.7 ps. Flat
+       timing met hold on every boundary path by at least +1.7 ps, and the
+       slice's hold cells reached 10.25% of its cell area. The fix of R11
+       had caused this.
+     - high
+     - Sender and receiver share the margin. Slice outputs change no sooner
+       than 30 ps after the mean clock and inputs may change 10 ps before
+       it. At SS the two ends' maximum delays must add up to at least the
+       cycle plus the wire and the clock terms. At FF the receiver's minimum
+       input delay is at most the sender's guaranteed minimum less tap spread
+       and OCV. A rule that capped the sum at the cycle would have passed
+       each slice alone while w1 to w2 missed by about 89 ps flat. The 40 ps
+       between the minima stand against an estimated 50 ps of tap spread and
+       OCV at FF, which the closure layout decides (specification, Timing
+       budgets).
+     - budget derivation in the specification (Timing budgets);
+       ``make budget-check`` on all eight placements; slice sign-off;
+       ``make cell-mix`` at each level; result pending the closure run
+   * - C2
+     - Budgets read from a clock that closure moves. The spine's port
+       registers averaged about 472 ps at SS against slice registers up to
+       614.7 ps, 50 to 90 ps early. Budgets read from that layout, followed
+       by a spine tree matched to the slices, would cost the spine-to-slice
+       inputs 50 to 90 ps of setup and the slice-to-spine paths 30 to 50 ps
+       of hold, and spine to ``u_slice_w2`` at FF would go from +1.7 ps to
+       about -28 ps with the shared margin.
+     - high
+     - The clock structure is settled first (C4). Arrivals are measured from
+       the launching register's own clock pin, and tap spread, spine-to-slice
+       offset and OCV are separate terms of each budget. The budget check is
+       run again after every change of the tree.
+     - ``make budget-check`` and ``make flat-timing`` at FF on the final
+       tree; result pending the closure run
+   * - C3
+     - The top's func mode timed the shift paths at 900 MHz. Its func
+       constraints held only test_mode, so ``scan_in[19]`` to
+       ``u_slice_e0`` missed setup by -127.3 ps in sign-off and -348.3 ps
+       flat, and scan_en to the APB read data by -120 ps flat, while the
+       slice holds scan_en low in func.
+     - high
+     - The top's func sign-off and flat run hold scan_en and test_mode low,
+       which with the test_mode gates of C6 leaves no func path through the
+       slices' chains. The slice's hand-off views are written for each mode
+       from that mode's constraints.
+     - the top's sign-off in func; ``make flat-timing`` in func; result
+       pending the closure run
+   * - C4
+     - The clock tree missed every clock target. Taps arrived at 254 to
+       277 ps against an estimate of 233 ps, the spine's registers at 421.7
+       to 627.9 ps, and the slice's own tree took 294 ps with 72 ps of skew.
+       Insertion was 627.9 ps, skew 206.2 ps and tap spread 23.0 ps, and
+       1,676 registers were over the port skew limit. The H-tree's doubled
+       width of 0.064 um is illegal on M6 and M7 (847 DRC markers).
+     - high
+     - A clock budget in the specification (Clock tree), an H-tree that is
+       symmetric by construction with a legal 0.16 um rule, a shallower slice
+       tree of SLVT buffers up to BUFx16f, and spine leaves balanced to the
+       slices' mean register arrival.
+     - ``make clock-figures``; the top's sign-off checks clocks and drc;
+       result pending the closure run
+   * - C5
+     - With C3 fixed, no mode would time scan_en. Shift held it high and
+       func low, so nothing would bound the scan enable tree to the SE pins
+       of the 38,910 scan flops, on which the tester's scan enable rule and
+       the testbench's check rest. In top layout 1 that net reached the APB
+       read data about 0.6 ns after the port.
+     - medium
+     - Shift holds only test_mode at both levels and times scan_en as data.
+       At the top it has 1.6665 ns to every SE pin of both clock domains,
+       and the testbench's scan enable check holds the tester to that at
+       both clocks.
+     - shift sign-off at both levels; ``make sim-scan-protocol``; result
+       pending the closure run
+   * - C6
+     - ``scan_out`` stayed timed in func. It leaves the last flop of a chain
+       through its clock-to-output, which no scan_en setting removes. The
+       slice's 0.576 ns, about 0.21 ns of spine wire and 40 ps of clock terms
+       met 0.521 ns left by the top's 0.5555 ns output delay, about -0.31 ns
+       by the budgets and -33.2 ps measured.
+     - medium
+     - ``scan_out[31:0]`` and ``scan_in[31:0]`` pass an AND with test_mode
+       at the top, so they are constant in func. The scan shift and the
+       floorplan check follow chains through these gates.
+     - the top's sign-off in func; ``make flat-timing``; ``make scan-shift``;
+       the floorplan check; result pending the closure run
+   * - C7
+     - The shared fill bus runs about 330 um from the memory unit to the
+       north row and missed setup at SS by -161.3 ps to ``u_slice_w0`` and
+       -143.2 ps to ``u_slice_e0``, flat.
+     - high
+     - A register for each row of slices beside the row, since fill latency
+       is outside the hit budget (specification, Fill path). About 300 um at
+       the measured 1.1 to 1.5 ps/um, with 0.16 ns of clock-to-output, setup
+       and margins, fits the cycle.
+     - ``make flat-timing``; ``make sim``; result pending the closure run
+   * - C8
+     - The top's grid missed the rows of the bands along the north and south
+       die edges, which only M1 rails fed from the spine strip. They dropped
+       10.3% on VDD and 9.2% on VSS against the top's 2.0% share, while the
+       strip dropped 0.6%.
+     - high
+     - M5 straps over the bands outside the token buses' path, a pair of M6
+       straps along each band fed from the strip's M5 straps, and M5-to-M8
+       stacks of six rows of cuts to keep the M6 pads within 0.64 um
+       (specification, Power grid and IR drop).
+     - the top's ir check; the top's drc check for the stacks; result
+       pending the closure run
+   * - C9
+     - Slice routing and outline details. Two M4 markers at the clock-side
+       pin edge of way 3 (net2682), two pins over the slew limit, and pin
+       channels of 10.010 um against the 10 um limit, from rounding each
+       macro's x up to the site grid.
+     - medium
+     - Fix the pin access at its cause. The macro script now rounds each pin
+       channel down to the site grid, so the slice's next floorplan keeps
+       within 10 um.
+     - the slice's routing, drc and slew checks; the floorplan check;
+       result pending the closure run

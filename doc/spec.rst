@@ -183,7 +183,7 @@ Every request takes a tracking entry when it enters the slice, and the spine
 holds one request credit per free entry. ``MISS_TRACK_DEPTH`` is 12. The
 plan put it at 8 and accepted 4 to 12 after the trial synthesis. The trial
 mapping gave 7,235 cells at 8 entries and 9,136 at 12, both far below the
-24,000 cells that the plan estimated for a slice, so that estimate was high.
+first estimate of 24,000 cells a slice, which was high (`Sizes`_).
 The tracking entries are the only slice size left open, and 12 comes nearest
 the plan and gives the misses of the workload the most room. A request that
 completes at the compare stage (``HIT``, ``MISS`` of a probe after its fill,
@@ -526,8 +526,9 @@ Modes and scan
 ==============
 
 The block has two modes. In func, scan_en and test_mode are 0 and the clocks
-run at their functional periods. In shift, scan_en and test_mode are 1 and
-both clocks run at 100 MHz.
+run at their functional periods. In shift, test_mode is 1, scan_en is 1 while
+the chains shift, and both clocks run at 100 MHz. The tester changes scan_en
+only with both clocks stopped (`Timing budgets`_).
 
 Full scan uses separate chains per clock domain, all brought to top ports.
 
@@ -599,22 +600,23 @@ slice has its ports on the edge that faces the spine. Slice s is
      - at 65% the core holds 3,270 um2 of cells, 1.5 times the placed area
        (estimate)
 
-The plan drew the slice at 126 x 90 um for 24,000 cells. The trial mapping
-showed that estimate to be high, and the first placement sat at 48%, so the
-outline was redrawn from the measured netlist. Its width is a multiple of the
-site and of the M5 pitch, and its height of the row and of the M4 pitch.
+The plan first drew the slice at 126 x 90 um for the first estimate of
+24,000 cells. The trial mapping showed that estimate to be high, and the
+first placement sat at 48%, so the outline was redrawn from the measured
+netlist. Its width is a multiple of the site and of the M5 pitch, and its
+height of the row and of the M4 pitch.
 
 The five macros stand in a row along the slice's north edge, from y 43.20 to
 85.20 um. Their pins are on one side, so they are placed in pairs whose pin
-edges face a shared channel of 10.01 um (10 um rounded up to the site grid),
-with the tag macro nearest the spine.
-A channel carries the pins of two ways, 278 nets, which leave it downwards on
-M3 and M5. At 8 um the channels held about 290 such tracks after the global
-router's adjustment and overflowed (runs/slice_layout.rst), and 10 um is the
-specification's limit on channels. Rows stop 5 um from a macro's side, so a
-channel holds no cells.
+edges face a shared channel of 10 um rounded down to the site grid, with the
+tag macro nearest the spine. Slice layout 4 rounded up, to 10.010 um, and the
+positions below are from that layout. A channel carries the pins of two ways,
+278 nets, which leave it downwards on M3 and M5. At 8 um the channels held
+about 290 such tracks after the global router's adjustment and overflowed
+(runs/slice_layout.rst), and 10 um is the specification's limit on channels.
+Rows stop 5 um from a macro's side, so a channel holds no cells.
 
-.. list-table:: Macro placement in the slice (R0 view, spine edge east)
+.. list-table:: Macro placement in the slice (R0 view, spine edge east, slice layout 4)
    :header-rows: 1
    :widths: 30 20 50
 
@@ -754,8 +756,9 @@ The busiest cut is therefore the one below the north row, not the one north of
 the south row, where the first count put about 1,200 wires. The
 north end of the spine sits around this cut. We keep the 60 um strip for the
 first global route of the top and hold the die width open to about 317 um (a
-70 um strip, about 3,370 tracks) in case that route overflows there. That
-route has not been run.
+70 um strip, about 3,370 tracks) in case that route overflows there. The
+global route of top layout 1 had no overflow on any layer, with M3 and M5 at
+50% and 48% of their tracks, so the strip stays at 60 um.
 
 Routing layers
 --------------
@@ -767,49 +770,114 @@ Clock tree
 
 clk enters at the south end of the spine. A scripted H-tree on M6 and M7, with
 its buffers in the spine strip, runs a trunk to the strip's centre and
-branches symmetrically in three levels to eight taps (flow/top/htree.tcl). Each tap is a slice's
-clock pin on its spine edge at mid-height (the branch points lie at the
-centre, at the row-pair centres and at the row centres, and the last level
-splits west and east). Every tap sees the same wire, about 190 um of trunk and
-about 170 um of branches, and the same buffer chain. The spine's own registers
-hang on a spine tap beside each row point. The tree builder buffers only
-below those taps, and buffers at the head of each tap's branch then bring the
-spine's mean register arrival to the slices' (the tap arrival plus the
-slice's own mean insertion, which the slice's timing view records), within
-half a buffer at SS (flow/top/spine_balance.tcl).
+branches symmetrically in three levels to eight taps (flow/top/htree.tcl).
+Each tap is a slice's clock pin on its spine edge at mid-height (the branch
+points lie at the centre, at the row-pair centres and at the row centres, and
+the last level splits west and east). Every tap sees the same wire, about
+190 um of trunk and about 170 um of branches, and the same chain of four
+BUFx12f, all on the strip's centre line. The spine's own registers hang on a
+BUFx8 spine tap one row below each row point, and the tree builder buffers
+only below those taps.
 
-.. list-table:: Clock tree budget
+H-tree wires
+------------
+
+The H-tree nets carry a routing rule of their own on M6 and M7, 0.16 um wide
+with 0.072 um spacing. The kit's width table allows only certain widths on
+these layers and no even multiple of the minimum width. The first rule
+doubled the width to 0.064 um, which gave 847 DRC markers along the trunk in
+top layout 1 (M6.W.2, M6.W.3 and M7.W.3), so the rule now takes the table's
+0.16 um. The tree is estimated with the clock wire parasitics of M5, whose
+resistance is near that of M6 and M7, in place of the platform's average.
+
+Slice tree
+----------
+
+The slice builds its tree from SLVT buffers no larger than BUFx16f
+(BUFx8, BUFx12f and BUFx16f, with a BUFx16f at the root, flow/slice/layout.mk).
+With the default buffer list every level was a BUFx24, whose input load slowed
+the level above, and the tree took 294 ps with 72 ps of skew at SS in slice
+layout 4. The smaller buffers keep the tree shallower.
+
+Spine balance
+-------------
+
+The spine's registers are balanced to the slices' mean register arrival,
+which is the mean tap arrival plus the slice's own mean insertion that its
+timing view records (flow/top/spine_balance.tcl). It works in two steps.
+
+- Buffers (BUFx12f) go in at the head of all four spine taps together, one
+  at a time, until the latest leaf of the spine's tree reaches the slices'
+  mean register arrival, within half a buffer. The leaves behind clock gates
+  come latest. The script stops with an error beyond 12 buffers a tap.
+- Every leaf net whose mean register arrival is more than 15 ps ahead of its
+  target then gets a BUFx8 between the net and its registers, again until it
+  is within 15 ps. The target is the later of the slices' mean register
+  arrival and the latest leaf less 30 ps. Clock gates stay on the leaf net,
+  so that their own leaves are not delayed twice, and leaves later than the
+  target stay as they are.
+
+Clock budget
+------------
+
+The budget below holds the planned figures at SS. The measured figures of the
+closure layout come from ``make clock-figures`` and the top's clocks check,
+and they are pending. Register skew counts registers only, so the macros'
+early clock (below) is outside it.
+
+.. list-table:: Clock budget at SS (planned)
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 40 20 20 20
 
    * - Item
-     - Budget
-     - Specification's limit
-   * - insertion to the taps
-     - 250 ps
+     - Arrival (ps)
+     - Spread (ps)
+     - Limit (ps)
+   * - H-tree, clk port to the eight slice taps
+     - 235 to 255
+     - 20
+     - 20 (tap spread)
+   * - slice tree, tap to registers (mean about 240)
+     - 215 to 265
+     - 50
      -
-   * - insertion inside a slice
-     - 300 ps
+   * - slice registers, from the clk port
+     - 450 to 520
+     - 70
      -
-   * - insertion in all, at SS
-     - 550 ps
-     - 595 ps
-   * - tap arrivals at SS
-     - within 20 ps
-     - 20 ps
+   * - spine registers, balanced inside the slices' window
+     - 450 to 520
+     - 0 added
+     -
+   * - insertion, latest register
+     - 520
+     -
+     - 595
    * - skew across both levels
-     - 100 ps
-     - 100 ps
+     -
+     - 70
+     - 100
+
+This leaves 75 ps of insertion and 30 ps of skew, and nothing of the tap
+spread, which the symmetric H-tree must meet by construction. In top layout 1
+``make clock-figures`` measured taps at 254.3 to 277.3 ps (23.0 ps of
+spread), slice registers at 507.6 to 614.7 ps and spine registers at 421.7 to
+627.9 ps, so insertion was 627.9 ps and skew 206.2 ps. The slices' registers
+alone then spread over about 107 ps, which the shallower slice tree and the
+20 ps tap spread must bring to about 70 ps.
+
+Macro clocks
+------------
 
 The macros are clocked early. Their clock pins leave the clock net before the
 tree is built, and afterwards each returns through a BUFx4 beside it, hung on
 the ungated tree net whose arrival puts the pin about 60 ps ahead of the
 registers' mean at SS (flow/slice/macro_clock.tcl). Nets behind a clock gate
-are never used, since their enable would stop the macro. The tree's buffers run about 1.8 times
-faster at FF, so the advance is about 33 ps there. The macros have a typical
-view only, with a 218 ps read, a 50 ps setup and a 50 ps hold on every input.
-The arithmetic below uses the SDFHx1 clock-to-output of about 60 ps at SS and
-30 ps at FF and is an estimate.
+are never used, since their enable would stop the macro. The tree's buffers
+run about 1.8 times faster at FF, so the advance is about 33 ps there. The
+macros have a typical view only, with a 218 ps read, a 50 ps setup and a
+50 ps hold on every input. The arithmetic below uses the SDFHx1
+clock-to-output of about 60 ps at SS and 30 ps at FF and is an estimate.
 
 Hold at the macro inputs (FF)
    The data needs clock-to-output plus path plus advance of at least hold plus
@@ -830,7 +898,8 @@ Read path (SS)
    The read data register follows the macros directly, so the path has about
    840 ps of slack. The compare is in the next stage.
 
-Insertion to the macro pins is about 490 ps, below that of the registers.
+By the planned figures the macro pins sit at about 425 ps, 60 ps ahead of the
+slices' mean register arrival of about 485 ps.
 
 Power grid and IR drop
 ======================
@@ -841,6 +910,26 @@ copies land on the same top grid, and it reaches the macros' M4 supply pins.
 The top grid has M8 and M9 straps over the whole die and stacks down to the
 slices' M5 straps and the spine's rails. It is fed at bumps 50 um apart for
 each rail, about 45 bumps per rail on this die (estimate).
+
+The top's own M5 straps cover the spine strip and the bands along the north
+and south die edges, and stay out of the slice columns (flow/top/pdn.tcl). In
+the bands they leave a 1 um margin on each side of the token buses' path,
+which runs on M5 from the top ports to the slices. In top layout 1 the band
+rows hung on M1 rails fed from the strip and dropped 10.3% on VDD and 9.2% on
+VSS, while the strip itself dropped at most 0.6%.
+
+A band is only a few microns tall, so it lies under an M8 strap of one rail
+only, and its M5 straps could not reach the other rail from above. Each band
+therefore carries a pair of M6 straps (VDD and VSS, 0.288 um wide on 1 um
+centres) that run along it and across the strip, where the strip's M5 straps
+feed them.
+
+The stacks from M5 straps up to M8 leave a pad on M6 as tall as their column
+of cuts, and M6 may be at most 0.64 um wide (M6.W.2). Each M5-to-M8 stack
+therefore takes six rows of cuts (0.454 um), over the strip and the bands as
+well as over the slices. Their cuts sit on a 0.08 um pitch, and those of V8
+on 0.114 um, because the tool's default pitch breaks the V6 and V8 spacing
+rules.
 
 The macros draw 2.0 mW each (256x64) and 1.2 mW each (256x32), 9.2 mW per
 slice and 73.6 mW in all. Over the 3,160 um2 of a macro row that is about
@@ -853,7 +942,8 @@ mesh of this kind drops 1.3% at 1.6 W/mm2 fed across each pad, so a 50 um bump
 cell that lies wholly over macro rows would drop about 2.4% at 2.9 W/mm2 if the
 drop scales with density. A bump cell covers at most 42 um of a macro row in
 its 50 um, and the logic band around it draws far less, so we expect about
-2.0%. The top's drop analysis decides, and the share is not raised.
+2.0%. The top's drop analysis decides, and the share is not raised. The drop
+of the closure layout, bands included, is pending.
 
 Timing budgets
 ==============
@@ -890,15 +980,19 @@ Top ports
      - 4.0
      - 4.0
      - func, shift
-   * - scan ports and scan_en on clk
+   * - ``scan_in[34:0]``, ``scan_out[34:0]`` and ``scan_en``, on clk
      - 0.5555
      - 0.5555
      - func
-   * - ``scan_in[35]``, ``scan_out[35]``
+   * - ``scan_in[35]``, ``scan_out[35]``, on apb_pclk
      - 5.0
      - 5.0
      - func
-   * - every port
+   * - ``scan_en``
+     - 8.3335
+     -
+     - shift
+   * - every other data port, scan ports included
      - 4.0
      - 4.0
      - shift
@@ -909,15 +1003,26 @@ link outputs come straight from registers, gated only by the reset. The
 memory link inputs and the request inputs go straight into registers.
 
 The scan ports in func take half the period of their clock, the default of
-the locked limits. With test_mode at 0 the slices' ports ``scan_in[31:0]``
-and ``scan_out[31:0]`` are constant (`Modes and scan`_), so in func these
-budgets time only the spine's chains. The tester changes scan_en only with
-the clocks stopped, so its paths get two clk cycles for setup and keep their
-hold check on the launching edge. The testbench's scan enable check fails a run in which a
-rising edge of clk comes less than 1.667 ns (two periods less the 0.5555 ns
-input delay) after a change of scan_en. The test scan_enable switches to shift
-and back in this way, and a run that moves scan_en with clk running must fail
-it (``make sim-scan-protocol``, in CI).
+the locked limits. The func sign-off and the flat run hold test_mode and
+scan_en at 0. With test_mode at 0 the slices' ``scan_in[31:0]`` and
+``scan_out[31:0]`` are constant at the top (`Modes and scan`_), so no func
+path runs through the slices' chains.
+
+The flow reads the func constraints without a mode set (``::sdc_mode``
+unset) and leaves scan_en free, so that hold is repaired on the paths that
+it starts. Only there does scan_en keep a multicycle path of two clk cycles
+for setup, with its hold check on the launching edge, because the tester
+changes it only with the clocks stopped.
+
+Shift holds only test_mode at 1 and times scan_en as data, so that the scan
+enable tree to every SE pin is bounded in some mode. scan_en has an input
+delay of 8.3335 ns on clk and a max delay of 10 ns towards apb_pclk, which
+leave the tree 1.6665 ns to every SE pin of both domains. That is two func
+clk periods less the 0.5555 ns input delay of func. The testbench's scan
+enable check fails a run in which a rising edge of clk or of apb_pclk comes
+less than 1.6665 ns after a change of scan_en. The test scan_enable stops
+both clocks around each change of scan_en, and a run that moves scan_en with
+clk running must fail the check (``make sim-scan-protocol``, in CI).
 
 rst_n is an asynchronous input. Its release is timed through the
 synchronizer as a clocked path. Its assertion path from the pin through the
@@ -925,7 +1030,425 @@ synchronizer's clear to each gated handshake output has no hold check and is
 held by a max-delay constraint to one clk period, counted with the output
 budget, which leaves 0.611 ns inside the block for the request and response
 ports (about 0.36 ns of wire and gates from the south end to the north ports,
-estimate). apb_presetn is bounded the same way to one apb_pclk period.
+estimate). apb_presetn is bounded the same way to one apb_pclk period. In
+shift both resets reach their flops from the pins and are bounded to one
+10 ns period.
+
+Slice port budgets
+------------------
+
+The slice has one set of budgets for all eight placements, given in the slice
+constraints and counted from the mean clock arrival at the slice's registers.
+A boundary path runs flop to flop between two partitions on different taps,
+so the budgets of its two ends share the cycle and the clock terms. With T'
+the period less setup uncertainty (1.076 ns), a path closes at SS when
+
+   (T' - O_sender) + wire + (T' - I_receiver) <= T' - tap spread - OCV
+
+so the sender's output budget and the receiver's input budget must add up to
+at least T' plus the wire and the clock terms. At FF the receiver's minimum
+input delay may be at most the sender's guaranteed earliest change (the
+negated minimum output delay) less the tap spread and OCV. Hold uncertainty
+appears on both sides and cancels.
+
+The spine has no budgets of its own, because it is timed flat with the
+slices. For a slice input from the spine the outside part is the spine
+register's clock to output, its logic and the wire, and for a slice output it
+is the wire, the spine's capture logic and the setup.
+
+Clock terms
+~~~~~~~~~~~
+
+The outside part of each path is measured from the launching register's own
+clock pin, so that the budgets do not move when the tree is rebalanced. The
+clock terms are then added as separate items.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Term
+     - SS (ps)
+     - FF (ps)
+     - Set by
+   * - tap spread
+     - 20
+     - 20
+     - the specification's limit at SS (23.0 at SS and 19.5 at FF in
+       ``make clock-figures`` on top layout 1)
+   * - spine-to-slice mean offset
+     - 0
+     - 0
+     - spine registers balanced to the slices' mean (`Clock tree`_), 37 to
+       65 ps early in top layout 1
+   * - OCV, 5% on the divergent tree
+     - 45
+     - 30
+     - 2 x 450 ps at SS and 2 x 300 ps at FF of unshared tree (estimate)
+   * - sum
+     - 65
+     - 50
+     -
+
+The divergent tree is largest for a south-row slice and the north end of the
+spine, and for w1 to w2 and e1 to e2 on the token bus, where the paths share
+only the trunk to the spine's centre. Same-row paths share the tree down to
+the row point and carry about 32 ps of OCV at SS, but one set of budgets
+covers every placement, so the worst pair sets the term. The offset is 0 on
+the balanced tree. In top layout 1 the spine's registers were still ahead of
+the slices' (421.7 to 627.9 ps against 507.6 to 614.7 ps at SS in ``make
+clock-figures``), which is why the measurement starts at each register's own
+clock pin and not at the mean arrival.
+
+Budgets by port group
+~~~~~~~~~~~~~~~~~~~~~
+
+Each budget is set by the worst of the eight placements. The first table
+gives the terms from which each budget is built. The second gives the worst
+outside part of each port group over the eight placements, from ``make
+budget-check`` (func, SS for max and FF for min) on top layout 1 with the
+slice of ECO round 3, with the copy that sets it (N is the west column, FN
+the mirrored east column). That layout predates these budgets, the fill row
+registers and the test_mode gates on the scan ports, so several groups miss,
+and the margins show by how much.
+
+.. list-table:: Slice port budgets and the terms that make them up (ps, SS for max, FF for min)
+   :header-rows: 1
+
+   * - Ports
+     - Budget
+     - Sender clock to output and logic
+     - Wire
+     - Tap spread
+     - Offset
+     - OCV
+     - Capture, setup or hold
+     - Sum
+   * - spine inputs, max (requests, ``rsp_credit``, grants, ``mreq_ready``,
+       fills, control)
+     - 450
+     - 180 (estimate)
+     - 230
+     - 20
+     - 0
+     - 45
+     -
+     - 475
+   * - spine outputs, max (``req_credit``, responses, notices, unlocks,
+       memory requests, ``clear_busy``, ``idle``)
+     - 500
+     -
+     - 230
+     - 20
+     - 0
+     - 45
+     - 205 (logic, delay cell, setup)
+     - 500
+   * - ``tok_in``, max
+     - 600
+     - 184.8 with the wire (top layout 1)
+     -
+     - 20
+     - 0
+     - 45
+     -
+     - 250
+   * - ``tok_out``, max
+     - 560
+     -
+     - under 19
+     - 20
+     - 0
+     - 45
+     - 476 (next copy, 1,076 - 600)
+     - 560
+   * - every input, min
+     - -10
+     - 30 (the sender's minimum)
+     -
+     - -20
+     - 0
+     - -30
+     -
+     - -20
+   * - every output, min
+     - -30
+     - 30 (clock to output at FF)
+     -
+     -
+     -
+     -
+     -
+     - 30
+   * - scan ports in shift, max
+     - 4,500
+     - 4,000 (tester)
+     - 500
+     -
+     -
+     -
+     -
+     - 4,500
+
+Setup and hold uncertainty (35 and 10 ps) are part of T' and of the hold
+check at both ends and do not appear in the sums. The offset is that of the
+balanced tree. In top layout 1 the spine's registers averaged 499.5 ps at SS
+against 536.1 to 564.4 ps for the slice copies, 37 to 65 ps early (271.2 ps
+against 317.1 to 336.7 ps at FF), in ``make budget-check`` on that layout.
+
+.. list-table:: Outside parts in top layout 1 (make budget-check)
+   :header-rows: 1
+
+   * - Ports
+     - Dir
+     - Max (ps)
+     - Outside part at SS
+     - Margin
+     - Worst copy
+     - Min (ps)
+     - Outside part at FF
+     - Margin
+     - Worst copy
+   * - requests from distribution
+     - input
+     - 450
+     - 376.4
+     - 8.6
+     - u_slice_w2 N (``req_valid``)
+     - -10
+     - 37.8
+     - -2.2
+     - u_slice_e0 FN (``req_tag[0]``)
+   * - requests from distribution
+     - output
+     - 500
+     - 135.4
+     - 299.6
+     - u_slice_e2 FN (``req_credit``)
+     - -30
+     - -10.1
+     - -9.9
+     - u_slice_w3 N (``req_credit``)
+   * - responses to the merge
+     - input
+     - 450
+     - 337.0
+     - 48.0
+     - u_slice_e2 FN (``rsp_credit[1]``)
+     - -10
+     - 109.3
+     - 69.3
+     - u_slice_w3 N (``rsp_credit[1]``)
+   * - responses to the merge
+     - output
+     - 500
+     - 472.7
+     - -37.7
+     - u_slice_e0 FN (``rsp_lane``)
+     - -30
+     - 3.8
+     - -23.8
+     - u_slice_w2 N (``rsp_data[1]``)
+   * - miss notices and lock grants
+     - input
+     - 450
+     - 423.5
+     - -38.5
+     - u_slice_w3 N (``grant_victim_lock[2]``)
+     - -10
+     - 62.5
+     - 22.5
+     - u_slice_e1 FN (``grant_victim_lock[1]``)
+   * - miss notices and lock grants
+     - output
+     - 500
+     - 232.0
+     - 203.0
+     - u_slice_e3 FN (``unlock_valid``)
+     - -30
+     - 3.4
+     - -23.4
+     - u_slice_w1 N (``unlock_id[4]``)
+   * - memory requests
+     - input
+     - 450
+     - 381.7
+     - 3.3
+     - u_slice_w3 N (``mreq_ready``)
+     - -10
+     - 83.0
+     - 43.0
+     - u_slice_w1 N (``mreq_ready``)
+   * - memory requests
+     - output
+     - 500
+     - 739.0
+     - -304.0
+     - u_slice_e1 FN (``mreq_valid``)
+     - -30
+     - -5.3
+     - -14.7
+     - u_slice_e0 FN (``mreq_data[45]``)
+   * - fills
+     - input
+     - 450
+     - 573.2
+     - -188.2
+     - u_slice_w0 N (``fill_data[36]``)
+     - -10
+     - 43.9
+     - 3.9
+     - u_slice_w3 N (``fill_valid``)
+   * - control
+     - input
+     - 450
+     - 556.8
+     - -171.8
+     - u_slice_e1 FN (``rst_n``)
+     - -10
+     - 59.0
+     - 19.0
+     - u_slice_e3 FN (``flush_start``)
+   * - control
+     - output
+     - 500
+     - 204.7
+     - 230.3
+     - u_slice_e0 FN (``idle``)
+     - -30
+     - -8.0
+     - -12.0
+     - u_slice_w2 N (``idle``)
+   * - scan and test
+     - input
+     - 450
+     - 755.1
+     - -370.1
+     - u_slice_e0 FN (``scan_in[3]``)
+     - -10
+     - 18.2
+     - -21.8
+     - u_slice_w3 N (``scan_in[1]``)
+   * - scan and test
+     - output
+     - 500
+     - 858.7
+     - -423.7
+     - u_slice_e0 FN (``scan_out[1]``)
+     - -30
+     - -24.1
+     - 4.1
+     - u_slice_e3 FN (``scan_out[3]``)
+   * - token stage from or to a top port
+     - output
+     - 560
+     - 551.4
+     - -56.4
+     - u_slice_e3 FN (``tok_out[71]``)
+     - -30
+     - -20.8
+     - 0.8
+     - u_slice_e3 FN (``tok_out[137]``)
+   * - token stage, w<r> to w<r+1>, e<r> to e<r+1>
+     - output
+     - 560
+     - 518.1
+     - -23.1
+     - u_slice_w1 N (``tok_out[142]``)
+     - -30
+     - -127.8
+     - 107.8
+     - u_slice_e0 FN (``tok_out[134]``)
+   * - token stage from or to a top port
+     - input
+     - 600
+     - 672.1
+     - -137.1
+     - u_slice_w0 N (``tok_in[86]``)
+     - -10
+     - 19.1
+     - -20.9
+     - u_slice_w0 N (``tok_in[57]``)
+   * - token stage, w<r> to w<r+1>, e<r> to e<r+1>
+     - input
+     - 600
+     - 184.8
+     - 350.2
+     - u_slice_e1 FN (``tok_in[73]``)
+     - -10
+     - 58.6
+     - 18.6
+     - u_slice_e3 FN (``tok_in[140]``)
+
+The measured column is the outside part of the path. For an input it runs
+from the launching register's clock pin to the first cell inside the slice,
+so it holds the sender's clock to output, its logic and the wire (for the
+token stage also the sending copy's own path from its register to its pin).
+For an output it runs from the slice's driver to the capturing register and
+holds the wire, the capture logic and the setup, or at FF the hold less the
+path. A path from or to a top port counts from the block's mean register
+arrival, because the top's port budgets do. The clock terms are added to the
+measured part at SS and taken from it at FF. In top layout 1 the check found
+1,427 ports over their budgets at SS and 803 at FF.
+
+The terms are read as follows.
+
+Spine inputs, 0.450 ns
+   Spine register clock to output and one gate (180 ps, estimate), up to
+   330 um of buffered wire (230 ps), and 65 ps of clock terms, 475 ps in all.
+   The slice keeps 1.111 - 0.035 - 0.450 = 0.626 ns from pin to register, so
+   the spine side has 385 ps, 25 ps less than planned. In top layout 1 the
+   request inputs fit (376.4 ps at worst, u_slice_w2), the grants missed by
+   up to 38.5 ps (u_slice_w3), and the fills, rst_n and ``epoch_floor`` of
+   the two north rows missed by up to 188.2 ps (``fill_data[36]``,
+   u_slice_w0). The fill bus now passes a register beside each row (`Fill
+   path`_). The control inputs still come from the south end, and the budget
+   check of the closure layout decides whether they need a shorter path.
+
+Spine outputs, 0.500 ns
+   The same wire and clock terms, and the spine's capture logic and setup,
+   which have 435 ps. The slice keeps 0.576 ns from register to pin. In top
+   layout 1 the response outputs and the column request bus (``mreq_valid``,
+   whose select fans out to all 288 bits of the row merge) missed.
+
+Token stage, 0.600 ns in and 0.560 ns out
+   The output budget of w<r> (e<r>) and the input budget of w<r+1> (e<r+1>)
+   must add up to at least 1,076 + 65 ps plus the wire in the 4.32 um
+   channel. They add up to 1,160 ps. The sending side took 184.8 ps in every
+   copy of top layout 1, which fits 600 - 65. The receiving side took
+   517.8 ps there, because the delay cells that the earlier -0.050 ns
+   minimum asked for fill the receiver's 476 ps. The new minimum no longer
+   asks for them.
+
+Minimum delays, -0.010 ns in and -0.030 ns out
+   A slice output changes no sooner than 30 ps after the mean arrival, and an
+   input may change up to 10 ps before it. The 40 ps between them must cover
+   the tap spread and the OCV at FF, which we estimate at 50 ps, so by the
+   estimate the minima are 10 ps short. This is open. The flat hold at FF of
+   the closure layout (``make flat-timing``) and ``make budget-check``
+   decide it, and the constraints keep -0.010 and -0.030 ns until then. If
+   they miss, the input minimum moves to -0.020 ns, which covers the 50 ps
+   with the outputs at -0.030 ns. The spine's request outputs, 37.8 ps at
+   their earliest in top layout 1 (u_slice_e0), would meet it with 7.8 ps to
+   spare. Note that the outputs' minimum already asks the spine's capture
+   registers to tolerate a change 20 ps before their own clock once the
+   clock terms are taken off. In top layout 1 they needed up to 3.8 ps after
+   it (``rsp_data[1]`` of u_slice_w2), so the spine's hold repair must add
+   about 24 ps there.
+
+Scan in shift, 4.5 ns
+   The top's 4 ns tester budget and the spine's wires. When the slice is
+   timed alone in func its scan ports carry the spine budgets. At the top
+   they are constant in func, because the test_mode gates hold them.
+
+In the slice flow scan_en and test_mode are left free, with the input
+budgets of the spine's buses in func, so that hold is repaired on the scan
+paths too. Slice sign-off holds both at 0 in func, and in shift it holds only
+test_mode at 1 and times scan_en as data, with the 4.5 ns of the scan ports.
+Every slice output comes straight from a register.
+
+Hold buffers must stay under 10% of the cell area at each level. The flow
+frees HB1xp67 to HB4xp67, which the platform bars, for hold repair.
 
 Longest crossing
 ----------------
@@ -959,118 +1482,8 @@ and delay cells. Item by item it stands as follows (estimate).
    * - sum without logic
      - 490
 
-Against the 870 ps booked this leaves about 380 ps for logic at the two ends,
-and about 240 ps of slack in the cycle.
-
-Boundary hold
--------------
-
-Boundary paths (spine to slice, slice to spine, slice to slice on the token
-bus) run flop to flop between different taps. At FF they carry OCV on the
-unshared tree (5% of about 2 x 260 ps, 26 ps), the tap spread (about 11 ps at
-FF, 20 at SS) and 10 ps of hold uncertainty, 47 ps in all. We budget 60 ps of
-hold margin at FF on each of them, which leaves room for the few picoseconds
-by which flat timing differs from a block timed alone.
-
-A slice owns all 60 ps at its inputs, so that one set of slice budgets holds
-in all eight placements. It provides them with delay cells behind its input
-pins, up to two HB4xp67 a bit. The spine captures the slice outputs, which
-leave slice registers, and counts the launching register's clock-to-output
-(about 30 ps at FF) against the margin, so it adds about 30 ps, one HB4xp67 a
-bit, at its capture registers. The flow frees HB1xp67 to HB4xp67, which the
-platform bars, for hold repair.
-
-Hold buffers must stay under 10% of the cell area at each level. By our count
-(estimate) a slice captures about 540 boundary bits with the token bus (about
-110 um2 of HB4xp67), adds up to 338 cells at the macro inputs (20 um2) and
-repairs scan shift (about 50 um2), about 180 um2 or 8% of the 2,176 um2
-placed in slice placement run 3. The spine captures 404 bits from each slice,
-3,232 in all (about 330 um2), and repairs its own scan (about 175 um2), about
-6 to 9% of its planned cell area. Hold repair has not been run at either
-level. Slice placement run 3 reads -52 ps of hold on the fill inputs before
-repair, as the -0.050 ns input budget asks.
-
-Slice port budgets
-------------------
-
-The slice has one set of budgets for all eight placements, given in the slice
-constraints. They are derived from the worst placement of each port group
-(the south row for the north end's buses, the north and south rows for the
-token ports, and any row for the fill bus, since each row has its own
-register) and count from the mean clock arrival at the slice's registers. Flat timing of the assembled block checks
-them, and it has not been run.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 44 14 14 14 14
-
-   * - Ports
-     - Max in (ns)
-     - Min in (ns)
-     - Max out (ns)
-     - Min out (ns)
-   * - ``req_*``, ``rsp_credit``, ``grant_*``, ``epoch_floor``,
-       ``flush_start``, ``rst_n``, ``mreq_ready``, ``fill_*``
-     - 0.450
-     - -0.050
-     -
-     -
-   * - ``req_credit``, ``rsp_*``, ``notice_*``, ``unlock_*``, ``mreq_*``,
-       ``clear_busy``, ``idle``
-     -
-     -
-     - 0.500
-     - 0.000
-   * - ``tok_in``
-     - 0.600
-     - -0.050
-     -
-     -
-   * - ``tok_out``
-     -
-     -
-     - 0.560
-     - 0.000
-   * - ``scan_in``, ``scan_en``, ``test_mode`` (shift)
-     - 4.5
-     - -0.050
-     -
-     -
-   * - ``scan_out`` (shift)
-     -
-     -
-     - 4.5
-     - 0.000
-
-The budgets are derived as follows.
-
-Input, 0.450 ns
-   The spine register and one gate (180 ps), 330 um of buffered wire
-   (230 ps), and 40 ps of tap spread and tree OCV. It leaves the slice
-   1.111 - 0.450 - 0.035 = 0.626 ns from its pin to its register.
-
-Output, 0.500 ns
-   The same wire, spread and OCV (270 ps), and the spine's capture logic,
-   delay cell and setup (230 ps). It leaves the slice 0.576 ns from its
-   register to its pin.
-
-Minimum input, -0.050 ns
-   With the 10 ps hold uncertainty the slice owns all 60 ps of boundary hold
-   margin at every input.
-
-Token, 0.600 ns in and 0.560 ns out
-   Two slices of a column meet on the token bus with no spine register
-   between them, so the output budget of one and the input budget of the
-   next must sum to at least 1.111 - 0.035 + 0.040 = 1.116 ns (cycle less
-   setup uncertainty, plus tap spread and OCV). They sum to 1.160 ns.
-
-Shift, 4.5 ns
-   The top's 4 ns tester budget and the spine's wires.
-
-In the slice flow scan_en and test_mode are left free, with the input
-budgets of the spine's buses in func, so that hold is repaired on the scan
-paths too. Sign-off holds both at 0 in func and at 1 in shift. Every slice
-output comes straight from a register.
+Against the 870 ps booked this leaves about 380 ps for logic at the two
+ends, and about 240 ps of slack in the cycle.
 
 Verification and sign-off
 =========================
@@ -1166,15 +1579,25 @@ sizes, results, counterexamples and what they leave out are in the document
 Protocol models. The two counterexamples gave the first and fourth rules of
 `Ordering`_.
 
-Sign-off has not been run in full. Its lock, design and bench checks pass at
-both levels, and its coverage and mutant checks passed at ``fpi_top`` in a
-first run. The design is signed off when one run of ``make signoff`` gives
-SIGNOFF PASS at both levels and the project's own checks (scan shift through
-every chain, a four-state simulation after reset, flat timing of the
-assembled block, tap spread and boundary hold) pass.
+Sign-off has run in full on the first routed pass (slice ECO round 3 and top
+layout 1), and every miss of that pass stands in ``signoff/pending``. The
+design is signed off when one run of ``make signoff`` gives SIGNOFF PASS at
+both levels and the project's own checks pass: scan shift through every
+chain, a four-state simulation after reset, flat timing of the assembled
+block, the clock figures with tap spread, the slice port budgets in all eight
+placements and the cell mix.
 
 Sizes
 =====
+
+The slice is about 12,500 cells after synthesis and the spine about 54,000.
+The requirements' first estimate was 24,000 cells a slice and 16,000 in the
+spine, 208,000 routed cells in all, and the first routed pass came to about
+200,000 (below). The ceilings are the cell settings of the locked limits,
+25,000 for ``fpi_slice`` and 95,000 for ``fpi_top``. Each is twice the
+synthesized count of an earlier pass (12,532 for the slice and 47,540 for the
+top in top placement 1), and sign-off's size check allows 1.5 times the
+setting.
 
 .. list-table::
    :header-rows: 1
@@ -1191,20 +1614,26 @@ Sizes
      - 7,235
      - trial mapping
    * - slice cells, depth 12
-     - 24,000
-     - 48,000
+     - about 12,500
+     - 25,000
      - 9,136
      - trial mapping
    * -
      -
      -
      - 12,532
-     - ORFS synthesis of the slice
+     - ORFS synthesis of the slice, every pass so far
+       (``synth_stat.txt`` of build/fpi_slice)
    * -
      -
      -
      - 13,644 and 924 taps
      - slice placement run 3
+   * -
+     -
+     -
+     - 17,124 routed
+     - ``make cell-mix``, slice ECO round 3
    * - slice flops
      - 3,300
      -
@@ -1213,8 +1642,8 @@ Sizes
    * - slice cell area (um2)
      - 2,900
      -
-     - 2,176
-     - slice placement run 3
+     - 2,176, then 2,641
+     - slice placement run 3, slice ECO round 3
    * - slice macro area (um2)
      - 3,160
      - goal, at least 3,160
@@ -1227,7 +1656,7 @@ Sizes
      - ORFS synthesis, slice placement run 3
    * - slice outline (um)
      - 126 x 90
-     -
+     - goal, at most 10,339 um2
      - 119.664 x 86.4
      - slice placement runs 2 and 3
    * - slice utilization
@@ -1240,31 +1669,54 @@ Sizes
      - 0
      - +52.8 ps, ideal clocks
      - slice placement run 3
-   * - spine cells
-     - 16,000, then 32,000
-     - 32,000
-     - about 37,400
-     - spine mapping estimate
+   * - top cells, slice instances included
+     - about 54,000
+     - 95,000
+     - 47,540
+     - ORFS synthesis of the top, top placement 1
+   * -
+     -
+     -
+     - 52,382
+     - ORFS synthesis of the top, top layout 1
+   * -
+     -
+     -
+     - 54,051
+     - ORFS synthesis of the top, closure pass
+       (``synth_stat.txt`` of build/fpi_top)
+   * - spine cells, routed
+     -
+     -
+     - 63,069, taps and fill excluded
+     - ``make cell-mix``, top layout 1
    * - spine flops
      - 12,000
      -
      - 13,202
      - spine mapping estimate (generic)
+   * -
+     -
+     -
+     - 14,293
+     - ORFS synthesis of the top, closure pass
+   * - cells in all, routed
+     - 208,000
+     -
+     - 200,061
+     - ``make cell-mix``, top layout 1 with slice ECO round 3
    * - die (um)
      - 320 x 385
-     -
-     - 307.314 x 370.710
-     - top placement 1
+     - goal, at most 112,846 um2
+     - 307.314 x 367.2
+     - top placement 3
 
-The size settings are those of the sign-off configurations, whose size check
-allows 1.5 times the setting. The slice stays far below the planned 24,000
-cells even at 12 tracking entries, because the plan's estimate was high. The
-requirements, in their section Function, estimate the spine at 16,000 cells,
-and we planned it at the size setting of 32,000. Its generic synthesis gives
-63,938 cells, 13,202 flops and 151 clock gates, about 37,400 cells once
-mapped onto ASAP7 (an estimate, with the slices as black boxes). That is above
-the setting and inside the check's 48,000. The flops follow from the queues
-that this document sets.
+The synthesis counts of the top include the eight slice instances. The top
+had 47,540 cells in top placement 1, 52,382 in top layout 1 and 54,051 in the
+closure pass, whose fill row registers add 1,048 flops. The spine's size
+comes from its queues and the registers of the column request buses, and its
+flops follow from the stores below. The slice has synthesized to 12,532 cells
+in every pass so far.
 
 .. list-table:: Spine flops (spine mapping estimate)
    :header-rows: 1
@@ -1282,3 +1734,5 @@ that this document sets.
      - 1,040
    * - hold buffer
      - about 1,040
+   * - fill row registers (closure pass, four rows of 262)
+     - 1,048
