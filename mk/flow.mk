@@ -46,7 +46,7 @@ define slice_stage
 endef
 
 .PHONY: slice slice-synth slice-floorplan slice-place slice-cts slice-grt slice-route slice-final slice-abstract \
-  slice-place-abstract slice-cts-abstract slice-eco
+  slice-place-abstract slice-cts-abstract slice-route-abstract slice-eco
 
 slice: slice-abstract
 
@@ -77,24 +77,18 @@ slice-final: slice-route
 	$(call slice_stage,final,$(SLICE_STAMPS)/route $(SLICE_FINAL_INPUTS),$(SLICE_ORFS) do-finish do-gds,\
 	  $(SLICE_RESULTS)/6_final.gds)
 
-# The ECO repairs the routed database against its extracted wires and routes the nets that it
-# touched (flow/slice/eco.tcl). The nets that a round adds have no parasitics until its final report
-# extracts them, so a second round repairs the first one's result on its own extraction. The second
-# round's result, in the variant eco, is the slice that is signed off and placed at the top.
+# The ECO repairs the routed database against its extracted wires (flow/slice/eco.tcl) and routes the
+# slice again from a new global route. Its result, in the variant eco, is the slice that is signed off
+# and placed at the top, and its final report extracts the wires that sign-off then times.
 SLICE_ECO_RESULTS := $(SLICE_WORK)/results/asap7/fpi_slice/eco
-SLICE_ECO_INPUTS := flow/slice/layout.mk flow/slice/eco.tcl constraints/fpi_slice.sdc mk/flow.mk
-
-# $(1) variant, $(2) variant it starts from
-slice_eco_round = $(SLICE_ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(abspath flow/slice/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco \
-    CORNERS='slow typical fast' TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' \
-    ECO_BASE=$(SLICE_WORK)/results/asap7/fpi_slice/$(2) \
-    ECO_BASE_DRC=$(SLICE_WORK)/reports/asap7/fpi_slice/$(2)/5_route_drc.rpt && \
-  $(SLICE_ORFS) FLOW_VARIANT=$(1) do-6_final.sdc do-6_report
+SLICE_ECO_INPUTS := flow/slice/layout.mk flow/slice/eco.tcl flow/slice/global_route.tcl constraints/fpi_slice.sdc mk/flow.mk
 
 slice-eco: slice-final
 	$(call slice_stage,eco,$(SLICE_STAMPS)/final $(SLICE_ECO_INPUTS),\
-	  $(call slice_eco_round,eco_1,base) && $(call slice_eco_round,eco,eco_1) && \
-	  $(SLICE_ORFS) FLOW_VARIANT=eco do-gds,$(SLICE_ECO_RESULTS)/6_final.gds)
+	  $(SLICE_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/slice/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco \
+	    CORNERS='slow typical fast' TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' ECO_REROUTE=all \
+	    ECO_BASE=$(SLICE_RESULTS) ECO_BASE_DRC=$(SLICE_WORK)/reports/asap7/fpi_slice/base/5_route_drc.rpt && \
+	  $(SLICE_ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds,$(SLICE_ECO_RESULTS)/6_final.gds)
 
 # Each corner's view is written in a session of its own: with both corners loaded, the fast view
 # would get the slow clock-to-output and hide hold misses at the top. The placed slice's views let
@@ -117,6 +111,14 @@ slice-cts-abstract: slice-cts
 	@mkdir -p $(SLICE_CTS_ABSTRACT)
 	$(call slice_stage,abstract_cts,$(SLICE_STAMPS)/cts constraints/fpi_slice.sdc flow/common/write_views.tcl,\
 	  $(call slice_views,4_cts,$(SLICE_CTS_ABSTRACT)),$(SLICE_CTS_ABSTRACT)/fpi_slice_typical.lib)
+
+# Views of the routed slice before its ECO, which leaves the clock tree as it is. The top builds its
+# tree and repairs against them, so that it needs not wait for the ECO (TOP_VIEWS_FROM=route).
+SLICE_ROUTE_ABSTRACT := $(SLICE_WORK)/abstract_route
+slice-route-abstract: slice-final
+	@mkdir -p $(SLICE_ROUTE_ABSTRACT)
+	$(call slice_stage,abstract_route,$(SLICE_STAMPS)/final constraints/fpi_slice.sdc flow/common/write_views.tcl,\
+	  $(call slice_views,6_final,$(SLICE_ROUTE_ABSTRACT)),$(SLICE_ROUTE_ABSTRACT)/fpi_slice_typical.lib)
 
 slice-abstract: slice-eco
 	@mkdir -p $(SLICE_ABSTRACT)

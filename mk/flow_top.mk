@@ -10,11 +10,16 @@ TOP_THREADS ?= 12
 # The top is placed against the placed slice's views, and timed from its tree on against the final ones.
 slice_views_of = $(addprefix $(1)/,fpi_slice.lef fpi_slice_slow.lib fpi_slice_fast.lib)
 TOP_PLACE_VIEWS = $(call slice_views_of,$(SLICE_PLACE_ABSTRACT))
-# TOP_VIEWS_FROM=cts times the top's tree and routing against the slice's views from its own tree
-# stage, so that both levels route at once. Sign-off reads the final views in either case.
-TOP_VIEWS_FROM ?= final
-TOP_TIMING_ABSTRACT = $(if $(filter cts,$(TOP_VIEWS_FROM)),$(SLICE_CTS_ABSTRACT),$(SLICE_ABSTRACT))
-TOP_TIMING_STAGE = $(if $(filter cts,$(TOP_VIEWS_FROM)),slice-cts-abstract,slice-abstract)
+# The top's tree and routing are timed against the routed slice's views from before its ECO, which
+# leaves the slice's tree as it is (route). TOP_VIEWS_FROM=final waits for the ECO's views, and cts
+# takes the slice's tree-stage views, so that both levels route at once. Sign-off reads the final
+# views in every case.
+TOP_VIEWS_FROM ?= route
+TOP_TIMING_ABSTRACT = $(or $(abstract_of.$(TOP_VIEWS_FROM)),$(error TOP_VIEWS_FROM is cts, route or final))
+TOP_TIMING_STAGE = slice-$(if $(filter final,$(TOP_VIEWS_FROM)),,$(TOP_VIEWS_FROM)-)abstract
+abstract_of.cts = $(SLICE_CTS_ABSTRACT)
+abstract_of.route = $(SLICE_ROUTE_ABSTRACT)
+abstract_of.final = $(SLICE_ABSTRACT)
 TOP_FINAL_VIEWS = $(call slice_views_of,$(TOP_TIMING_ABSTRACT)) $(TOP_TIMING_ABSTRACT)/fpi_slice_slow.clock
 
 # The cell bars and tool paths are the slice flow's (mk/flow.mk).
@@ -49,7 +54,7 @@ define top_stage
 	fi
 endef
 
-.PHONY: top top-synth top-floorplan top-place top-cts top-grt top-route top-final top-power-sources
+.PHONY: top top-synth top-floorplan top-place top-cts top-grt top-route top-final top-eco top-power-sources
 
 top: top-final
 
@@ -74,6 +79,19 @@ top-route: top-grt
 
 top-final: top-route slice-eco
 	$(call top_stage,final,$(TOP_STAMPS)/route $(TOP_FINAL_INPUTS) $(SLICE_ECO_RESULTS)/6_final.gds,$(TOP_ORFS_FINAL) do-finish do-gds,6_final.gds)
+
+# The slice's ECO script serves the top too: on the routed top with its extraction at SS, TT and FF,
+# sizing, a buffer per long net and a delay cell per hold miss, routed in place. Its result, in the
+# variant eco, is the top that is signed off.
+TOP_ECO_RESULTS := $(TOP_WORK)/results/asap7/fpi_top/eco
+TOP_ECO_INPUTS := flow/top/layout.mk flow/slice/eco.tcl constraints/fpi_top.sdc
+top-eco: top-final
+	$(call top_stage,eco,$(TOP_STAMPS)/final $(TOP_ECO_INPUTS),\
+	  $(TOP_ORFS_FINAL) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/slice/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco \
+	    CORNERS='slow typical fast' \
+	    TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $(abspath $(TOP_TIMING_ABSTRACT))/fpi_slice_typical.lib' \
+	    ECO_BASE=$(TOP_RESULTS) ECO_BASE_DRC=$(TOP_WORK)/reports/asap7/fpi_top/base/5_route_drc.rpt && \
+	  $(TOP_ORFS_FINAL) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds,../eco/6_final.gds)
 
 # Bump feed points for the IR-drop analysis, as the [power] table of the top's sign-off configuration.
 top-power-sources: top-floorplan

@@ -65,7 +65,10 @@ eco_figures start
 remove_fillers
 set insts_before [inst_state]
 set nets_before [net_state]
-global_route -start_incremental
+set full_reroute [expr {[info exists ::env(ECO_REROUTE)] && $::env(ECO_REROUTE) eq "all"}]
+if {!$full_reroute} {
+  global_route -start_incremental
+}
 # SETUP
 # Sizing and threshold swaps only, which keep every wire.
 set setup_margin 10
@@ -207,6 +210,40 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# Cells that now abut a new or resized cell can lose the access points of their pins, which stops
+# the router (DRT-1231). Their nets route again too.
+set dbu [$block getDbUnitsPerMicron]
+set reach [expr {round(1.0 * $dbu)}]
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $insts_before $name] || [dict get $insts_before $name] ne [dict get $insts_after $name]} {
+    set box [$inst getBBox]
+    dict lappend touched [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+}
+set neighbours 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  if {![dict exists $touched [$box yMin]]} continue
+  set x0 [expr {[$box xMin] - $reach}]
+  set x1 [expr {[$box xMax] + $reach}]
+  foreach span [dict get $touched [$box yMin]] {
+    if {$x1 >= [lindex $span 0] && $x0 <= [lindex $span 1]} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          dict set changed [$net getName] 1
+        }
+      }
+      incr neighbours
+      break
+    }
+  }
+}
+puts "ECO neighbours: $neighbours cells beside changed ones"
+
 set nets_after [net_state]
 dict for {name pins} $nets_after {
   if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
@@ -232,11 +269,38 @@ foreach name [dict keys $changed] {
 }
 puts "ECO cells: $added added, $resized resized, $moved moved"
 puts "ECO nets: $rerouted rerouted, $marked marker sources in the base route"
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+# With ECO_REROUTE=all every signal net routes again from a new global route, with the flow's own
+# layer settings. On the slice the incremental route stopped twice on pins beside new cells that had
+# lost their access points (DRT-1231), and a full route after the stop did not converge.
+if {$full_reroute} {
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  if {[info exists ::env(PRE_GLOBAL_ROUTE_TCL)]} {
+    source $::env(PRE_GLOBAL_ROUTE_TCL)
+  }
+  global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt -congestion_iterations 30 \
+    -allow_congestion -verbose
+} else {
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+}
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
   -output_maze $::env(RESULTS_DIR)/maze.log -droute_end_iter 64 -drc_report_iter_step 5 -verbose 1]
-detailed_route {*}$route_args
+# Should a pin still find no access point, every signal net loses its wires and routes again
+# along the kept guides.
+if {[catch {detailed_route {*}$route_args} message]} {
+  puts "ECO route stopped ($message), so every signal net routes again"
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  detailed_route {*}$route_args
+}
 if {[check_antennas]} {
   repair_antennas
   detailed_route {*}$route_args
