@@ -3,19 +3,21 @@ spearmint-fpi integration notes
 ===============================
 
 spearmint-fpi is delivered as one hard block, ``fpi_top``, with its eight
-slices inside. It measures 307.314 x 370.710 um in ASAP7 (top placement 1,
-which may still change), routes signals on M1
-to M7 and carries its power grid on M8 and M9, fed at bumps 50 um apart for
-each rail. Nothing of the chip may route over it below M8. The behaviour at
-the ports is specified in the interface specification, and the design and
-its budgets in the specification.
+slices (``fpi_slice``, hardened once and placed eight times) inside. The die
+is 307.314 x 367.2 um in the routed pass of commit 590fa7f. The block routes
+signals on M1 to M7 and carries its power grid on M8 and M9, fed at bumps
+50 um apart for each rail. Nothing of the chip may route over it below M8.
+The behaviour at the ports is given in the interface specification, and the
+design and its budgets in the specification.
 
-Ports and budgets
+The design is not signed off. The block is handed over from its best routed
+database, and every known miss is listed under `Known limits and open items`_.
+
+Ports and pin map
 =================
 
-The budgets below are the specification's port limits. Input and output
-delays count from the mean arrival of clk at the block's registers, which is
-about 550 ps after the clk pin at SS (planned), and the minimum delays are 0.
+Input and output delays count from the mean arrival of clk (or apb_pclk) at
+the block's registers (`Clocks and arrivals`_). The minimum delays are 0.
 Every port is timed with a BUFx4_ASAP7_75t_L driver and a 10 fF load.
 
 .. list-table::
@@ -52,7 +54,7 @@ Every port is timed with a BUFx4_ASAP7_75t_L driver and a 10 fF load.
      - apb_pclk
      - 4.0
      - 4.0
-   * - ``scan_en``, ``scan_in[34:0]``, ``scan_out[34:0]``
+   * - ``scan_in[34:32]``, ``scan_out[34:32]``
      - south, on the spine, M5 and M7
      - clk
      - 0.5555 in func
@@ -62,16 +64,31 @@ Every port is timed with a BUFx4_ASAP7_75t_L driver and a 10 fF load.
      - apb_pclk
      - 5.0 in func
      - 5.0 in func
-   * - ``clk``
-     - south, on the spine's centre line, M7
+   * - ``scan_in[31:0]``, ``scan_out[31:0]``
+     - south, on the spine, M5 and M7
      - clk
+     - constant in func
+     - constant in func
+   * - ``scan_en``, ``test_mode``
+     - south, on the spine, M5 and M7
+     - clk
+     - held at 0 in func
+     -
+   * - ``rst_n``, ``apb_presetn``
+     - south, on the spine, M5 and M7
+     - asynchronous
+     - see `Resets`_
+     -
+   * - ``clk``, ``apb_pclk``
+     - south, ``clk`` on the spine's centre line, M7
      -
      -
-   * - every port
+     -
+   * - every data port in shift
      -
      - clk, apb_pclk
-     - 4.0 in shift
-     - 4.0 in shift
+     - 4.0
+     - 4.0
 
 Lane 0's request and response pins lie west of the spine's centre line and
 lane 1's east of it. On both edges the pins alternate between M5 and M7
@@ -81,21 +98,235 @@ pins lie at the x of the slices' token pins. The response ports,
 registers, gated only by the reset, and the request and memory link inputs go
 straight into registers.
 
-Clocks and resets
-=================
+While test_mode is 0, ``scan_out[31:0]`` is held at 0 and ``scan_in[31:0]``
+is ignored, so the slices' chains have no functional timing path. In shift,
+scan_en is timed as data with an input delay of 8.3335 ns, because the
+tester changes it with both clocks stopped (see `Scan`_).
+
+Clocks and arrivals
+===================
 
 clk runs at 1.111 ns in func and 10 ns in shift. apb_pclk runs at 10 ns and
-is asynchronous to clk. Both enter at the south end.
+is asynchronous to clk. Both enter at the south end of the spine, and no
+driving cell is assumed on the clock ports in the timing views.
+
+The port budgets of the top count from the mean register arrival of clk, and
+the slice budgets from the slice's own mean register arrival, which its
+timing views record beside each Liberty file. Head buffers in the top's
+tree bring the spine's registers to the slices' mean register arrival
+(`H-tree`_).
+
+.. list-table:: Clock arrivals at SS and FF
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - SS
+     - FF
+     - Final layout (SS)
+   * - slice clock pins (H-tree taps), from the clk port
+     - 254.3 to 277.3 ps
+     - 183.6 to 203.1 ps
+     - |TBD:tap_arrival_ss|
+   * - tap spread (limit 20 ps at SS)
+     - 23.0 ps
+     - 19.5 ps
+     - |TBD:tap_spread_ss|
+   * - slice mean register arrival, from the slice clock pin
+     - 263.3 ps
+     - 178.8 ps
+     - 222.2 ps (159.6 ps at FF)
+   * - latest register clock pin, from the clk port (limit 595 ps)
+     - 627.9 ps
+     - 441.9 ps
+     - |TBD:insertion_ss|
+   * - register arrival spread across both levels (limit 100 ps)
+     - 206.2 ps
+     - 178.0 ps
+     - |TBD:skew_ss|
+
+The SS and FF columns are from the routed pass of commit 590fa7f
+(``make clock-figures``, and ``make views`` for the slice's mean arrival,
+which is 209.6 ps at TT).
+
+Resets
+======
 
 rst_n and apb_presetn are active low and are asserted asynchronously. The
-block synchronizes their release itself. Their minimum lengths, in cycles of
-both clocks, are given in the specification, section Resets. The path by
-which rst_n closes the request, response and memory ports is bounded to one
-clk period, output budget included (specification, section Timing budgets).
+block synchronizes their release itself, and in test mode both
+synchronizers pass their pins straight through. Each reset must be held for
+at least the length below, counted in cycles of both clocks, which must run
+during the reset. Both lengths hold together when both resets are asserted,
+in any order and with any overlap. In shift both clocks run at 10 ns, and
+the lengths count in those cycles.
+
+.. list-table:: Minimum reset lengths
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Reset
+     - clk cycles
+     - apb_pclk cycles
+     - Clears
+   * - ``rst_n``
+     - 8
+     - 4
+     - every clk-domain register, the lock table, queues and slices
+   * - ``apb_presetn``
+     - 8
+     - 4
+     - the APB bus interface and its half of the register handshake
+
+The path by which rst_n closes the request, response and memory ports is
+bounded to one clk period, output budget included (specification, section
+Timing budgets). apb_presetn is bounded the same way to one apb_pclk period.
 
 A reset of clk alone loses every cached bucket, dirty ones included. Before a
 planned rst_n, software drains and flushes the block, and the engines expect
-no response to a request that was in flight.
+no response to a request that was in flight. After the release each slice
+clears its 256 tag words (about 260 cycles), and the request ports and
+``mem_fill_ready`` stay low until that has finished and software has cleared
+``DRAIN``.
+
+Power grid and IR drop
+======================
+
+The block has one supply pair, VDD and VSS. The top's grid has M8 and M9
+straps over the whole die, fed at bumps 50 um apart for each rail, and
+stacks down to the slices' M5 straps and to the spine's rails. The slice's
+grid has M1 and M2 rails and M5 straps, symmetric about the slice's vertical
+centre line, so that mirrored copies land on the same top grid.
+
+The static drop limit of 3% is shared between the levels, because their drops
+add. The chip's own grid above M9 is not in these figures.
+
+.. list-table:: IR drop share
+   :header-rows: 1
+   :widths: 25 20 30 25
+
+   * - Level
+     - Share
+     - Routed pass of commit 590fa7f
+     - Final layout
+   * - ``fpi_slice``
+     - 1.0%
+     - 0.72% (5.07 mV)
+     - 0.74% (5.19 mV)
+   * - ``fpi_top``
+     - 2.0%
+     - 10.3% (72.4 mV), not met
+     - |TBD:ir_top|
+
+The macros draw 2.0 mW each (256x64) and 1.2 mW each (256x32), 73.6 mW for
+the 40 macros. The bump positions that sign-off feeds are in the top's
+sign-off configuration.
+
+Scan
+====
+
+Shift mode has test_mode at 1 and both clocks at 100 MHz. The 36 chains are
+separate per clock domain: ``scan_in[4s+3:4s]`` and ``scan_out[4s+3:4s]``
+belong to slice s (s = 0 to 3 for ``u_slice_w0`` to ``u_slice_w3``, 4 to 7
+for ``u_slice_e0`` to ``u_slice_e3``), bits 32 to 34 to the spine's clk
+chains and bit 35 to its apb_pclk chain.
+
+.. list-table:: Chain lengths
+   :header-rows: 1
+   :widths: 30 15 30 25
+
+   * - Chains
+     - Clock
+     - Routed pass of commit 590fa7f
+     - Final layout
+   * - 0 to 31 (four a slice)
+     - clk
+     - 803, 803, 803 and 800 flops
+     - 803, 803, 803 and 800 flops
+   * - 32 to 34
+     - clk
+     - 4,393 flops each
+     - 4,743, 4,743 and 4,741 flops
+   * - 35
+     - apb_pclk
+     - 59 flops
+     - 59 flops
+
+The longest chain sets the shift time. At the 10 ns shift clock a load takes
+43.9 us (4,393 cycles) in the routed pass of commit 590fa7f, and
+47.4 us (4,743 cycles) in the final layout. ``make scan-shift`` flushes every chain
+through the routed netlists.
+
+The tester must change scan_en only while both clocks are stopped, and the
+next rising edge of either clock must come at least 1.667 ns after the
+change.
+
+Hold at neighbouring slices
+===========================
+
+Paths between slices (the token bus) and between a slice and the spine run
+flop to flop from different taps of the tree. Sender and receiver share the
+hold margin, and each slice meets its side alone, so that one set of slice
+budgets holds in all eight placements:
+
+- every slice output changes no sooner than 30 ps after the slice's mean clock
+  arrival
+- every slice input may change as early as 10 ps before it
+
+The 40 ps between the two cover the tap spread (at most 20 ps at SS) and the
+OCV of the unshared tree at FF. A block that replaces the spine, or a slice
+placed elsewhere, must keep to the same rule. Flat timing of the routed pass
+of commit 590fa7f met hold on every partition-to-partition and
+partition-to-spine path at FF, by at least 1.7 ps (spine to ``u_slice_w2``).
+The margin in the final layout is |TBD:boundary_hold_ff|.
+
+H-tree
+======
+
+clk reaches the slices through a scripted H-tree (flow/top/htree.tcl). It
+enters at the south end of the spine's centre line, and every buffer of the
+tree stands fixed on that line, in the spine strip. Each branch of a level
+has the same length, so the eight slice clock pins see the same wire and the
+same buffer chain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - Level
+     - Cell
+     - Place and load
+   * - root
+     - BUFx12f_ASAP7_75t_L
+     - south end of the core, drives the trunk
+   * - centre
+     - BUFx12f_ASAP7_75t_L
+     - midway between the north and south row pairs, drives both halves
+   * - half
+     - BUFx12f_ASAP7_75t_L
+     - one at the centre of each row pair, drives two row points
+   * - row point
+     - BUFx12f_ASAP7_75t_L
+     - one at each row's clock pin height, drives the ``clk`` pins of the
+       row's two slices and one spine tap
+   * - spine tap
+     - BUFx8_ASAP7_75t_L
+     - one row of sites below each row point, drives the spine's registers
+       of that quarter
+
+The tree's nets (``htree_trunk``, ``htree_centre``, ``htree_north``,
+``htree_south`` and ``htree_row0`` to ``htree_row3``) route on M6 (vertical)
+and M7 (horizontal) under a non-default rule of 0.16 um width and 0.072 um
+spacing. The kit allows only the widths of its table on these layers, and
+no even multiple of the minimum. The routed pass of commit 590fa7f used
+0.064 um, which broke the M6 and M7 width rules (`Known limits and open
+items`_).
+
+The tap points are the eight slice ``clk`` pins, which face each other across
+the strip at each row's mid-height, and the four spine taps. The tree builder
+buffers only below the spine taps, below the clock gates and on apb_pclk,
+with BUFx4, BUFx8 and BUFx12f cells. Head buffers on each spine tap then
+bring the spine's registers to the slices' mean arrival
+(flow/top/spine_balance.tcl).
 
 Memory link
 ===========
@@ -129,69 +360,102 @@ floor are given in the interface specification, section Software sequences.
 Firmware must run the first after every rst_n, because the request ports stay
 closed until it clears ``DRAIN``.
 
-Test
-====
-
-Shift mode has scan_en and test_mode at 1 and both clocks at 100 MHz. The 36
-chains are separate per clock domain: ``scan_in[4s+3:4s]`` and
-``scan_out[4s+3:4s]`` belong to slice s, bits 32 to 34 to the spine's clk
-chains and bit 35 to its apb_pclk chain. In test mode both reset
-synchronizers pass their pins straight through.
-
-The tester must change scan_en and test_mode only while clk is stopped, and
-the next rising edge of clk must come at least 1.667 ns after the change. The
-functional constraints give the paths from scan_en two cycles for setup on
-that condition.
-
 Hand-off views
 ==============
 
-The Makefile builds these views from a clean checkout and the routed
-databases. None of them is committed.
+``make views`` writes every view into one folder, ``build/handoff`` (or
+``HANDOFF=``), from the databases and sign-off runs under ``build`` (or
+``BUILD=``). It runs at the end of ``make signoff``. The layouts are those that
+the sign-off configurations name, the netlists and parasitics are sign-off's
+own, and the slice's timing views are written from its signed-off database
+in a session of their own for each mode and corner. None of them is
+committed.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 78
+   :widths: 34 66
 
-   * - View
+   * - File
      - Content
-   * - GDS
-     - ``fpi_top`` with the eight slices, and ``fpi_slice`` alone
-   * - LEF
-     - abstracts of ``fpi_top`` and ``fpi_slice`` with pins, obstructions and
-       supply pins
-   * - Liberty
-     - timing models of ``fpi_top`` and ``fpi_slice`` at SS, TT and FF, each
-       written in a session with one corner, from an SDC without the clock
-       port's driving cell
-   * - netlist
-     - Verilog of both levels after routing
-   * - SPEF
-     - parasitics of both levels at each corner
-   * - SDC
-     - constraints of both levels in func and shift, arranged by clock and
-       interface
-   * - H-tree script
-     - the Tcl that builds the top's clock tree from the slices' clock pins
-   * - port budgets
-     - the slice port budgets of the specification, section Timing budgets,
-       and the top budgets above
+   * - ``fpi_slice.gds``, ``fpi_top.gds``
+     - layouts of both levels (the slice after its ECO, the top with the
+       slice's layout merged in)
+   * - ``fpi_slice.lef``
+     - abstract of the slice, written from its signed-off database
+   * - ``fpi_slice_MODE_CORNER.lib``
+     - timing models of the slice in func and shift at SS, TT and FF, each
+       with one corner loaded, without driving cells, on sign-off's
+       parasitics
+   * - ``fpi_slice_MODE_CORNER.clock``
+     - the slice's mean register clock arrival (ps) for that view
+   * - ``fpi_slice.v``, ``fpi_top.v``
+     - netlists of both levels after routing
+   * - ``fpi_slice_CORNER.spef``, ``fpi_top_CORNER.spef``
+     - parasitics of both levels at SS, TT and FF
+   * - ``fpi_slice_MODE.sdc``, ``fpi_top_MODE.sdc``
+     - constraints of both levels in func and shift, each starting with its
+       mode setting
+   * - ``MANIFEST.txt``
+     - the commit (``-dirty`` if the checkout had changes), then each file's
+       sha256 and size
+
+The target fails if an input is missing or empty, naming the file, and if any
+view is missing or empty at the end. The constraints read
+``/opt/signoff/sdc.tcl`` for the mean-arrival helpers, which the integrator
+must provide. The H-tree script and the port budgets above are part of the
+hand-off too. A LEF abstract and Liberty views of ``fpi_top`` itself are not
+written yet.
 
 The macro views (``fakeram_256x64`` and ``fakeram7_256x32``) come from the
-ASAP7 platform and have a typical timing view only, so every figure that
-rests on them is an estimate.
+ASAP7 platform and have a typical timing view only, so every timing figure
+that rests on them is an estimate.
 
-Status
-======
+Known limits and open items
+===========================
 
-Sign-off has not been run at either level. The testbench runs pass, with
-1.995 requests per cycle in the ``workload`` run and a hit latency of 9
-cycles. The slice has been placed (slice placement run 3, +52.8 ps worst
-setup slack on ideal clocks) but not clock-tree synthesized or routed. The
-top has been placed once (top placement 1) with -127 ps of worst setup slack
-on the lock table's grant check, which the RTL must still fix. The global
-route of the top, the IR checks, hold repair and flat timing of the
-assembled block have not been run, so the open points of the design review
-(the busiest spine cut, the top's IR share, the hold-buffer area and the
-reset assertion path) are still open. The clock tree and its insertion delay
-are planned figures.
+Both levels have been routed to GDS and signed off in both modes at every
+corner in the routed pass of commit 590fa7f. Its misses are listed below
+with their figures. Each stays open until a run without it.
+
+Slice:
+
+- setup at SS on the token inputs, -48.4 ps (57 of 6,772 endpoints), after
+  the ECO
+- hold at FF, -34.7 ps on spine inputs such as ``grant_valid`` (42
+  endpoints), and at TT, -11.5 ps (13 endpoints)
+- two pins over the 0.32 ns slew limit at SS (0.384 ns at worst)
+- one M4 end-of-line spacing marker at a macro's pin edge
+- both pin channels are 10.010 um wide against the 10 um limit
+
+Top:
+
+- setup at SS in func, -127.3 ps from ``scan_in[19]`` into ``u_slice_e0``,
+  which the gating of the slices' scan ports by test_mode removes in the
+  next layout
+- 26 pins over the slew limit at SS (0.385 ns at worst), and one clock pin at
+  96.6 ps of slew at TT against 60 ps
+- port skew of the spine's registers, 1,676 of 13,180 more than 55.6 ps from
+  the mean at SS
+- static IR drop of 10.3% on VDD and 9.2% on VSS in the rows along the north
+  and south die edges beside the slices
+- 847 DRC markers of the M6 and M7 width rules along the H-tree (767 of
+  M6.W.2, 70 of M6.W.3, 10 of M7.W.3), from its 0.064 um wires
+
+Both levels together (``make flat-timing`` and ``make clock-figures``):
+
+- the fill bus to the northern slices, -161.3 ps at SS (``u_slice_w0``),
+  which a register stage for each row of slices addresses in the next layout
+- insertion 627.9 ps against 595 ps, register skew 206.2 ps against 100 ps
+  and tap spread 23.0 ps against 20 ps, all at SS
+- hold inside each slice copy at FF, -32.2 to -35.2 ps, the slice's own miss
+
+Other open items:
+
+- the throughput run ``workload_recent`` gives 1.893 requests per cycle
+  against at least 1.9 (``make sim`` on the RTL of commit 590fa7f, seed 10),
+  while the specification's workload gives 1.987
+- the top's synthesis has 52,374 cells (sign-off of the routed pass of
+  commit 590fa7f), against the specification's estimate of 16,000 for the
+  spine's logic
+- the chain lengths, clock figures and IR drop of the final layout are not
+  yet known, and the hand-off has no LEF or Liberty view of ``fpi_top``

@@ -180,3 +180,23 @@ Areas are placed standard cells without taps and fill, macros excluded.
      - 2 router markers
      - 2,641
      - slice_layout.rst
+   * - slice layout 4 (closure pass, routed before the ECO)
+     - fpi_slice
+     - GDS
+     - -29.0 (ECO's reading of the extraction)
+     - not read
+     - -35.3 at FF (the same)
+     - 0
+     - 0 router markers
+     - 5,666 with macros (57%)
+     - closure.rst
+   * - slice layout 4, ECO with full reroute (kept)
+     - fpi_slice
+     - GDS, sign-off
+     - -16.4 (sign-off)
+     - -0.016 (sign-off)
+     - -28.6 at FF in func, -66.3 in shift (sign-off)
+     - 0
+     - 0 router markers, 0 DRC markers
+     - 2,496
+     - closure.rst
