@@ -66,9 +66,7 @@ remove_fillers
 set insts_before [inst_state]
 set nets_before [net_state]
 set full_reroute [expr {[info exists ::env(ECO_REROUTE)] && $::env(ECO_REROUTE) eq "all"}]
-if {!$full_reroute} {
-  global_route -start_incremental
-}
+global_route -start_incremental
 # SETUP
 # Sizing and threshold swaps only, which keep every wire.
 set setup_margin 10
@@ -273,6 +271,7 @@ puts "ECO nets: $rerouted rerouted, $marked marker sources in the base route"
 # With ECO_REROUTE=all every signal net routes again from a new global route, with the flow's own
 # layer settings. On the slice the incremental route stopped twice on pins beside new cells that had
 # lost their access points (DRT-1231), and a full route after the stop did not converge.
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 if {$full_reroute} {
   foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {
@@ -282,10 +281,8 @@ if {$full_reroute} {
   if {[info exists ::env(PRE_GLOBAL_ROUTE_TCL)]} {
     source $::env(PRE_GLOBAL_ROUTE_TCL)
   }
-  global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt -congestion_iterations 30 \
+  global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_full.rpt -congestion_iterations 30 \
     -allow_congestion -verbose
-} else {
-  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 }
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \

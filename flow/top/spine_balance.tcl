@@ -64,7 +64,6 @@ puts [format "Spine branch: taps at %.1f ps, spine mean %.1f ps, latest leaf %.1
   [expr {[tcl::mathop::+ {*}$tap_arrivals] / [llength $tap_arrivals]}] $mean $latest $slice_insertion]
 
 # The head buffers delay every spine register alike, until the latest leaf reaches the slices' registers.
-# The leaves behind clock gates come latest, and the others are brought up to them below.
 set step 0.0
 while {$latest + $step / 2 < $target} {
   foreach row {0 1 2 3} {
@@ -97,14 +96,21 @@ while {$latest + $step / 2 < $target} {
 puts [format "Spine branch: %d buffers a tap, spine mean %.1f ps, slices' registers %.1f ps" $added [spine_mean] $target]
 
 report_leaves "Leaves before"
+dict for {net mean} [leaf_means] {
+  if {$mean > $target + 60} {
+    puts [format "Late leaf: %s at %.1f ps" $net $mean]
+  }
+}
 
 # LEAF BRANCHES
-# A leaf more than the tolerance ahead of the target gets a buffer between its net and its registers,
-# and again until it is within it. Clock gates on a leaf net stay on the net, so that their own
-# leaves are not delayed twice. Leaves that end up later than the target stay as they are.
+# A leaf more than the tolerance ahead of the slices' registers gets a buffer between its net and its
+# registers, and again until it is within it. Clock gates on a leaf net stay on the net, so that their
+# own leaves are not delayed twice. Leaves later than the target stay as they are: lifting the rest to
+# the latest, behind the memory unit's row gates at about 140 ps past the target, took 5,192 buffers
+# and put the spine 115 ps after the slices.
 set leaf_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
 set tolerance 15.0
-set leaf_target [expr {max($target, $latest - 2 * $tolerance)}]
+set leaf_target $target
 set leaf_buffers 0
 for {set round 1} {$round <= 8} {incr round} {
   set early {}
