@@ -158,3 +158,17 @@ The token inputs' hold comes from the tree, not the budget: the token register's
 the budgets count from, so an input allowed to change 10 ps early needs 80 ps of delay before it.
 The shift misses are new: shift now times scan_en as data with the slice inputs' -10 ps minimum,
 and the ECO repairs in func only.
+
+Top route
+~~~~~~~~~
+
+Global routing ended with no overflow (25% of the resources on M1 to M7, 5.8% on M6 and 11.8% on M7,
+which carry the H-tree). Detailed routing took 1 h 35 min at 12 threads and 29.6 GB, against 2 h
+44 min at 6 threads in the first pass, and its violations fell 33,973, 4,145, 2,928, 126, 23, 12, 3,
+3 and 0. The repair after global routing was left with -67.4 ps on the scan enable pins of the APB
+domain's registers, which the flow's own constraints time through the clk-to-apb_pclk bound while
+sign-off holds scan_en in func and gives it 1666.5 ps in shift.
+
+The picture of the top in the README is the final report's clock view (doc/images/fpi_top_clocks.png,
+written by the flow's final report): the eight slice outlines, the spine's clock nets and the
+H-tree's trunk down the middle of the strip.

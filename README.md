@@ -7,93 +7,85 @@ SRAM macros, sit in two columns around a spine that distributes requests, holds 
 in transit, merges responses and talks to the chip fabric over the memory link. It is built in ASAP7
 at 900 MHz as two levels: the hardened slice `fpi_slice`, placed eight times, and the top `fpi_top`.
 
-<img src="doc/images/fpi_top_routed.png" width="300" alt="fpi_top routed in top layout 1: eight slices (abstracts) in two columns around the spine strip">
+<img src="doc/images/fpi_top_clocks.png" width="300" alt="fpi_top of the closure pass: the eight slice outlines in two columns, the spine strip between them with its clock nets, and the H-tree trunk down its middle">
 
-*fpi_top in top layout 1, the routed pass before closure: eight slices (abstracts) in two columns
-around the spine strip.*
+*fpi_top in top layout 2 of the closure pass: the eight slice outlines, the spine's clock nets and the
+H-tree's trunk down the strip (the flow's final clock view, written by its final report).*
 
 ## Targets and measured figures
 
-The closure pass is being built, so most of its figures are pending. The column beside it holds the
-routed pass before it (slice ECO round 3 and top layout 1, commit 590fa7f), whose records are in
-`runs/`. Its figures of both levels come from the sign-off runs of that pass, with the top's function
-and DRC checks in a second run. Figures of the RTL come from `make sim` on the closure pass's RTL
-(commit 7fe9257).
+The closure pass's layouts are slice layout 4 with its ECO and top layout 2, built from the RTL,
+constraints and scripts of commit d64e4ac, whose stages `make` finds up to date (records in
+`runs/closure.rst`). Figures of both levels come
+from their sign-off runs of that pass and from `make signoff-scripts` on them. The top's sign-off ran
+in three parts: the function checks (design, bench, coverage, mutants), the DRC deck, and the rest.
+The column beside it holds the routed pass before closure (commit 590fa7f).
 
 | target | specification | closure pass | routed pass of 590fa7f | run |
 | --- | --- | --- | --- | --- |
-| accepted requests per cycle, 90% hits, 100-cycle memory | at least 1.9 | 1.976; 1.871 with hits on the last 32 misses (not met) | 1.987; 1.893 (not met) | `make sim`, bench `workload` and `workload_recent` (outside sign-off), seed 10 |
+| accepted requests per cycle, 90% hits, 100-cycle memory | at least 1.9 | 1.976; 1.871 with hits on the last 32 misses (not met) | 1.987; 1.893 (not met) | `make sim` and the bench check of sign-off, `workload` and `workload_recent`, seed 10 |
 | hit latency, handshake to handshake | at most 9 cycles | 9 | 9 | bench `uncontended` |
-| clk at SS, 0.63 V, 100 C, 5% OCV, 35 ps uncertainty | 1.111 ns, slack >= 0 | pending | slice -48.4 ps (57 endpoints, token inputs); top -127.3 ps (scan inputs of the slices in func); flat -161.3 ps (fill bus) | sign-off of both levels, `make flat-timing` |
-| hold at FF, every level and boundary | met | pending | slice -34.7 ps (42 endpoints); top met (+2.4 ps); flat boundaries met (+1.7 ps) | as above |
-| slice port budgets, all eight placements | met | pending | 1,427 failures at SS and 803 at FF, on budgets newer than that layout | `make budget-check` |
-| SLVT share of cells | at most 28% | pending | 9.61% assembled (slice 10.24%, top 8.24%) | `make cell-mix` |
-| hold buffers | under 10% of cell area | pending | 9.52% assembled (slice 10.25%, top 8.00%) | `make cell-mix` |
-| insertion delay, skew, tap spread at SS | 595 ps, 100 ps, 20 ps | pending | 627.9 ps, 206.2 ps, 23.0 ps | `make clock-figures` |
-| global route overflow, router markers | none | pending | slice 0 and 2, top 0 and 0 | runs/slice_layout, runs/top_layout |
-| DRC | no class beyond a stock block's | pending | top 847 markers on the H-tree (M6.W.2, M6.W.3, M7.W.3) | sign-off |
-| static IR drop | slice 1%, top 2% | pending | slice 0.72%, top 10.3% (die-edge rows) | sign-off |
-| scan shift through every chain | all 36 pass | pending | 36 of 36 (38,910 flops) | `make scan-shift` |
-| slice cells | about 12,500 after synthesis, at most 25,000 | 12,532 after synthesis | 12,532 after synthesis, 17,124 after the ECO | ORFS synthesis, `make cell-mix` |
+| clk at SS, 0.63 V, 100 C, 5% OCV, 35 ps uncertainty | 1.111 ns, slack >= 0 | slice -16.4 ps (1 endpoint); top -118.7 ps (225 endpoints, one response path); flat -122.8 ps (the same path) | slice -48.4 ps; top -127.3 ps; flat -161.3 ps (fill bus) | sign-off of both levels, `make flat-timing` |
+| hold at FF, every level and boundary | met | slice -28.6 ps (token inputs), -66.3 ps in shift (scan_en); top -17.4 ps (token port into u_slice_e0); flat spine to slice -19.7 ps | slice -34.7 ps; top +2.4 ps; flat boundaries +1.7 ps | as above |
+| slice port budgets, all eight placements | met | 698 failures at SS, 877 at FF | 1,427 and 803, on budgets newer than that layout | `make budget-check` |
+| SLVT share of cells | at most 28% | 11.47% assembled (slice 13.00%, top 8.55%) | 9.61% | `make cell-mix` |
+| hold buffers | under 10% of cell area, each level | 7.62% assembled (slice 7.49%, top 7.86%) | 9.52% (slice 10.25%) | `make cell-mix` |
+| insertion delay, skew, tap spread at SS | 595 ps, 100 ps, 20 ps | 641.2 ps, 204.8 ps, 18.4 ps (met) | 627.9 ps, 206.2 ps, 23.0 ps | `make clock-figures` |
+| port skew, clock pin slew | 5% of the period, 60 ps at TT | met at every corner | 1,676 registers over at SS; 96.6 ps | top sign-off, clocks |
+| global route overflow, router markers | none | slice 0 and 0, top 0 and 0 | slice 0 and 2, top 0 and 0 | runs/closure, runs/top_layout |
+| DRC | no class beyond a stock block's | slice 0 in 36 of 108 windows; top in the DRC run below | top 847 markers (M6.W.2, M6.W.3, M7.W.3) | sign-off |
+| static IR drop | slice 1%, top 2% | slice 0.74%, top 4.54% VDD and 3.72% VSS (band rows) | slice 0.72%, top 10.3% | sign-off |
+| scan shift through every chain | all 36 pass | in the scan shift run below | 36 of 36 (38,910 flops) | `make scan-shift` |
+| slice cells | about 12,500 after synthesis, at most 25,000 | 12,532 after synthesis, 16,094 placed | 12,532, 17,124 | ORFS synthesis, sign-off |
 | top cells after synthesis, slice instances included | about 54,000, at most 95,000 | 54,051 | 52,382 | ORFS synthesis of the top |
-| spine cells, routed | | pending | 63,069, taps and fill excluded | `make cell-mix` |
-| cells in all, routed | about 208,000 (first estimate) | pending | 200,061 | `make cell-mix` |
-| slice outline | 1.4:1 at 54% | 119.664 x 86.4 um, utilization pending | 119.664 x 86.4 um, 54% placed | runs/slice_layout |
-| die | about 320 x 385 um | 307.314 x 367.2 um | 307.314 x 367.2 um | runs/top_layout |
-
-The slice outline is 119.664 x 86.4 um (1.385:1), with cells, taps and macros at 54% of its core after
-placement. The die is 307.314 x 367.2 um, with the eight slices in two columns of four around a 60 um
-spine strip and 4.32 um between the rows of a column.
+| cells in all, routed | about 208,000 (first estimate) | 196,634 | 200,061 | `make cell-mix` |
+| slice outline | 119.664 x 86.4 um, at most 10,339 um2 | 10,339 um2, 57.4% of the core | the same outline | sign-off goals |
+| die | at most 112,846 um2 | 307.314 x 367.2 um, 112,846 um2 | the same | sign-off goals |
 
 ## Closed and open
 
-The design is **not signed off**. The RTL is frozen, and later changes need a reason from a report,
-a review finding or a failing test. The last change before the freeze gave each distribution queue
-its own write ports for the hold release and both request heads, from the stall counts of the
-throughput workload. The fill row registers and the test_mode gates on the slices' scan ports came
-afterwards from the flat timing and sign-off reports of the routed pass. Both levels of the routed
-pass of 590fa7f went to GDS and through `signoff run` in both modes at every corner, and the
-project's own scripts ran on the assembled design.
+The design is **not signed off**: neither level gives SIGNOFF PASS, and the project's own scripts
+fail on flat timing, clock insertion and skew, and the slice budgets. The RTL is frozen, and later
+changes need a reason from a report, a review finding or a failing test; the fill row registers and
+the test_mode gates on the slices' scan ports are the two that the routed pass of 590fa7f gave.
 
-Passed in the last runs, which the closure run repeats:
+Closed in the closure pass, each by the run that the table names:
 
-- the testbench on the RTL of 7fe9257, 16 of 20 runs of `make sim`, with `workload_recent` at seeds 10
-  and 13 to 15 failing (open below); the workload gives 1.976 requests per cycle and the hit takes 9
-  cycles
-- `make sim-scan-protocol` on the testbench of 9ed070a, whose check also fails a run that breaks the
-  protocol
-- the Murphi models of `make model`, with no error
-- in top layout 1, the top's equivalence, LVS, routing, grid, placement, crossings, constraints,
-  exceptions, bench, coverage and gate simulation checks, hold at every corner, and a global and
-  detailed route with no overflow and no marker
-- scan shift through all 36 chains of both final netlists of that pass
+- the fill bus to the northern slices (flat -161.3 ps before, no miss now) and the slices' scan
+  paths in func (-127.3 ps before), by the fill row registers, the test_mode gates and scan_en held
+  low in the top's func sign-off; shift times scan_en as data against the tester's protocol, which
+  the bench checks at both clocks
+- the tap spread (18.4 ps), the top's port skew and clock pin slew, by the legal H-tree rule and the
+  spine's leaf balancing
+- the slice's pin channels (9.956 um) and its M4 markers (0 router and 0 DRC markers)
+- hold cells under 10% of cell area at each level and assembled
+- the top's IR drop from 10.3% to 4.54%, by straps over the die-edge bands (still over its 2% share)
 
-The closure pass carries the fixes of the review of the closure plan (C1 to C9 in the design
-review): a register on the fill bus for each row of slices, the slices' scan ports gated by
-test_mode, scan_en held low in the top's func sign-off and timed as data in shift, a hold margin
-shared by sender and receiver at the slice ports, a legal routing rule for the H-tree, a shallower
-slice tree, the spine's leaves balanced to the slices' registers, M5 and M6 straps over the die-edge
-bands, and the slice's pin channels rounded down to the site grid (10.010 um before). Their results
-are pending the closure run.
+Passed in the last runs: the top's equivalence, RTL, LVS, routing, grid, crossings, constraints,
+exceptions, SDC, power, placement and gate simulation checks, and design, bench, coverage and
+mutants; the slice's 26 checks besides slack and electrical, including DRC, LVS, IR, frozen,
+equivalence, gate simulation and mutants; `make sim-scan-protocol`; `make check-floorplan` and
+`make check-floorplan-top`.
 
 Open, each with its figure and cause in `signoff/pending`:
 
-| pending rows | item | figure in the routed pass of 590fa7f |
+| pending rows | item | figure in the closure pass |
 | --- | --- | --- |
-| `sim-workload_recent` | throughput with hits on the 32 buckets that missed last | 1.893 at seed 10 (1.871 on the RTL of 7fe9257) |
-| `fpi_slice:slack:setup/func/SS` | setup on the slice's token inputs | -48.4 ps |
-| `fpi_slice:slack:hold/*` | hold in func and shift at TT and FF | -11.5 ps at TT, -34.7 ps at FF |
-| `fpi_slice:electrical:slew/*` | slew at SS | 2 pins over 0.32 ns |
-| `fpi_slice:routing:rules/*` | one M4 marker at way 3's clock-side pin edge, counted under two rules | 1 marker |
-| `fpi_top:slack:setup/func/SS`, `fpi_top:slack:output_setup/func/SS` | setup on the slices' scan ports in func | -127.3 ps, -33.2 ps |
-| `fpi_top:electrical:slew/*` | slew at SS | 26 pins over 0.32 ns |
-| `fpi_top:clocks:port_skew/*`, `fpi_top:clocks:slew/*` | port skew of the spine's registers, one clock pin's slew at TT | 1,676 registers over at SS, 96.6 ps against 60 ps |
-| `fpi_top:ir:drop/*` | IR drop in the die-edge rows | 10.3% on VDD, 9.2% on VSS |
-| `fpi_top:drc:rule/*` | width rules on the H-tree | 847 markers |
+| `sim-workload_recent` | throughput with hits on the 32 buckets that missed last | 1.871 at seed 10 |
+| `fpi_slice:slack:setup/func/SS` | one path into way 1's address pin | -16.4 ps |
+| `fpi_slice:slack:hold/func/*` | token inputs, whose register sits on a leaf 70 ps after the slice's mean arrival | -28.6 ps at FF, -9.4 ps at TT |
+| `fpi_slice:slack:hold/shift/*` | scan_en to the SE pins, now timed in shift | -66.3 ps at FF |
+| `fpi_slice:electrical:slew/*` | slew | 6 pins over 0.32 ns at SS |
+| `fpi_top:slack:setup/func/SS` | rsp1_ready to the response merge, a long wire and an early leaf | -118.7 ps |
+| `fpi_top:slack:hold/*` | the top's token port into u_slice_e0 | -17.4 ps at FF |
+| `fpi_top:electrical:*` | slew, and no buffer at scan_out[31:0] behind the test_mode gates | 5 pins at SS; 32 ports |
+| `fpi_top:ir:drop/*` | IR drop in the band rows | 4.54% VDD, 3.72% VSS |
+| `fpi_top:drc:*` | DRC | see the DRC run in runs/closure.rst |
 | `fpi_top:levels:fpi_slice` | the slice's GDS has no passing run | |
 | `fpi_slice:record:run`, `fpi_top:record:run` | no row yet in runs/signoff.csv | |
-| `flat-timing-setup-func-SS`, `flat-timing-hold-func-FF`, `flat-timing-hold-shift-FF` | flat timing | fill bus -161.3 ps at SS; hold inside each slice copy -35.2 ps at FF |
-| `clock-insertion`, `clock-skew`, `clock-tap-spread` | clock figures at SS | 627.9 ps, 206.2 ps, 23.0 ps |
+| `flat-timing-*` | flat timing | setup -122.8 ps; hold spine to slice -19.7 ps at FF; each slice copy's own hold -25.9 ps |
+| `clock-insertion`, `clock-skew` | the spine's registers behind the memory unit's row gates | 641.2 ps, 204.8 ps |
+| `budget-check-func-SS`, `budget-check-func-FF` | slice port budgets in all eight placements | 698 and 877 failures |
 
 ## Building and testing
 
@@ -109,7 +101,7 @@ level is signed off. `make model` also needs rumur (Debian package).
 | `make sim-scan-protocol` | the test `scan_enable` with the tester's scan enable protocol, and a run that breaks it, which the bench's check must fail |
 | `make model` | the Murphi models of the protocol and the slice pipeline (outside CI) |
 | `make slice`, `make slice-abstract` | the slice to GDS through the ECO on its routed database (`make slice-eco`), and its LEF, Liberty views and mean clock insertion |
-| `make top` | the top to GDS (`TOP_VIEWS_FROM=cts` times it against the slice's tree-stage views, so that both levels route at once) |
+| `make top` | the top to GDS, timed from its tree on against the routed slice's views from before the ECO (`TOP_VIEWS_FROM=route`; `final` waits for the ECO's views, `cts` takes the slice's tree-stage views) |
 | `make signoff` | both levels to GDS, `signoff run` on each, then `make signoff-scripts` and `make views` |
 | `make signoff-scripts` | the project's own checks on the routed levels: flat timing with each slice copy's parasitics, clock insertion, skew and tap spread, the slice port budgets in all eight placements, SLVT share and hold-cell area, and a scan shift through all 36 chains |
 | `make views` | the hand-off views of both levels (below) |
