@@ -461,7 +461,11 @@ Review of the closure plan
        budgets).
      - budget derivation in the specification (Timing budgets);
        ``make budget-check`` on all eight placements; slice sign-off;
-       ``make cell-mix`` at each level; result pending the closure run
+       ``make cell-mix`` at each level. Closure pass: hold cells 7.49% of
+       the slice's cell area, 7.86% of the top's, 7.62% assembled (met); the
+       budget check fails 698 times at SS and 877 at FF, and the slice still
+       misses hold at FF on its token inputs by 28.6 ps, whose register sits
+       70 ps after the mean arrival (open)
    * - C2
      - Budgets read from a clock that closure moves. The spine's port
        registers averaged about 472 ps at SS against slice registers up to
@@ -476,7 +480,8 @@ Review of the closure plan
        offset and OCV are separate terms of each budget. The budget check is
        run again after every change of the tree.
      - ``make budget-check`` and ``make flat-timing`` at FF on the final
-       tree; result pending the closure run
+       tree. Closure pass: flat hold at FF from the spine into the slices
+       misses by up to 19.7 ps, and the budget check fails at FF (open)
    * - C3
      - The top's func mode timed the shift paths at 900 MHz. Its func
        constraints held only test_mode, so ``scan_in[19]`` to
@@ -488,8 +493,9 @@ Review of the closure plan
        which with the test_mode gates of C6 leaves no func path through the
        slices' chains. The slice's hand-off views are written for each mode
        from that mode's constraints.
-     - the top's sign-off in func; ``make flat-timing`` in func; result
-       pending the closure run
+     - the top's sign-off in func; ``make flat-timing`` in func. Closure
+       pass: no scan path is timed in func at the top, and flat timing in
+       func finds none (closed)
    * - C4
      - The clock tree missed every clock target. Taps arrived at 254 to
        277 ps against an estimate of 233 ps, the spine's registers at 421.7
@@ -502,8 +508,11 @@ Review of the closure plan
        symmetric by construction with a legal 0.16 um rule, a shallower slice
        tree of SLVT buffers up to BUFx16f, and spine leaves balanced to the
        slices' mean register arrival.
-     - ``make clock-figures``; the top's sign-off checks clocks and drc;
-       result pending the closure run
+     - ``make clock-figures``; the top's sign-off checks clocks and drc.
+       Closure pass: tap spread 18.4 ps, port skew and clock pin slew met,
+       slice registers at 453.8 to 541.6 ps; insertion 641.2 ps and skew
+       204.8 ps stay over, set by the spine's registers behind the memory
+       unit's row gates (open); DRC in runs/closure.rst
    * - C5
      - With C3 fixed, no mode would time scan_en. Shift held it high and
        func low, so nothing would bound the scan enable tree to the SE pins
@@ -515,8 +524,10 @@ Review of the closure plan
        At the top it has 1.6665 ns to every SE pin of both clock domains,
        and the testbench's scan enable check holds the tester to that at
        both clocks.
-     - shift sign-off at both levels; ``make sim-scan-protocol``; result
-       pending the closure run
+     - shift sign-off at both levels; ``make sim-scan-protocol``. Closure
+       pass: both levels time scan_en in shift, the top meets it, the slice
+       misses hold from scan_en by 66.3 ps at FF (open); the protocol run
+       and its failing self-test pass
    * - C6
      - ``scan_out`` stayed timed in func. It leaves the last flop of a chain
        through its clock-to-output, which no scan_en setting removes. The
@@ -528,7 +539,9 @@ Review of the closure plan
        at the top, so they are constant in func. The scan shift and the
        floorplan check follow chains through these gates.
      - the top's sign-off in func; ``make flat-timing``; ``make scan-shift``;
-       the floorplan check; result pending the closure run
+       the floorplan check. Closure pass: no func miss at ``scan_out``, the
+       floorplan check follows all 32 gated chains; the top's electrical
+       check finds no buffer between the gates and the 32 ports (open)
    * - C7
      - The shared fill bus runs about 330 um from the memory unit to the
        north row and missed setup at SS by -161.3 ps to ``u_slice_w0`` and
@@ -538,7 +551,9 @@ Review of the closure plan
        is outside the hit budget (specification, Fill path). About 300 um at
        the measured 1.1 to 1.5 ps/um, with 0.16 ns of clock-to-output, setup
        and margins, fits the cycle.
-     - ``make flat-timing``; ``make sim``; result pending the closure run
+     - ``make flat-timing``; ``make sim``. Closure pass: no fill path misses
+       flat at SS, and ``make sim`` passes but for ``workload_recent``
+       (closed)
    * - C8
      - The top's grid missed the rows of the bands along the north and south
        die edges, which only M1 rails fed from the spine strip. They dropped
@@ -549,8 +564,9 @@ Review of the closure plan
        straps along each band fed from the strip's M5 straps, and M5-to-M8
        stacks of six rows of cuts to keep the M6 pads within 0.64 um
        (specification, Power grid and IR drop).
-     - the top's ir check; the top's drc check for the stacks; result
-       pending the closure run
+     - the top's ir check; the top's drc check for the stacks. Closure
+       pass: 4.54% on VDD and 3.72% on VSS, still over the 2.0% share
+       (open)
    * - C9
      - Slice routing and outline details. Two M4 markers at the clock-side
        pin edge of way 3 (net2682), two pins over the slew limit, and pin
@@ -560,5 +576,6 @@ Review of the closure plan
      - Fix the pin access at its cause. The macro script now rounds each pin
        channel down to the site grid, so the slice's next floorplan keeps
        within 10 um.
-     - the slice's routing, drc and slew checks; the floorplan check;
-       result pending the closure run
+     - the slice's routing, drc and slew checks; the floorplan check.
+       Closure pass: channels 9.956 um, 0 router and 0 DRC markers (closed);
+       six pins over the slew limit at SS (open)

@@ -123,15 +123,15 @@ tree bring the spine's registers to the slices' mean register arrival
    * - Figure
      - SS
      - FF
-     - Final layout (SS)
+     - Closure pass (SS)
    * - slice clock pins (H-tree taps), from the clk port
      - 254.3 to 277.3 ps
      - 183.6 to 203.1 ps
-     - |TBD:tap_arrival_ss|
+     - 254.9 to 273.3 ps
    * - tap spread (limit 20 ps at SS)
      - 23.0 ps
      - 19.5 ps
-     - |TBD:tap_spread_ss|
+     - 18.4 ps
    * - slice mean register arrival, from the slice clock pin
      - 263.3 ps
      - 178.8 ps
@@ -139,11 +139,11 @@ tree bring the spine's registers to the slices' mean register arrival
    * - latest register clock pin, from the clk port (limit 595 ps)
      - 627.9 ps
      - 441.9 ps
-     - |TBD:insertion_ss|
+     - 641.2 ps (slice registers at most 541.6 ps)
    * - register arrival spread across both levels (limit 100 ps)
      - 206.2 ps
      - 178.0 ps
-     - |TBD:skew_ss|
+     - 204.8 ps
 
 The SS and FF columns are from the routed pass of commit 590fa7f
 (``make clock-figures``, and ``make views`` for the slice's mean arrival,
@@ -207,7 +207,7 @@ add. The chip's own grid above M9 is not in these figures.
    * - Level
      - Share
      - Routed pass of commit 590fa7f
-     - Final layout
+     - Closure pass
    * - ``fpi_slice``
      - 1.0%
      - 0.72% (5.07 mV)
@@ -215,7 +215,7 @@ add. The chip's own grid above M9 is not in these figures.
    * - ``fpi_top``
      - 2.0%
      - 10.3% (72.4 mV), not met
-     - |TBD:ir_top|
+     - 4.54% VDD, 3.72% VSS, not met
 
 The macros draw 2.0 mW each (256x64) and 1.2 mW each (256x32), 73.6 mW for
 the 40 macros. The bump positions that sign-off feeds are in the top's
@@ -237,7 +237,7 @@ chains and bit 35 to its apb_pclk chain.
    * - Chains
      - Clock
      - Routed pass of commit 590fa7f
-     - Final layout
+     - Closure pass
    * - 0 to 31 (four a slice)
      - clk
      - 803, 803, 803 and 800 flops
@@ -253,7 +253,7 @@ chains and bit 35 to its apb_pclk chain.
 
 The longest chain sets the shift time. At the 10 ns shift clock a load takes
 43.9 us (4,393 cycles) in the routed pass of commit 590fa7f, and
-47.4 us (4,743 cycles) in the final layout. ``make scan-shift`` flushes every chain
+47.4 us (4,743 cycles) in the closure pass. ``make scan-shift`` flushes every chain
 through the routed netlists.
 
 The tester must change scan_en only while both clocks are stopped, and the
@@ -277,7 +277,7 @@ OCV of the unshared tree at FF. A block that replaces the spine, or a slice
 placed elsewhere, must keep to the same rule. Flat timing of the routed pass
 of commit 590fa7f met hold on every partition-to-partition and
 partition-to-spine path at FF, by at least 1.7 ps (spine to ``u_slice_w2``).
-The margin in the final layout is |TBD:boundary_hold_ff|.
+The margin in the final layout is negative: spine to slice paths miss by up to 19.7 ps at FF (rsp_credit into the response stage of u_slice_e2 and u_slice_e3), while slice-to-spine paths meet it at FF and miss by 13.0 ps at SS into the memory unit's row registers, whose clock comes about 145 ps after the slices' (``make flat-timing`` of the closure pass).
 
 H-tree
 ======
@@ -314,19 +314,40 @@ same buffer chain.
        of that quarter
 
 The tree's nets (``htree_trunk``, ``htree_centre``, ``htree_north``,
-``htree_south`` and ``htree_row0`` to ``htree_row3``) route on M6 (vertical)
-and M7 (horizontal) under a non-default rule of 0.16 um width and 0.072 um
+``htree_south`` and ``htree_row0`` to ``htree_row3``) route on M6 (horizontal)
+and M7 (vertical) under a non-default rule of 0.16 um width and 0.072 um
 spacing. The kit allows only the widths of its table on these layers, and
 no even multiple of the minimum. The routed pass of commit 590fa7f used
-0.064 um, which broke the M6 and M7 width rules (`Known limits and open
-items`_).
+0.064 um, which gave 847 markers of the M6 and M7 width rules.
 
 The tap points are the eight slice ``clk`` pins, which face each other across
 the strip at each row's mid-height, and the four spine taps. The tree builder
 buffers only below the spine taps, below the clock gates and on apb_pclk,
-with BUFx4, BUFx8 and BUFx12f cells. Head buffers on each spine tap then
+with BUFx4, BUFx8 and BUFx12f cells. Head buffers on each spine tap, and a
+BUFx8 on every leaf of the spine's tree more than 15 ps ahead of it, then
 bring the spine's registers to the slices' mean arrival
-(flow/top/spine_balance.tcl).
+(flow/top/spine_balance.tcl). Leaves behind the memory unit's row gates stay
+up to 145 ps later.
+
+.. list-table:: Tap arrivals of top layout 2 (``make clock-figures``)
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Corner
+     - West taps (w0 to w3)
+     - East taps (e0 to e3)
+     - Spread
+     - Limit
+   * - SS
+     - 254.9, 263.1, 257.9, 255.4 ps
+     - 266.3, 273.3, 267.2, 270.5 ps
+     - 18.4 ps
+     - 20 ps
+   * - FF
+     - 183.6, 191.5, 185.9, 183.9 ps
+     - 194.6, 201.4, 194.9, 198.6 ps
+     - 17.8 ps
+     - judged at SS only
 
 Memory link
 ===========
@@ -413,49 +434,47 @@ that rests on them is an estimate.
 Known limits and open items
 ===========================
 
-Both levels have been routed to GDS and signed off in both modes at every
-corner in the routed pass of commit 590fa7f. Its misses are listed below
-with their figures. Each stays open until a run without it.
+Both levels of the closure pass are routed to GDS and run through sign-off
+in both modes at every corner. Neither is signed off. Their misses are
+listed below with their figures, each in the sign-off pending list, and each
+stays open until a run without it.
 
-Slice:
+Slice (sign-off of slice layout 4 after its ECO):
 
-- setup at SS on the token inputs, -48.4 ps (57 of 6,772 endpoints), after
-  the ECO
-- hold at FF, -34.7 ps on spine inputs such as ``grant_valid`` (42
-  endpoints), and at TT, -11.5 ps (13 endpoints)
-- two pins over the 0.32 ns slew limit at SS (0.384 ns at worst)
-- one M4 end-of-line spacing marker at a macro's pin edge
-- both pin channels are 10.010 um wide against the 10 um limit
+- setup at SS, -16.4 ps on one path into way 1's address pin
+- hold at FF, -28.6 ps on 211 endpoints, nearly all token inputs, whose
+  register sits on a leaf 70 ps after the slice's mean register arrival, and
+  -9.4 ps at TT on 10 endpoints
+- hold in shift, -66.3 ps at FF from scan_en to the SE pins, now that shift
+  times scan_en as data
+- six pins over the 0.32 ns slew limit at SS (0.419 ns at worst)
 
-Top:
+Top (sign-off of top layout 2):
 
-- setup at SS in func, -127.3 ps from ``scan_in[19]`` into ``u_slice_e0``,
-  which the gating of the slices' scan ports by test_mode removes in the
-  next layout
-- 26 pins over the slew limit at SS (0.385 ns at worst), and one clock pin at
-  96.6 ps of slew at TT against 60 ps
-- port skew of the spine's registers, 1,676 of 13,180 more than 55.6 ps from
-  the mean at SS
-- static IR drop of 10.3% on VDD and 9.2% on VSS in the rows along the north
-  and south die edges beside the slices
-- 847 DRC markers of the M6 and M7 width rules along the H-tree (767 of
-  M6.W.2, 70 of M6.W.3, 10 of M7.W.3), from its 0.064 um wires
+- setup at SS, -118.7 ps from ``rsp1_ready`` into the response merge, where
+  a long wire and an early leaf meet (225 endpoints)
+- hold at FF, -17.4 ps from ``tok_e_in`` into ``u_slice_e0`` (63 endpoints)
+- five pins over the slew limit at SS, and ``scan_out[31:0]`` driven by the
+  test_mode gates with no buffer before the port
+- static IR drop 4.54% on VDD and 3.72% on VSS in the band rows, against
+  the top's 2.0% share
+- DRC as the closure run records it, and the slice's failing run (levels)
 
-Both levels together (``make flat-timing`` and ``make clock-figures``):
+Both levels together (``make flat-timing``, ``make clock-figures`` and
+``make budget-check`` on the closure pass):
 
-- the fill bus to the northern slices, -161.3 ps at SS (``u_slice_w0``),
-  which a register stage for each row of slices addresses in the next layout
-- insertion 627.9 ps against 595 ps, register skew 206.2 ps against 100 ps
-  and tap spread 23.0 ps against 20 ps, all at SS
-- hold inside each slice copy at FF, -32.2 to -35.2 ps, the slice's own miss
+- setup -122.8 ps on the same response path, and each slice copy's own
+  setup miss (-15.4 to -19.1 ps)
+- hold at FF from the spine into the slices, -1.9 to -19.7 ps, and each
+  slice copy's own hold miss (-25.9 ps at worst)
+- insertion 641.2 ps against 595 ps and register skew 204.8 ps against
+  100 ps at SS, both set by the spine's registers behind the memory unit's
+  row gates; the tap spread (18.4 ps) meets its 20 ps
+- the slice port budgets, with 698 failures at SS and 877 at FF
 
 Other open items:
 
-- the throughput run ``workload_recent`` gives 1.893 requests per cycle
-  against at least 1.9 (``make sim`` on the RTL of commit 590fa7f, seed 10),
-  while the specification's workload gives 1.987
-- the top's synthesis has 52,374 cells (sign-off of the routed pass of
-  commit 590fa7f), against the specification's estimate of 16,000 for the
-  spine's logic
-- the chain lengths, clock figures and IR drop of the final layout are not
-  yet known, and the hand-off has no LEF or Liberty view of ``fpi_top``
+- the throughput run ``workload_recent`` gives 1.871 requests per cycle
+  against at least 1.9 (seed 10), while the specification's workload gives
+  1.976
+- the hand-off has no LEF or Liberty view of ``fpi_top``

@@ -172,3 +172,85 @@ sign-off holds scan_en in func and gives it 1666.5 ps in shift.
 The picture of the top in the README is the final report's clock view (doc/images/fpi_top_clocks.png,
 written by the flow's final report): the eight slice outlines, the spine's clock nets and the
 H-tree's trunk down the middle of the strip.
+
+Top sign-off
+~~~~~~~~~~~~
+
+The top's sign-off ran in three parts with their own output folders: the function checks (design,
+bench, coverage, mutants), the DRC deck alone, and every other check. The last gave:
+
+.. code-block:: text
+
+   SIGNOFF FAIL fpi_top (not signed off): 18 passed; failed: slack, clocks, electrical, goals;
+   open: ir, levels, record; not applicable: frozen, antenna, rebuilt, faults;
+   not run: design, bench, coverage, mutants, drc
+
+The clocks check failed only on its five pending rows, because port skew and clock pin slew now meet
+their limits at every corner, and the rows were removed, as was the row for scan_out's output setup.
+The goals check could not read the bench's figures in a run without the bench; the function run
+measured 1.976 requests per cycle and a 9-cycle hit. Its figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top layout 1
+     - top layout 2
+   * - setup, func, SS
+     - -127.3 ps (scan inputs of the slices)
+     - -118.7 ps, 225 endpoints (rsp1_ready into the response merge)
+   * - hold, FF
+     - +2.4 ps
+     - -17.4 ps, 63 endpoints (tok_e_in into u_slice_e0)
+   * - slew over 0.32 ns at SS
+     - 26 pins
+     - 5 pins, and 32 scan_out ports without a buffer
+   * - port skew, clock pin slew
+     - 1,676 registers over at SS; 96.6 ps at TT
+     - met at every corner
+   * - static IR drop, VDD and VSS
+     - 10.3%, 9.2%
+     - 4.54%, 3.72%
+
+The setup miss is one response path: the port's budget counts from the mean register arrival
+(u_hold_buffer.g_entry[3].stored_q[78] at 490 ps), while the capturing register of
+``u_response_merge.rsp_data[54]`` sits on a leaf at 386 ps, and a BUFx10 drives 44.6 fF of wire into
+the last gate (0.388 ns of slew, 171 ps). The hold miss is the token port into ``u_slice_e0``: the
+slice's token register sits on a leaf 70 ps after its mean arrival, and the top's repair read the
+slice's views from before the ECO. The band straps cut the IR drop by more than half; the worst
+points are still in the bands, at (106.245, 365.31) on VDD and (195.021, 1.62) on VSS, where the M6
+pair is fed only where the strip's M5 straps cross it.
+
+Project scripts
+~~~~~~~~~~~~~~~
+
+.. code-block:: text
+
+   Insertion 641.2 ps (limit 595), register skew 204.8 ps (limit 100), tap spread 18.4 ps (limit 20)
+   slice register      25672      453.8      541.6
+   top register        14230      436.4      641.2
+   FLAT TIMING FAIL (func, slow): 11 failures
+   FLAT TIMING PASS (shift, slow)
+   FAIL: hold spine -> u_slice_e2 -19.7 ps at u_slice_e2/u_response.credit_q[1][1]$_SDFF_PN0_/D
+   BUDGET CHECK FAIL (func, slow): 698 failures
+   BUDGET CHECK FAIL (func, fast): 877 failures
+   assembled              196634   70782  103304   22548    11.47        23613       7.62
+   CELL MIX PASS
+
+Flat setup at SS no longer misses on the fill bus or the scan ports; what is left is the top's
+response path, each slice copy's own path into way 1's address pin, and one hold path at SS from
+``u_slice_e0`` into the memory unit's row registers, which arrive about 145 ps after the slices'. At
+FF the spine's rsp_credit reaches ``u_slice_e2`` and ``u_slice_e3`` up to 19.7 ps too early. The taps
+arrive 10 ps earlier on the west column than on the east at both corners (254.9 to 263.1 ps against
+266.3 to 273.3 ps at SS), so the spread left is the columns', not the rows'.
+
+What is next
+~~~~~~~~~~~~
+
+- the spine's row gates: move their clock pins up the spine's tree, so that their leaves arrive with
+  the others, which also clears the insertion and skew limits
+- a top ECO round (make top-eco, written but not run) for the response path, the token port's hold,
+  the slew pins and buffers at scan_out[31:0]
+- a second slice ECO round for the token inputs' hold and for scan_en in shift, which needs the ECO
+  to time shift as well
+- the band straps' feed, with M6 pairs tied to the M8 straps above them through M7

@@ -200,3 +200,13 @@ Areas are placed standard cells without taps and fill, macros excluded.
      - 0 router markers, 0 DRC markers
      - 2,496
      - closure.rst
+   * - top layout 2 (closure pass)
+     - fpi_top
+     - GDS, sign-off in three parts
+     - -118.7 (sign-off)
+     - -3.07 (sign-off)
+     - -17.4 at FF (sign-off)
+     - 0
+     - 0 router markers
+     - 10,849 (sign-off)
+     - closure.rst
