@@ -820,43 +820,56 @@ timing view records (flow/top/spine_balance.tcl). It works in two steps.
 Clock budget
 ------------
 
-The budget below holds the planned figures at SS. The measured figures of the
-closure layout come from ``make clock-figures`` and the top's clocks check,
-and they are pending. Register skew counts registers only, so the macros'
-early clock (below) is outside it.
+The budget below holds the planned figures at SS beside those of top layout
+2 of the closure pass (``make clock-figures``, and the slice's views for its
+mean arrival). Register skew counts registers only, so the macros' early
+clock (below) is outside it.
 
-.. list-table:: Clock budget at SS (planned)
+.. list-table:: Clock budget at SS
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 32 17 17 22 12
 
    * - Item
-     - Arrival (ps)
-     - Spread (ps)
+     - Planned arrival (ps)
+     - Planned spread (ps)
+     - Top layout 2 (ps)
      - Limit (ps)
    * - H-tree, clk port to the eight slice taps
      - 235 to 255
      - 20
+     - 254.9 to 273.3, spread 18.4
      - 20 (tap spread)
    * - slice tree, tap to registers (mean about 240)
      - 215 to 265
      - 50
+     - mean 222.2, skew 61.7
      -
    * - slice registers, from the clk port
      - 450 to 520
      - 70
+     - 453.8 to 541.6
      -
    * - spine registers, balanced inside the slices' window
      - 450 to 520
      - 0 added
+     - 436.4 to 641.2
      -
    * - insertion, latest register
      - 520
      -
+     - 641.2
      - 595
    * - skew across both levels
      -
      - 70
+     - 204.8
      - 100
+
+The slices now keep to their part, and the tap spread meets its limit. The
+spine's registers behind the memory unit's row gates, the fill row gates and
+the fill gate arrive up to 145 ps after the slices' registers, because each
+gate hangs on a leaf of the tap's tree and adds its own subtree below it, and
+they set both the insertion and the skew (record Closure pass, Clock tree).
 
 This leaves 75 ps of insertion and 30 ps of skew, and nothing of the tap
 spread, which the symmetric H-tree must meet by construction. In top layout 1
@@ -942,8 +955,12 @@ mesh of this kind drops 1.3% at 1.6 W/mm2 fed across each pad, so a 50 um bump
 cell that lies wholly over macro rows would drop about 2.4% at 2.9 W/mm2 if the
 drop scales with density. A bump cell covers at most 42 um of a macro row in
 its 50 um, and the logic band around it draws far less, so we expect about
-2.0%. The top's drop analysis decides, and the share is not raised. The drop
-of the closure layout, bands included, is pending.
+2.0%. The top's drop analysis decides, and the share is not raised. Top layout 2
+of the closure pass, with the band straps, dropped 4.54% on VDD and 3.72% on
+VSS at its worst points in the north and south bands, against 10.3% and 9.2%
+without them, and the slice 0.74% (sign-off of the closure pass). The top's
+share is not met: the bands' M6 pair is fed only where the strip's M5 straps
+cross it.
 
 Timing budgets
 ==============
@@ -1402,8 +1419,10 @@ Spine inputs, 0.450 ns
    up to 38.5 ps (u_slice_w3), and the fills, rst_n and ``epoch_floor`` of
    the two north rows missed by up to 188.2 ps (``fill_data[36]``,
    u_slice_w0). The fill bus now passes a register beside each row (`Fill
-   path`_). The control inputs still come from the south end, and the budget
-   check of the closure layout decides whether they need a shorter path.
+   path`_). The control inputs still come from the south end. In top layout 2 the
+   fills fit (+24.1 ps at worst), and rst_n and the grants miss their
+   budgets by up to 311.1 ps and 52.5 ps (``make budget-check`` at SS), so
+   the control inputs need a shorter path or a budget of their own.
 
 Spine outputs, 0.500 ns
    The same wire and clock terms, and the spine's capture logic and setup,
@@ -1426,7 +1445,10 @@ Minimum delays, -0.010 ns in and -0.030 ns out
    the tap spread and the OCV at FF, which we estimate at 50 ps, so by the
    estimate the minima are 10 ps short. This is open. The flat hold at FF of
    the closure layout (``make flat-timing``) and ``make budget-check``
-   decide it, and the constraints keep -0.010 and -0.030 ns until then. If
+   decide it, and the constraints keep -0.010 and -0.030 ns until then. In
+   top layout 2 flat hold at FF missed from the spine into the slices by up
+   to 19.7 ps, and the budget check failed 877 times at FF, so the minima
+   stay open. If
    they miss, the input minimum moves to -0.020 ns, which covers the 50 ps
    with the outputs at -0.030 ns. The spine's request outputs, 37.8 ps at
    their earliest in top layout 1 (u_slice_e0), would meet it with 7.8 ps to
