@@ -512,7 +512,8 @@ Review of the closure plan
        Closure pass: tap spread 18.4 ps, port skew and clock pin slew met,
        slice registers at 453.8 to 541.6 ps; insertion 641.2 ps and skew
        204.8 ps stay over, set by the spine's registers behind the memory
-       unit's row gates (open); DRC in runs/closure.rst
+       unit's row gates (open); no DRC marker of the H-tree's rule in the
+       230 of 1,147 windows that the deck ran (closed)
    * - C5
      - With C3 fixed, no mode would time scan_en. Shift held it high and
        func low, so nothing would bound the scan enable tree to the SE pins
@@ -565,7 +566,8 @@ Review of the closure plan
        stacks of six rows of cuts to keep the M6 pads within 0.64 um
        (specification, Power grid and IR drop).
      - the top's ir check; the top's drc check for the stacks. Closure
-       pass: 4.54% on VDD and 3.72% on VSS, still over the 2.0% share
+       pass: no M6.W.2 marker at the stacks in the 230 windows that the deck
+       ran; 4.54% on VDD and 3.72% on VSS, still over the 2.0% share
        (open)
    * - C9
      - Slice routing and outline details. Two M4 markers at the clock-side

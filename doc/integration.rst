@@ -458,7 +458,8 @@ Top (sign-off of top layout 2):
   test_mode gates with no buffer before the port
 - static IR drop 4.54% on VDD and 3.72% on VSS in the band rows, against
   the top's 2.0% share
-- DRC as the closure run records it, and the slice's failing run (levels)
+- the slice's failing run (levels); the DRC deck found no judged marker in
+  the 230 of 1,147 windows that it ran
 
 Both levels together (``make flat-timing``, ``make clock-figures`` and
 ``make budget-check`` on the closure pass):

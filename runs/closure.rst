@@ -244,6 +244,14 @@ FF the spine's rsp_credit reaches ``u_slice_e2`` and ``u_slice_e3`` up to 19.7 p
 arrive 10 ps earlier on the west column than on the east at both corners (254.9 to 263.1 ps against
 266.3 to 273.3 ps at SS), so the spread left is the columns', not the rows'.
 
+DRC
+~~~
+
+The deck ran on 230 of the top's 1,147 windows (2,977 s at 4 threads) and found no marker in a rule
+that sign-off judges; 72,840 markers lie in the 15 rules that stock blocks break too. The three rows
+of the first pass (M6.W.2 at the stacks' M6 pads, M6.W.3 and M7.W.3 on the H-tree's 0.064 um wires)
+failed only as stale and were removed.
+
 What is next
 ~~~~~~~~~~~~
 
