@@ -236,6 +236,8 @@ Project scripts
    BUDGET CHECK FAIL (func, fast): 877 failures
    assembled              196634   70782  103304   22548    11.47        23613       7.62
    CELL MIX PASS
+   4807 shift cycles, chains of 59 to 4743 flops, 39958 flops in all
+   SCAN SHIFT PASS: 36 of 36 chains traced and shifted
 
 Flat setup at SS no longer misses on the fill bus or the scan ports; what is left is the top's
 response path, each slice copy's own path into way 1's address pin, and one hold path at SS from

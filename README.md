@@ -35,7 +35,7 @@ The column beside it holds the routed pass before closure (commit 590fa7f).
 | global route overflow, router markers | none | slice 0 and 0, top 0 and 0 | slice 0 and 2, top 0 and 0 | runs/closure, runs/top_layout |
 | DRC | no class beyond a stock block's | slice none in 36 of 108 windows; top none in 230 of 1,147 windows (sampled by the deck) | top 847 markers (M6.W.2, M6.W.3, M7.W.3) | sign-off |
 | static IR drop | slice 1%, top 2% | slice 0.74%, top 4.54% VDD and 3.72% VSS (band rows) | slice 0.72%, top 10.3% | sign-off |
-| scan shift through every chain | all 36 pass | in the scan shift run below | 36 of 36 (38,910 flops) | `make scan-shift` |
+| scan shift through every chain | all 36 pass | 36 of 36 (39,958 flops, through the test_mode gates) | 36 of 36 (38,910 flops) | `make scan-shift` |
 | slice cells | about 12,500 after synthesis, at most 25,000 | 12,532 after synthesis, 16,094 placed | 12,532, 17,124 | ORFS synthesis, sign-off |
 | top cells after synthesis, slice instances included | about 54,000, at most 95,000 | 54,051 | 52,382 | ORFS synthesis of the top |
 | cells in all, routed | about 208,000 (first estimate) | 196,634 | 200,061 | `make cell-mix` |
@@ -67,7 +67,8 @@ Passed in the last runs: the top's equivalence, RTL, LVS, routing, grid, crossin
 exceptions, SDC, power, placement and gate simulation checks, and design, bench, coverage and
 mutants; the slice's 26 checks besides slack and electrical, including DRC, LVS, IR, frozen,
 equivalence, gate simulation and mutants; `make sim-scan-protocol`; `make check-floorplan` and
-`make check-floorplan-top`.
+`make check-floorplan-top`; `make cell-mix`; `make scan-shift` through all 36 chains of both final
+netlists (39,958 flops, about 55 minutes on one core); and `make views`, which wrote all 27 views.
 
 Open, each with its figure and cause in `signoff/pending`:
 
