@@ -541,7 +541,8 @@ Review of the closure plan
        floorplan check follow chains through these gates.
      - the top's sign-off in func; ``make flat-timing``; ``make scan-shift``;
        the floorplan check. Closure pass: no func miss at ``scan_out``, the
-       floorplan check follows all 32 gated chains; the top's electrical
+       floorplan check and ``make scan-shift`` follow all 32 gated chains
+       (36 of 36 chains shift); the top's electrical
        check finds no buffer between the gates and the 32 ports (open)
    * - C7
      - The shared fill bus runs about 330 um from the memory unit to the
