@@ -70,7 +70,7 @@ scan-shift:
 
 signoff-scripts:
 	@status=0; \
-	for target in flat-timing clock-figures budget-check cell-mix scan-shift; do \
+	for target in $(SIGNOFF_SCRIPT_TARGETS); do \
 	  $(MAKE) --no-print-directory $$target || { status=1; echo "$$target failed"; }; \
 	done; \
 	exit $$status
