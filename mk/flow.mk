@@ -46,7 +46,7 @@ define slice_stage
 endef
 
 .PHONY: slice slice-synth slice-floorplan slice-place slice-cts slice-grt slice-route slice-final slice-abstract \
-  slice-place-abstract slice-cts-abstract slice-route-abstract slice-eco
+  slice-place-abstract slice-cts-abstract slice-route-abstract slice-eco slice-eco-parasitics slice-eco2
 
 slice: slice-abstract
 
@@ -89,6 +89,29 @@ slice-eco: slice-final
 	    CORNERS='slow typical fast' TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' ECO_REROUTE=all \
 	    ECO_BASE=$(SLICE_RESULTS) ECO_BASE_DRC=$(SLICE_WORK)/reports/asap7/fpi_slice/base/5_route_drc.rpt && \
 	  $(SLICE_ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds,$(SLICE_ECO_RESULTS)/6_final.gds)
+
+# A second round (make slice-eco2) starts from the first round's result with sign-off's own extraction
+# of it at each corner (signoff run --only parasitics), repairs setup by sizing, long wires, hold above
+# a margin of 8 ps with a setup check on each delay cell, and scan_en's hold in shift, and routes the
+# changed nets in place, in the variant eco2. It has not yet given a slice that beats the first
+# round's at sign-off (record Slice ECO, second round), so the views, the top and sign-off still read
+# the first round's.
+SLICE_ECO_PARASITICS := $(SLICE_WORK)/eco_parasitics
+SLICE_ECO2_RESULTS := $(SLICE_WORK)/results/asap7/fpi_slice/eco2
+SLICE_FINAL_RESULTS := $(SLICE_ECO_RESULTS)
+
+slice-eco-parasitics: slice-eco
+	$(call slice_stage,eco_parasitics,$(SLICE_STAMPS)/eco,\
+	  signoff run signoff/fpi_slice.toml --only parasitics -D slice_layout=eco -j $(THREADS) \
+	    --out $(SLICE_ECO_PARASITICS),$(SLICE_ECO_PARASITICS)/parasitics/FF.spef)
+
+slice-eco2: slice-eco-parasitics
+	$(call slice_stage,eco2,$(SLICE_STAMPS)/eco_parasitics $(SLICE_ECO_INPUTS),\
+	  $(SLICE_ORFS) FLOW_VARIANT=eco2 run RUN_SCRIPT=$(abspath flow/slice/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco \
+	    CORNERS='slow typical fast' TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' \
+	    ECO_SPEF_DIR=$(SLICE_ECO_PARASITICS)/parasitics ECO_HOLD_MARGIN=8 ECO_HOLD_SETUP_CHECK=1 ECO_SHIFT_HOLD=1 \
+	    ECO_BASE=$(SLICE_ECO_RESULTS) ECO_BASE_DRC=$(SLICE_WORK)/reports/asap7/fpi_slice/eco/5_route_drc.rpt && \
+	  $(SLICE_ORFS) FLOW_VARIANT=eco2 do-6_final.sdc do-6_report do-gds,$(SLICE_ECO2_RESULTS)/6_final.gds)
 
 # Each corner's view is written in a session of its own: with both corners loaded, the fast view
 # would get the slow clock-to-output and hide hold misses at the top. The placed slice's views let

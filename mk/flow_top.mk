@@ -24,7 +24,7 @@ TOP_FINAL_VIEWS = $(call slice_views_of,$(TOP_TIMING_ABSTRACT)) $(TOP_TIMING_ABS
 
 # The cell bars and tool paths are the slice flow's (mk/flow.mk).
 top_orfs = $(MAKE) -j1 -C $(FLOW_HOME) --no-print-directory DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) \
-  NUM_CORES=$(TOP_THREADS) SLICE_ABSTRACT=$(abspath $(1)) SLICE_GDS=$(SLICE_ECO_RESULTS)/6_final.gds $(ORFS_TOOLS) \
+  NUM_CORES=$(TOP_THREADS) SLICE_ABSTRACT=$(abspath $(1)) SLICE_GDS=$(SLICE_FINAL_RESULTS)/6_final.gds $(ORFS_TOOLS) \
   DONT_USE_CELLS="$(or $(DONT_USE),$(error DONT_USE is not set))" \
   $(if $(TOP_VERILOG),VERILOG_FILES="$(abspath $(TOP_VERILOG))")
 TOP_ORFS = $(call top_orfs,$(SLICE_PLACE_ABSTRACT))
@@ -54,7 +54,8 @@ define top_stage
 	fi
 endef
 
-.PHONY: top top-synth top-floorplan top-place top-cts top-grt top-route top-final top-eco top-power-sources
+.PHONY: top top-synth top-floorplan top-place top-cts top-grt top-route top-final top-eco-parasitics top-eco \
+  top-power-sources
 
 top: top-final
 
@@ -78,20 +79,31 @@ top-route: top-grt
 	  $(TOP_ORFS_FINAL) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,5_route.odb)
 
 top-final: top-route slice-eco
-	$(call top_stage,final,$(TOP_STAMPS)/route $(TOP_FINAL_INPUTS) $(SLICE_ECO_RESULTS)/6_final.gds,$(TOP_ORFS_FINAL) do-finish do-gds,6_final.gds)
+	$(call top_stage,final,$(TOP_STAMPS)/route $(TOP_FINAL_INPUTS) $(SLICE_FINAL_RESULTS)/6_final.gds,$(TOP_ORFS_FINAL) do-finish do-gds,6_final.gds)
 
-# The slice's ECO script serves the top too: on the routed top with its extraction at SS, TT and FF,
-# sizing, a buffer per long net and a delay cell per hold miss, routed in place. Its result, in the
-# variant eco, is the top that is signed off.
+# The slice's ECO script serves the top too, on the routed top with sign-off's own extraction of it at
+# SS, TT and FF (signoff run --only parasitics on the base layout) and the slice's final views: sizing,
+# a buffer per long net, a delay cell per hold miss and a buffer at each output port that a logic cell
+# drives, routed in place. Its result is in the variant eco; sign-off reads it once
+# signoff/fpi_top.toml sets top_layout = "eco" and make signoff builds top-eco.
+TOP_ECO_PARASITICS := $(TOP_WORK)/eco_parasitics
 TOP_ECO_RESULTS := $(TOP_WORK)/results/asap7/fpi_top/eco
-TOP_ECO_INPUTS := flow/top/layout.mk flow/slice/eco.tcl constraints/fpi_top.sdc
-top-eco: top-final
-	$(call top_stage,eco,$(TOP_STAMPS)/final $(TOP_ECO_INPUTS),\
-	  $(TOP_ORFS_FINAL) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/slice/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco \
+TOP_ECO_INPUTS = flow/top/layout.mk flow/slice/eco.tcl constraints/fpi_top.sdc $(call slice_views_of,$(SLICE_ABSTRACT))
+TOP_ORFS_ECO = $(call top_orfs,$(SLICE_ABSTRACT))
+
+top-eco-parasitics: top-final slice-abstract
+	$(call top_stage,eco_parasitics,$(TOP_STAMPS)/final $(call slice_views_of,$(SLICE_ABSTRACT)),\
+	  signoff run signoff/fpi_top.toml --only parasitics -D top_layout=base -j $(TOP_THREADS) \
+	    --out $(TOP_ECO_PARASITICS),../../../../eco_parasitics/parasitics/FF.spef)
+
+top-eco: top-eco-parasitics
+	$(call top_stage,eco,$(TOP_STAMPS)/eco_parasitics $(TOP_ECO_INPUTS),\
+	  $(TOP_ORFS_ECO) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/slice/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco \
 	    CORNERS='slow typical fast' \
-	    TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $(abspath $(TOP_TIMING_ABSTRACT))/fpi_slice_typical.lib' \
+	    TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $(SLICE_ABSTRACT)/fpi_slice_typical.lib' \
+	    ECO_SPEF_DIR=$(TOP_ECO_PARASITICS)/parasitics ECO_HOLD_MARGIN=8 ECO_BUFFER_OUTPUTS=1 \
 	    ECO_BASE=$(TOP_RESULTS) ECO_BASE_DRC=$(TOP_WORK)/reports/asap7/fpi_top/base/5_route_drc.rpt && \
-	  $(TOP_ORFS_FINAL) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds,../eco/6_final.gds)
+	  $(TOP_ORFS_ECO) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds,../eco/6_final.gds)
 
 # Bump feed points for the IR-drop analysis, as the [power] table of the top's sign-off configuration.
 top-power-sources: top-floorplan

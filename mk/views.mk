@@ -7,10 +7,11 @@ HANDOFF ?= $(BUILD)/handoff
 VIEWS_WORK ?= $(HANDOFF)_work
 VIEWS_THREADS ?= 4
 
-# Layouts are taken from the [files] of each sign-off configuration, under $(BUILD) in place of
-# build, so that the hand-off is the layout that was signed off.
-signoff_file = $(patsubst build/%,$(BUILD)/%,$(shell python3 -c 'import sys, tomllib; \
-  print(tomllib.load(open(sys.argv[1], "rb")).get("files", {}).get(sys.argv[2], ""))' $(1) $(2)))
+# Layouts are taken from the [files] of each sign-off configuration, with its [vars] filled in and
+# under $(BUILD) in place of build, so that the hand-off is the layout that was signed off.
+signoff_file = $(patsubst build/%,$(BUILD)/%,$(shell python3 -c 'import sys, string, tomllib; \
+  d = tomllib.load(open(sys.argv[1], "rb")); \
+  print(string.Template(d.get("files", {}).get(sys.argv[2], "")).substitute(d.get("vars", {})))' $(1) $(2)))
 VIEWS_SLICE_ODB = $(call signoff_file,signoff/fpi_slice.toml,odb)
 VIEWS_SLICE_GDS = $(call signoff_file,signoff/fpi_slice.toml,gds)
 VIEWS_TOP_GDS = $(call signoff_file,signoff/fpi_top.toml,gds)

@@ -1,6 +1,11 @@
 include = "signoff/fpi_slice.limits.toml"
 design = "designs/fpi_slice.json"
 
+# The slice's layout is the ECO's (variant eco). Its second round reads that layout's extraction
+# through -D slice_layout=eco, and is signed off with -D slice_layout=eco2 (mk/flow.mk).
+[vars]
+slice_layout = "eco"
+
 # MACROS
 [[macro]]
 name = "fakeram_256x64"
@@ -13,8 +18,8 @@ model = ["tb/models/fakeram7_256x32.sv"]
 # IMPLEMENTATION
 [files]
 synth = "build/fpi_slice/results/asap7/fpi_slice/base/1_2_yosys.v"
-odb = "build/fpi_slice/results/asap7/fpi_slice/eco/6_final.odb"
-gds = "build/fpi_slice/results/asap7/fpi_slice/eco/6_final.gds"
+odb = "build/fpi_slice/results/asap7/fpi_slice/$slice_layout/6_final.odb"
+gds = "build/fpi_slice/results/asap7/fpi_slice/$slice_layout/6_final.gds"
 
 # PORT BUDGETS
 # One set for all eight placements, from the mean clock arrival at the registers. The token stage

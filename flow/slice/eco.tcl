@@ -12,12 +12,29 @@ set block [ord::get_db_block]
 # holds them. Left free, as in the rest of the flow, scan_en's own paths to the scan enable pins
 # would ask for hold buffers that cost setup and that sign-off never times. The scan inputs stay
 # timed in this mode.
+# The port budgets count from the register nearest the mean clock arrival, which the SDC picks when
+# it is read. Given ECO_SPEF_DIR, each corner reads sign-off's own extraction of the base database
+# and the SDC comes after it, so that the repair sees the reference register and the slack that
+# sign-off reports. Without it, the flow's one extraction serves all three corners and the SDC comes
+# first, as in the round that made the release's slice: read before the parasitics, the SDC picks
+# its register from unannotated clock arrivals.
 set ::clock_tree_built 1
 set ::sdc_mode func
-read_sdc $::env(CONSTRAINTS_FILE)
+set spef_names {slow SS typical TT fast FF}
+set signoff_extraction [env_var_exists_and_non_empty ECO_SPEF_DIR]
+if {!$signoff_extraction} {
+  read_sdc $::env(CONSTRAINTS_FILE)
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(ECO_BASE)/6_final.spef
+  if {$signoff_extraction} {
+    read_spef -corner $corner $::env(ECO_SPEF_DIR)/[dict get $spef_names $corner].spef
+  } else {
+    read_spef -corner $corner $::env(ECO_BASE)/6_final.spef
+  }
+}
+if {$signoff_extraction} {
+  read_sdc $::env(CONSTRAINTS_FILE)
 }
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
@@ -70,7 +87,7 @@ global_route -start_incremental
 # SETUP
 # Sizing and threshold swaps only, which keep every wire.
 set setup_margin 10
-set hold_margin 6
+set hold_margin [expr {[env_var_exists_and_non_empty ECO_HOLD_MARGIN] ? $::env(ECO_HOLD_MARGIN) : 6}]
 repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_gate_cloning -skip_pin_swap \
   -skip_buffer_removal -skip_last_gasp -verbose
 set delay_cells [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
@@ -127,6 +144,32 @@ dict for {net pins} $late {
 }
 puts "ECO long wires: $wire_buffers buffers"
 
+# OUTPUT PORTS
+# With ECO_BUFFER_OUTPUTS set, each output port that a logic cell drives gets a buffer of its own
+# beside that cell, as sign-off asks of every digital port. On the top these are the scan outputs
+# behind the test_mode gates, which synthesis put after the flow's port buffers.
+set port_buffers 0
+if {[env_var_exists_and_non_empty ECO_BUFFER_OUTPUTS]} {
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT" || [$bterm getSigType] ne "SIGNAL" || [$bterm getNet] eq "NULL"} {
+      continue
+    }
+    set net [get_nets [[$bterm getNet] getName]]
+    set drivers [get_pins -quiet -of_objects $net -filter direction==output]
+    if {[llength $drivers] != 1} {
+      continue
+    }
+    set master [get_property [get_cells -of_objects $drivers] ref_name]
+    if {[string match BUF* $master] || [string match fpi_slice* $master] || [string match fakeram* $master]} {
+      continue
+    }
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net $net -location [location_of $drivers] \
+      -buffer_name eco_port_buffer
+    incr port_buffers
+  }
+}
+puts "ECO output ports: $port_buffers buffers"
+
 # HOLD
 # repair_timing -hold puts its cells on shared nets, where they cost setup on other paths. Each miss
 # gets one delay cell of its own in front of its pin instead, sized to the miss. A delay cell is
@@ -143,6 +186,7 @@ proc hold_misses {corner margin} {
 set delay_sizes {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 unset_dont_use $delay_cells
 set delay_count 0
+set delays_removed 0
 set delayed [dict create]
 foreach corner {fast typical} {
   foreach name [hold_misses $corner $hold_margin] {
@@ -156,11 +200,78 @@ foreach corner {fast typical} {
     insert_buffer -buffer_cell [lindex $delay_sizes $size] -load_pins $pin -location [location_of $pin] \
       -buffer_name eco_hold_$delay_count -net_name eco_hold_net_$delay_count
     dict set delayed $name 1
+    # Where the cell sits on a long wire, it can cost more than four times its fast delay at SS: the
+    # second slice round's reading went from +12.7 ps to -79.7 ps of setup at SS. With
+    # ECO_HOLD_SETUP_CHECK set, a cell that leaves its endpoint less than the setup margin steps down
+    # in size, and goes again if even the smallest does.
+    if {[env_var_exists_and_non_empty ECO_HOLD_SETUP_CHECK]} {
+      set cell [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter direction==output]]
+      while {[get_property $pin slack_max] < $setup_margin && $size > 0} {
+        incr size -1
+        replace_cell $cell [lindex $delay_sizes $size]
+      }
+      if {[get_property $pin slack_max] < $setup_margin} {
+        remove_buffers [get_full_name $cell]
+        incr delays_removed
+        continue
+      }
+    }
     incr delay_count
   }
 }
+puts "ECO hold: $delay_count delay cells, $delays_removed taken out again for setup"
+
+# SCAN ENABLE IN SHIFT
+# Shift times scan_en as data against the same -10 ps budget as the other inputs, and its tree reaches
+# the nearest SE pins sooner than the clock reaches the latest registers. With ECO_SHIFT_HOLD set, the
+# session frees scan_en, and delay cells between the port and its buffer take the worst scan_en hold
+# slack of the fast and typical corners above the hold margin. test_mode stays low here: held high,
+# it holds the clock gates' test enables at 1, and OpenSTA then passes no clock edge through them,
+# which would leave the registers behind them out of the count. Their clock arrival is the same in
+# both modes. Setup in shift has the rest of the 10 ns period, and func holds scan_en low.
+proc scan_en_hold {} {
+  set worst ""
+  foreach corner {fast typical} {
+    foreach path_end [find_timing_paths -from [get_ports scan_en] -path_delay min -scenes $corner \
+        -group_path_count 1 -endpoint_path_count 1] {
+      set slack [expr {[$path_end slack] * 1e12}]
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
+    }
+  }
+  return $worst
+}
+set scan_en_cells 0
+if {[env_var_exists_and_non_empty ECO_SHIFT_HOLD]} {
+  unset_case_analysis [get_ports scan_en]
+  set slack [scan_en_hold]
+  if {$slack eq ""} {
+    error "ECO: no timed path from scan_en"
+  }
+  puts [format "ECO scan_en start: hold %.1f ps" $slack]
+  set port_net [get_nets [[[$block findBTerm scan_en] getNet] getName]]
+  set port_buffer [get_cells -of_objects [get_pins -of_objects $port_net -filter direction==input]]
+  if {[llength $port_buffer] != 1} {
+    error "ECO: scan_en drives [llength $port_buffer] cells, not one port buffer"
+  }
+  # Each delay cell goes between the port and the chain that it starts, so that the port's buffer
+  # still drives the tree and each delay cell drives one input.
+  set head [get_pins -of_objects $port_buffer -filter direction==input]
+  while {$slack < $hold_margin && $scan_en_cells < 6} {
+    insert_buffer -buffer_cell HB4xp67_ASAP7_75t_R -load_pins $head -location [location_of $head] \
+      -buffer_name eco_scan_en_$scan_en_cells -net_name eco_scan_en_net_$scan_en_cells
+    # insert_buffer appends a number to the name that it is given, so the new cell is found as the
+    # driver of the pin that it now feeds.
+    set driver [get_pins -of_objects [get_nets -of_objects $head] -filter direction==output]
+    set head [get_pins -of_objects [get_cells -of_objects $driver] -filter direction==input]
+    incr scan_en_cells
+    set slack [scan_en_hold]
+  }
+  puts [format "ECO scan_en: %d delay cells, hold %.1f ps" $scan_en_cells $slack]
+  set_case_analysis 0 [get_ports scan_en]
+}
 set_dont_use $delay_cells
-puts "ECO hold: $delay_count delay cells"
 eco_figures final
 
 # PLACEMENT
@@ -208,27 +319,35 @@ foreach inst [$block getInsts] {
     }
   }
 }
-# Cells that now abut a new or resized cell can lose the access points of their pins, which stops
-# the router (DRT-1231). Their nets route again too.
+# Cells near a new or resized cell can lose the access points of their pins, which stops the router
+# (DRT-1231). Their nets route again too. With a full reroute these are the cells within 1 um in the
+# same row, as in the round that made the release's slice. Routed in place, they are the cells within
+# 2 um in the same row and the rows above and below, since the second slice round stopped so on SE
+# pins with the narrower reach; it stopped again with this one (record Slice ECO, second round).
 set dbu [$block getDbUnitsPerMicron]
-set reach [expr {round(1.0 * $dbu)}]
-set touched [dict create]
+set reach [expr {round(($full_reroute ? 1.0 : 2.0) * $dbu)}]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set rows_around [expr {$full_reroute ? 0 : 1}]
+set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $insts_before $name] || [dict get $insts_before $name] ne [dict get $insts_after $name]} {
     set box [$inst getBBox]
-    dict lappend touched [$box yMin] [list [$box xMin] [$box xMax]]
+    lappend touched [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $rows_around * $row_height}] \
+      [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $rows_around * $row_height}]]
   }
 }
 set neighbours 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} continue
   set box [$inst getBBox]
-  if {![dict exists $touched [$box yMin]]} continue
-  set x0 [expr {[$box xMin] - $reach}]
-  set x1 [expr {[$box xMax] + $reach}]
-  foreach span [dict get $touched [$box yMin]] {
-    if {$x1 >= [lindex $span 0] && $x0 <= [lindex $span 1]} {
+  set x0 [$box xMin]
+  set y0 [$box yMin]
+  set x1 [$box xMax]
+  set y1 [$box yMax]
+  foreach area $touched {
+    lassign $area ax0 ay0 ax1 ay1
+    if {$x1 >= $ax0 && $x0 <= $ax1 && $y1 > $ay0 && $y0 < $ay1} {
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && ![$net isSpecial]} {
@@ -287,15 +406,21 @@ if {$full_reroute} {
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
   -output_maze $::env(RESULTS_DIR)/maze.log -droute_end_iter 64 -drc_report_iter_step 5 -verbose 1]
-# Should a pin still find no access point, every signal net loses its wires and routes again
-# along the kept guides.
+# Should a pin still find no access point, every signal net loses its wires and routes again from
+# a new global route. Along the kept guides of the incremental one, the second slice round ended
+# with 334 markers after 64 iterations.
 if {[catch {detailed_route {*}$route_args} message]} {
-  puts "ECO route stopped ($message), so every signal net routes again"
+  puts "ECO route stopped ($message), so every signal net routes again from a new global route"
   foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
+  if {[info exists ::env(PRE_GLOBAL_ROUTE_TCL)]} {
+    source $::env(PRE_GLOBAL_ROUTE_TCL)
+  }
+  global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_full.rpt -congestion_iterations 30 \
+    -allow_congestion -verbose
   detailed_route {*}$route_args
 }
 if {[check_antennas]} {
