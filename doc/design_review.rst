@@ -17,8 +17,12 @@ of the rule in C1.
 The last column names the testbench run (``+test=`` name), ``make model``
 for the Murphi models of the document Protocol models, or the flow check that
 covers the row. Every testbench run named here passes and both models report
-no error. A check marked not run yet has not been run. The C rows name the
-checks of the closure run, whose results are pending.
+no error. A check marked not run yet has not been run. The C rows give the
+figures of the closure pass; the release 1.0 run (``make signoff`` from a
+clean checkout of commit 76bd4ea, record Release 1.0) measured every one of
+them again and found them unchanged, so each C row's final run is that one.
+The second ECO round on the slice after the release (record Slice ECO, second
+round) has not given a layout that sign-off reads, and changes no row.
 
 First review of the plan
 ========================

@@ -10,8 +10,12 @@ signals on M1 to M7 and carries its power grid on M8 and M9, fed at bumps
 The behaviour at the ports is given in the interface specification, and the
 design and its budgets in the specification.
 
-The design is not signed off. The block is handed over from its best routed
-database, and every known miss is listed under `Known limits and open items`_.
+The design is not signed off. The block is handed over as release 1.0
+(commit 76bd4ea), from the ``make signoff`` run of a clean checkout of that
+commit (record Release 1.0), and every known miss is listed under `Known
+limits and open items`_. That run rebuilt the layouts of the closure pass
+exactly, so the figures below that name the closure pass are the release's
+too.
 
 Ports and pin map
 =================
@@ -479,3 +483,7 @@ Other open items:
   against at least 1.9 (seed 10), while the specification's workload gives
   1.976
 - the hand-off has no LEF or Liberty view of ``fpi_top``
+- the benches leave eight mutants of sign-off's mutant runs alive (seven in
+  the slice, one in a slice copy at the top), among them a clock gate's test
+  enable stuck at 0, which no bench run with test_mode high observes; both
+  mutant checks pass their bars, and the survivors are listed in the README

@@ -1602,8 +1602,10 @@ Protocol models. The two counterexamples gave the first and fourth rules of
 `Ordering`_.
 
 Sign-off has run in full on the first routed pass (slice ECO round 3 and top
-layout 1), and every miss of that pass stands in ``signoff/pending``. The
-design is signed off when one run of ``make signoff`` gives SIGNOFF PASS at
+layout 1), on the closure pass, and in the ``make signoff`` run of release
+1.0 (commit 76bd4ea, record Release 1.0), which gave SIGNOFF OPEN at both
+levels; every miss of that run stands in ``signoff/pending``. The design is
+signed off when one run of ``make signoff`` gives SIGNOFF PASS at
 both levels and the project's own checks pass: scan shift through every
 chain, a four-state simulation after reset, flat timing of the assembled
 block, the clock figures with tap spread, the slice port budgets in all eight

@@ -210,3 +210,53 @@ Areas are placed standard cells without taps and fill, macros excluded.
      - 0 router markers
      - 10,849 (sign-off)
      - closure.rst
+   * - release 1.0: make signoff of a clean checkout of 76bd4ea, slice
+     - fpi_slice
+     - GDS, sign-off (SIGNOFF OPEN)
+     - -16.4 (sign-off)
+     - -0.016 (sign-off)
+     - -28.6 at FF in func, -66.3 in shift (sign-off)
+     - 0
+     - 0 router markers, 0 DRC markers
+     - 2,496
+     - release_1_0.rst
+   * - release 1.0: make signoff of a clean checkout of 76bd4ea, top
+     - fpi_top
+     - GDS, sign-off (SIGNOFF OPEN)
+     - -118.7 (sign-off)
+     - -3.07 (sign-off)
+     - -17.4 at FF (sign-off)
+     - 0
+     - 0 router markers
+     - 10,849 (sign-off)
+     - release_1_0.rst
+   * - slice ECO, second round, try b (the closure ECO run again with the SDC after the parasitics)
+     - fpi_slice
+     - routed, 334 markers after 64 iterations; dropped
+     - +11.1 (ECO's reading of sign-off's extraction)
+     - not read
+     - 0.0 at FF (the same)
+     - n/a
+     - 334 router markers
+     - not read
+     - slice_eco2.rst
+   * - slice ECO, second round, try c (on the release's slice)
+     - fpi_slice
+     - repair only; stopped before routing
+     - -79.7 (ECO's reading after the delay cells)
+     - not read
+     - -16.2 at FF (the same)
+     - n/a
+     - not routed
+     - not read
+     - slice_eco2.rst
+   * - slice ECO, second round, try d (setup check on each delay cell)
+     - fpi_slice
+     - routed from a new global route, 3,154 markers after 64 iterations; dropped
+     - +14.2 (ECO's reading of sign-off's extraction, before routing)
+     - not read
+     - -16.2 at FF (the same)
+     - 0 (the new global route)
+     - 3,154 router markers
+     - not read
+     - slice_eco2.rst

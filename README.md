@@ -9,38 +9,37 @@ at 900 MHz as two levels: the hardened slice `fpi_slice`, placed eight times, an
 
 <img src="doc/images/fpi_top_clocks.png" width="300" alt="fpi_top of the closure pass: the eight slice outlines in two columns, the spine strip between them with its clock nets, and the H-tree trunk down its middle">
 
-*fpi_top in top layout 2 of the closure pass: the eight slice outlines, the spine's clock nets and the
-H-tree's trunk down the strip (the flow's final clock view, written by its final report).*
+*fpi_top in top layout 2 of the closure pass, which release 1.0 rebuilt unchanged: the eight slice
+outlines, the spine's clock nets and the H-tree's trunk down the strip (the flow's final clock view,
+written by its final report).*
 
 ## Targets and measured figures
 
-The closure pass's layouts are slice layout 4 with its ECO and top layout 2, built from the RTL,
-constraints and scripts of commit d64e4ac, whose stages `make` finds up to date (records in
-`runs/closure.rst`). Figures of both levels come
-from their sign-off runs of that pass and from `make signoff-scripts` on them. The top's sign-off ran
-in three parts: the function checks (design, bench, coverage, mutants), the DRC deck, and the rest.
-The column beside it holds the routed pass before closure (commit 590fa7f).
+Release 1.0 is commit 76bd4ea. Its figures come from one `make signoff` from a clean checkout of
+that commit (record `runs/release_1_0.rst`), which built both levels from the RTL, ran `signoff run`
+on each and then the project's own scripts. They equal, figure for figure, those of the closure pass
+on commit d64e4ac (`runs/closure.rst`), whose stages the release rebuilt from scratch.
 
-| target | specification | closure pass | routed pass of 590fa7f | run |
-| --- | --- | --- | --- | --- |
-| accepted requests per cycle, 90% hits, 100-cycle memory | at least 1.9 | 1.976; 1.871 with hits on the last 32 misses (not met) | 1.987; 1.893 (not met) | `make sim` and the bench check of sign-off, `workload` and `workload_recent`, seed 10 |
-| hit latency, handshake to handshake | at most 9 cycles | 9 | 9 | bench `uncontended` |
-| clk at SS, 0.63 V, 100 C, 5% OCV, 35 ps uncertainty | 1.111 ns, slack >= 0 | slice -16.4 ps (1 endpoint); top -118.7 ps (225 endpoints, one response path); flat -122.8 ps (the same path) | slice -48.4 ps; top -127.3 ps; flat -161.3 ps (fill bus) | sign-off of both levels, `make flat-timing` |
-| hold at FF, every level and boundary | met | slice -28.6 ps (token inputs), -66.3 ps in shift (scan_en); top -17.4 ps (token port into u_slice_e0); flat spine to slice -19.7 ps | slice -34.7 ps; top +2.4 ps; flat boundaries +1.7 ps | as above |
-| slice port budgets, all eight placements | met | 698 failures at SS, 877 at FF | 1,427 and 803, on budgets newer than that layout | `make budget-check` |
-| SLVT share of cells | at most 28% | 11.47% assembled (slice 13.00%, top 8.55%) | 9.61% | `make cell-mix` |
-| hold buffers | under 10% of cell area, each level | 7.62% assembled (slice 7.49%, top 7.86%) | 9.52% (slice 10.25%) | `make cell-mix` |
-| insertion delay, skew, tap spread at SS | 595 ps, 100 ps, 20 ps | 641.2 ps, 204.8 ps, 18.4 ps (met) | 627.9 ps, 206.2 ps, 23.0 ps | `make clock-figures` |
-| port skew, clock pin slew | 5% of the period, 60 ps at TT | met at every corner | 1,676 registers over at SS; 96.6 ps | top sign-off, clocks |
-| global route overflow, router markers | none | slice 0 and 0, top 0 and 0 | slice 0 and 2, top 0 and 0 | runs/closure, runs/top_layout |
-| DRC | no class beyond a stock block's | slice none in 36 of 108 windows; top none in 230 of 1,147 windows (sampled by the deck) | top 847 markers (M6.W.2, M6.W.3, M7.W.3) | sign-off |
-| static IR drop | slice 1%, top 2% | slice 0.74%, top 4.54% VDD and 3.72% VSS (band rows) | slice 0.72%, top 10.3% | sign-off |
-| scan shift through every chain | all 36 pass | 36 of 36 (39,958 flops, through the test_mode gates) | 36 of 36 (38,910 flops) | `make scan-shift` |
-| slice cells | about 12,500 after synthesis, at most 25,000 | 12,532 after synthesis, 16,094 placed | 12,532, 17,124 | ORFS synthesis, sign-off |
-| top cells after synthesis, slice instances included | about 54,000, at most 95,000 | 54,051 | 52,382 | ORFS synthesis of the top |
-| cells in all, routed | about 208,000 (first estimate) | 196,634 | 200,061 | `make cell-mix` |
-| slice outline | 119.664 x 86.4 um, at most 10,339 um2 | 10,339 um2, 57.4% of the core | the same outline | sign-off goals |
-| die | at most 112,846 um2 | 307.314 x 367.2 um, 112,846 um2 | the same | sign-off goals |
+| target | specification | release 1.0 (76bd4ea) | run |
+| --- | --- | --- | --- |
+| accepted requests per cycle, 90% hits, 100-cycle memory | at least 1.9 | 1.976; 1.871 with hits on the last 32 misses (not met) | bench check of sign-off (`workload`), `make sim` (`workload_recent`, seed 10) |
+| hit latency, handshake to handshake | at most 9 cycles | 9 | bench `uncontended` |
+| clk at SS, 0.63 V, 100 C, 5% OCV, 35 ps uncertainty | 1.111 ns, slack >= 0 | slice -16.4 ps (1 endpoint); top -118.7 ps (225 endpoints, one response path); flat -122.8 ps (the same path) | sign-off of both levels, `make flat-timing` |
+| hold at FF, every level and boundary | met | slice -28.6 ps (token inputs), -66.3 ps in shift (scan_en); top -17.4 ps (token port into u_slice_e0); flat spine to slice -19.7 ps | as above |
+| slice port budgets, all eight placements | met | 698 failures at SS, 877 at FF | `make budget-check` |
+| SLVT share of cells | at most 28% | 11.47% assembled (slice 13.00%, top 8.55%) | `make cell-mix` |
+| hold buffers | under 10% of cell area, each level | 7.62% assembled (slice 7.49%, top 7.86%) | `make cell-mix` |
+| insertion delay, skew, tap spread at SS | 595 ps, 100 ps, 20 ps | 641.2 ps, 204.8 ps, 18.4 ps (met) | `make clock-figures` |
+| port skew, clock pin slew | 5% of the period, 60 ps at TT | met at every corner | top sign-off, clocks |
+| global route overflow, router markers | none | slice 0 and 0, top 0 and 0 | flow logs of the release run |
+| DRC | no class beyond a stock block's | slice none in 36 of 108 windows; top none in 230 of 1,147 windows (sampled by the deck) | sign-off |
+| static IR drop | slice 1%, top 2% | slice 0.74%, top 4.54% VDD and 3.72% VSS (band rows) | sign-off |
+| scan shift through every chain | all 36 pass | 36 of 36 (39,958 flops, through the test_mode gates) | `make scan-shift` |
+| slice cells | about 12,500 after synthesis, at most 25,000 | 12,532 after synthesis, 16,094 placed | ORFS synthesis, sign-off |
+| top cells after synthesis, slice instances included | about 54,000, at most 95,000 | 54,051 | ORFS synthesis of the top |
+| cells in all, routed | about 208,000 (first estimate) | 196,634 | `make cell-mix` |
+| slice outline | 119.664 x 86.4 um, at most 10,339 um2 | 10,339 um2, 57.4% of the core | sign-off goals |
+| die | at most 112,846 um2 | 307.314 x 367.2 um, 112,846 um2 | sign-off goals |
 
 ## Closed and open
 
@@ -63,18 +62,34 @@ Closed in the closure pass, each by the run that the table names:
   the deck ran), by the 0.16 um H-tree rule and six-row stacks
 - the top's IR drop from 10.3% to 4.54%, by straps over the die-edge bands (still over its 2% share)
 
-Passed in the last runs: the top's equivalence, RTL, LVS, routing, grid, crossings, constraints,
-exceptions, SDC, power, placement and gate simulation checks, and design, bench, coverage and
-mutants; the slice's 26 checks besides slack and electrical, including DRC, LVS, IR, frozen,
-equivalence, gate simulation and mutants; `make sim-scan-protocol`; `make check-floorplan` and
-`make check-floorplan-top`; `make cell-mix`; `make scan-shift` through all 36 chains of both final
-netlists (39,958 flops, about 55 minutes on one core); and `make views`, which wrote all 27 views.
+Passed in the release run: the top's 25 checks besides slack, electrical, IR, levels and record,
+among them equivalence, RTL, LVS, routing, grid, crossings, constraints, exceptions, SDC, clocks,
+power, placement, gate simulation, DRC on the windows that the deck sampled, design, bench, coverage
+and mutants; the slice's 27 checks besides slack, electrical and record, among them DRC, LVS, IR,
+frozen, equivalence, gate simulation and mutants; `make cell-mix`; `make scan-shift` through all 36 chains of both final netlists (39,958 flops); and
+`make views`, which wrote all 27 views and their manifest. `make sim-scan-protocol`, `make check-floorplan` and
+`make check-floorplan-top` pass in CI.
+
+The mutant runs pass their bars but leave survivors, which no test kills yet. At the slice: 11 (a
+clock gate's test enable stuck at 0, which no bench run with test_mode high observes), 12 (one token
+bit inverted at the token stage's register), 16 and 25 (bits of the tracker's older-entry and
+same-set memories), 95 (the write queue's reset held off), 98 (the compare's miss term stuck at 0 in
+its enqueue) and 103 (the compare's older_busy stuck at 0). At the top: 17, the fault of 11 in a
+slice copy. Each needs a sharper bench run; they are listed with the open items below.
+
+Since the release, the ECO gained a second round on the slice that reads sign-off's own extraction
+and repairs hold in shift as well (`make slice-eco2`). Its reading of the release's slice equals
+sign-off's, but none of its four tries gave a routed slice that could be signed off: the router
+stopped on pins without access, or a delay cell on a long wire broke setup (record
+`runs/slice_eco2.rst`). The views, the top and sign-off therefore still read the first round's
+slice, and the figures above stand.
 
 Open, each with its figure and cause in `signoff/pending`:
 
-| pending rows | item | figure in the closure pass |
+| pending rows | item | figure in release 1.0 |
 | --- | --- | --- |
 | `sim-workload_recent` | throughput with hits on the 32 buckets that missed last | 1.871 at seed 10 |
+| (none: mutants pass their bars) | surviving mutants 11, 12, 16, 25, 95, 98 and 103 at the slice, 17 at the top | 8 without a killing test |
 | `fpi_slice:slack:setup/func/SS` | one path into way 1's address pin | -16.4 ps |
 | `fpi_slice:slack:hold/func/*` | token inputs, whose register sits on a leaf 70 ps after the slice's mean arrival | -28.6 ps at FF, -9.4 ps at TT |
 | `fpi_slice:slack:hold/shift/*` | scan_en to the SE pins, now timed in shift | -66.3 ps at FF |
@@ -104,7 +119,9 @@ level is signed off. `make model` also needs rumur (Debian package).
 | `make model` | the Murphi models of the protocol and the slice pipeline (outside CI) |
 | `make slice`, `make slice-abstract` | the slice to GDS through the ECO on its routed database (`make slice-eco`), and its LEF, Liberty views and mean clock insertion |
 | `make top` | the top to GDS, timed from its tree on against the routed slice's views from before the ECO (`TOP_VIEWS_FROM=route`; `final` waits for the ECO's views, `cts` takes the slice's tree-stage views) |
-| `make signoff` | both levels to GDS, `signoff run` on each, then `make signoff-scripts` and `make views` |
+| `make signoff` | both levels to GDS, `signoff run` on each, then `make signoff-scripts` and `make views`; the slice's sign-off runs beside the top's layout, and the scripts beside the views |
+| `make slice-eco2` | a second ECO round on the slice, on sign-off's own extraction of the first round's result (`signoff run --only parasitics`); not read by the views, the top or sign-off (record `runs/slice_eco2.rst`) |
+| `make top-eco` | the ECO on the routed top, on sign-off's own extraction of it, with buffers at the output ports that logic cells drive; written, not yet run to the end, and not read by sign-off |
 | `make signoff-scripts` | the project's own checks on the routed levels: flat timing with each slice copy's parasitics, clock insertion, skew and tap spread, the slice port budgets in all eight placements, SLVT share and hold-cell area, and a scan shift through all 36 chains |
 | `make views` | the hand-off views of both levels (below) |
 
@@ -143,7 +160,13 @@ clocks, resets, power, scan, the H-tree and the open items that integration must
 
 ## Release
 
-Release 1.0 is not yet tagged. It is tagged from a `make signoff` run that gives SIGNOFF PASS at both
-levels with the project's own checks passing. A target that three well-founded attempts have missed
-stays in `signoff/pending` with its best figure and cause, the release then goes on from the best
-routed database, and this README says that the design is not signed off.
+Release 1.0 is commit 76bd4ea (tag `release-1.0`), the commit of the `make signoff` run of a
+clean checkout recorded in `runs/release_1_0.rst`. It is **not signed off**: sign-off gives SIGNOFF
+OPEN at both levels, with every failing check on the pending list, and the project's scripts fail
+where `signoff/pending` says. The misses left after the closure pass stay listed with their best
+figure and cause; the table above gives the release's figures.
+
+The commits after it add the ECO's second slice round and the top's ECO as stages of their own,
+which the views, the top and sign-off do not read. The ECO script's new steps are off unless a stage
+sets them, so the release's stages give the same layouts from those commits too; no clean rebuild of
+a later commit has run to show it.
