@@ -260,3 +260,13 @@ Areas are placed standard cells without taps and fill, macros excluded.
      - 3,154 router markers
      - not read
      - slice_eco2.rst
+   * - top ECO (make top-eco on the release's top)
+     - fpi_top
+     - repair only; stopped before routing
+     - -502.3 (ECO's reading of sign-off's extraction, after 35 port buffers; -118.3 at its start)
+     - not read
+     - +0.2 at FF (the same; -17.3 at its start)
+     - n/a
+     - not routed
+     - not read
+     - slice_eco2.rst

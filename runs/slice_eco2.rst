@@ -24,7 +24,8 @@ Diagnosis
   (``u_miss.mreq_data[143]`` before, ``u_tracker.g_payload[7].fp_stored[34]`` after) and moved the
   worst setup slack by 1.0 ps at TT and 1.5 ps at FF. A trial of the same script on the release's
   top, with the SDC read first, read setup -88.4 ps at SS against sign-off's -118.7 ps and hold
-  -31.1 ps at FF against -17.4 ps; it was stopped before routing.
+  -31.1 ps at FF against -17.4 ps. With the SDC read after sign-off's extraction, ``make top-eco``
+  read -118.3 ps and -17.3 ps, sign-off's figures (below).
 - In shift, scan_en's tree reaches the nearest SE pins sooner than the clock reaches their
   registers, against the slice inputs' minimum input delay of -10 ps (sign-off -66.3 ps at FF). The
   first round holds scan_en low, as func does, and so never times these paths.
@@ -90,8 +91,38 @@ Tries
        10th to its 64th iteration, 15 of them M1 spacing, which no route makes
      - stopped at the end of the route; the moved cells, not the wires, come next
 
+Top ECO
+~~~~~~~
+
+``make top-eco`` ran once on the release's top (12 threads), and was stopped before routing:
+
+.. code-block:: text
+
+   ECO start slow: setup -118.3 ps, hold 14.8 ps
+   ECO start typical: setup 24.3 ps, hold 13.5 ps
+   ECO start fast: setup 103.4 ps, hold -17.3 ps
+   ECO start: 5 slew and 0 capacitance violations
+   ECO sized slow: setup -118.2 ps, hold 14.8 ps
+   ECO long wires: 3 buffers
+   ECO output ports: 35 buffers
+   ECO hold: 63 delay cells, 0 taken out again for setup
+   ECO final slow: setup -502.3 ps, hold 14.8 ps
+   ECO final typical: setup -154.8 ps, hold 13.5 ps
+   ECO final fast: setup 28.5 ps, hold 0.2 ps
+   ECO final: 69 slew and 16 capacitance violations
+
+Its start equals sign-off, so the order of SDC and parasitics was the cause of the first trial's
+30 ps. Sizing gained nothing on the response path, and the 63 delay cells met hold at the token
+ports. The output step buffered 35 ports where 32 scan outputs lack a buffer, and after it setup at
+SS fell to -502.3 ps with 16 capacitance violations; which paths and ports did so was not read
+before the run was stopped. A buffer placed at its driver, far from its port, that drives the whole
+port wire is the likely cause, and is not shown.
+
 What is next
 ~~~~~~~~~~~~
+
+- Read the top ECO's worst setup path after the output step, and buffer only the scan outputs
+  behind the test_mode gates, at the port.
 
 - Find what the 245 moved cells of try d did at M1 (spacing markers on a layer that no route
   uses), and keep the legaliser from moving unchanged cells next to the macros.

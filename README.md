@@ -121,7 +121,7 @@ level is signed off. `make model` also needs rumur (Debian package).
 | `make top` | the top to GDS, timed from its tree on against the routed slice's views from before the ECO (`TOP_VIEWS_FROM=route`; `final` waits for the ECO's views, `cts` takes the slice's tree-stage views) |
 | `make signoff` | both levels to GDS, `signoff run` on each, then `make signoff-scripts` and `make views`; the slice's sign-off runs beside the top's layout, and the scripts beside the views |
 | `make slice-eco2` | a second ECO round on the slice, on sign-off's own extraction of the first round's result (`signoff run --only parasitics`); not read by the views, the top or sign-off (record `runs/slice_eco2.rst`) |
-| `make top-eco` | the ECO on the routed top, on sign-off's own extraction of it, with buffers at the output ports that logic cells drive; written, not yet run to the end, and not read by sign-off |
+| `make top-eco` | the ECO on the routed top, on sign-off's own extraction of it, with buffers at the output ports that logic cells drive; its repair ran once and broke setup (record `runs/slice_eco2.rst`), its routing has not run, and sign-off does not read it |
 | `make signoff-scripts` | the project's own checks on the routed levels: flat timing with each slice copy's parasitics, clock insertion, skew and tap spread, the slice port budgets in all eight placements, SLVT share and hold-cell area, and a scan shift through all 36 chains |
 | `make views` | the hand-off views of both levels (below) |
 
