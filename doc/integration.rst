@@ -483,7 +483,7 @@ Other open items:
   against at least 1.9 (seed 10), while the specification's workload gives
   1.976
 - the hand-off has no LEF or Liberty view of ``fpi_top``
-- the benches leave eight mutants of sign-off's mutant runs alive (seven in
-  the slice, one in a slice copy at the top), among them a clock gate's test
+- the benches leave six mutants of sign-off's mutant runs alive (five in the
+  slice, one in a slice copy at the top), among them a clock gate's test
   enable stuck at 0, which no bench run with test_mode high observes; both
   mutant checks pass their bars, and the survivors are listed in the README

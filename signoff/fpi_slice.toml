@@ -1,8 +1,8 @@
 include = "signoff/fpi_slice.limits.toml"
 design = "designs/fpi_slice.json"
 
-# The slice's layout is the ECO's (variant eco). Its second round reads that layout's extraction
-# through -D slice_layout=eco, and is signed off with -D slice_layout=eco2 (mk/flow.mk).
+# The slice's layout is the ECO's first round (variant eco). The second round reads its extraction
+# through -D slice_layout=eco and is signed off with -D slice_layout=eco2 (mk/flow.mk).
 [vars]
 slice_layout = "eco"
 
@@ -52,6 +52,13 @@ vars = { sdc_mode = "func" }
 [[mode]]
 name = "shift"
 sdc = ["constraints/fpi_slice_shift.sdc"]
+
+# The top's bench passes the token bus through four slices in each column, so a fault that every
+# slice copy shares can cancel at the top's ports. This bench checks one slice's stage alone.
+[[extra_bench]]
+top = "fpi_slice_token_tb"
+files = ["tests/fpi_slice_token_tb.sv"]
+plusargs = ["+seed=1"]
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -297,6 +297,40 @@
     end
   endtask
 
+  // A lane 0 probe misses and waits for its fill while lane 0's response queue of that slice is full.
+  // Once the fill is in, a lane 1 insert with the probe's partial tag follows, and lane 0 is let go in
+  // the same cycle or later. The probe was accepted first, so it must answer MISS and the insert
+  // INSERTED.
+  task automatic insert_beside_held_replay(int slice, int delay, int credit_delay);
+    bucket_t cached = fresh_bucket(slice);
+    bucket_t target = bucket_of(slice, set_of(cached), int'(random_word()));
+    bucket_t other = bucket_apart(slice, '{cached});
+    logic [23:0] tag = 24'(random_word());
+    int reads;
+    touch(cached);
+    touch(other);
+
+    u_memory.fills_held = 1'b1;
+    reads = u_memory.read_count(target);
+    send(0, 1'b0, target, tag);
+    wait_fill_read(target, reads, "probe beside a held replay");
+    rsp_ready_percent[0] = 0;
+    wait_cycles(2);
+    repeat (RSP_QUEUE_DEPTH + 1) begin
+      send(0, 1'b0, other, 24'(random_word()));
+    end
+    wait_open_at_most(RSP_QUEUE_DEPTH + 2, 200, "lane 0 responses held");
+    wait_cycles(20);
+
+    release_one_fill();
+    wait_cycles(delay);
+    send(1, 1'b1, target, tag);
+    wait_cycles(credit_delay);
+    rsp_ready_percent[0] = 100;
+    u_memory.fills_held = 1'b0;
+    wait_responses();
+  endtask
+
   task automatic test_order();
     bucket_t first;
     bucket_t second;
@@ -342,6 +376,11 @@
         send(0, 1'b1, bucket_of(slice_of(first), set_of(first), int'(random_word())), tag);
         wait_responses();
       end
+    end
+
+    // an insert behind a probe whose replay waits for a response credit
+    for (int delay = 0; delay < 6; delay++) begin
+      insert_beside_held_replay(delay, delay, delay % 2 == 0 ? 0 : 4);
     end
 
     // back-to-back requests to one set, through the bypass
@@ -718,6 +757,63 @@
     wait_responses();
   endtask
 
+  // First every tracking entry takes a request to the primer's set. Then misses to a filler bucket
+  // take the entries around the given one, a miss to another bucket of the primer's set takes the
+  // given entry, and a miss to a third set takes the last entry. Once the filler and early fills are
+  // in, the early miss must replay while the third set's fill is still held.
+  task automatic replay_beside_later_miss(int entry);
+    bucket_t primer [8];
+    bucket_t early [8];
+    bucket_t filler [8];
+    bucket_t late [8];
+    int reads;
+
+    // entries last used by the primer's set
+    u_memory.fills_held = 1'b1;
+    reads = u_memory.reads;
+    for (int slice = 0; slice < 8; slice++) begin
+      primer[slice] = fresh_bucket(slice);
+      early[slice] = bucket_of(slice, set_of(primer[slice]), int'(random_word()));
+      filler[slice] = bucket_apart(slice, '{primer[slice]});
+      late[slice] = bucket_apart(slice, '{primer[slice], filler[slice]});
+      repeat (track_depth) begin
+        send(slice / 4, 1'b0, primer[slice], 24'(random_word()));
+      end
+    end
+    wait_link_reads(reads + 8, "primer misses");
+    u_memory.fills_held = 1'b0;
+    wait_responses();
+
+    // filler, early miss, filler, late miss, in that order of entries and of link reads
+    u_memory.fills_held = 1'b1;
+    reads = u_memory.reads;
+    for (int slice = 0; slice < 8; slice++) begin
+      repeat (entry) begin
+        send(slice / 4, 1'b0, filler[slice], 24'(random_word()));
+      end
+    end
+    wait_link_reads(reads + 8, "filler misses");
+    for (int slice = 0; slice < 8; slice++) begin
+      send(slice / 4, 1'b0, early[slice], 24'(random_word()));
+    end
+    wait_link_reads(reads + 16, "early misses");
+    for (int slice = 0; slice < 8; slice++) begin
+      repeat (track_depth - 2 - entry) begin
+        send(slice / 4, 1'b0, filler[slice], 24'(random_word()));
+      end
+      send(slice / 4, 1'b0, late[slice], 24'(random_word()));
+    end
+    wait_link_reads(reads + 24, "late misses");
+    wait_open_at_most(8 * track_depth, 200, "entries around a later miss");
+
+    repeat (16) begin
+      release_one_fill();
+    end
+    wait_open_at_most(8, 300, $sformatf("early miss in entry %0d with a later miss to another set held", entry));
+    u_memory.fills_held = 1'b0;
+    wait_responses();
+  endtask
+
   task automatic test_miss();
     bucket_t first;
     bucket_t second;
@@ -803,6 +899,11 @@
     end
     for (int entry = 2; entry < track_depth - 1; entry++) begin
       hits_into_freed_entries(entry);
+    end
+
+    // replays beside a later miss to another set, the entries' last contents in the replay's set
+    for (int entry = 1; entry < track_depth - 1; entry++) begin
+      replay_beside_later_miss(entry);
     end
     for (int slice = 0; slice < 8; slice++) begin
       replay_beside_fill(slice, 1'b0);
