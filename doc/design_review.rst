@@ -21,8 +21,9 @@ no error. A check marked not run yet has not been run. The C rows give the
 figures of the closure pass; the release 1.0 run (``make signoff`` from a
 clean checkout of commit 76bd4ea, record Release 1.0) measured every one of
 them again and found them unchanged, so each C row's final run is that one.
-The second ECO round on the slice after the release (record Slice ECO, second
-round) has not given a layout that sign-off reads, and changes no row.
+The second ECO round on the slice and the top's ECO after the release (record
+ECO, second round) have not given layouts that sign-off reads, and change no
+row.
 
 First review of the plan
 ========================

@@ -91,11 +91,12 @@ slice-eco: slice-final
 	  $(SLICE_ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds,$(SLICE_ECO_RESULTS)/6_final.gds)
 
 # A second round (make slice-eco2) starts from the first round's result with sign-off's own extraction
-# of it at each corner (signoff run --only parasitics), repairs setup by sizing, long wires, hold above
-# a margin of 8 ps with a setup check on each delay cell, and scan_en's hold in shift, and routes the
-# changed nets in place, in the variant eco2. It has not yet given a slice that beats the first
-# round's at sign-off (record Slice ECO, second round), so the views, the top and sign-off still read
-# the first round's.
+# of it at each corner (signoff run --only parasitics), repairs setup by sizing, long wires, hold with
+# up to three delay cells a pin, each placed at its pin and checked against setup, except at the token
+# stage, whose misses come from its late leaf, and scan_en's hold in shift, and routes the changed
+# nets in place, in the variant eco2. Its result signs off better than the first round's on hold and
+# slew but worse on setup (record ECO, second round), so the views, the top and sign-off read the
+# first round's result.
 SLICE_ECO_PARASITICS := $(SLICE_WORK)/eco_parasitics
 SLICE_ECO2_RESULTS := $(SLICE_WORK)/results/asap7/fpi_slice/eco2
 SLICE_FINAL_RESULTS := $(SLICE_ECO_RESULTS)
@@ -110,6 +111,7 @@ slice-eco2: slice-eco-parasitics
 	  $(SLICE_ORFS) FLOW_VARIANT=eco2 run RUN_SCRIPT=$(abspath flow/slice/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco \
 	    CORNERS='slow typical fast' TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' \
 	    ECO_SPEF_DIR=$(SLICE_ECO_PARASITICS)/parasitics ECO_HOLD_MARGIN=8 ECO_HOLD_SETUP_CHECK=1 ECO_SHIFT_HOLD=1 \
+	    ECO_PIN_LOCATION=1 ECO_HOLD_CHAIN=1 ECO_PAD_NEW=1 ECO_ACCESS_RETRY=1 ECO_HOLD_SKIP='u_token_stage.*' \
 	    ECO_BASE=$(SLICE_ECO_RESULTS) ECO_BASE_DRC=$(SLICE_WORK)/reports/asap7/fpi_slice/eco/5_route_drc.rpt && \
 	  $(SLICE_ORFS) FLOW_VARIANT=eco2 do-6_final.sdc do-6_report do-gds,$(SLICE_ECO2_RESULTS)/6_final.gds)
 

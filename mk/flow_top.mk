@@ -83,9 +83,10 @@ top-final: top-route slice-eco
 
 # The slice's ECO script serves the top too, on the routed top with sign-off's own extraction of it at
 # SS, TT and FF (signoff run --only parasitics on the base layout) and the slice's final views: sizing,
-# a buffer per long net, a delay cell per hold miss and a buffer at each output port that a logic cell
-# drives, routed in place. Its result is in the variant eco; sign-off reads it once
-# signoff/fpi_top.toml sets top_layout = "eco" and make signoff builds top-eco.
+# a BUFx12f per long net, clock delay buffers on the leaves of the early response registers, a buffer
+# at each scan output behind its test_mode gate, and delay cells for hold within 8 ps, 30 ps at the
+# slices' pins, routed in place (record ECO, second round). Its result is in the variant eco; sign-off
+# reads it once signoff/fpi_top.toml sets top_layout = "eco" and make signoff builds top-eco.
 TOP_ECO_PARASITICS := $(TOP_WORK)/eco_parasitics
 TOP_ECO_RESULTS := $(TOP_WORK)/results/asap7/fpi_top/eco
 TOP_ECO_INPUTS = flow/top/layout.mk flow/slice/eco.tcl constraints/fpi_top.sdc $(call slice_views_of,$(SLICE_ABSTRACT))
@@ -101,7 +102,10 @@ top-eco: top-eco-parasitics
 	  $(TOP_ORFS_ECO) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/slice/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco \
 	    CORNERS='slow typical fast' \
 	    TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $(SLICE_ABSTRACT)/fpi_slice_typical.lib' \
-	    ECO_SPEF_DIR=$(TOP_ECO_PARASITICS)/parasitics ECO_HOLD_MARGIN=8 ECO_BUFFER_OUTPUTS=1 \
+	    ECO_SPEF_DIR=$(TOP_ECO_PARASITICS)/parasitics ECO_HOLD_MARGIN=8 ECO_BUFFER_OUTPUTS='scan_out*' \
+	    ECO_PIN_LOCATION=1 ECO_CLOCK_SKEW=1 ECO_SKEW_MARGIN=25 ECO_HOLD_MARGIN_BLOCK=30 ECO_MARGIN_FILTER=1 \
+	    ECO_SLEW_DRIVERS=1 ECO_WIRE_BUFFER=BUFx12f_ASAP7_75t_SL ECO_HOLD_CHAIN=1 ECO_HOLD_SETUP_CHECK=1 \
+	    ECO_PAD_NEW=1 ECO_ACCESS_RETRY=1 \
 	    ECO_BASE=$(TOP_RESULTS) ECO_BASE_DRC=$(TOP_WORK)/reports/asap7/fpi_top/base/5_route_drc.rpt && \
 	  $(TOP_ORFS_ECO) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds,../eco/6_final.gds)
 

@@ -270,3 +270,53 @@ Areas are placed standard cells without taps and fill, macros excluded.
      - not routed
      - not read
      - slice_eco2.rst
+   * - slice ECO, second round, try e (delay cells at their pins, routed in place)
+     - fpi_slice
+     - repair and route in place; stopped at 3,246 markers in the 7th iteration
+     - +15.8 (ECO's reading of sign-off's extraction, before routing)
+     - not read
+     - -16.2 at FF (the same)
+     - n/a
+     - 3,246 router markers
+     - not read
+     - slice_eco2.rst
+   * - slice ECO, second round, try f (as e, every net routed anew)
+     - fpi_slice
+     - GDS, sign-off (-D slice_layout=eco2)
+     - -94.2 (sign-off)
+     - not read
+     - -17.8 at FF (sign-off)
+     - 0 (the new global route)
+     - 0 router markers
+     - 2,514 (sign-off)
+     - slice_eco2.rst
+   * - slice ECO, second round, try g (token endpoints left to their cause, routed in place)
+     - fpi_slice
+     - GDS, sign-off (-D slice_layout=eco2)
+     - -58.7 (sign-off, one endpoint)
+     - not read
+     - -25.8 at FF on 87 token inputs, -3.1 at TT; scan_en met in shift (sign-off)
+     - n/a
+     - 0 router markers
+     - not read
+     - slice_eco2.rst
+   * - top ECO, repair-only runs 2 to 9 (make top-eco with ECO_REPAIR_ONLY)
+     - fpi_top
+     - repair only
+     - -45.8 to +10.0 (ECO's reading of sign-off's extraction)
+     - not read
+     - +0.2 to +8.0 at FF (the same)
+     - n/a
+     - not routed
+     - not read
+     - slice_eco2.rst
+   * - top ECO run (make top-eco, against the first slice round's views)
+     - fpi_top
+     - repair, then route in place; stopped on DRT-1231 in its third iteration and started again
+     - +10.0 (ECO's reading of sign-off's extraction, before routing)
+     - not read
+     - +8.0 at FF (the same)
+     - n/a
+     - 2,600 router markers after the second iteration of the first start
+     - not read
+     - slice_eco2.rst

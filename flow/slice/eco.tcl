@@ -109,11 +109,22 @@ proc slew_violators {} {
   }
   return [lsort -unique $pins]
 }
+# A cell's origin stands for its pins, as in the round that made the release's slice. With
+# ECO_PIN_LOCATION set, each pin counts at the centre of its own shapes: a macro's origin is its
+# corner, up to 90 um from the pin, and the top ECO's one repair run put the delay cells of the
+# slices' token inputs there (setup -502.3 ps at SS, 16 capacitance violations).
 proc location_of {pins} {
   set x 0.0
   set y 0.0
+  set pin_centre [env_var_exists_and_non_empty ECO_PIN_LOCATION]
   foreach pin $pins {
-    lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] px py
+    if {$pin_centre} {
+      set box [[sta::sta_to_db_pin $pin] getBBox]
+      set px [expr {([$box xMin] + [$box xMax]) / 2.0}]
+      set py [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    } else {
+      lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] px py
+    }
     set x [expr {$x + $px}]
     set y [expr {$y + $py}]
   }
@@ -122,13 +133,27 @@ proc location_of {pins} {
   return [list [expr {$x / $count / $dbu}] [expr {$y / $count / $dbu}]]
 }
 set late [dict create]
+# With ECO_SLEW_DRIVERS set, a driver pin over the limit counts as well, with all the loads of its
+# net as late loads: on the top two buffers' outputs stayed at 0.336 ns after the wire step.
 foreach name [slew_violators] {
   set pin [get_pins -quiet $name]
-  if {$pin eq "" || [get_property $pin direction] ne "input"} {
+  if {$pin eq ""} {
     continue
   }
-  dict lappend late [get_full_name [get_nets -of_objects $pin]] $pin
+  set net_name [get_full_name [get_nets -of_objects $pin]]
+  if {[get_property $pin direction] eq "input"} {
+    dict lappend late $net_name $pin
+  } elseif {[env_var_exists_and_non_empty ECO_SLEW_DRIVERS] && [get_property $pin direction] eq "output"
+      && ![dict exists $late $net_name]} {
+    set loads [get_pins -of_objects [get_nets $net_name] -filter direction==input]
+    if {[llength $loads]} {
+      dict set late $net_name $loads
+    }
+  }
 }
+# ECO_WIRE_BUFFER names the buffer cell; BUFx4_ASAP7_75t_L otherwise, as in the round that made the
+# release's slice. On the top's spine wires a BUFx4 took 70 ps to drive 15 fF.
+set wire_buffer_cell [expr {[env_var_exists_and_non_empty ECO_WIRE_BUFFER] ? $::env(ECO_WIRE_BUFFER) : "BUFx4_ASAP7_75t_L"}]
 set wire_buffers 0
 dict for {net pins} $late {
   set driver [get_pins -of_objects [get_nets $net] -filter direction==output]
@@ -138,20 +163,165 @@ dict for {net pins} $late {
   lassign [location_of $pins] load_x load_y
   lassign [location_of $driver] driver_x driver_y
   set middle [list [expr {($load_x + $driver_x) / 2}] [expr {($load_y + $driver_y) / 2}]]
-  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pins -location $middle \
+  insert_buffer -buffer_cell $wire_buffer_cell -load_pins $pins -location $middle \
     -buffer_name eco_wire_buffer -net_name eco_wire_net
   incr wire_buffers
 }
 puts "ECO long wires: $wire_buffers buffers"
 
+# CLOCK DELAY FOR EARLY CAPTURING REGISTERS
+# The top's setup misses end at registers whose leaves arrive up to 104 ps before the register that
+# the port budgets count from (u_response_merge.rsp_data[54] at 386 ps against 490 ps at SS), behind
+# 0.45 ns of input budget and the port's fan-out logic. With ECO_CLOCK_SKEW set, each leaf net with a
+# setup miss at SS gets BUFx8 clock buffers in front of all its registers, one at a time, as the
+# tree's own leaf delay cells are, while its worst capture slack improves, the worst setup slack of
+# the paths that its registers launch stays above the setup margin and the hold slack into them at
+# FF and TT stays above the hold margin. A leaf with the port budgets' reference register, or with a
+# load that is no register clock pin, stays as it is.
+set skew_buffers 0
+set skew_leaves 0
+if {[env_var_exists_and_non_empty ECO_CLOCK_SKEW]} {
+  # The capture slack that the step aims for: ECO_SKEW_MARGIN, or the setup margin.
+  set skew_margin [expr {[env_var_exists_and_non_empty ECO_SKEW_MARGIN] ? $::env(ECO_SKEW_MARGIN) : $setup_margin}]
+  set reference_pins {}
+  foreach key [array names ::clock_arrival::chosen] {
+    lappend reference_pins [lindex [split $key ,] 1]
+  }
+  # Leaves whose capture slack falls under the margin once others have moved are found by the next
+  # pass, up to three.
+  proc setup_leaves {} {
+    set leaf_ends [dict create]
+    foreach path_end [find_timing_paths -path_delay max -scenes slow -slack_max $::skew_margin \
+        -group_path_count 5000 -endpoint_path_count 1] {
+      set end_pin [$path_end pin]
+      set end_cell [get_cells -of_objects $end_pin]
+      set clock_pin [get_pins -quiet -of_objects $end_cell -filter is_register_clock]
+      if {[llength $clock_pin] != 1} {
+        continue
+      }
+      dict lappend leaf_ends [get_full_name [get_nets -of_objects $clock_pin]] [get_full_name $end_pin]
+    }
+    return $leaf_ends
+  }
+  proc worst_capture {ends} {
+    set worst ""
+    foreach name $ends {
+      set slack [get_property [get_pins $name] slack_max]
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
+    }
+    return $worst
+  }
+  proc worst_of {paths} {
+    set worst 1e30
+    foreach path_end $paths {
+      set worst [expr {min($worst, [$path_end slack] * 1e12)}]
+    }
+    return $worst
+  }
+  proc launch_slack {clock_loads} {
+    return [worst_of [find_timing_paths -from $clock_loads -path_delay max -scenes slow \
+      -group_path_count 1 -endpoint_path_count 1]]
+  }
+  # An endpoint whose setup slack covers a delay cell for its hold miss, by the hold step's own
+  # guard below, is left out, since that step mends it. On the top, the scan inputs from the
+  # chain's previous flop had limited the response registers' clock delay to nothing.
+  proc hold_slack {registers} {
+    set hold 1e30
+    foreach corner {fast typical} {
+      # Path ends do not survive a later slack query, so they are read out first.
+      set ends {}
+      foreach path_end [find_timing_paths -to $registers -path_delay min -scenes $corner \
+          -group_path_count 200 -endpoint_path_count 1] {
+        lappend ends [list [get_full_name [$path_end pin]] [expr {[$path_end slack] * 1e12}]]
+      }
+      foreach end $ends {
+        lassign $end name slack
+        set setup [get_property [get_pins $name] slack_max]
+        if {$setup >= 4 * ($::hold_margin - $slack) + $::setup_margin} {
+          continue
+        }
+        set hold [expr {min($hold, $slack)}]
+      }
+    }
+    return $hold
+  }
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    set pass_buffers $skew_buffers
+    dict for {leaf ends} [setup_leaves] {
+      set loads [get_pins -of_objects [get_nets $leaf] -filter direction==input]
+      set registers [get_cells -of_objects $loads]
+      set clock_loads [get_pins -quiet -of_objects $registers -filter is_register_clock]
+      if {[llength $clock_loads] != [llength $loads]} {
+        puts "ECO clock delay: $leaf skipped, it has loads that are no register clock pins"
+        continue
+      }
+      set reference 0
+      foreach pin $loads {
+        if {[get_full_name $pin] in $reference_pins} {
+          set reference 1
+        }
+      }
+      if {$reference} {
+        puts "ECO clock delay: $leaf skipped, it clocks the port budgets' reference register"
+        continue
+      }
+      set start [worst_capture $ends]
+      set steps 0
+      set reason "limit of 6 buffers"
+      while {$steps < 6} {
+        set before [worst_capture $ends]
+        if {$before >= $skew_margin} {
+          set reason "capture slack above the margin"
+          break
+        }
+        # A register that already misses a margin may keep its miss, but not make it worse.
+        set launch_floor [expr {min($setup_margin, [launch_slack $clock_loads])}]
+        set hold_floor [expr {min($hold_margin, [hold_slack $registers])}]
+        insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -load_pins $loads -location [location_of $loads] \
+          -buffer_name eco_clock_delay -net_name eco_clock_delay_net
+        set added_cell [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [lindex $loads 0]] \
+          -filter direction==output]]
+        set after [worst_capture $ends]
+        set launch [launch_slack $clock_loads]
+        set hold [hold_slack $registers]
+        if {$after <= $before || $launch < $launch_floor || $hold < $hold_floor} {
+          set reason [format "capture %.1f to %.1f ps, launch %.1f ps (floor %.1f), hold %.1f ps (floor %.1f)" \
+            $before $after $launch $launch_floor $hold $hold_floor]
+          set added_name [get_full_name $added_cell]
+          remove_buffers $added_name
+          if {[get_cells -quiet $added_name] ne ""} {
+            error "ECO: clock delay buffer $added_name could not be taken out"
+          }
+          break
+        }
+        incr steps
+        incr skew_buffers
+      }
+      if {$steps} {
+        incr skew_leaves
+      }
+      puts [format "ECO clock delay, pass %d: %s, %d registers, %d buffers, capture slack %.1f to %.1f ps; stopped: %s" \
+        $pass $leaf [llength $loads] $steps $start [worst_capture $ends] $reason]
+    }
+    if {$skew_buffers == $pass_buffers} {
+      break
+    }
+  }
+  puts "ECO clock delay: $skew_buffers buffers on $skew_leaves leaves"
+  eco_figures skewed
+}
+
 # OUTPUT PORTS
-# With ECO_BUFFER_OUTPUTS set, each output port that a logic cell drives gets a buffer of its own
-# beside that cell, as sign-off asks of every digital port. On the top these are the scan outputs
+# ECO_BUFFER_OUTPUTS names output ports (a glob) that get a buffer of their own beside the logic cell
+# that drives them, as sign-off asks of every digital port. On the top these are the scan outputs
 # behind the test_mode gates, which synthesis put after the flow's port buffers.
 set port_buffers 0
 if {[env_var_exists_and_non_empty ECO_BUFFER_OUTPUTS]} {
   foreach bterm [$block getBTerms] {
-    if {[$bterm getIoType] ne "OUTPUT" || [$bterm getSigType] ne "SIGNAL" || [$bterm getNet] eq "NULL"} {
+    if {[$bterm getIoType] ne "OUTPUT" || [$bterm getSigType] ne "SIGNAL" || [$bterm getNet] eq "NULL"
+        || ![string match $::env(ECO_BUFFER_OUTPUTS) [$bterm getName]]} {
       continue
     }
     set net [get_nets [[$bterm getNet] getName]]
@@ -175,23 +345,54 @@ puts "ECO output ports: $port_buffers buffers"
 # gets one delay cell of its own in front of its pin instead, sized to the miss. A delay cell is
 # about four times slower at SS than at FF, and the new wire has no parasitics here, so endpoints
 # with less than four times the miss and the setup margin in setup slack stay as they are.
+# find_timing_paths takes -slack_max in the session's unit, ps. The first round gave it the margin in
+# seconds, so that it found only negative slacks and the margin applied to them alone; with
+# ECO_MARGIN_FILTER set, the misses are all endpoints within the margin.
 proc hold_misses {corner margin} {
   set misses {}
-  foreach path_end [find_timing_paths -path_delay min -scenes $corner -slack_max [expr {$margin * 1e-12}] \
+  set limit [expr {[env_var_exists_and_non_empty ECO_MARGIN_FILTER] ? $margin : $margin * 1e-12}]
+  foreach path_end [find_timing_paths -path_delay min -scenes $corner -slack_max $limit \
       -group_path_count 5000 -endpoint_path_count 1] {
     lappend misses [get_full_name [$path_end pin]]
   }
   return $misses
 }
+# ECO_HOLD_MARGIN_BLOCK sets a larger margin for the input pins of hardened blocks. At the top, flat
+# timing read the spine's credit paths into u_slice_e2 17 ps worse than the slice's timing view did
+# (-19.7 ps against -2.7 ps at FF).
+set block_margin [expr {[env_var_exists_and_non_empty ECO_HOLD_MARGIN_BLOCK] ? $::env(ECO_HOLD_MARGIN_BLOCK) : $hold_margin}]
+proc pin_margin {pin} {
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  return [expr {[[$inst getMaster] isBlock] ? $::block_margin : $::hold_margin}]
+}
 set delay_sizes {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+# Steps a delay cell down in size while its endpoint's setup slack is under the setup margin, and
+# takes it out if even the smallest leaves it there. Returns whether the cell stays.
+proc fit_delay_cell {cell pin size} {
+  while {[get_property $pin slack_max] < $::setup_margin && $size > 0} {
+    incr size -1
+    replace_cell $cell [lindex $::delay_sizes $size]
+  }
+  if {[get_property $pin slack_max] < $::setup_margin} {
+    remove_buffers [get_full_name $cell]
+    incr ::delays_removed
+    return 0
+  }
+  return 1
+}
 unset_dont_use $delay_cells
 set delay_count 0
 set delays_removed 0
 set delayed [dict create]
 foreach corner {fast typical} {
-  foreach name [hold_misses $corner $hold_margin] {
+  foreach name [hold_misses $corner [expr {max($hold_margin, $block_margin)}]] {
+    # ECO_HOLD_SKIP names endpoints (a glob) that keep their misses for a fix at their cause.
+    if {[env_var_exists_and_non_empty ECO_HOLD_SKIP] && [string match $::env(ECO_HOLD_SKIP) $name]} {
+      continue
+    }
     set pin [get_pins $name]
-    set hold [expr {[get_property $pin slack_min] - $hold_margin}]
+    set margin [pin_margin $pin]
+    set hold [expr {[get_property $pin slack_min] - $margin}]
     set setup [get_property $pin slack_max]
     if {[dict exists $delayed $name] || $hold >= 0 || $setup < 4 * -$hold + $setup_margin} {
       continue
@@ -206,17 +407,34 @@ foreach corner {fast typical} {
     # in size, and goes again if even the smallest does.
     if {[env_var_exists_and_non_empty ECO_HOLD_SETUP_CHECK]} {
       set cell [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter direction==output]]
-      while {[get_property $pin slack_max] < $setup_margin && $size > 0} {
-        incr size -1
-        replace_cell $cell [lindex $delay_sizes $size]
-      }
-      if {[get_property $pin slack_max] < $setup_margin} {
-        remove_buffers [get_full_name $cell]
-        incr delays_removed
+      if {![fit_delay_cell $cell $pin $size]} {
         continue
       }
     }
     incr delay_count
+    # With ECO_HOLD_CHAIN set, a pin that still misses the margin gets up to two more delay cells, each
+    # in front of the last, while its setup stays above the setup margin. One HB4xp67 gives about
+    # 25 ps at FF, and the token inputs of the slice missed by up to 37 ps with the margin.
+    if {[env_var_exists_and_non_empty ECO_HOLD_CHAIN]} {
+      set cell [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter direction==output]]
+      set head [get_pins -of_objects $cell -filter direction==input]
+      for {set link 1} {$link < 3} {incr link} {
+        set hold [expr {[get_property $pin slack_min] - $margin}]
+        if {$hold >= 0 || [get_property $pin slack_max] < 4 * -$hold + $setup_margin} {
+          break
+        }
+        set size [expr {min(3, int(-$hold / 10))}]
+        insert_buffer -buffer_cell [lindex $delay_sizes $size] -load_pins $head -location [location_of $pin] \
+          -buffer_name eco_hold_$delay_count -net_name eco_hold_net_$delay_count
+        set driver [get_pins -of_objects [get_nets -of_objects $head] -filter direction==output]
+        set cell [get_cells -of_objects $driver]
+        set head [get_pins -of_objects $cell -filter direction==input]
+        if {![fit_delay_cell $cell $pin $size]} {
+          break
+        }
+        incr delay_count
+      }
+    }
   }
 }
 puts "ECO hold: $delay_count delay cells, $delays_removed taken out again for setup"
@@ -272,7 +490,36 @@ if {[env_var_exists_and_non_empty ECO_SHIFT_HOLD]} {
   set_case_analysis 0 [get_ports scan_en]
 }
 set_dont_use $delay_cells
+
+# With ECO_SLEW_DRIVERS set, a delay cell whose output is over the slew limit gets a BUFx4 between it
+# and its load, at the load: on the top, one HB4xp67 before a slice pin read 0.423 ns.
+set delay_buffers 0
+if {[env_var_exists_and_non_empty ECO_SLEW_DRIVERS]} {
+  foreach name [slew_violators] {
+    set pin [get_pins -quiet $name]
+    if {$pin eq "" || [get_property $pin direction] ne "output"
+        || ![string match eco_hold* [get_full_name [get_cells -of_objects $pin]]]} {
+      continue
+    }
+    set loads [get_pins -of_objects [get_nets -of_objects $pin] -filter direction==input]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $loads -location [location_of $loads] \
+      -buffer_name eco_delay_buffer -net_name eco_delay_buffer_net
+    incr delay_buffers
+  }
+  puts "ECO delay cell outputs: $delay_buffers buffers"
+}
 eco_figures final
+
+# With ECO_REPAIR_ONLY set, the session reports the worst paths of the repaired netlist and stops
+# before placement, to judge a repair before its routing.
+if {[env_var_exists_and_non_empty ECO_REPAIR_ONLY]} {
+  foreach corner {slow fast} side {max min} {
+    report_checks -path_delay $side -scenes $corner -group_path_count 3 -format full_clock_expanded \
+      -fields {slew cap fanout}
+  }
+  report_check_types -max_slew -max_capacitance -violators
+  exit
+}
 
 # PLACEMENT
 # Unchanged cells are locked, so that only new and resized cells move into legal sites.
@@ -284,6 +531,21 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
+}
+# With ECO_PAD_NEW set, each added cell keeps a site free on both sides, so that it does not abut a
+# locked cell whose pin it could leave without an access point: the second slice round stopped twice
+# on the SE pin of a scan flop beside new cells (DRT-1231).
+set padded {}
+if {[env_var_exists_and_non_empty ECO_PAD_NEW]} {
+  foreach inst [$block getInsts] {
+    if {![dict exists $insts_before [$inst getName]]} {
+      lappend padded [$inst getName]
+    }
+  }
+  if {[llength $padded]} {
+    set_placement_padding -instances [get_cells $padded] -left 1 -right 1
+  }
+  puts "ECO padding: [llength $padded] added cells"
 }
 detailed_placement
 foreach inst $locked {
@@ -323,7 +585,7 @@ foreach inst [$block getInsts] {
 # (DRT-1231). Their nets route again too. With a full reroute these are the cells within 1 um in the
 # same row, as in the round that made the release's slice. Routed in place, they are the cells within
 # 2 um in the same row and the rows above and below, since the second slice round stopped so on SE
-# pins with the narrower reach; it stopped again with this one (record Slice ECO, second round).
+# pins with the narrower reach; it stopped again with this one (record ECO, second round).
 set dbu [$block getDbUnitsPerMicron]
 set reach [expr {round(($full_reroute ? 1.0 : 2.0) * $dbu)}]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
@@ -409,7 +671,59 @@ set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
 # Should a pin still find no access point, every signal net loses its wires and routes again from
 # a new global route. Along the kept guides of the incremental one, the second slice round ended
 # with 334 markers after 64 iterations.
-if {[catch {detailed_route {*}$route_args} message]} {
+# With ECO_ACCESS_RETRY set, a pin without an access point first has the wires of its own cell's nets
+# and of the cells within 2 um and one row around it taken out, and the route runs again, up to four
+# times.
+proc route_once {route_args} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route {*}$route_args} message]
+  set text [utl::teeStringEnd]
+  return [list $failed $message $text]
+}
+proc free_around {inst_name} {
+  set inst [$::block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    set inst [$::block findInst [string map {\\ {}} $inst_name]]
+  }
+  if {$inst eq "NULL"} {
+    error "ECO: no instance $inst_name to free"
+  }
+  set dbu [$::block getDbUnitsPerMicron]
+  set reach [expr {round(2.0 * $dbu)}]
+  set row_height [[[lindex [$::block getRows] 0] getSite] getHeight]
+  set box [$inst getBBox]
+  set ax0 [expr {[$box xMin] - $reach}]
+  set ax1 [expr {[$box xMax] + $reach}]
+  set ay0 [expr {[$box yMin] - $row_height}]
+  set ay1 [expr {[$box yMax] + $row_height}]
+  set freed 0
+  foreach other [$::block getInsts] {
+    set obox [$other getBBox]
+    if {[$obox xMax] < $ax0 || [$obox xMin] > $ax1 || [$obox yMax] <= $ay0 || [$obox yMin] >= $ay1} {
+      continue
+    }
+    foreach iterm [$other getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr freed
+      }
+    }
+  }
+  return $freed
+}
+lassign [route_once $route_args] failed message text
+if {$failed && [env_var_exists_and_non_empty ECO_ACCESS_RETRY]} {
+  for {set retry 1} {$failed && $retry <= 4} {incr retry} {
+    if {![regexp {Pin (\S+)/[^/\s]+ does not have access point} $text -> inst_name]} {
+      break
+    }
+    set freed [free_around $inst_name]
+    puts "ECO route stopped at $inst_name without an access point; retry $retry with $freed wires taken out around it"
+    lassign [route_once $route_args] failed message text
+  }
+}
+if {$failed} {
   puts "ECO route stopped ($message), so every signal net routes again from a new global route"
   foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {

@@ -70,26 +70,38 @@ frozen, equivalence, gate simulation and mutants; `make cell-mix`; `make scan-sh
 `make views`, which wrote all 27 views and their manifest. `make sim-scan-protocol`, `make check-floorplan` and
 `make check-floorplan-top` pass in CI.
 
-The mutant runs pass their bars but leave survivors, which no test kills yet. At the slice: 11 (a
-clock gate's test enable stuck at 0, which no bench run with test_mode high observes), 12 (one token
-bit inverted at the token stage's register), 16 and 25 (bits of the tracker's older-entry and
-same-set memories), 95 (the write queue's reset held off), 98 (the compare's miss term stuck at 0 in
-its enqueue) and 103 (the compare's older_busy stuck at 0). At the top: 17, the fault of 11 in a
-slice copy. Each needs a sharper bench run; they are listed with the open items below.
+The mutant runs pass their bars but leave survivors. Two that the release left have tests now: 25
+(the tracker's same-set memory) fails the directed run `directed_miss`, which replays an early miss
+while a later miss of another set still waits for its fill, and 12 (one token bit inverted at the
+token stage's register) fails the slice's own token bench (`tests/fpi_slice_token_tb.sv`), since in
+the top's bench the four slices of a column invert the bit four times. That bench is an extra bench,
+which sign-off does not count at a release. Still alive at the slice: 11 (a clock gate's test enable
+stuck at 0, seen only with test_mode high, where the RTL has no scan chain and the specification
+defines no function), 16 and 103 (the compare's wait on older entries) and 98 (the miss's pending
+tag), which by our reading of the RTL each cover the other, so that no port shows either alone (25
+seeds of `random_backpressure` and the new directed runs passed with each of the three), and 95
+(the write queue's `last_valid` reset, which by the same reading every cycle reloads before it is
+read). At the top: 17, the fault of 11 in
+a slice copy. They are listed with the open items below.
 
-Since the release, the ECO gained a second round on the slice that reads sign-off's own extraction
-and repairs hold in shift as well (`make slice-eco2`). Its reading of the release's slice equals
-sign-off's, but none of its four tries gave a routed slice that could be signed off: the router
-stopped on pins without access, or a delay cell on a long wire broke setup (record
-`runs/slice_eco2.rst`). The views, the top and sign-off therefore still read the first round's
-slice, and the figures above stand.
+Since the release, the ECO gained a second round on the slice and a stage on the top, both on
+sign-off's own extraction (record `runs/slice_eco2.rst`). Of seven slice tries, try g routed clean
+in place and signed off better than the first round on hold and slew (hold -25.8 ps at FF on 87
+token inputs against -28.6 ps on 211, scan_en met in shift, 3 slew pins against 6) but worse on
+setup (-58.7 ps against -16.4 ps on one endpoint, a delay cell that legalisation put 12 fF of wire
+from its macro pin). The top's ECO reads setup +10.0 ps at SS and hold +8.0 ps at FF before routing,
+with clock delay buffers on the early response registers, buffers at the 32 scan outputs and 309
+delay cells; its routing in place (9,797 nets) stopped after two iterations on a pin without an
+access point and was started again with the wires around that pin freed, and has no routed result
+yet. The views, the top and sign-off therefore still read the release's
+layouts, and the figures above stand.
 
 Open, each with its figure and cause in `signoff/pending`:
 
 | pending rows | item | figure in release 1.0 |
 | --- | --- | --- |
 | `sim-workload_recent` | throughput with hits on the 32 buckets that missed last | 1.871 at seed 10 |
-| (none: mutants pass their bars) | surviving mutants 11, 12, 16, 25, 95, 98 and 103 at the slice, 17 at the top | 8 without a killing test |
+| (none: mutants pass their bars) | surviving mutants 11, 16, 95, 98 and 103 at the slice, 17 at the top | 6 without a killing test (12 and 25 have one since the release) |
 | `fpi_slice:slack:setup/func/SS` | one path into way 1's address pin | -16.4 ps |
 | `fpi_slice:slack:hold/func/*` | token inputs, whose register sits on a leaf 70 ps after the slice's mean arrival | -28.6 ps at FF, -9.4 ps at TT |
 | `fpi_slice:slack:hold/shift/*` | scan_en to the SE pins, now timed in shift | -66.3 ps at FF |
@@ -97,7 +109,7 @@ Open, each with its figure and cause in `signoff/pending`:
 | `fpi_top:slack:setup/func/SS` | rsp1_ready to the response merge, a long wire and an early leaf | -118.7 ps |
 | `fpi_top:slack:hold/*` | the top's token port into u_slice_e0 | -17.4 ps at FF |
 | `fpi_top:electrical:*` | slew, and no buffer at scan_out[31:0] behind the test_mode gates | 5 pins at SS; 32 ports |
-| `fpi_top:ir:drop/*` | IR drop in the band rows | 4.54% VDD, 3.72% VSS |
+| `fpi_top:ir:drop/*` | IR drop in the band rows, and at the slices' supply points (2.47% VDD, 2.53% VSS) | 4.54% VDD, 3.72% VSS |
 | `fpi_top:levels:fpi_slice` | the slice's GDS has no passing run | |
 | `fpi_slice:record:run`, `fpi_top:record:run` | no row yet in runs/signoff.csv | |
 | `flat-timing-*` | flat timing | setup -122.8 ps; hold spine to slice -19.7 ps at FF; each slice copy's own hold -25.9 ps |
@@ -120,8 +132,8 @@ level is signed off. `make model` also needs rumur (Debian package).
 | `make slice`, `make slice-abstract` | the slice to GDS through the ECO on its routed database (`make slice-eco`), and its LEF, Liberty views and mean clock insertion |
 | `make top` | the top to GDS, timed from its tree on against the routed slice's views from before the ECO (`TOP_VIEWS_FROM=route`; `final` waits for the ECO's views, `cts` takes the slice's tree-stage views) |
 | `make signoff` | both levels to GDS, `signoff run` on each, then `make signoff-scripts` and `make views`; the slice's sign-off runs beside the top's layout, and the scripts beside the views |
-| `make slice-eco2` | a second ECO round on the slice, on sign-off's own extraction of the first round's result (`signoff run --only parasitics`); not read by the views, the top or sign-off (record `runs/slice_eco2.rst`) |
-| `make top-eco` | the ECO on the routed top, on sign-off's own extraction of it, with buffers at the output ports that logic cells drive; its repair ran once and broke setup (record `runs/slice_eco2.rst`), its routing has not run, and sign-off does not read it |
+| `make slice-eco2` | a second ECO round on the slice, on sign-off's own extraction of the first round's result (`signoff run --only parasitics`), routed in place; not read by the views, the top or sign-off (record `runs/slice_eco2.rst`) |
+| `make top-eco` | the ECO on the routed top, on sign-off's own extraction of it: long-wire buffers, clock delay on early capturing leaves, buffers at the scan outputs and delay cells for hold; sign-off does not read it yet (record `runs/slice_eco2.rst`) |
 | `make signoff-scripts` | the project's own checks on the routed levels: flat timing with each slice copy's parasitics, clock insertion, skew and tap spread, the slice port budgets in all eight placements, SLVT share and hold-cell area, and a scan shift through all 36 chains |
 | `make views` | the hand-off views of both levels (below) |
 
