@@ -312,11 +312,11 @@ Areas are placed standard cells without taps and fill, macros excluded.
      - slice_eco2.rst
    * - top ECO run (make top-eco, against the first slice round's views)
      - fpi_top
-     - repair, then route in place; stopped on DRT-1231 in its third iteration and started again
+     - repair, then route in place; stopped twice on DRT-1231 in its third iteration, then stopped
      - +10.0 (ECO's reading of sign-off's extraction, before routing)
      - not read
      - +8.0 at FF (the same)
      - n/a
-     - 2,600 router markers after the second iteration of the first start
+     - 2,600 and 5,237 router markers after the second iteration of each start
      - not read
      - slice_eco2.rst

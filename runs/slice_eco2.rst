@@ -273,11 +273,17 @@ The ECO run itself (``make top-eco``, 12 threads, against the first round's slic
    ECO nets: 9797 rerouted, 0 marker sources in the base route
 
 The route in place began with 27,604 markers after its first iteration and 2,600 after its second
-(29 and 25 minutes). In its third the router stopped on DRT-1231 at
-``u_memory_unit.g_column[0].g_row[3].u_row.word[157]`` D, a net that the ECO had not touched. The
-retry took the wires of 37 nets around that pin out and started the route again, which read 30,511
-markers after its first iteration; it had not ended when this record was written, so the top has no
-ECO result that sign-off reads.
+(29 and 25 minutes). In its third the router stopped on DRT-1231 at the D pin of
+``u_memory_unit.g_column[0].g_row[3].u_row.word[157]``. The retry took the wires of 37 nets around
+that pin out and started the route again from its first iteration (30,511 and 5,237 markers), and
+stopped in the same iteration at the D pin of ``u_memory_unit.g_column[1].g_row[0].u_row.word[175]``.
+The run was stopped there, after about two hours of routing at up to 33.2 GB (12 threads), so the
+top has no ECO result that sign-off reads. A copy of the ECO script that stops after placement
+(run ``ecodiag``, 4 threads) shows no cell of the ECO within 3 um of either register, and neither
+register moved; the D net of ``word[175]`` runs 76 um from its driver ``place17397``, as in the base
+route. Why their pins lost every access point was not found. Each stop throws the router's work
+away, so the next try must either route fewer nets in place (the neighbour rule of 2 um and one row
+took 6,028 cells' nets in) or find the cause before the route starts.
 
 Sign-off of the first round again
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -91,10 +91,9 @@ token inputs against -28.6 ps on 211, scan_en met in shift, 3 slew pins against 
 setup (-58.7 ps against -16.4 ps on one endpoint, a delay cell that legalisation put 12 fF of wire
 from its macro pin). The top's ECO reads setup +10.0 ps at SS and hold +8.0 ps at FF before routing,
 with clock delay buffers on the early response registers, buffers at the 32 scan outputs and 309
-delay cells; its routing in place (9,797 nets) stopped after two iterations on a pin without an
-access point and was started again with the wires around that pin freed, and has no routed result
-yet. The views, the top and sign-off therefore still read the release's
-layouts, and the figures above stand.
+delay cells; its routing in place (9,797 nets) stopped twice in its third iteration on pins without
+an access point, and was stopped, so it has no routed result. The views, the top and sign-off
+therefore still read the release's layouts, and the figures above stand.
 
 Open, each with its figure and cause in `signoff/pending`:
 
