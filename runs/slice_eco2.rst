@@ -253,7 +253,11 @@ Run 5 crashed on path ends that a later slack query had freed. Run 8 changed not
 that the clock step and the hold step filtered their margins in seconds. In run 9 the clock step put
 52 buffers on 38 leaves, and 309 delay cells met hold with the margin. The slices' pins get 30 ps,
 because flat timing read the credit paths into ``u_slice_e2`` 17 ps worse than the slice's timing
-view did (-19.7 ps against -2.7 ps at FF). A buffer after each delay cell over the slew limit was
+view did (-19.7 ps against -2.7 ps at FF). The gap is not the extraction: a fast view written from
+sign-off's FF extraction (``VIEW_SPEF``) is byte for byte the view that the flow's extraction gives.
+The view's constraints are single values, so the likely cause is the 5% OCV that flat timing puts on
+the slice's own clock and data paths (about 8 ps on its 160 ps insertion at FF); this was not
+checked further. A buffer after each delay cell over the slew limit was
 the last step added.
 
 The ECO run itself (``make top-eco``, 12 threads, against the first round's slice views) read:
