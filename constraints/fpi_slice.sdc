@@ -102,9 +102,27 @@ if {$::sdc_mode eq "shift"} {
 }
 
 # TOKEN BUS STAGE
-# The stage meets the next slice's with no spine register between them, so the two budgets must add
-# up to the cycle less uncertainty plus the tap spread and OCV: 1160 ps against 1116 ps.
+# The stage meets the next slice's with no spine register between them, so the two max budgets must
+# add up to the cycle less uncertainty plus the tap spread and OCV: 1160 ps against 1116 ps.
+# On the min side the receiver counts on the sender's guarantee. A token output leaves a token
+# register through an inverter and a port buffer, and the token registers' leaves arrive at or after
+# the slice's mean arrival, so the slice guarantees that a token output changes no sooner than 60 ps
+# after its mean (77.8 ps at FF in sign-off's extraction of the second ECO round), and its own output
+# check holds it to that. The next slice's token input may then change 20 ps after its mean: the
+# 60 ps less the 40 ps of tap spread and tree OCV that every port pair keeps. Each token input is
+# another slice's token output, except in the first slice of a column, where the top times its own
+# token port against the slice's timing view.
+# The flow and the first two ECO rounds, which read this file before the token budgets were split
+# so, keep the earlier ones, in which the receiver held the whole margin: in the flow's own mode,
+# and in func when ::token_receiver_margin is set.
+if {$::sdc_mode eq "flow" || [info exists ::token_receiver_margin]} {
+  set token_input_min $early_input
+  set token_output_min $early_output
+} else {
+  set token_input_min 20
+  set token_output_min -60
+}
 set_input_delay -max 600 {*}$outside [get_ports {tok_in[*]}]
-set_input_delay -min $early_input {*}$outside [get_ports {tok_in[*]}]
+set_input_delay -min $token_input_min {*}$outside [get_ports {tok_in[*]}]
 set_output_delay -max 560 {*}$outside [get_ports {tok_out[*]}]
-set_output_delay -min $early_output {*}$outside [get_ports {tok_out[*]}]
+set_output_delay -min $token_output_min {*}$outside [get_ports {tok_out[*]}]

@@ -463,14 +463,20 @@ Review of the closure plan
        each slice alone while w1 to w2 missed by about 89 ps flat. The 40 ps
        between the minima stand against an estimated 50 ps of tap spread and
        OCV at FF, which the closure layout decides (specification, Timing
-       budgets).
+       budgets). On the token bus, where every input but a column's first
+       is the previous slice's token output, the receiver takes the
+       sender's guarantee: tok_out changes no sooner than 60 ps after the
+       mean, 77.8 ps at FF in the slice's own extraction, and tok_in may
+       change 20 ps after it.
      - budget derivation in the specification (Timing budgets);
        ``make budget-check`` on all eight placements; slice sign-off;
        ``make cell-mix`` at each level. Closure pass: hold cells 7.49% of
        the slice's cell area, 7.86% of the top's, 7.62% assembled (met); the
        budget check fails 698 times at SS and 877 at FF, and the slice still
        misses hold at FF on its token inputs by 28.6 ps, whose register sits
-       70 ps after the mean arrival (open)
+       70 ps after the mean arrival (open). With the token budgets split by
+       the sender's guarantee, the slice's fifth ECO round meets hold at
+       every corner in slice sign-off (record ECO, third round)
    * - C2
      - Budgets read from a clock that closure moves. The spine's port
        registers averaged about 472 ps at SS against slice registers up to

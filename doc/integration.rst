@@ -273,11 +273,16 @@ hold margin, and each slice meets its side alone, so that one set of slice
 budgets holds in all eight placements:
 
 - every slice output changes no sooner than 30 ps after the slice's mean clock
-  arrival
-- every slice input may change as early as 10 ps before it
+  arrival, and every token output no sooner than 60 ps after it
+- every slice input may change as early as 10 ps before it, and every token
+  input 20 ps after it
 
-The 40 ps between the two cover the tap spread (at most 20 ps at SS) and the
-OCV of the unshared tree at FF. A block that replaces the spine, or a slice
+The 40 ps between each pair cover the tap spread (at most 20 ps at SS) and the
+OCV of the unshared tree at FF. The token pair counts on the token registers,
+which sit on leaves at or after the mean, and every token input but a column's
+first is another slice's token output. A column's first token input takes the
+top's ``tok_w_in`` or ``tok_e_in``, which the top times against the slice's
+timing view. A block that replaces the spine, or a slice
 placed elsewhere, must keep to the same rule. Flat timing of the routed pass
 of commit 590fa7f met hold on every partition-to-partition and
 partition-to-spine path at FF, by at least 1.7 ps (spine to ``u_slice_w2``).

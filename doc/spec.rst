@@ -1179,7 +1179,7 @@ and the margins show by how much.
      - 45
      - 476 (next copy, 1,076 - 600)
      - 560
-   * - every input, min
+   * - every input but ``tok_in``, min
      - -10
      - 30 (the sender's minimum)
      -
@@ -1188,7 +1188,7 @@ and the margins show by how much.
      - -30
      -
      - -20
-   * - every output, min
+   * - every output but ``tok_out``, min
      - -30
      - 30 (clock to output at FF)
      -
@@ -1197,6 +1197,25 @@ and the margins show by how much.
      -
      -
      - 30
+   * - ``tok_in``, min
+     - 20
+     - 60 (the guarantee of ``tok_out``)
+     -
+     - -20
+     - 0
+     - -20
+     -
+     - 20
+   * - ``tok_out``, min
+     - -60
+     - 77.8 at FF (token register, inverter and port buffer; sign-off
+       extraction of ECO round 2)
+     -
+     -
+     -
+     -
+     -
+     - 60
    * - scan ports in shift, max
      - 4,500
      - 4,000 (tester)
@@ -1208,7 +1227,21 @@ and the margins show by how much.
      - 4,500
 
 Setup and hold uncertainty (35 and 10 ps) are part of T' and of the hold
-check at both ends and do not appear in the sums. The offset is that of the
+check at both ends and do not appear in the sums.
+
+Every token input but the first of each column is the previous slice's token
+output, and no spine logic lies between them. The token registers' leaves
+arrive at or after the slice's mean (8 to 68 ps after it at FF in ECO round
+2), so a token output changes 77.8 ps after the mean at the earliest, and the
+slice guarantees 60 ps, which its own output check holds it to. The receiving
+token input takes that guarantee less the same 40 ps of tap spread and OCV
+that the slice constraints keep between every other input and output pair
+(-10 and -30 ps). Until this split the receiver held the whole margin (-10 ps)
+and its token registers needed up to 80 ps of delay cells at FF, which the
+setup guard of the ECO did not let it add. The first slice of each column
+takes its token bus from the top's port, whose own budget (0 ps) the top
+times against the slice's timing view. The flow and the ECO's first two
+rounds repaired against the earlier token budgets. The offset is that of the
 balanced tree. In top layout 1 the spine's registers averaged 499.5 ps at SS
 against 536.1 to 564.4 ps for the slice copies, 37 to 65 ps early (271.2 ps
 against 317.1 to 336.7 ps at FF), in ``make budget-check`` on that layout.

@@ -46,7 +46,9 @@ define slice_stage
 endef
 
 .PHONY: slice slice-synth slice-floorplan slice-place slice-cts slice-grt slice-route slice-final slice-abstract \
-  slice-place-abstract slice-cts-abstract slice-route-abstract slice-eco slice-eco-parasitics slice-eco2
+  slice-place-abstract slice-cts-abstract slice-route-abstract slice-eco slice-eco-parasitics slice-eco2 \
+  slice-eco2-parasitics slice-eco3 slice-eco3-parasitics slice-eco4 \
+  slice-eco4-parasitics slice-eco5
 
 slice: slice-abstract
 
@@ -87,33 +89,80 @@ slice-eco: slice-final
 	$(call slice_stage,eco,$(SLICE_STAMPS)/final $(SLICE_ECO_INPUTS),\
 	  $(SLICE_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/slice/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco \
 	    CORNERS='slow typical fast' TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' ECO_REROUTE=all \
-	    ECO_BASE=$(SLICE_RESULTS) ECO_BASE_DRC=$(SLICE_WORK)/reports/asap7/fpi_slice/base/5_route_drc.rpt && \
+	    ECO_TOKEN_RECEIVER_MARGIN=1 ECO_BASE=$(SLICE_RESULTS) ECO_BASE_DRC=$(SLICE_WORK)/reports/asap7/fpi_slice/base/5_route_drc.rpt && \
 	  $(SLICE_ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds,$(SLICE_ECO_RESULTS)/6_final.gds)
 
-# A second round (make slice-eco2) starts from the first round's result with sign-off's own extraction
-# of it at each corner (signoff run --only parasitics), repairs setup by sizing, long wires, hold with
-# up to three delay cells a pin, each placed at its pin and checked against setup, except at the token
-# stage, whose misses come from its late leaf, and scan_en's hold in shift, and routes the changed
-# nets in place, in the variant eco2. Its result signs off better than the first round's on hold and
-# slew but worse on setup (record ECO, second round), so the views, the top and sign-off read the
-# first round's result.
-SLICE_ECO_PARASITICS := $(SLICE_WORK)/eco_parasitics
-SLICE_ECO2_RESULTS := $(SLICE_WORK)/results/asap7/fpi_slice/eco2
-SLICE_FINAL_RESULTS := $(SLICE_ECO_RESULTS)
+# Every later round starts from the round before with sign-off's own extraction of it at each corner
+# (signoff run --only parasitics in the folder VARIANT_parasitics), repairs with the steps of
+# flow/slice/eco.tcl that its settings name, and routes the changed nets in place.
+# $(1) the round's variant, $(2) the variant that it starts from, $(3) its settings
+define slice_eco_round
+	$(call slice_stage,$(1),$(SLICE_STAMPS)/$(2)_parasitics $(SLICE_ECO_INPUTS),\
+	  $(SLICE_ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(abspath flow/slice/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco \
+	    CORNERS='slow typical fast' TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' \
+	    ECO_SPEF_DIR=$(SLICE_WORK)/$(2)_parasitics/parasitics $(3) \
+	    ECO_BASE=$(SLICE_WORK)/results/asap7/fpi_slice/$(2) \
+	    ECO_BASE_DRC=$(SLICE_WORK)/reports/asap7/fpi_slice/$(2)/5_route_drc.rpt && \
+	  $(SLICE_ORFS) FLOW_VARIANT=$(1) do-6_final.sdc do-6_report do-gds,$(SLICE_WORK)/results/asap7/fpi_slice/$(1)/6_final.gds)
+endef
+
+# $(1) the variant whose layout sign-off extracts
+define slice_eco_parasitics
+	$(call slice_stage,$(1)_parasitics,$(SLICE_STAMPS)/$(1),\
+	  signoff run signoff/fpi_slice.toml --only parasitics -D slice_layout=$(1) -j $(THREADS) \
+	    --out $(SLICE_WORK)/$(1)_parasitics,$(SLICE_WORK)/$(1)_parasitics/parasitics/FF.spef)
+endef
 
 slice-eco-parasitics: slice-eco
-	$(call slice_stage,eco_parasitics,$(SLICE_STAMPS)/eco,\
-	  signoff run signoff/fpi_slice.toml --only parasitics -D slice_layout=eco -j $(THREADS) \
-	    --out $(SLICE_ECO_PARASITICS),$(SLICE_ECO_PARASITICS)/parasitics/FF.spef)
+	$(call slice_eco_parasitics,eco)
 
+# The second round (make slice-eco2) repairs setup by sizing, long wires, hold with up to three delay
+# cells a pin, each placed at its pin and checked against setup, except at the token stage, whose
+# misses come from its late leaf, and scan_en's hold in shift. Its result signs off better than the
+# first round's on hold and slew but worse on setup (record ECO, second round).
 slice-eco2: slice-eco-parasitics
-	$(call slice_stage,eco2,$(SLICE_STAMPS)/eco_parasitics $(SLICE_ECO_INPUTS),\
-	  $(SLICE_ORFS) FLOW_VARIANT=eco2 run RUN_SCRIPT=$(abspath flow/slice/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco \
-	    CORNERS='slow typical fast' TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' \
-	    ECO_SPEF_DIR=$(SLICE_ECO_PARASITICS)/parasitics ECO_HOLD_MARGIN=8 ECO_HOLD_SETUP_CHECK=1 ECO_SHIFT_HOLD=1 \
-	    ECO_PIN_LOCATION=1 ECO_HOLD_CHAIN=1 ECO_PAD_NEW=1 ECO_ACCESS_RETRY=1 ECO_HOLD_SKIP='u_token_stage.*' \
-	    ECO_BASE=$(SLICE_ECO_RESULTS) ECO_BASE_DRC=$(SLICE_WORK)/reports/asap7/fpi_slice/eco/5_route_drc.rpt && \
-	  $(SLICE_ORFS) FLOW_VARIANT=eco2 do-6_final.sdc do-6_report do-gds,$(SLICE_ECO2_RESULTS)/6_final.gds)
+	$(call slice_eco_round,eco2,eco,ECO_HOLD_MARGIN=8 ECO_HOLD_SETUP_CHECK=1 ECO_SHIFT_HOLD=1 \
+	  ECO_PIN_LOCATION=1 ECO_HOLD_CHAIN=1 ECO_PAD_NEW=1 ECO_ACCESS_RETRY=1 ECO_HOLD_SKIP='u_token_stage.*' \
+	  ECO_TOKEN_RECEIVER_MARGIN=1)
+
+slice-eco2-parasitics: slice-eco2
+	$(call slice_eco_parasitics,eco2)
+
+# The third round (make slice-eco3) repairs against the token budgets that count on the sender's
+# guarantee: the token inputs get delay cells only where they still miss, a delay cell of the earlier
+# rounds whose load misses setup steps down or goes, a hold miss whose endpoint has no setup slack for
+# its delay cell gets it further up its path, the slew step splits the nets of drivers over the
+# limit, and the neighbours' clock nets and nets of more than eight pins keep their wires (record
+# ECO, third round).
+slice-eco3: slice-eco2-parasitics
+	$(call slice_eco_round,eco3,eco2,ECO_HOLD_MARGIN=8 ECO_HOLD_SETUP_CHECK=1 ECO_SHIFT_HOLD=1 \
+	  ECO_PIN_LOCATION=1 ECO_HOLD_CHAIN=1 ECO_PAD_NEW=1 ECO_ACCESS_RETRY=1 ECO_DELAY_FIT=1 ECO_SLEW_DRIVERS=1 \
+	  ECO_HOLD_PATH=1 ECO_KEEP_CLOCKS=1 ECO_NEIGHBOUR_MAX_PINS=8)
+
+slice-eco3-parasitics: slice-eco3
+	$(call slice_eco_parasitics,eco3)
+
+# The fourth round (make slice-eco4) lifts every endpoint within 3 ps of a hold miss to 8 ps, with a
+# port's misses served by cells before its port buffer, in two passes, and buffers delay cells over
+# the slew limit.
+slice-eco4: slice-eco3-parasitics
+	$(call slice_eco_round,eco4,eco3,ECO_HOLD_MARGIN=8 ECO_HOLD_FILTER=3 ECO_HOLD_PASSES=2 \
+	  ECO_HOLD_PATH=1 ECO_HOLD_PORT_FIRST=1 ECO_HOLD_SETUP_CHECK=1 ECO_SHIFT_HOLD=1 ECO_PIN_LOCATION=1 \
+	  ECO_HOLD_CHAIN=1 ECO_PAD_NEW=1 ECO_ACCESS_RETRY=1 ECO_SLEW_DRIVERS=1 ECO_KEEP_CLOCKS=1 \
+	  ECO_NEIGHBOUR_MAX_PINS=8)
+
+slice-eco4-parasitics: slice-eco4
+	$(call slice_eco_parasitics,eco4)
+
+# The fifth round (make slice-eco5) only splits the net whose load lies over the slew limit and
+# repairs hold misses, without the sizing step, so that as few nets as possible route again. Its
+# result, in the variant eco5, is the slice that the views, the top and sign-off read.
+SLICE_FINAL_RESULTS := $(SLICE_WORK)/results/asap7/fpi_slice/eco5
+
+slice-eco5: slice-eco4-parasitics
+	$(call slice_eco_round,eco5,eco4,ECO_HOLD_MARGIN=8 ECO_SKIP_SIZING=1 ECO_HOLD_PATH=1 \
+	  ECO_HOLD_SETUP_CHECK=1 ECO_PIN_LOCATION=1 ECO_PAD_NEW=1 ECO_ACCESS_RETRY=1 ECO_SLEW_DRIVERS=1 \
+	  ECO_KEEP_CLOCKS=1 ECO_NEIGHBOUR_MAX_PINS=8)
 
 # Each corner's view is written in a session of its own: with both corners loaded, the fast view
 # would get the slow clock-to-output and hide hold misses at the top. The placed slice's views let
@@ -145,7 +194,7 @@ slice-route-abstract: slice-final
 	$(call slice_stage,abstract_route,$(SLICE_STAMPS)/final constraints/fpi_slice.sdc flow/common/write_views.tcl,\
 	  $(call slice_views,6_final,$(SLICE_ROUTE_ABSTRACT)),$(SLICE_ROUTE_ABSTRACT)/fpi_slice_typical.lib)
 
-slice-abstract: slice-eco
+slice-abstract: slice-eco5
 	@mkdir -p $(SLICE_ABSTRACT)
-	$(call slice_stage,abstract,$(SLICE_STAMPS)/eco constraints/fpi_slice.sdc flow/common/write_views.tcl,\
-	  $(call slice_views,6_final,$(SLICE_ABSTRACT),FLOW_VARIANT=eco),$(SLICE_ABSTRACT)/fpi_slice_typical.lib)
+	$(call slice_stage,abstract,$(SLICE_STAMPS)/eco5 constraints/fpi_slice.sdc flow/common/write_views.tcl,\
+	  $(call slice_views,6_final,$(SLICE_ABSTRACT),FLOW_VARIANT=eco5),$(SLICE_ABSTRACT)/fpi_slice_typical.lib)

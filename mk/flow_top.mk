@@ -55,7 +55,7 @@ define top_stage
 endef
 
 .PHONY: top top-synth top-floorplan top-place top-cts top-grt top-route top-final top-eco-parasitics top-eco \
-  top-power-sources
+  top-power-sources top-ir-trial
 
 top: top-final
 
@@ -78,7 +78,7 @@ top-route: top-grt
 	$(call top_stage,route,$(TOP_STAMPS)/grt $(TOP_ROUTE_INPUTS),\
 	  $(TOP_ORFS_FINAL) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,5_route.odb)
 
-top-final: top-route slice-eco
+top-final: top-route slice-eco5
 	$(call top_stage,final,$(TOP_STAMPS)/route $(TOP_FINAL_INPUTS) $(SLICE_FINAL_RESULTS)/6_final.gds,$(TOP_ORFS_FINAL) do-finish do-gds,6_final.gds)
 
 # The slice's ECO script serves the top too, on the routed top with sign-off's own extraction of it at
@@ -113,3 +113,20 @@ top-eco: top-eco-parasitics
 top-power-sources: top-floorplan
 	$(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/top/power_sources.tcl) \
 	  POWER_SOURCES=$(TOP_WORK)/power_sources.toml ODB_FILE=$(TOP_RESULTS)/2_floorplan.odb
+
+# IR TRIALS
+# make top-ir-trial IR_TRIAL=name [IR_STRAP_WIDTH=um] [IR_BAND_WIDTH=um] [IR_SOURCES=strap] builds the
+# power grid of the routed top again with other widths and runs sign-off's drop analysis on it;
+# IR_SOURCES=strap feeds every M9 strap every 10 um in place of the bumps (record Top IR trials).
+IR_TRIAL ?= trial
+IR_TRIAL_DIR = $(BUILD)/ir_trials
+top-ir-trial: top-final
+	@mkdir -p $(IR_TRIAL_DIR)
+	$(TOP_ORFS_FINAL) run RUN_SCRIPT=$(abspath scripts/ir_trial.tcl) RUN_LOG_NAME_STEM=ir_$(IR_TRIAL) \
+	  TOP_RESULTS_DIR=$(TOP_WORK)/results/asap7/fpi_top IR_TRIAL=$(IR_TRIAL) \
+	  $(if $(IR_STRAP_WIDTH),IR_STRAP_WIDTH=$(IR_STRAP_WIDTH)) $(if $(IR_BAND_WIDTH),IR_BAND_WIDTH=$(IR_BAND_WIDTH))
+	$(if $(filter strap,$(IR_SOURCES)),python3 scripts/ir_trial_sources.py signoff/fpi_top.toml $(IR_TRIAL_DIR)/$(IR_TRIAL).toml,\
+	  cp signoff/fpi_top.toml $(IR_TRIAL_DIR)/$(IR_TRIAL).toml && \
+	  sed -i 's|include = "signoff/|include = "$(abspath signoff)/|' $(IR_TRIAL_DIR)/$(IR_TRIAL).toml)
+	signoff run $(IR_TRIAL_DIR)/$(IR_TRIAL).toml --only ir -D top_layout=$(IR_TRIAL) -j 2 \
+	  --out $(IR_TRIAL_DIR)/$(IR_TRIAL)

@@ -320,3 +320,53 @@ Areas are placed standard cells without taps and fill, macros excluded.
      - 2,600 and 5,237 router markers after the second iteration of each start
      - not read
      - slice_eco2.rst
+   * - slice ECO, third round, try a (token budgets split, routed in place)
+     - fpi_slice
+     - GDS, sign-off (-D slice_layout=eco3a)
+     - +17.0 (sign-off)
+     - not read
+     - -10.6 at FF on 27 endpoints (sign-off); clocks failed on 5 pins' slew at TT
+     - n/a
+     - 0 router markers
+     - not read
+     - slice_eco3.rst
+   * - slice ECO, third round, try d (make slice-eco3)
+     - fpi_slice
+     - GDS, sign-off (-D slice_layout=eco3)
+     - +14.9 (sign-off)
+     - not read
+     - -1.1 at FF on 2 endpoints (sign-off)
+     - n/a
+     - 0 router markers
+     - 2,510.3 (sign-off)
+     - slice_eco3.rst
+   * - slice ECO, fourth round (make slice-eco4)
+     - fpi_slice
+     - GDS, sign-off (-D slice_layout=eco4)
+     - +9.5 (sign-off)
+     - not read
+     - +2.5 at FF (sign-off)
+     - n/a
+     - 0 router markers
+     - 2,514.7 (sign-off)
+     - slice_eco3.rst
+   * - top IR trials 0, A and B (make top-ir-trial)
+     - fpi_top
+     - grid built again on the routed top, drop analysis only
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - top_ir_trials.rst
+   * - slice ECO, fifth round, try e (make slice-eco5; SIGNOFF PASS)
+     - fpi_slice
+     - GDS, sign-off with --record
+     - +9.6 (sign-off)
+     - 0
+     - +2.6 at FF (sign-off)
+     - n/a
+     - 0 router markers
+     - 2,514.8 (sign-off)
+     - slice_eco3.rst

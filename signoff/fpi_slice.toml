@@ -1,10 +1,10 @@
 include = "signoff/fpi_slice.limits.toml"
 design = "designs/fpi_slice.json"
 
-# The slice's layout is the ECO's first round (variant eco). The second round reads its extraction
-# through -D slice_layout=eco and is signed off with -D slice_layout=eco2 (mk/flow.mk).
+# The slice's layout is the ECO's fifth round (variant eco5). Each round reads sign-off's extraction
+# of the one before through -D slice_layout=eco, eco2, eco3 or eco4 (mk/flow.mk).
 [vars]
-slice_layout = "eco"
+slice_layout = "eco5"
 
 # MACROS
 [[macro]]
@@ -23,12 +23,12 @@ gds = "build/fpi_slice/results/asap7/fpi_slice/$slice_layout/6_final.gds"
 
 # PORT BUDGETS
 # One set for all eight placements, from the mean clock arrival at the registers. The token stage
-# meets the next slice without a spine register between, so its two budgets add up to more than a
-# cycle.
+# meets the next slice without a spine register between, so its two max budgets add up to more than
+# a cycle, and its input's min budget counts on the token output's guarantee (constraints/fpi_slice.sdc).
 [[timing.port]]
 name = ["tok_in*", "tok_out*"]
-input_ns = [-0.01, 0.6]
-output_ns = [-0.03, 0.56]
+input_ns = [0.02, 0.6]
+output_ns = [-0.06, 0.56]
 
 # In shift the scan ports carry the top's 4 ns tester budget and the spine's wires.
 [[timing.port]]

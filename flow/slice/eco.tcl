@@ -20,6 +20,11 @@ set block [ord::get_db_block]
 # its register from unannotated clock arrivals.
 set ::clock_tree_built 1
 set ::sdc_mode func
+# With ECO_TOKEN_RECEIVER_MARGIN set, the token inputs keep the budget that the first two rounds
+# repaired against, in which the receiver held the whole hold margin (constraints/fpi_slice.sdc).
+if {[env_var_exists_and_non_empty ECO_TOKEN_RECEIVER_MARGIN]} {
+  set ::token_receiver_margin 1
+}
 set spef_names {slow SS typical TT fast FF}
 set signoff_extraction [env_var_exists_and_non_empty ECO_SPEF_DIR]
 if {!$signoff_extraction} {
@@ -88,8 +93,13 @@ global_route -start_incremental
 # Sizing and threshold swaps only, which keep every wire.
 set setup_margin 10
 set hold_margin [expr {[env_var_exists_and_non_empty ECO_HOLD_MARGIN] ? $::env(ECO_HOLD_MARGIN) : 6}]
-repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_gate_cloning -skip_pin_swap \
-  -skip_buffer_removal -skip_last_gasp -verbose
+# With ECO_SKIP_SIZING set, the step is left out: every resized cell's nets route again, and in the
+# fifth slice round the one cell that sizing changed, and the drivers that the slew step stepped up,
+# took high-fanout nets with them (slew up to 0.336 ns on scan enable pins at FF after the route).
+if {![env_var_exists_and_non_empty ECO_SKIP_SIZING]} {
+  repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_gate_cloning -skip_pin_swap \
+    -skip_buffer_removal -skip_last_gasp -verbose
+}
 set delay_cells [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
 eco_figures sized
 
@@ -132,6 +142,73 @@ proc location_of {pins} {
   set count [llength $pins]
   return [list [expr {$x / $count / $dbu}] [expr {$y / $count / $dbu}]]
 }
+# DELAY CELLS OF EARLIER ROUNDS
+# With ECO_DELAY_FIT set, a delay cell of an earlier round whose loads miss the setup margin steps
+# down in size while they do, and goes if even the smallest leaves them there; a cell whose loads
+# then fall under the hold margin gets the smallest back, at its loads. In the second round's
+# sign-off one HB2xp67 that legalisation had put 12 fF of wire away from way 2's ce_in left that pin
+# at -58.7 ps of setup at SS, with 79 ps of hold slack at FF.
+set delay_sizes {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+proc worst_of_pins {pins property} {
+  set worst ""
+  foreach pin $pins {
+    set value [get_property $pin $property]
+    if {$worst eq "" || $value < $worst} {
+      set worst $value
+    }
+  }
+  return $worst
+}
+set delays_fitted 0
+set delays_dropped 0
+if {[env_var_exists_and_non_empty ECO_DELAY_FIT]} {
+  unset_dont_use $delay_cells
+  foreach cell [get_cells -quiet * -filter "ref_name =~ HB*xp67_ASAP7_75t_R"] {
+    set name [get_full_name $cell]
+    set output [get_pins -of_objects $cell -filter direction==output]
+    set loads [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter direction==input]
+    if {![llength $loads] || [worst_of_pins $loads slack_max] >= $setup_margin} {
+      continue
+    }
+    set size [lsearch $delay_sizes [get_property $cell ref_name]]
+    set start [worst_of_pins $loads slack_max]
+    while {[worst_of_pins $loads slack_max] < $setup_margin && $size > 0} {
+      incr size -1
+      replace_cell $cell [lindex $delay_sizes $size]
+    }
+    if {[worst_of_pins $loads slack_max] < $setup_margin} {
+      set load_names [lmap pin $loads {get_full_name $pin}]
+      remove_buffers $name
+      set loads [get_pins $load_names]
+      if {[worst_of_pins $loads slack_min] < $hold_margin} {
+        insert_buffer -buffer_cell [lindex $delay_sizes 0] -load_pins $loads -location [location_of $loads] \
+          -buffer_name eco_fit -net_name eco_fit_net
+        puts [format "ECO delay fit: %s kept as HB1xp67 at its loads, setup %.1f to %.1f ps" $name $start \
+          [worst_of_pins $loads slack_max]]
+      } else {
+        incr delays_dropped
+        puts [format "ECO delay fit: %s taken out, setup %.1f to %.1f ps, hold %.1f ps" $name $start \
+          [worst_of_pins $loads slack_max] [worst_of_pins $loads slack_min]]
+      }
+    } else {
+      puts [format "ECO delay fit: %s to %s, setup %.1f to %.1f ps" $name [lindex $delay_sizes $size] $start \
+        [worst_of_pins $loads slack_max]]
+    }
+    incr delays_fitted
+  }
+  puts "ECO delay fit: $delays_fitted cells under the setup margin, $delays_dropped taken out"
+  set_dont_use $delay_cells
+  eco_figures fitted
+}
+
+# With ECO_SLEW_LIMIT set (ps), the session holds every pin to that tighter slew limit from here on,
+# so that the long-wire and delay-cell steps also split nets that lie just under the kit's 320 ps,
+# which a route in place can push over it: the fourth slice round's sign-off found _11192_/A at
+# 0.324 ns after its route, and the first try of the fifth, which set the limit only after the
+# long-wire step, left three loads of a 55-pin net at 0.3201 ns at FF.
+if {[env_var_exists_and_non_empty ECO_SLEW_LIMIT]} {
+  set_max_transition $::env(ECO_SLEW_LIMIT) [current_design]
+}
 set late [dict create]
 # With ECO_SLEW_DRIVERS set, a driver pin over the limit counts as well, with all the loads of its
 # net as late loads: on the top two buffers' outputs stayed at 0.336 ns after the wire step.
@@ -155,10 +232,66 @@ foreach name [slew_violators] {
 # release's slice. On the top's spine wires a BUFx4 took 70 ps to drive 15 fF.
 set wire_buffer_cell [expr {[env_var_exists_and_non_empty ECO_WIRE_BUFFER] ? $::env(ECO_WIRE_BUFFER) : "BUFx4_ASAP7_75t_L"}]
 set wire_buffers 0
+# With ECO_SLEW_UPSIZE set, a net driven by a buffer or an inverter first has its driver stepped up in
+# drive strength, within its family and threshold, until its late loads meet the slew limit, and gets
+# a wire buffer only if none does and a load lies over the kit's 320 ps. In the fifth slice round's second try a BUFx4 that split the late
+# loads of a 55-pin net behind a BUFx10 added 132 ps to the grant_valid paths, and sign-off then read
+# setup -10.0 ps at SS.
+set slew_target [expr {[env_var_exists_and_non_empty ECO_SLEW_LIMIT] ? $::env(ECO_SLEW_LIMIT) : 320.0}]
+set driver_sizes [dict create \
+  BUF {x2 x3 x4 x4f x5 x6f x8 x10 x12 x12f x16f x24} \
+  INV {x1 x2 x3 x4 x5 x6 x8 x11 x13}]
+proc upsize_driver {driver pins} {
+  set cell [get_cells -of_objects $driver]
+  set master [get_property $cell ref_name]
+  if {![regexp {^(BUF|INV)(x[0-9]+f?)_(ASAP7_75t_[A-Z]+)$} $master -> family size suffix]} {
+    return 0
+  }
+  set sizes [dict get $::driver_sizes $family]
+  set index [lsearch $sizes $size]
+  if {$index < 0} {
+    return 0
+  }
+  foreach larger [lrange $sizes [expr {$index + 1}] end] {
+    set lib_cell [get_lib_cells -quiet */${family}${larger}_$suffix]
+    if {![llength $lib_cell]} {
+      continue
+    }
+    replace_cell $cell ${family}${larger}_$suffix
+    set worst 0.0
+    foreach pin $pins {
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    if {$worst < $::slew_target} {
+      puts [format "ECO slew: %s from %s to %s, late loads at %.1f ps" [get_full_name $cell] $master \
+        [get_property $cell ref_name] $worst]
+      return 1
+    }
+  }
+  replace_cell $cell $master
+  return 0
+}
+set drivers_upsized 0
 dict for {net pins} $late {
   set driver [get_pins -of_objects [get_nets $net] -filter direction==output]
   if {$driver eq ""} {
     continue
+  }
+  if {[env_var_exists_and_non_empty ECO_SLEW_UPSIZE]} {
+    set worst 0.0
+    foreach pin $pins {
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    if {[upsize_driver $driver $pins]} {
+      incr drivers_upsized
+      continue
+    }
+    # Under the kit's 320 ps a net keeps its wire: the session can't time a new buffer's wires
+    # (EST-0027), and in the fifth round's second try such a buffer took the grant_valid paths from
+    # +14.5 ps in the session's reading to -10.0 ps in sign-off.
+    if {$worst < 320.0} {
+      continue
+    }
   }
   lassign [location_of $pins] load_x load_y
   lassign [location_of $driver] driver_x driver_y
@@ -167,7 +300,7 @@ dict for {net pins} $late {
     -buffer_name eco_wire_buffer -net_name eco_wire_net
   incr wire_buffers
 }
-puts "ECO long wires: $wire_buffers buffers"
+puts "ECO long wires: $wire_buffers buffers, $drivers_upsized drivers upsized"
 
 # CLOCK DELAY FOR EARLY CAPTURING REGISTERS
 # The top's setup misses end at registers whose leaves arrive up to 104 ps before the register that
@@ -348,9 +481,15 @@ puts "ECO output ports: $port_buffers buffers"
 # find_timing_paths takes -slack_max in the session's unit, ps. The first round gave it the margin in
 # seconds, so that it found only negative slacks and the margin applied to them alone; with
 # ECO_MARGIN_FILTER set, the misses are all endpoints within the margin.
+# With ECO_HOLD_FILTER set (in ps), the misses are the endpoints under that slack, and each is lifted
+# to the margin: in the third slice round's sign-off 2 endpoints missed by up to 1.1 ps and 131 more
+# lay within 4 ps, where a reroute in place moves slacks by about that much.
 proc hold_misses {corner margin} {
   set misses {}
   set limit [expr {[env_var_exists_and_non_empty ECO_MARGIN_FILTER] ? $margin : $margin * 1e-12}]
+  if {[env_var_exists_and_non_empty ECO_HOLD_FILTER]} {
+    set limit $::env(ECO_HOLD_FILTER)
+  }
   foreach path_end [find_timing_paths -path_delay min -scenes $corner -slack_max $limit \
       -group_path_count 5000 -endpoint_path_count 1] {
     lappend misses [get_full_name [$path_end pin]]
@@ -365,7 +504,46 @@ proc pin_margin {pin} {
   set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
   return [expr {[[$inst getMaster] isBlock] ? $::block_margin : $::hold_margin}]
 }
-set delay_sizes {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+# The data pins of the worst hold path into an endpoint, from the endpoint back to its start, and
+# that start: the launching register's clock pin or an input port. The path's own pin list runs on
+# through the launch clock's tree, which the search must not take: the first try of the fourth slice
+# round put delay cells on clock buffers' inputs.
+proc hold_data_path {pin corner} {
+  set path_end [lindex [find_timing_paths -to $pin -path_delay min -scenes $corner] 0]
+  if {$path_end eq ""} {
+    return {}
+  }
+  set data {}
+  foreach candidate [[$path_end path] pins] {
+    if {[$candidate is_top_level_port] || [llength [get_pins -quiet $candidate -filter is_register_clock]]} {
+      return [list $data $candidate]
+    }
+    lappend data $candidate
+  }
+  return {}
+}
+# Whether the worst hold path into an endpoint starts at an input port.
+proc hold_from_port {pin corner} {
+  lassign [hold_data_path $pin $corner] data start
+  return [expr {$start ne "" && [$start is_top_level_port]}]
+}
+# The input pin on the worst hold path into an endpoint, nearest the path's start and short of the
+# endpoint, whose setup slack is at least the given one; none if no such pin lies on a cell's input.
+# Nearest the start, a port's delay cell goes before the port buffer and delays every branch of the
+# port into the endpoint. In the third slice round's first try the pin nearest the endpoint took one
+# branch of rsp_credit[1] only, and another branch then set a miss 1.7 ps worse.
+proc hold_path_pin {pin corner needed} {
+  lassign [hold_data_path $pin $corner] data start
+  foreach candidate [lreverse [lrange $data 1 end]] {
+    if {[get_property $candidate direction] ne "input"} {
+      continue
+    }
+    if {[get_property $candidate slack_max] >= $needed} {
+      return $candidate
+    }
+  }
+  return ""
+}
 # Steps a delay cell down in size while its endpoint's setup slack is under the setup margin, and
 # takes it out if even the smallest leaves it there. Returns whether the cell stays.
 proc fit_delay_cell {cell pin size} {
@@ -383,6 +561,16 @@ proc fit_delay_cell {cell pin size} {
 unset_dont_use $delay_cells
 set delay_count 0
 set delays_removed 0
+# With ECO_HOLD_PASSES set, the step runs that many times, so that an endpoint that a later cell
+# pushed under the margin is found again: the third slice round's first routed try left one at -0.4 ps
+# in its own reading.
+set hold_passes [expr {[env_var_exists_and_non_empty ECO_HOLD_PASSES] ? $::env(ECO_HOLD_PASSES) : 1}]
+# With ECO_HOLD_PORT_FIRST set, a miss whose worst path starts at an input port takes the path step
+# (ECO_HOLD_PATH) whatever its endpoint's setup slack, so that one cell before the port's buffer
+# serves every register that the port reaches: req_location[15] alone reaches the location bits of
+# all twelve tracker entries.
+set port_first [env_var_exists_and_non_empty ECO_HOLD_PORT_FIRST]
+for {set pass 0} {$pass < $hold_passes} {incr pass} {
 set delayed [dict create]
 foreach corner {fast typical} {
   foreach name [hold_misses $corner [expr {max($hold_margin, $block_margin)}]] {
@@ -394,7 +582,30 @@ foreach corner {fast typical} {
     set margin [pin_margin $pin]
     set hold [expr {[get_property $pin slack_min] - $margin}]
     set setup [get_property $pin slack_max]
-    if {[dict exists $delayed $name] || $hold >= 0 || $setup < 4 * -$hold + $setup_margin} {
+    if {[dict exists $delayed $name] || $hold >= 0} {
+      continue
+    }
+    # With ECO_HOLD_PATH set, an endpoint whose setup slack can't take the delay cell gets it further
+    # up its worst hold path instead, at the input pin nearest the path's start whose setup slack can. In
+    # the second slice round's sign-off, rsp_credit[1] missed hold into u_response.credit_q[1][1] by
+    # 13.1 ps at FF, and the register's D pin had 59.5 ps of setup slack at SS from the internal read
+    # path, which its port path does not share.
+    if {$setup < 4 * -$hold + $setup_margin || ($port_first && [hold_from_port $pin $corner])} {
+      if {![env_var_exists_and_non_empty ECO_HOLD_PATH]} {
+        continue
+      }
+      set upstream [hold_path_pin $pin $corner [expr {4 * -$hold + $setup_margin}]]
+      if {$upstream eq ""} {
+        puts [format "ECO hold path: %s keeps %.1f ps, no pin on its path has the setup slack" $name $hold]
+        continue
+      }
+      set size [expr {min(3, int(-$hold / 10))}]
+      insert_buffer -buffer_cell [lindex $delay_sizes $size] -load_pins $upstream -location [location_of $upstream] \
+        -buffer_name eco_hold_$delay_count -net_name eco_hold_net_$delay_count
+      dict set delayed $name 1
+      incr delay_count
+      puts [format "ECO hold path: %s, %s at %s, hold %.1f to %.1f ps" $name [lindex $delay_sizes $size] \
+        [get_full_name $upstream] $hold [expr {[get_property $pin slack_min] - $margin}]]
       continue
     }
     set size [expr {min(3, int(-$hold / 10))}]
@@ -436,6 +647,7 @@ foreach corner {fast typical} {
       }
     }
   }
+}
 }
 puts "ECO hold: $delay_count delay cells, $delays_removed taken out again for setup"
 
@@ -599,6 +811,19 @@ foreach inst [$block getInsts] {
       [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $rows_around * $row_height}]]
   }
 }
+# With ECO_KEEP_CLOCKS set, a neighbour's clock net keeps its wires, and so does one around a pin
+# without an access point: in the third slice round's first try, leaf nets routed again in place
+# left five register clock pins over the 60 ps clock slew limit at TT. With ECO_NEIGHBOUR_MAX_PINS
+# set, so does a neighbour's net with more pins than that: in the same try, scan enable nets routed
+# again in place left 20 SE pins up to 0.341 ns of slew at SS, against 0.32 ns.
+set keep_clocks [env_var_exists_and_non_empty ECO_KEEP_CLOCKS]
+set neighbour_max_pins [expr {[env_var_exists_and_non_empty ECO_NEIGHBOUR_MAX_PINS] ? $::env(ECO_NEIGHBOUR_MAX_PINS) : 0}]
+proc kept_neighbour_net {net} {
+  if {$::keep_clocks && [$net getSigType] eq "CLOCK"} {
+    return 1
+  }
+  return [expr {$::neighbour_max_pins > 0 && [llength [$net getITerms]] > $::neighbour_max_pins}]
+}
 set neighbours 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} continue
@@ -612,7 +837,7 @@ foreach inst [$block getInsts] {
     if {$x1 >= $ax0 && $x0 <= $ax1 && $y1 > $ay0 && $y0 < $ay1} {
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
+        if {$net ne "NULL" && ![$net isSpecial] && ![kept_neighbour_net $net]} {
           dict set changed [$net getName] 1
         }
       }
@@ -704,7 +929,7 @@ proc free_around {inst_name} {
     }
     foreach iterm [$other getITerms] {
       set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL" && ![kept_neighbour_net $net]} {
         odb::dbWire_destroy [$net getWire]
         incr freed
       }
