@@ -492,7 +492,10 @@ Review of the closure plan
        run again after every change of the tree.
      - ``make budget-check`` and ``make flat-timing`` at FF on the final
        tree. Closure pass: flat hold at FF from the spine into the slices
-       misses by up to 19.7 ps, and the budget check fails at FF (open)
+       misses by up to 19.7 ps, and the budget check fails at FF (open).
+       On the slice of the fifth ECO round: -4.8 ps into u_slice_e0, and
+       1,609 budget failures at FF, the new ones on the token inputs, whose
+       launching registers' leaves the check does not count (open)
    * - C3
      - The top's func mode timed the shift paths at 900 MHz. Its func
        constraints held only test_mode, so ``scan_in[19]`` to
@@ -538,8 +541,9 @@ Review of the closure plan
        both clocks.
      - shift sign-off at both levels; ``make sim-scan-protocol``. Closure
        pass: both levels time scan_en in shift, the top meets it, the slice
-       misses hold from scan_en by 66.3 ps at FF (open); the protocol run
-       and its failing self-test pass
+       missed hold from scan_en by 66.3 ps at FF; the slice of the fifth ECO
+       round meets it at every corner (closed in slice sign-off); the
+       protocol run and its failing self-test pass
    * - C6
      - ``scan_out`` stayed timed in func. It leaves the last flop of a chain
        through its clock-to-output, which no scan_en setting removes. The

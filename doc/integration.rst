@@ -10,12 +10,12 @@ signals on M1 to M7 and carries its power grid on M8 and M9, fed at bumps
 The behaviour at the ports is given in the interface specification, and the
 design and its budgets in the specification.
 
-The design is not signed off. The block is handed over as release 1.0
+The design is not signed off as a whole: the slice of the fifth ECO round is
+(record ECO, third round), the top is not. The last release is release 1.0
 (commit 76bd4ea), from the ``make signoff`` run of a clean checkout of that
-commit (record Release 1.0), and every known miss is listed under `Known
-limits and open items`_. That run rebuilt the layouts of the closure pass
-exactly, so the figures below that name the closure pass are the release's
-too.
+commit (record Release 1.0); its layouts are those of the closure pass, so
+figures that name the closure pass are the release's. Every known miss of the
+current layouts is listed under `Known limits and open items`_.
 
 Ports and pin map
 =================
@@ -286,7 +286,13 @@ timing view. A block that replaces the spine, or a slice
 placed elsewhere, must keep to the same rule. Flat timing of the routed pass
 of commit 590fa7f met hold on every partition-to-partition and
 partition-to-spine path at FF, by at least 1.7 ps (spine to ``u_slice_w2``).
-The margin in the final layout is negative: spine to slice paths miss by up to 19.7 ps at FF (rsp_credit into the response stage of u_slice_e2 and u_slice_e3), while slice-to-spine paths meet it at FF and miss by 13.0 ps at SS into the memory unit's row registers, whose clock comes about 145 ps after the slices' (``make flat-timing`` of the closure pass).
+The margin in the current layouts is still negative in places: spine to slice
+paths miss by up to 4.8 ps at FF (into the tracker's location bits of
+u_slice_e0; 19.7 ps in the closure pass, before the slice's delay cells on its
+rsp_credit ports), while slice-to-spine paths meet it at FF and miss by
+14.4 ps at SS into the memory unit's row registers, whose clock comes about
+145 ps after the slices' (``make flat-timing`` on the slice of the fifth ECO
+round).
 
 H-tree
 ======
@@ -443,44 +449,34 @@ that rests on them is an estimate.
 Known limits and open items
 ===========================
 
-Both levels of the closure pass are routed to GDS and run through sign-off
-in both modes at every corner. Neither is signed off. Their misses are
-listed below with their figures, each in the sign-off pending list, and each
-stays open until a run without it.
+Both levels are routed to GDS and run through sign-off in both modes at every
+corner. The slice of the fifth ECO round is signed off (SIGNOFF PASS, setup
++9.6 ps at SS and hold +2.6 ps at FF). The top is not: its misses are listed
+below with their figures, each in the sign-off pending list, and each stays
+open until a run without it.
 
-Slice (sign-off of slice layout 4 after its ECO):
-
-- setup at SS, -16.4 ps on one path into way 1's address pin
-- hold at FF, -28.6 ps on 211 endpoints, nearly all token inputs, whose
-  register sits on a leaf 70 ps after the slice's mean register arrival, and
-  -9.4 ps at TT on 10 endpoints
-- hold in shift, -66.3 ps at FF from scan_en to the SE pins, now that shift
-  times scan_en as data
-- six pins over the 0.32 ns slew limit at SS (0.419 ns at worst)
-
-Top (sign-off of top layout 2):
+Top (sign-off of top layout 2 with the slice of the fifth ECO round):
 
 - setup at SS, -118.7 ps from ``rsp1_ready`` into the response merge, where
   a long wire and an early leaf meet (225 endpoints)
-- hold at FF, -17.4 ps from ``tok_e_in`` into ``u_slice_e0`` (63 endpoints)
+- hold at FF, -17.6 ps from ``tok_e_in`` into ``u_slice_e0`` (60 endpoints)
 - five pins over the slew limit at SS, and ``scan_out[31:0]`` driven by the
   test_mode gates with no buffer before the port
-- static IR drop 4.54% on VDD and 3.72% on VSS in the band rows, against
-  the top's 2.0% share
-- the slice's failing run (levels); the DRC deck found no judged marker in
-  the 230 of 1,147 windows that it ran
+- static IR drop 4.53% on VDD and 3.72% on VSS in the band rows, against
+  the top's 2.0% share; the drop lies between M8 and the band's cells
 
 Both levels together (``make flat-timing``, ``make clock-figures`` and
-``make budget-check`` on the closure pass):
+``make budget-check`` on the same layouts):
 
-- setup -122.8 ps on the same response path, and each slice copy's own
-  setup miss (-15.4 to -19.1 ps)
-- hold at FF from the spine into the slices, -1.9 to -19.7 ps, and each
-  slice copy's own hold miss (-25.9 ps at worst)
-- insertion 641.2 ps against 595 ps and register skew 204.8 ps against
+- setup -124.0 ps on the same response path; the slice copies meet setup
+- hold at FF from the spine into ``u_slice_e0`` -4.8 ps, from the top's
+  token ports -8.9 ps, within the spine -2.4 ps, and at SS from
+  ``u_slice_e0`` into the memory unit's row registers -14.4 ps; the slice
+  copies meet hold
+- insertion 641.3 ps against 595 ps and register skew 204.8 ps against
   100 ps at SS, both set by the spine's registers behind the memory unit's
   row gates; the tap spread (18.4 ps) meets its 20 ps
-- the slice port budgets, with 698 failures at SS and 877 at FF
+- the slice port budgets, with 698 failures at SS and 1,609 at FF
 
 Other open items:
 

@@ -1481,7 +1481,8 @@ Minimum delays, -0.010 ns in and -0.030 ns out
    decide it, and the constraints keep -0.010 and -0.030 ns until then. In
    top layout 2 flat hold at FF missed from the spine into the slices by up
    to 19.7 ps, and the budget check failed 877 times at FF, so the minima
-   stay open. If
+   stay open. With the slice of the fifth ECO round flat hold misses by
+   4.8 ps into u_slice_e0, and the budget check fails 1,609 times at FF. If
    they miss, the input minimum moves to -0.020 ns, which covers the 50 ps
    with the outputs at -0.030 ns. The spine's request outputs, 37.8 ps at
    their earliest in top layout 1 (u_slice_e0), would meet it with 7.8 ps to

@@ -370,3 +370,13 @@ Areas are placed standard cells without taps and fill, macros excluded.
      - 0 router markers
      - 2,514.8 (sign-off)
      - slice_eco3.rst
+   * - top layout 2 with the slice of the fifth ECO round (make top-final, make signoff-top)
+     - fpi_top
+     - GDS, sign-off (SIGNOFF OPEN)
+     - -118.7 (sign-off)
+     - -3.07 (sign-off)
+     - -17.6 at FF (sign-off)
+     - 0
+     - 0 router markers
+     - 10,849 (sign-off)
+     - slice_eco3.rst

@@ -197,3 +197,40 @@ What stays open
 - ``ECO_DELAY_FIT``, ``ECO_SLEW_LIMIT`` and ``ECO_SLEW_UPSIZE`` stay in the script, off in every
   stage that the chain runs: the first found nothing to do in the third round, and the other two
   were tried in the fifth round's tries a to d, which were not taken.
+
+The top and the project's scripts on this slice
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's stages read the routed slice's views from before its ECO (``TOP_VIEWS_FROM=route``), so
+only its final stage ran again, to merge the new slice's GDS (``make top-final``, 12 threads). Then
+``make signoff-top`` (8 threads) and ``make flat-timing clock-figures budget-check cell-mix
+scan-shift`` (4 threads a session, two at a time):
+
+.. code-block:: text
+
+   OPEN  slack        33 of 36 items passed, 1007 s
+           fail setup/func/SS: -0.11872 ns, rsp1_ready to u_response_merge.rsp_data[54]
+           fail hold/func/FF: -0.017643 ns, tok_e_in[84] to u_slice_e0/tok_in[84]; 60 endpoints
+   OPEN  ir           0 of 2 items passed, 1454 s
+           fail drop/VDD: 4.5263 %, 31.7 mV at input773; fail drop/VSS: 3.7224 %, 26.1 mV at output1419
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  drc          3 of 3 items passed, 2601 s   (230 of 1,147 windows)
+   SIGNOFF OPEN fpi_top (not signed off): 26 passed; open: ir, slack, electrical, record
+
+   FLAT TIMING FAIL (func, slow): 3 failures    setup -124.0 ps ports to spine, -60.8 ps in the
+                                                spine; hold u_slice_e0 to spine -14.4 ps
+   FLAT TIMING FAIL (func, fast): 4 failures    hold spine to u_slice_e0 -4.8 ps, ports to u_slice_e0
+                                                -8.9 ps and to u_slice_w0 -5.9 ps, in the spine -2.4 ps
+   FLAT TIMING PASS (shift, slow)
+   FLAT TIMING FAIL (shift, fast): 2 failures   scan_out[33] -2.3 ps, ports to u_slice_e0 -0.5 ps
+   Insertion 641.3 ps (limit 595), register skew 204.8 ps (limit 100), tap spread 18.4 ps (limit 20)
+   BUDGET CHECK FAIL (func, slow): 698 failures
+   BUDGET CHECK FAIL (func, fast): 1609 failures
+   assembled  198658 cells, SLVT 11.45%, hold area 8.03% (slice 8.12%, top 7.86%)   CELL MIX PASS
+   SCAN SHIFT PASS: 36 of 36 chains traced and shifted (39,958 flops)
+
+The slice copies meet setup and hold in flat timing at both corners (+6.2 and +10.2 ps at SS, +0.2 ps
+of hold at FF), against -19.1 ps of setup and -25.9 ps of hold in the release. The budget check's
+new failures at FF are on the token inputs: it counts a path from its launching register's own
+clock, which for a token register lies 8 to 68 ps after its slice's mean, and keeps 50 ps of clock
+terms against the 40 ps that the constraints share between the ends.

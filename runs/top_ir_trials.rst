@@ -18,41 +18,41 @@ top-ir-trial``) and runs sign-off's drop analysis alone (``signoff run --only ir
      - VSS
      - slices' supply points (VDD)
    * - 0
-     - the base grid built again, bumps as in sign-off
-     - 4.54% (31.8 mV, input773)
-     - not read
+     - the base grid built again, bumps as in sign-off (``make top-ir-trial IR_TRIAL=trial0``)
+     - 4.53% (31.7 mV, input773)
+     - 3.72% (26.1 mV, output1419)
      - 13.5 to 17.3 mV
    * - A
      - M8 and M9 straps 2.0 um wide in place of 1.6 (the layers' widest), band straps on M6 0.64 um
-       in place of 0.288
+       in place of 0.288 (``IR_STRAP_WIDTH=2.0 IR_BAND_WIDTH=0.64``)
      - 4.45% (31.2 mV, input773)
      - 3.36% (23.5 mV, output1417)
-     - not read
+     - 13.1 to 15.4 mV
    * - B
-     - the base grid, fed at every M9 strap every 10 um in place of the bumps
-       (``scripts/ir_trial_sources.py``)
-     - 4.49% (31.4 mV, input773)
+     - the base grid, fed at every M9 strap every 10 um in place of the bumps (``IR_SOURCES=strap``,
+       ``scripts/ir_trial_sources.py``)
+     - 4.47% (31.3 mV, input773)
      - 3.57% (25.0 mV, output1419)
      - 12.4 to 13.0 mV
 
-Trials 0 and B ran by hand, with the same steps as ``scripts/ir_trial.tcl`` on a copy of the grid
-script and with the release's slice, before the script and its target were written. Trial A ran
-again through ``make top-ir-trial IR_TRIAL=trialA IR_STRAP_WIDTH=2.0 IR_BAND_WIDTH=0.64`` with the
-slice of the fifth ECO round and gave the figures above (by hand, with the release's slice: 4.47% on
-VDD). Trial 0 gives the release's figure, so the grid built again equals the flow's. Wider straps and band
-straps move the worst point by 0.5 mV, and feeding every M9 strap takes the bumps' share out of the
-slices' points (17.3 to 12.7 mV at u_slice_e0) but not out of the bands. The band's drop therefore
-lies between M8 and the band's cells:
+All three ran through ``make top-ir-trial`` with the slice of the fifth ECO round. Before the script
+and its target were written, the same three ran by hand on a copy of the grid script with the
+release's slice and read 4.54%, 4.47% and 4.49% on VDD. Trial 0 gives the top's sign-off figure
+exactly, so the grid built again equals the flow's. Wider straps and band straps move the worst VDD
+point by 0.5 mV and the worst VSS point by 2.6 mV, and feeding every M9 strap takes the bumps' share
+out of the slices' points (17.3 to 12.7 mV at u_slice_e0) but not out of the bands. The band's drop
+therefore lies between M8 and the band's cells:
 
-- In the north band's west segment (x 0 to 90 um) the drop is flat at 27 to 28 mV in every trial,
-  and in the strip (x 125 to 175 um) it is 4 to 6 mV. The band's VDD strap on M6 runs in three
-  pieces (7.92 to 94.44, 126.72 to 180.84 and 213.12 to 299.64 um): it stops at the token bus spans,
-  where the M5 keep-outs leave no strap for it to land on. The VSS strap on M6 runs the whole width.
-- In trial 0, the band's segment between x 30 and 70 um draws 53 uA in all through its stacks
-  between M5 and M8, against 5.3 mA along the M8 straps above it. A drop of 27 mV at that current
-  puts the band's cells on a path of high resistance, such as their M1 and M2 rails (0.018 um wide,
-  about 70 and 46 ohm per um), and not on the stacks. Which connection the band's grid lacks was not
-  traced further.
+- In the north band's west segment (x 0 to 90 um) the drop is flat at 27 to 28 mV in trials 0 and B
+  (by hand), and in the strip (x 125 to 175 um) it is 4 to 6 mV. The band's VDD strap on M6 runs in
+  three pieces (7.92 to 94.44, 126.72 to 180.84 and 213.12 to 299.64 um): it stops at the token bus
+  spans, where the M5 keep-outs leave no strap for it to land on. The VSS strap on M6 runs the whole
+  width.
+- In trial 0 (by hand), the band's segment between x 30 and 70 um draws 53 uA in all through its
+  stacks between M5 and M8, against 5.3 mA along the M8 straps above it. A drop of 27 mV at that
+  current puts the band's cells on a path of high resistance, such as their M1 and M2 rails (0.018
+  um wide, about 70 and 46 ohm per um), and not on the stacks. Which connection the band's grid
+  lacks was not traced further.
 - The slices' points keep 12.4 to 13.0 mV (1.8%) with every M9 strap fed, which is the drop from M9
   down the M5 to M8 stacks (six rows of cuts each) into the slices' M5 pins and within the slice's
   point model.
