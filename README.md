@@ -167,7 +167,7 @@ is missing or empty, and when any view is missing at the end.
 
 | files | content |
 | --- | --- |
-| `fpi_slice.gds`, `fpi_top.gds` | layouts of both levels (the slice after its ECO) |
+| `fpi_slice.gds`, `fpi_top.gds` | layouts of both levels (the slice after its fifth ECO round) |
 | `fpi_slice.lef` | abstract of the slice |
 | `fpi_slice_{func,shift}_{SS,TT,FF}.lib` | timing models of the slice, one openroad session each with one corner loaded, without driving cells |
 | `fpi_slice_{func,shift}_{SS,TT,FF}.clock` | the slice's mean register clock arrival for each view |
@@ -176,7 +176,7 @@ is missing or empty, and when any view is missing at the end.
 | `fpi_{slice,top}_{func,shift}.sdc` | constraints of both levels, each starting with its mode setting |
 | `MANIFEST.txt` | the commit (`-dirty` if the checkout had changes), then the sha256 and size of every file |
 
-The layouts are not signed off (see `signoff/pending`). `doc/integration.rst` gives the pin map,
+The slice's layout is signed off; the top's is not (see `signoff/pending`). `doc/integration.rst` gives the pin map,
 clocks, resets, power, scan, the H-tree and the open items that integration must know.
 
 ## Documents
