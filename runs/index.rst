@@ -380,3 +380,13 @@ Areas are placed standard cells without taps and fill, macros excluded.
      - 0 router markers
      - 10,849 (sign-off)
      - slice_eco3.rst
+   * - top ECO, lean settings, repair only (by hand, variant eco_lean)
+     - fpi_top
+     - repair only; not routed
+     - +13.3 (ECO's reading of sign-off's extraction)
+     - not read
+     - 0.0 at FF (the same)
+     - n/a
+     - not routed
+     - not read
+     - slice_eco3.rst

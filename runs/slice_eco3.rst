@@ -234,3 +234,25 @@ of hold at FF), against -19.1 ps of setup and -25.9 ps of hold in the release. T
 new failures at FF are on the token inputs: it counts a path from its launching register's own
 clock, which for a token register lies 8 to 68 ps after its slice's mean, and keeps 50 ps of clock
 terms against the 40 ps that the constraints share between the ends.
+
+A leaner top ECO, repair only
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's ECO stage (``make top-eco``) stopped twice in its route in place after giving delay cells
+to every endpoint within its margins (309 cells, 9,797 nets; record ECO, second round). With the new
+steps, its command ran once more by hand in the variant ``eco_lean``: on the top's sign-off
+extraction with this slice's views, without ``ECO_MARGIN_FILTER``, with ``ECO_HOLD_PATH=1
+ECO_HOLD_PORT_FIRST=1 ECO_KEEP_CLOCKS=1 ECO_NEIGHBOUR_MAX_PINS=8`` and with ``ECO_REPAIR_ONLY=1``,
+12 threads. Its reading:
+
+- start: setup -118.3 ps at SS, hold -17.5 ps at FF, 5 slew pins
+- 5 long-wire buffers, 51 BUFx8 clock delay buffers on 37 early capture leaves (setup +13.3 ps, hold
+  -64.1 ps at SS before the hold step), 32 scan-output buffers
+- 96 delay cells, 57 of them by the path step, most before the port buffers of ``tok_w_in`` and
+  ``tok_e_in`` or on their branches into u_slice_w0 and u_slice_e0 (HB4xp67, -35.0 to +2.9 ps at
+  worst)
+- final: setup +13.3 ps at SS, hold +13.3, +6.5 and 0.0 ps at SS, TT and FF, no slew pin
+
+That is 184 added cells against 399 in the stage's own run. It was not routed, and ``make top-eco``
+keeps the settings that ran to routing. A hold filter (``ECO_HOLD_FILTER``) would leave margin at FF,
+where this reading ends at 0.0 ps.
