@@ -5,8 +5,9 @@ The slice of release 1.0 is its first ECO round (variant ``eco``). Its second ro
 ``eco2``, try g of record ECO, second round) routed clean and signed off better on hold and slew, but
 missed setup by 58.7 ps at way 2's ce_in and still missed hold on 87 token inputs (-25.8 ps at FF).
 This record covers the split of the token bus's hold margin between sender and receiver, a third
-round on the second (variant ``eco3``, ``make slice-eco3``) and a fourth on the third (variant
-``eco4``, ``make slice-eco4``), each on sign-off's own extraction of the round before. Figures are
+round on the second (variant ``eco3``, ``make slice-eco3``), a fourth on the third (``eco4``) and a
+fifth on the fourth (``eco5``), each on sign-off's own extraction of the round before, and the
+sign-off of the fifth, which passes. Figures are
 the ECO's own reading (lines ``ECO ...`` of its log) unless a line names sign-off. Every run used 8
 threads.
 
@@ -52,9 +53,13 @@ Changes
   a neighbour's clock nets and of its nets with more pins than the limit; ``ECO_HOLD_FILTER`` takes
   every endpoint under that slack (ps) and lifts it to the margin; ``ECO_HOLD_PASSES`` repeats the
   hold step; ``ECO_HOLD_PORT_FIRST`` sends a miss whose worst path starts at an input port to the
-  path step, so that one cell near the port serves every register that it reaches.
-- ``mk/flow.mk``: ``slice-eco2-parasitics``, ``slice-eco3``, ``slice-eco3-parasitics`` and
-  ``slice-eco4``. The views, the top's final stage and sign-off read the fourth round.
+  path step, so that one cell near the port serves every register that it reaches;
+  ``ECO_SKIP_SIZING`` leaves out the sizing step; ``ECO_SLEW_LIMIT`` and ``ECO_SLEW_UPSIZE`` set a
+  tighter slew limit and step drivers up before a wire buffer (tried in the fifth round, not used by
+  the chain).
+- ``mk/flow.mk``: the rounds after the first as two macros, one for a round and one for sign-off's
+  extraction of it, and the targets ``slice-eco2-parasitics`` to ``slice-eco5``. The views, the top's
+  final stage and sign-off read the fifth round.
 
 Tries of the third round
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -109,14 +114,14 @@ sent to the path step (``ECO_HOLD_PORT_FIRST``).
   the path's pin list runs on through the launch clock's tree, and every register's path then counted
   as starting at the clk port. It was stopped before routing, and the step now walks the data path
   only, from the endpoint back to the launching register's clock pin or the input port.
-- The second start added 73 delay cells, 21 of them by the path step, on the branches of the request
+- The second start added 73 delay cells, 21 of them by the path step on the paths from the request
   ports into the tracker's twelve entries (``req_location``, ``req_stream``, ``req_tag``,
-  ``req_epoch``): the ports' own buffers lacked the setup room for a cell that serves every entry.
+  ``req_epoch``): 20 at the inputs of hold buffers that the flow had put on those paths and one at a
+  port buffer (``input297``).
   Reading: setup +14.0 ps at SS, hold +11.9, +7.2 and +3.0 ps at SS, TT and FF, no slew pin. 74 cells
   added, 1,416 nets routed in place to 0 markers.
 - Sign-off (``-D slice_layout=eco4``): 27 checks passed; setup +9.5 ps at SS and hold +2.5 ps at FF,
-  both met in func and shift at every corner; 1 slew pin, ``_11192_/A`` at 0.324 ns, a net that the
-  route in place had lengthened.
+  both met in func and shift at every corner; 1 slew pin, ``_11192_/A`` at 0.324 ns.
 
 The fifth round (``make slice-eco5``) starts from sign-off's extraction of the fourth, whose one miss
 was ``_11192_/A`` at 0.324 ns of slew at SS. Every try kept the third round's guards on hold. Each
