@@ -46,7 +46,7 @@ TOP_SETTINGS = $(DONT_USE) $(TOP_THREADS) $(shell openroad -version) $(shell yos
 # A stage reruns when the content of its inputs, or the stamp of the stage before it, changes.
 define top_stage
 	@mkdir -p $(TOP_STAMPS)
-	@hash=$$( { echo '$(TOP_SETTINGS)'; cat $(2); } | sha256sum | cut -d' ' -f1); \
+	@hash=$$( { echo '$(TOP_SETTINGS)$(if $(5), $(5))'; cat $(2); } | sha256sum | cut -d' ' -f1); \
 	if [ -f $(TOP_RESULTS)/$(4) ] && [ "$$hash" = "$$(cat $(TOP_STAMPS)/$(1) 2>/dev/null)" ]; then \
 	  echo "fpi_top $(1) is up to date"; \
 	else \
@@ -55,6 +55,7 @@ define top_stage
 endef
 
 .PHONY: top top-synth top-floorplan top-place top-cts top-grt top-route top-final top-eco-parasitics top-eco \
+  top-pdn top-pdn-count \
   top-power-sources top-ir-trial
 
 top: top-final
@@ -85,11 +86,22 @@ top-final: top-route slice-eco5
 # SS, TT and FF (signoff run --only parasitics on the base layout) and the slice's final views: sizing,
 # a BUFx12f per long net, clock delay buffers on the leaves of the early response registers, a buffer
 # at each scan output behind its test_mode gate, and delay cells for hold within 8 ps, 30 ps at the
-# slices' pins, routed in place (record ECO, second round). Its result is in the variant eco; sign-off
-# reads it once signoff/fpi_top.toml sets top_layout = "eco" and make signoff builds top-eco.
+# slices' pins, routed in place. Sizing stays: it moves the worst slack by 0.1 ps only, but without it
+# the clock delay step met new misses of up to -45.7 ps on other endpoints and ended at -52.0 ps (its
+# first run with these settings). Endpoints under 4 ps of hold slack are lifted to the margin in two
+# passes; a miss from an input port takes its delay cell before the port's buffer, and one whose
+# endpoint lacks setup slack takes it further up its path; clock nets and neighbour nets of more than
+# 8 pins keep their wires (record Slice ECO, third round: the leaner top ECO). Its result is in the
+# variant eco; sign-off reads it once signoff/fpi_top.toml sets top_layout = "eco" and make signoff
+# builds top-eco. The settings are part of the stage's stamp.
 TOP_ECO_PARASITICS := $(TOP_WORK)/eco_parasitics
 TOP_ECO_RESULTS := $(TOP_WORK)/results/asap7/fpi_top/eco
 TOP_ECO_INPUTS = flow/top/layout.mk flow/slice/eco.tcl constraints/fpi_top.sdc $(call slice_views_of,$(SLICE_ABSTRACT))
+TOP_ECO_SETTINGS = ECO_HOLD_MARGIN=8 ECO_HOLD_MARGIN_BLOCK=30 ECO_HOLD_FILTER=4 ECO_HOLD_PASSES=2 \
+  ECO_BUFFER_OUTPUTS='scan_out*' ECO_PIN_LOCATION=1 ECO_CLOCK_SKEW=1 ECO_SKEW_MARGIN=25 \
+  ECO_SLEW_DRIVERS=1 ECO_WIRE_BUFFER=BUFx12f_ASAP7_75t_SL ECO_HOLD_CHAIN=1 ECO_HOLD_SETUP_CHECK=1 \
+  ECO_HOLD_PATH=1 ECO_HOLD_PORT_FIRST=1 ECO_KEEP_CLOCKS=1 ECO_NEIGHBOUR_MAX_PINS=8 ECO_PAD_NEW=1 \
+  ECO_ACCESS_RETRY=1
 TOP_ORFS_ECO = $(call top_orfs,$(SLICE_ABSTRACT))
 
 top-eco-parasitics: top-final slice-abstract
@@ -102,12 +114,24 @@ top-eco: top-eco-parasitics
 	  $(TOP_ORFS_ECO) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/slice/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco \
 	    CORNERS='slow typical fast' \
 	    TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $(SLICE_ABSTRACT)/fpi_slice_typical.lib' \
-	    ECO_SPEF_DIR=$(TOP_ECO_PARASITICS)/parasitics ECO_HOLD_MARGIN=8 ECO_BUFFER_OUTPUTS='scan_out*' \
-	    ECO_PIN_LOCATION=1 ECO_CLOCK_SKEW=1 ECO_SKEW_MARGIN=25 ECO_HOLD_MARGIN_BLOCK=30 ECO_MARGIN_FILTER=1 \
-	    ECO_SLEW_DRIVERS=1 ECO_WIRE_BUFFER=BUFx12f_ASAP7_75t_SL ECO_HOLD_CHAIN=1 ECO_HOLD_SETUP_CHECK=1 \
-	    ECO_PAD_NEW=1 ECO_ACCESS_RETRY=1 \
+	    ECO_SPEF_DIR=$(TOP_ECO_PARASITICS)/parasitics $(TOP_ECO_SETTINGS) \
 	    ECO_BASE=$(TOP_RESULTS) ECO_BASE_DRC=$(TOP_WORK)/reports/asap7/fpi_top/base/5_route_drc.rpt && \
-	  $(TOP_ORFS_ECO) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds,../eco/6_final.gds)
+	  $(TOP_ORFS_ECO) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds,../eco/6_final.gds,$(TOP_ECO_SETTINGS))
+
+# Supply feeds (flow/top/pdn_feeds.tcl) added to the routed top after its ECO, with the signal nets
+# beside them routed again in place (flow/top/pdn_patch.tcl), as the variant eco_pdn. make
+# top-pdn-count counts those nets on the base layout and stops.
+TOP_PDN_RESULTS := $(TOP_WORK)/results/asap7/fpi_top/eco_pdn
+TOP_PDN_INPUTS := flow/top/pdn_feeds.tcl flow/top/pdn_patch.tcl flow/common/route_retry.tcl
+top-pdn: top-eco
+	$(call top_stage,pdn,$(TOP_STAMPS)/eco $(TOP_PDN_INPUTS),\
+	  $(TOP_ORFS_ECO) FLOW_VARIANT=eco_pdn run RUN_SCRIPT=$(abspath flow/top/pdn_patch.tcl) RUN_LOG_NAME_STEM=6_0_pdn \
+	    ECO_BASE=$(TOP_ECO_RESULTS) && \
+	  $(TOP_ORFS_ECO) FLOW_VARIANT=eco_pdn do-6_final.sdc do-6_report do-gds,../eco_pdn/6_final.gds)
+
+top-pdn-count: top-final
+	$(TOP_ORFS_FINAL) FLOW_VARIANT=pdn_count run RUN_SCRIPT=$(abspath flow/top/pdn_patch.tcl) \
+	  RUN_LOG_NAME_STEM=pdn_count ECO_BASE=$(TOP_RESULTS) PDN_PATCH_COUNT=1
 
 # Bump feed points for the IR-drop analysis, as the [power] table of the top's sign-off configuration.
 top-power-sources: top-floorplan
@@ -115,7 +139,7 @@ top-power-sources: top-floorplan
 	  POWER_SOURCES=$(TOP_WORK)/power_sources.toml ODB_FILE=$(TOP_RESULTS)/2_floorplan.odb
 
 # IR TRIALS
-# make top-ir-trial IR_TRIAL=name [IR_STRAP_WIDTH=um] [IR_BAND_WIDTH=um] [IR_SOURCES=strap] builds the
+# make top-ir-trial IR_TRIAL=name [IR_STRAP_WIDTH=um] [IR_BAND_WIDTH=um] [IR_FEEDS=1] [IR_SOURCES=strap] builds the
 # power grid of the routed top again with other widths and runs sign-off's drop analysis on it;
 # IR_SOURCES=strap feeds every M9 strap every 10 um in place of the bumps (record Top IR trials).
 IR_TRIAL ?= trial
@@ -124,7 +148,8 @@ top-ir-trial: top-final
 	@mkdir -p $(IR_TRIAL_DIR)
 	$(TOP_ORFS_FINAL) run RUN_SCRIPT=$(abspath scripts/ir_trial.tcl) RUN_LOG_NAME_STEM=ir_$(IR_TRIAL) \
 	  TOP_RESULTS_DIR=$(TOP_WORK)/results/asap7/fpi_top IR_TRIAL=$(IR_TRIAL) \
-	  $(if $(IR_STRAP_WIDTH),IR_STRAP_WIDTH=$(IR_STRAP_WIDTH)) $(if $(IR_BAND_WIDTH),IR_BAND_WIDTH=$(IR_BAND_WIDTH))
+	  $(if $(IR_STRAP_WIDTH),IR_STRAP_WIDTH=$(IR_STRAP_WIDTH)) $(if $(IR_BAND_WIDTH),IR_BAND_WIDTH=$(IR_BAND_WIDTH)) \
+	  $(if $(IR_FEEDS),IR_FEEDS=1)
 	$(if $(filter strap,$(IR_SOURCES)),python3 scripts/ir_trial_sources.py signoff/fpi_top.toml $(IR_TRIAL_DIR)/$(IR_TRIAL).toml,\
 	  cp signoff/fpi_top.toml $(IR_TRIAL_DIR)/$(IR_TRIAL).toml && \
 	  sed -i 's|include = "signoff/|include = "$(abspath signoff)/|' $(IR_TRIAL_DIR)/$(IR_TRIAL).toml)

@@ -1,6 +1,7 @@
 # IR TRIAL ON THE ROUTED TOP
 # Builds the top's power grid again on its routed database from flow/top/pdn.tcl, with the M8 and M9
 # strap width and the band straps' width replaced by IR_STRAP_WIDTH and IR_BAND_WIDTH (um) where set,
+# with the supply feeds of flow/top/pdn_feeds.tcl where IR_FEEDS is set,
 # and writes the result as the variant IR_TRIAL, for 'signoff run --only ir -D top_layout=IR_TRIAL'.
 # Signal wires are left as they are, so the result serves the drop analysis only.
 foreach name {IR_TRIAL TOP_FLOW TOP_RESULTS_DIR} {
@@ -29,6 +30,10 @@ foreach {variable name} {strap_width IR_STRAP_WIDTH band_width IR_BAND_WIDTH} {
 eval $script
 pdngen
 source $::env(TOP_FLOW)/pdn_release.tcl
+# With IR_FEEDS set, the slice and band feeds of flow/top/pdn_feeds.tcl are added.
+if {[info exists ::env(IR_FEEDS)] && $::env(IR_FEEDS) ne ""} {
+  source $::env(TOP_FLOW)/pdn_feeds.tcl
+}
 
 set out $::env(TOP_RESULTS_DIR)/$::env(IR_TRIAL)
 file mkdir $out
