@@ -495,7 +495,9 @@ Review of the closure plan
        misses by up to 19.7 ps, and the budget check fails at FF (open).
        On the slice of the fifth ECO round: -4.8 ps into u_slice_e0, and
        1,609 budget failures at FF, the new ones on the token inputs, whose
-       launching registers' leaves the check does not count (open)
+       launching registers' leaves the check does not count (open). After
+       the top's ECO: -4.4 ps into u_slice_e0 at FF and 1,565 failures
+       (open)
    * - C3
      - The top's func mode timed the shift paths at 900 MHz. Its func
        constraints held only test_mode, so ``scan_in[19]`` to
@@ -527,7 +529,10 @@ Review of the closure plan
        slice registers at 453.8 to 541.6 ps; insertion 641.2 ps and skew
        204.8 ps stay over, set by the spine's registers behind the memory
        unit's row gates (open); no DRC marker of the H-tree's rule in the
-       230 of 1,147 windows that the deck ran (closed)
+       230 of 1,147 windows that the deck ran (closed). After the top's ECO:
+       insertion 640.3 ps, skew 201.1 ps, tap spread 18.3 ps (open); its
+       route left one M7 spacing marker between the spine net of the H-tree
+       and its trunk (open, in the pending list)
    * - C5
      - With C3 fixed, no mode would time scan_en. Shift held it high and
        func low, so nothing would bound the scan enable tree to the SE pins
@@ -558,7 +563,10 @@ Review of the closure plan
        the floorplan check. Closure pass: no func miss at ``scan_out``, the
        floorplan check and ``make scan-shift`` follow all 32 gated chains
        (36 of 36 chains shift); the top's electrical
-       check finds no buffer between the gates and the 32 ports (open)
+       check finds no buffer between the gates and the 32 ports (open).
+       The top's ECO stage puts a buffer at each of the 32 ports, and its
+       sign-off finds every port buffered (closed; record Top ECO and
+       supply patch)
    * - C7
      - The shared fill bus runs about 330 um from the memory unit to the
        north row and missed setup at SS by -161.3 ps to ``u_slice_w0`` and
@@ -584,7 +592,11 @@ Review of the closure plan
      - the top's ir check; the top's drc check for the stacks. Closure
        pass: no M6.W.2 marker at the stacks in the 230 windows that the deck
        ran; 4.54% on VDD and 3.72% on VSS, still over the 2.0% share
-       (open)
+       (open). Supply feeds to the slices' pin centres, the band straps and
+       the token spans' rails (specification, Power grid and IR drop), with
+       a clean-up of the rails' clearance, take the top's ECO to 1.73% on
+       VDD and 1.56% on VSS in its sign-off, with DRC and LVS passing
+       (closed; records Top IR trials and Top ECO and supply patch)
    * - C9
      - Slice routing and outline details. Two M4 markers at the clock-side
        pin edge of way 3 (net2682), two pins over the slew limit, and pin

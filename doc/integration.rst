@@ -221,6 +221,10 @@ add. The chip's own grid above M9 is not in these figures.
      - 10.3% (72.4 mV), not met
      - 4.54% VDD, 3.72% VSS, not met
 
+With the supply feeds of ``flow/top/pdn_feeds.tcl``, which the top's ECO stage
+adds before its route, the top drops 1.73% on VDD (12.1 mV) and 1.56% on VSS
+(11.0 mV) in its sign-off, within its share; the slice drops 0.76% in its own.
+
 The macros draw 2.0 mW each (256x64) and 1.2 mW each (256x32), 73.6 mW for
 the 40 macros. The bump positions that sign-off feeds are in the top's
 sign-off configuration.
@@ -455,28 +459,23 @@ corner. The slice of the fifth ECO round is signed off (SIGNOFF PASS, setup
 below with their figures, each in the sign-off pending list, and each stays
 open until a run without it.
 
-Top (sign-off of top layout 2 with the slice of the fifth ECO round):
-
-- setup at SS, -118.7 ps from ``rsp1_ready`` into the response merge, where
-  a long wire and an early leaf meet (225 endpoints)
-- hold at FF, -17.6 ps from ``tok_e_in`` into ``u_slice_e0`` (60 endpoints)
-- five pins over the slew limit at SS, and ``scan_out[31:0]`` driven by the
-  test_mode gates with no buffer before the port
-- static IR drop 4.53% on VDD and 3.72% on VSS in the band rows, against
-  the top's 2.0% share; the drop lies between M8 and the band's cells
+Top (sign-off of the top's ECO with the supply feeds, variant ``eco_clear``):
+setup +8.0 ps at SS, hold +4.2 ps at FF and +1.7 ps in shift, no pin over
+its slew limit, every port buffered, static IR drop 1.73% on VDD and 1.56% on
+VSS, DRC and LVS passing. Its one miss is a router marker on M7, where the
+ECO's route left a via of the H-tree's spine net 0.021 um from the trunk.
 
 Both levels together (``make flat-timing``, ``make clock-figures`` and
 ``make budget-check`` on the same layouts):
 
-- setup -124.0 ps on the same response path; the slice copies meet setup
-- hold at FF from the spine into ``u_slice_e0`` -4.8 ps, from the top's
-  token ports -8.9 ps, within the spine -2.4 ps, and at SS from
-  ``u_slice_e0`` into the memory unit's row registers -14.4 ps; the slice
-  copies meet hold
-- insertion 641.3 ps against 595 ps and register skew 204.8 ps against
+- setup met at SS; the slice copies meet setup and hold
+- hold at FF from the spine into ``u_slice_e0`` -4.4 ps, ``scan_out[33]``
+  -2.9 ps in shift, and at SS from ``u_slice_e0`` into the memory unit's row
+  registers -13.0 ps
+- insertion 640.3 ps against 595 ps and register skew 201.1 ps against
   100 ps at SS, both set by the spine's registers behind the memory unit's
-  row gates; the tap spread (18.4 ps) meets its 20 ps
-- the slice port budgets, with 698 failures at SS and 1,609 at FF
+  row gates; the tap spread (18.3 ps) meets its 20 ps
+- the slice port budgets, with 697 failures at SS and 1,565 at FF
 
 Other open items:
 

@@ -962,6 +962,24 @@ without them, and the slice 0.74% (sign-off of the closure pass). The top's
 share is not met: the bands' M6 pair is fed only where the strip's M5 straps
 cross it.
 
+Supply feeds bring the top within its share (flow/top/pdn_feeds.tcl, applied
+by the top's ECO stage before its route in place). Sign-off's drop analysis draws a
+hardened slice's current from the centre of each of its M5 supply pins, 1.4 to
+1.7 um from the nearest stack of the pin's rail, so an M7 bar 0.544 um wide
+runs from the nearest M8 strap of that rail to each pin's centre, with a stack
+down to the pin there. pdngen joins none of the bands' M5 straps to M8, since
+the other rail's band strap lies where each stack would go, and the north
+band's VDD strap stopped at the token spans: M6 closes that strap's gaps, and
+M7 bars join each band strap to the nearest M8 strap of its rail. In the token
+spans, where the bands have no M5 strap, single-cut stubs join each rail to
+its band strap wherever the signal wires leave room, and an M4 strap 0.024 um
+wide over each of the four rails nearest the core's edge crosses each span
+between M5 straps of its rail. A clean-up stage takes out bars of one rail
+that come within 0.05 um of the other's and checks the two rails' clearance
+on M3 to M7. The record Top IR trials gives the steps and their figures. In
+the top's sign-off after its ECO the drop is 1.73% on VDD and 1.56% on VSS,
+against the 2.0% share.
+
 Timing budgets
 ==============
 

@@ -55,7 +55,7 @@ define top_stage
 endef
 
 .PHONY: top top-synth top-floorplan top-place top-cts top-grt top-route top-final top-eco-parasitics top-eco \
-  top-pdn top-pdn-count \
+  top-eco-clear top-pdn-count \
   top-power-sources top-ir-trial
 
 top: top-final
@@ -91,17 +91,21 @@ top-final: top-route slice-eco5
 # first run with these settings). Endpoints under 4 ps of hold slack are lifted to the margin in two
 # passes; a miss from an input port takes its delay cell before the port's buffer, and one whose
 # endpoint lacks setup slack takes it further up its path; clock nets and neighbour nets of more than
-# 8 pins keep their wires (record Slice ECO, third round: the leaner top ECO). Its result is in the
-# variant eco; sign-off reads it once signoff/fpi_top.toml sets top_layout = "eco" and make signoff
-# builds top-eco. The settings are part of the stage's stamp.
+# 8 pins keep their wires (record ECO, third round: the leaner top ECO). The pins where its route
+# stopped without an access point route again from the start (flow/top/eco_free_pins.txt), and a
+# stop frees every pin that it names with its own net (record Top ECO and supply patch). Before the
+# route, the supply feeds of flow/top/pdn_feeds.tcl join the grid, and the nets beside them route
+# again with the ECO's (record Top IR trials). Its result is in the variant eco, on which
+# top-eco-clear builds. The settings are part of the stage's stamp.
 TOP_ECO_PARASITICS := $(TOP_WORK)/eco_parasitics
 TOP_ECO_RESULTS := $(TOP_WORK)/results/asap7/fpi_top/eco
-TOP_ECO_INPUTS = flow/top/layout.mk flow/slice/eco.tcl constraints/fpi_top.sdc $(call slice_views_of,$(SLICE_ABSTRACT))
+TOP_ECO_INPUTS = flow/top/layout.mk flow/slice/eco.tcl flow/top/eco_free_pins.txt flow/top/pdn_feeds.tcl \
+  constraints/fpi_top.sdc $(call slice_views_of,$(SLICE_ABSTRACT))
 TOP_ECO_SETTINGS = ECO_HOLD_MARGIN=8 ECO_HOLD_MARGIN_BLOCK=30 ECO_HOLD_FILTER=4 ECO_HOLD_PASSES=2 \
   ECO_BUFFER_OUTPUTS='scan_out*' ECO_PIN_LOCATION=1 ECO_CLOCK_SKEW=1 ECO_SKEW_MARGIN=25 \
   ECO_SLEW_DRIVERS=1 ECO_WIRE_BUFFER=BUFx12f_ASAP7_75t_SL ECO_HOLD_CHAIN=1 ECO_HOLD_SETUP_CHECK=1 \
   ECO_HOLD_PATH=1 ECO_HOLD_PORT_FIRST=1 ECO_KEEP_CLOCKS=1 ECO_NEIGHBOUR_MAX_PINS=8 ECO_PAD_NEW=1 \
-  ECO_ACCESS_RETRY=1
+  ECO_ACCESS_RETRY=1 ECO_ACCESS_OWN_NETS=1 ECO_PDN_FEEDS=1
 TOP_ORFS_ECO = $(call top_orfs,$(SLICE_ABSTRACT))
 
 top-eco-parasitics: top-final slice-abstract
@@ -115,20 +119,26 @@ top-eco: top-eco-parasitics
 	    CORNERS='slow typical fast' \
 	    TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $(SLICE_ABSTRACT)/fpi_slice_typical.lib' \
 	    ECO_SPEF_DIR=$(TOP_ECO_PARASITICS)/parasitics $(TOP_ECO_SETTINGS) \
+	    ECO_FREE_PINS_FILE=$(abspath flow/top/eco_free_pins.txt) \
 	    ECO_BASE=$(TOP_RESULTS) ECO_BASE_DRC=$(TOP_WORK)/reports/asap7/fpi_top/base/5_route_drc.rpt && \
 	  $(TOP_ORFS_ECO) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds,../eco/6_final.gds,$(TOP_ECO_SETTINGS))
 
-# Supply feeds (flow/top/pdn_feeds.tcl) added to the routed top after its ECO, with the signal nets
-# beside them routed again in place (flow/top/pdn_patch.tcl), as the variant eco_pdn. make
-# top-pdn-count counts those nets on the base layout and stops.
-TOP_PDN_RESULTS := $(TOP_WORK)/results/asap7/fpi_top/eco_pdn
-TOP_PDN_INPUTS := flow/top/pdn_feeds.tcl flow/top/pdn_patch.tcl flow/common/route_retry.tcl
-top-pdn: top-eco
-	$(call top_stage,pdn,$(TOP_STAMPS)/eco $(TOP_PDN_INPUTS),\
-	  $(TOP_ORFS_ECO) FLOW_VARIANT=eco_pdn run RUN_SCRIPT=$(abspath flow/top/pdn_patch.tcl) RUN_LOG_NAME_STEM=6_0_pdn \
-	    ECO_BASE=$(TOP_ECO_RESULTS) && \
-	  $(TOP_ORFS_ECO) FLOW_VARIANT=eco_pdn do-6_final.sdc do-6_report do-gds,../eco_pdn/6_final.gds)
+# The ECO's VSS bars that came within 0.05 um of VDD on M7 are taken out, with their feed vias, and
+# the supply nets are checked for clearance on M3 to M7 (flow/top/feeds_clear.tcl), as the variant
+# eco_clear, which sign-off reads. Nets named in TOP_CLEAR_NETS would route again in place; none
+# are named (record Top ECO and supply patch: the try on the H-tree's spine net was stopped).
+TOP_CLEAR_RESULTS := $(TOP_WORK)/results/asap7/fpi_top/eco_clear
+TOP_CLEAR_NETS :=
+top-eco-clear: top-eco
+	$(call top_stage,eco_clear,$(TOP_STAMPS)/eco flow/top/feeds_clear.tcl flow/common/route_retry.tcl,\
+	  $(TOP_ORFS_ECO) FLOW_VARIANT=eco_clear run RUN_SCRIPT=$(abspath flow/top/feeds_clear.tcl) \
+	    RUN_LOG_NAME_STEM=6_0_clear ECO_BASE=$(TOP_ECO_RESULTS) CLEAR_REROUTE_NETS='$(TOP_CLEAR_NETS)' && \
+	  $(TOP_ORFS_ECO) FLOW_VARIANT=eco_clear do-6_final.sdc do-6_report do-gds,../eco_clear/6_final.gds,\
+	  $(TOP_CLEAR_NETS))
 
+# make top-pdn-count counts, on the base layout, the signal nets that the supply feeds
+# (flow/top/pdn_feeds.tcl) come within clearance of, and stops; flow/top/pdn_patch.tcl applies the
+# feeds to any routed top (ECO_BASE) and routes those nets again.
 top-pdn-count: top-final
 	$(TOP_ORFS_FINAL) FLOW_VARIANT=pdn_count run RUN_SCRIPT=$(abspath flow/top/pdn_patch.tcl) \
 	  RUN_LOG_NAME_STEM=pdn_count ECO_BASE=$(TOP_RESULTS) PDN_PATCH_COUNT=1

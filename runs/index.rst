@@ -390,3 +390,33 @@ Areas are placed standard cells without taps and fill, macros excluded.
      - not routed
      - not read
      - slice_eco3.rst
+   * - top IR trials C to I (make top-ir-trial IR_FEEDS=1; sign-off's ir check alone)
+     - fpi_top
+     - grid of the base layout with supply feeds; signal wires as they are
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not checked
+     - n/a
+     - top_ir_trials.rst
+   * - top ECO with the leaner settings and the supply feeds (make top-eco, variant eco; sign-off)
+     - fpi_top
+     - GDS, sign-off (SIGNOFF FAIL: VDD to VSS on M7)
+     - +8.0 (sign-off)
+     - 0
+     - +4.2 at FF, +1.7 in shift (sign-off)
+     - 0
+     - 0 router markers; sign-off: 1 M7 spacing marker, 26 DRC markers where bars overlapped
+     - 10,877 (sign-off)
+     - top_eco.rst
+   * - top ECO after the feeds' clean-up (make top-eco-clear, variant eco_clear; sign-off with --record)
+     - fpi_top
+     - GDS, sign-off (SIGNOFF FAIL: 1 M7 spacing marker; 28 passed)
+     - +8.0 (sign-off)
+     - 0
+     - +4.2 at FF, +1.7 in shift (sign-off)
+     - 0
+     - 1 M7 spacing marker (sign-off); DRC passed
+     - 10,877 (sign-off)
+     - top_eco.rst

@@ -146,3 +146,9 @@ did not, but not among the port buffers, whose rows still read 22.8 mV. Trial I 
 adds rail straps of the M4 signal width: on the base layout ``make top-pdn-count`` then finds 687
 signal nets within clearance of a new shape (578 on M4, 79 on M7, 30 on M6), which the supply patch
 routes again in place.
+
+With the feeds applied by the top's ECO stage before its route, and the clean-up of the rails'
+clearance, the top's sign-off reads 1.73% on VDD (12.1 mV at output1395, south band) and 1.56% on
+VSS (11.0 mV at output1275), with DRC and LVS passing (record Top ECO and supply patch). The ECO's
+result has 286 stubs against the 195 of trial I, since the nets that the ECO routes again had no
+wires when the stubs were placed.

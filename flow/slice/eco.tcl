@@ -874,6 +874,70 @@ foreach name [dict keys $changed] {
 puts "ECO cells: $added added, $resized resized, $moved moved"
 puts "ECO nets: $rerouted rerouted, $marked marker sources in the base route"
 
+# ECO_FREE_PINS_FILE names pins (instance/pin, one a line, # for comments) where an earlier run of
+# the same stage stopped without an access point (DRT-1231). Each such pin's own net, and the nets of
+# the cells within 2 um and one row around it under the neighbour rule above, route again from the
+# start. The stage's edits are the same from run to run, and so are those pins: the top's second
+# run stopped at the second of the two pins named in its first stop, on a scan enable net of more
+# than 8 pins, which the retries below had kept.
+# A pin by its name as the router prints it (brackets escaped, as in the database) or as written.
+proc find_pin {name} {
+  foreach form [list $name [string map {[ \\[ ] \\]} $name] [string map {\\ {}} $name]] {
+    set iterm [$::block findITerm $form]
+    if {$iterm ne "NULL"} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+if {[env_var_exists_and_non_empty ECO_FREE_PINS_FILE]} {
+  set pins_file [open $::env(ECO_FREE_PINS_FILE)]
+  set freed_pins 0
+  foreach line [split [read $pins_file] \n] {
+    set line [string trim [lindex [split $line #] 0]]
+    if {$line eq ""} continue
+    set iterm [find_pin $line]
+    if {$iterm eq "NULL"} {
+      error "ECO: no pin $line to free"
+    }
+    set own [$iterm getNet]
+    if {$own ne "NULL" && [$own getWire] ne "NULL"} {
+      odb::dbWire_destroy [$own getWire]
+      incr freed_pins
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    set box [[$iterm getInst] getBBox]
+    foreach other [$block getInsts] {
+      set obox [$other getBBox]
+      if {[$obox xMax] < [$box xMin] - 2 * $dbu || [$obox xMin] > [$box xMax] + 2 * $dbu ||
+          [$obox yMax] <= [$box yMin] - $row_height || [$obox yMin] >= [$box yMax] + $row_height} {
+        continue
+      }
+      foreach other_iterm [$other getITerms] {
+        set net [$other_iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL" && ![kept_neighbour_net $net]} {
+          odb::dbWire_destroy [$net getWire]
+          incr freed_pins
+        }
+      }
+    }
+  }
+  close $pins_file
+  puts "ECO free pins: $freed_pins nets routed again around the pins of $::env(ECO_FREE_PINS_FILE)"
+}
+
+# With ECO_PDN_FEEDS set (the top), the supply feeds of flow/top/pdn_feeds.tcl join the grid here,
+# and every signal net beside them routes again with the ECO's own (record Top ECO and supply patch).
+if {[env_var_exists_and_non_empty ECO_PDN_FEEDS]} {
+  source $::env(TOP_FLOW)/pdn_feeds.tcl
+  lassign [pdn_feeds::conflicting_nets 0.15] feed_nets feed_layers
+  foreach net $feed_nets {
+    odb::dbWire_destroy [$net getWire]
+  }
+  puts "ECO supply feeds: [llength $feed_nets] nets beside them routed again (by layer: $feed_layers)"
+}
+
 # With ECO_REROUTE=all every signal net routes again from a new global route, with the flow's own
 # layer settings. On the slice the incremental route stopped twice on pins beside new cells that had
 # lost their access points (DRT-1231), and a full route after the stop did not converge.
@@ -938,12 +1002,28 @@ proc free_around {inst_name} {
   return $freed
 }
 lassign [route_once $route_args] failed message text
+# With ECO_ACCESS_OWN_NETS set as well, every pin that the stop names is freed, its own net too
+# whatever its size: the top's second run named two pins in one stop, and retried three times on
+# the second with 0 wires taken out, all of them kept as neighbour nets of more than 8 pins.
 if {$failed && [env_var_exists_and_non_empty ECO_ACCESS_RETRY]} {
   for {set retry 1} {$failed && $retry <= 4} {incr retry} {
     if {![regexp {Pin (\S+)/[^/\s]+ does not have access point} $text -> inst_name]} {
       break
     }
-    set freed [free_around $inst_name]
+    if {[env_var_exists_and_non_empty ECO_ACCESS_OWN_NETS]} {
+      set freed 0
+      foreach {match name pin} [regexp -all -inline {Pin (\S+)/([^/\s]+) does not have access point} $text] {
+        set freed [expr {$freed + [free_around $name]}]
+        set iterm [find_pin $name/$pin]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getWire] ne "NULL"} {
+          odb::dbWire_destroy [[$iterm getNet] getWire]
+          incr freed
+        }
+        puts "ECO route stopped at $name/$pin without an access point"
+      }
+    } else {
+      set freed [free_around $inst_name]
+    }
     puts "ECO route stopped at $inst_name without an access point; retry $retry with $freed wires taken out around it"
     lassign [route_once $route_args] failed message text
   }

@@ -402,6 +402,80 @@ proc pdn_feeds::rail_straps {swire net band} {
   }
 }
 
+# NETS BESIDE THE FEEDS
+# On a routed top, the signal nets with a wire or via on M4 to M7 within spacing (um; 0.05 um on M4,
+# where the rail straps are 0.024 um wide and 0.024 um of spacing holds) of a new shape on the same
+# layer, which must route again. The stubs and rail joins keep their own clearance and are left out.
+# A via counts with its whole outline on its metal and cut layers. Returns {nets by_layer}.
+proc pdn_feeds::conflicting_nets {spacing} {
+  variable shapes
+  set tile [um 10.0]
+  set layers {M4 M5 M6 M7 V4 V5 V6 V7}
+  array set new {}
+  foreach shape $shapes {
+    lassign $shape layer x0 y0 x1 y1
+    if {$layer ni $layers} continue
+    set gap [um [expr {$layer in {M4 V4} ? 0.05 : $spacing}]]
+    set box [list [expr {$x0 - $gap}] [expr {$y0 - $gap}] [expr {$x1 + $gap}] [expr {$y1 + $gap}]]
+    lassign $box gx0 gy0 gx1 gy1
+    for {set ix [expr {$gx0 / $tile}]} {$ix <= $gx1 / $tile} {incr ix} {
+      for {set iy [expr {$gy0 / $tile}]} {$iy <= $gy1 / $tile} {incr iy} {
+        lappend new($layer,$ix,$iy) $box
+      }
+    }
+  }
+  set itr [odb::new_dbWirePathItr]
+  set path [odb::new_dbWirePath]
+  set path_shape [odb::new_dbWirePathShape]
+  set conflicts {}
+  set by_layer [dict create]
+  foreach net [$::block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    set hit 0
+    $itr begin [$net getWire]
+    while {!$hit && [$itr getNextPath $path]} {
+      while {!$hit && [$itr getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          set cut [[$via getBottomLayer] getUpperLayer]
+          set names [list [[$via getBottomLayer] getName] [$cut getName] [[$via getTopLayer] getName]]
+        } else {
+          set names [list [[$shape getTechLayer] getName]]
+        }
+        foreach layer $names {
+          if {$layer ni $layers} continue
+          set x0 [$shape xMin]
+          set y0 [$shape yMin]
+          set x1 [$shape xMax]
+          set y1 [$shape yMax]
+          for {set ix [expr {$x0 / $tile}]} {!$hit && $ix <= $x1 / $tile} {incr ix} {
+            for {set iy [expr {$y0 / $tile}]} {!$hit && $iy <= $y1 / $tile} {incr iy} {
+              if {![info exists new($layer,$ix,$iy)]} continue
+              foreach box $new($layer,$ix,$iy) {
+                lassign $box bx0 by0 bx1 by1
+                if {$x0 < $bx1 && $x1 > $bx0 && $y0 < $by1 && $y1 > $by0} {
+                  set hit 1
+                  dict incr by_layer $layer
+                  break
+                }
+              }
+            }
+          }
+          if {$hit} break
+        }
+      }
+    }
+    if {$hit} {
+      lappend conflicts $net
+    }
+  }
+  return [list $conflicts $by_layer]
+}
+
 set ::block [ord::get_db_block]
 set block $::block
 set pdn_feeds::count 0

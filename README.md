@@ -13,6 +13,12 @@ at 900 MHz as two levels: the hardened slice `fpi_slice`, placed eight times, an
 outlines, the spine's clock nets and the H-tree's trunk down the strip (the flow's final clock view,
 written by its final report).*
 
+<img src="doc/images/fpi_top_eco_clear.png" width="300" alt="fpi_top after its ECO and supply feeds: the power grid's M8 and M9 straps over the whole die, the spine strip down the middle and the token spans at the north and south edges">
+
+*fpi_top after its ECO stage with the supply feeds and their clean-up (variant eco_clear): the grid's
+M8 and M9 straps cover the die; the spine strip runs down the middle (the flow's final picture of
+all layers, written by the stage's final report and scaled with ImageMagick).*
+
 <img src="doc/images/fpi_slice_eco5.png" width="300" alt="fpi_slice of the fifth ECO round: the macros along the top and the left, the logic below them and its pins on the spine edge at the right">
 
 *fpi_slice of the fifth ECO round, the signed-off layout: the macros along the top and the left,
@@ -24,42 +30,47 @@ ImageMagick).*
 
 **fpi_slice is signed off**: `signoff run signoff/fpi_slice.toml --record` on the slice of the fifth
 ECO round gave SIGNOFF PASS with 29 checks passed and the rest not applicable (record
-`runs/slice_eco3.rst`, figures in `runs/signoff.csv`). fpi_top is not signed off.
+`runs/slice_eco3.rst`, figures in `runs/signoff.csv`). **fpi_top is not signed off**: `signoff run
+signoff/fpi_top.toml --record` on its ECO with the supply feeds (variant `eco_clear`) gave SIGNOFF
+FAIL with 28 checks passed, among them slack, electrical, IR, DRC and LVS. The one failure is a
+router marker on M7 between two H-tree nets; its row in `signoff/pending` was written after the run
+had read the list. The run wrote the top's figures to `runs/signoff.csv` (record `runs/top_eco.rst`).
 
 Release 1.0 is commit 76bd4ea. Its figures come from one `make signoff` from a clean checkout of
 that commit (record `runs/release_1_0.rst`), which built both levels from the RTL, ran `signoff run`
 on each and then the project's own scripts. They equal, figure for figure, those of the closure pass
 on commit d64e4ac (`runs/closure.rst`), whose stages the release rebuilt from scratch. The column
-"now" gives the figures of the slice's fifth ECO round, from the slice's recorded sign-off run and
-the runs named in `runs/slice_eco3.rst`; the top's layout is the release's, with the new slice
-merged in.
+"now" gives the slice's figures from its fifth ECO round (its recorded sign-off run and the runs
+named in `runs/slice_eco3.rst`), and the top's from the sign-off of its ECO with the supply feeds
+(`make top-eco-clear`) and `make flat-timing`, `make clock-figures`, `make budget-check`,
+`make cell-mix` and `make scan-shift` on it (record `runs/top_eco.rst`).
 
 | target | specification | release 1.0 (76bd4ea) | now | run |
 | --- | --- | --- | --- | --- |
 | accepted requests per cycle, 90% hits, 100-cycle memory | at least 1.9 | 1.976; 1.871 with hits on the last 32 misses (not met) | unchanged (RTL unchanged) | bench check of sign-off (`workload`), `make sim` (`workload_recent`, seed 10) |
 | hit latency, handshake to handshake | at most 9 cycles | 9 | 9 | bench `uncontended` |
-| clk at SS, 0.63 V, 100 C, 5% OCV, 35 ps uncertainty | 1.111 ns, slack >= 0 | slice -16.4 ps (1 endpoint); top -118.7 ps (225 endpoints, one response path); flat -122.8 ps (the same path) | slice +9.6 ps (met); top -118.7 ps (the same path); flat -124.0 ps (the same path), slices met | sign-off of both levels, `make flat-timing` |
-| hold at FF, every level and boundary | met | slice -28.6 ps (token inputs), -66.3 ps in shift (scan_en); top -17.4 ps (token port into u_slice_e0); flat spine to slice -19.7 ps | slice +2.6 ps in both modes (met); top -17.6 ps (the same token port); flat: spine to u_slice_e0 -4.8 ps, token ports -8.9 ps, in the spine -2.4 ps, slices met; hold at SS from u_slice_e0 into the memory unit -14.4 ps | as above |
-| slice port budgets, all eight placements | met | 698 failures at SS, 877 at FF | 698 at SS, 1,609 at FF (the token inputs now count on the sender's guarantee, which the check's terms do not carry) | `make budget-check` |
-| SLVT share of cells | at most 28% | 11.47% assembled (slice 13.00%, top 8.55%) | 11.45% (slice 12.95%, top 8.55%) | `make cell-mix` |
-| hold buffers | under 10% of cell area, each level | 7.62% assembled (slice 7.49%, top 7.86%) | 8.03% (slice 8.12%, top 7.86%) | `make cell-mix` |
-| insertion delay, skew, tap spread at SS | 595 ps, 100 ps, 20 ps | 641.2 ps, 204.8 ps, 18.4 ps (met) | 641.3 ps, 204.8 ps, 18.4 ps (met) | `make clock-figures` |
+| clk at SS, 0.63 V, 100 C, 5% OCV, 35 ps uncertainty | 1.111 ns, slack >= 0 | slice -16.4 ps (1 endpoint); top -118.7 ps (225 endpoints, one response path); flat -122.8 ps (the same path) | slice +9.6 ps (met); top +8.0 ps (met; the response path +145.6 ps at TT); flat met, worst +6.2 ps inside the slices | sign-off of both levels, `make flat-timing` |
+| hold at FF, every level and boundary | met | slice -28.6 ps (token inputs), -66.3 ps in shift (scan_en); top -17.4 ps (token port into u_slice_e0); flat spine to slice -19.7 ps | slice +2.6 ps in both modes (met); top +4.2 ps at FF, +1.7 ps in shift (met); flat: spine to u_slice_e0 -4.4 ps, scan_out[33] -2.9 ps in shift, token ports and slices met; hold at SS from u_slice_e0 into the memory unit -13.0 ps | as above |
+| slice port budgets, all eight placements | met | 698 failures at SS, 877 at FF | 697 at SS, 1,565 at FF (the token inputs now count on the sender's guarantee, which the check's terms do not carry) | `make budget-check` |
+| SLVT share of cells | at most 28% | 11.47% assembled (slice 13.00%, top 8.55%) | 11.54% (slice 12.95%, top 8.83%) | `make cell-mix` |
+| hold buffers | under 10% of cell area, each level | 7.62% assembled (slice 7.49%, top 7.86%) | 8.06% (slice 8.12%, top 7.94%) | `make cell-mix` |
+| insertion delay, skew, tap spread at SS | 595 ps, 100 ps, 20 ps | 641.2 ps, 204.8 ps, 18.4 ps (met) | 640.3 ps, 201.1 ps, 18.3 ps (met) | `make clock-figures` |
 | port skew, clock pin slew | 5% of the period, 60 ps at TT | met at every corner | met (slice clock pin slew 54.9 ps at TT) | sign-off, clocks |
-| global route overflow, router markers | none | slice 0 and 0, top 0 and 0 | slice 0 markers after each round's route in place; top unchanged | flow logs |
-| DRC | no class beyond a stock block's | slice none in 36 of 108 windows; top none in 230 of 1,147 windows (sampled by the deck) | slice passed (36 of 108 windows); top passed (230 of 1,147 windows) | sign-off |
-| static IR drop | slice 1%, top 2% | slice 0.74%, top 4.54% VDD and 3.72% VSS (band rows) | slice 0.76%; top 4.53% VDD and 3.72% VSS | sign-off |
+| global route overflow, router markers | none | slice 0 and 0, top 0 and 0 | slice 0 markers after each round's route in place; top 0 markers after its ECO's route, 1 M7 spacing marker in sign-off's routing check | flow logs, sign-off |
+| DRC | no class beyond a stock block's | slice none in 36 of 108 windows; top none in 230 of 1,147 windows (sampled by the deck) | slice passed (36 of 108 windows); top passed (0 markers beyond a stock block's) | sign-off |
+| static IR drop | slice 1%, top 2% | slice 0.74%, top 4.54% VDD and 3.72% VSS (band rows) | slice 0.76%; top 1.73% VDD and 1.56% VSS (met) | sign-off |
 | scan shift through every chain | all 36 pass | 36 of 36 (39,958 flops, through the test_mode gates) | 36 of 36 (39,958 flops) | `make scan-shift` |
-| slice cells | about 12,500 after synthesis, at most 25,000 | 12,532 after synthesis, 16,094 placed | 12,532 after synthesis, 16,347 placed | ORFS synthesis, sign-off |
+| slice cells | about 12,500 after synthesis, at most 25,000 | 12,532 after synthesis, 16,094 placed | 12,532 after synthesis, 16,347 placed; top 68,096 placed | ORFS synthesis, sign-off |
 | top cells after synthesis, slice instances included | about 54,000, at most 95,000 | 54,051 | 54,051 | ORFS synthesis of the top |
-| cells in all, routed | about 208,000 (first estimate) | 196,634 | 198,658 | `make cell-mix` |
+| cells in all, routed | about 208,000 (first estimate) | 196,634 | 198,872 | `make cell-mix` |
 | slice outline | 119.664 x 86.4 um, at most 10,339 um2 | 10,339 um2, 57.4% of the core | 10,339 um2, 57.6% of the core | sign-off goals |
 | die | at most 112,846 um2 | 307.314 x 367.2 um, 112,846 um2 | unchanged | sign-off goals |
 
 ## Closed and open
 
-**fpi_slice is signed off** (SIGNOFF PASS with its record). **fpi_top is not**: its sign-off gives
-SIGNOFF OPEN, and the project's own scripts fail on flat timing, clock insertion and skew, and the
-slice budgets. The RTL is frozen, and later
+**fpi_slice is signed off** (SIGNOFF PASS with its record). **fpi_top is not**: its sign-off fails
+on one router marker, and the project's own scripts fail on flat hold, clock insertion and skew,
+and the slice budgets. The RTL is frozen, and later
 changes need a reason from a report, a review finding or a failing test; the fill row registers and
 the test_mode gates on the slices' scan ports are the two that the routed pass of 590fa7f gave.
 
@@ -112,12 +123,17 @@ Closed since the release, by the runs that the table's column "now" names:
 - in flat timing, each slice copy's own misses (setup -19.1 ps, hold -25.9 ps at FF before), and
   the spine-to-slice hold at FF from -19.7 to -4.8 ps
 
-The top's ECO stage (`make top-eco`) reads setup +10.0 ps at SS and hold +8.0 ps at FF before routing, with
-clock delay buffers on the early response registers, buffers at the 32 scan outputs and 309 delay
-cells; its routing in place (9,797 nets) stopped twice in its third iteration on pins without an
-access point, so it has no routed result, and the top's sign-off reads the release's top with the
-new slice merged in. Trials of the top's grid (record `runs/top_ir_trials.rst`) show that the
-band rows' drop lies between M8 and their cells, not in the straps or the bumps.
+- the top's setup (-118.7 ps), hold at FF (-17.6 ps), 5 slew pins and the 32 scan outputs without a
+  buffer, by its ECO stage (`make top-eco`): sizing, long-wire buffers, clock delay buffers on the
+  early response registers, scan-output buffers and 126 delay cells, routed in place once the two
+  pins where earlier tries stopped had their nets routed again from the start (record
+  `runs/top_eco.rst`)
+- the top's IR drop from 4.53% and 3.72% to 1.73% and 1.56%, by supply feeds to the slices' pin
+  centres, the bands' straps and the token spans' rails (`flow/top/pdn_feeds.tcl`, applied by the
+  ECO stage before its route; trials in `runs/top_ir_trials.rst`) and a clean-up stage that takes
+  out bars of one rail within 0.05 um of the other's (`make top-eco-clear`)
+- in flat timing, the top's response path (-124.0 ps before) and the token ports' hold at FF
+  (-8.9 ps before)
 
 Open, each with its figure and cause in `signoff/pending`:
 
@@ -125,14 +141,10 @@ Open, each with its figure and cause in `signoff/pending`:
 | --- | --- | --- |
 | `sim-workload_recent` | throughput with hits on the 32 buckets that missed last | 1.871 at seed 10 |
 | (none: mutants pass their bars) | surviving mutants 11, 16, 95, 98 and 103 at the slice, 17 at the top | 6 without a killing test (12 and 25 have one since the release) |
-| `fpi_top:slack:setup/func/SS` | rsp1_ready to the response merge, a long wire and an early leaf | -118.7 ps |
-| `fpi_top:slack:hold/*` | the top's token port into u_slice_e0 | -17.6 ps at FF |
-| `fpi_top:electrical:*` | slew, and no buffer at scan_out[31:0] behind the test_mode gates | 5 pins at SS; 32 ports |
-| `fpi_top:ir:drop/*` | IR drop in the band rows, below M8 (record `runs/top_ir_trials.rst`), and at the slices' supply points | 4.53% VDD, 3.72% VSS |
-| `fpi_top:record:run` | no row yet in runs/signoff.csv | |
-| `flat-timing-*` | flat timing | setup -124.0 ps (the top's response path); hold at FF spine to u_slice_e0 -4.8 ps, token ports -8.9 ps, in the spine -2.4 ps, scan_out[33] -2.3 ps in shift; hold at SS u_slice_e0 to the memory unit -14.4 ps |
-| `clock-insertion`, `clock-skew` | the spine's registers behind the memory unit's row gates | 641.3 ps, 204.8 ps |
-| `budget-check-func-SS`, `budget-check-func-FF` | slice port budgets in all eight placements | 698 and 1,609 failures |
+| `fpi_top:routing:rules/Metal_Spacing/M7` | the ECO's route left a VIA67 of the H-tree's spine net 0.021 um from the trunk on M7 | 1 marker |
+| `flat-timing-*` | flat hold | at FF spine to u_slice_e0 -4.4 ps, scan_out[33] -2.9 ps in shift; at SS u_slice_e0 to the memory unit -13.0 ps |
+| `clock-insertion`, `clock-skew` | the spine's registers behind the memory unit's row gates | 640.3 ps, 201.1 ps |
+| `budget-check-func-SS`, `budget-check-func-FF` | slice port budgets in all eight placements | 697 and 1,565 failures |
 
 ## Building and testing
 
@@ -151,7 +163,8 @@ level is signed off. `make model` also needs rumur (Debian package).
 | `make top` | the top to GDS, timed from its tree on against the routed slice's views from before the ECO (`TOP_VIEWS_FROM=route`; `final` waits for the ECO's views, `cts` takes the slice's tree-stage views) |
 | `make signoff` | both levels to GDS, `signoff run` on each, then `make signoff-scripts` and `make views`; the slice's sign-off runs beside the top's layout, and the scripts beside the views |
 | `make top-ir-trial` | the routed top's power grid built again with other strap widths or feed points, and sign-off's drop analysis on it (record `runs/top_ir_trials.rst`) |
-| `make top-eco` | the ECO on the routed top, on sign-off's own extraction of it: long-wire buffers, clock delay on early capturing leaves, buffers at the scan outputs and delay cells for hold; sign-off does not read it yet (record `runs/slice_eco2.rst`) |
+| `make top-eco`, `make top-eco-clear` | the ECO on the routed top, on sign-off's own extraction of it: sizing, long-wire buffers, clock delay on early capturing leaves, buffers at the scan outputs, delay cells for hold and the supply feeds, routed in place; then the feeds' clean-up, whose result sign-off reads (record `runs/top_eco.rst`) |
+| `make top-pdn-count` | the signal nets that the supply feeds would come within clearance of on the base layout, counted |
 | `make signoff-scripts` | the project's own checks on the routed levels: flat timing with each slice copy's parasitics, clock insertion, skew and tap spread, the slice port budgets in all eight placements, SLVT share and hold-cell area, and a scan shift through all 36 chains |
 | `make views` | the hand-off views of both levels (below) |
 
