@@ -497,7 +497,8 @@ Review of the closure plan
        1,609 budget failures at FF, the new ones on the token inputs, whose
        launching registers' leaves the check does not count (open). After
        the top's ECO: -4.4 ps into u_slice_e0 at FF and 1,565 failures
-       (open)
+       (open). After the flat hold swaps: flat hold met at FF (+2.0 ps into
+       u_slice_e0, closed); 1,565 budget failures at FF (open)
    * - C3
      - The top's func mode timed the shift paths at 900 MHz. Its func
        constraints held only test_mode, so ``scan_in[19]`` to
@@ -532,7 +533,11 @@ Review of the closure plan
        230 of 1,147 windows that the deck ran (closed). After the top's ECO:
        insertion 640.3 ps, skew 201.1 ps, tap spread 18.3 ps (open); its
        route left one M7 spacing marker between the spine net of the H-tree
-       and its trunk (open, in the pending list)
+       and its trunk. The wire edit of the clean-up stage removed the marker
+       (sign-off routing passed, closed). With the latest memory row's tree
+       and the H-tree leaf ahead of it in SLVT: insertion 590.6 ps (closed),
+       skew 151.4 ps at SS (open: that row alone spreads from 474 to
+       591 ps), tap spread 18.3 ps
    * - C5
      - With C3 fixed, no mode would time scan_en. Shift held it high and
        func low, so nothing would bound the scan enable tree to the SE pins

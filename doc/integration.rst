@@ -10,8 +10,10 @@ signals on M1 to M7 and carries its power grid on M8 and M9, fed at bumps
 The behaviour at the ports is given in the interface specification, and the
 design and its budgets in the specification.
 
-The design is not signed off as a whole: the slice of the fifth ECO round is
-(record ECO, third round), the top is not. The last release is release 1.0
+Both levels are signed off: the slice of the fifth ECO round (record ECO,
+third round) and the top after its ECO stage, its threshold swaps for flat
+hold and its clean-up (record Top ECO and supply patch). The last release is
+release 1.0
 (commit 76bd4ea), from the ``make signoff`` run of a clean checkout of that
 commit (record Release 1.0); its layouts are those of the closure pass, so
 figures that name the closure pass are the release's. Every known miss of the
@@ -290,13 +292,13 @@ timing view. A block that replaces the spine, or a slice
 placed elsewhere, must keep to the same rule. Flat timing of the routed pass
 of commit 590fa7f met hold on every partition-to-partition and
 partition-to-spine path at FF, by at least 1.7 ps (spine to ``u_slice_w2``).
-The margin in the current layouts is still negative in places: spine to slice
-paths miss by up to 4.8 ps at FF (into the tracker's location bits of
-u_slice_e0; 19.7 ps in the closure pass, before the slice's delay cells on its
-rsp_credit ports), while slice-to-spine paths meet it at FF and miss by
-14.4 ps at SS into the memory unit's row registers, whose clock comes about
-145 ps after the slices' (``make flat-timing`` on the slice of the fifth ECO
-round).
+In the current layouts flat hold is met at SS and FF in both modes, with
++2.0 ps from the spine into the tracker's location bits of u_slice_e0 at FF
+(-4.4 ps before three of the spine's launching registers went to RVT) and
++25.1 ps at SS from u_slice_e0 into the memory unit's row registers (-13.0 ps
+before that row's gated tree went to SLVT; its clock came about 145 ps after
+the slices'). ``make flat-timing`` on the signed-off top, record Top ECO and
+supply patch.
 
 H-tree
 ======
@@ -454,27 +456,24 @@ Known limits and open items
 ===========================
 
 Both levels are routed to GDS and run through sign-off in both modes at every
-corner. The slice of the fifth ECO round is signed off (SIGNOFF PASS, setup
-+9.6 ps at SS and hold +2.6 ps at FF). The top is not: its misses are listed
-below with their figures, each in the sign-off pending list, and each stays
-open until a run without it.
+corner, and both are signed off. The slice of the fifth ECO round gives
+SIGNOFF PASS with setup +9.6 ps at SS and hold +2.6 ps at FF.
 
-Top (sign-off of the top's ECO with the supply feeds, variant ``eco_clear``):
-setup +8.0 ps at SS, hold +4.2 ps at FF and +1.7 ps in shift, no pin over
-its slew limit, every port buffered, static IR drop 1.73% on VDD and 1.56% on
-VSS, DRC and LVS passing. Its one miss is a router marker on M7, where the
-ECO's route left a via of the H-tree's spine net 0.021 um from the trunk.
+Top (sign-off of the top's ECO with the supply feeds, the flat hold swaps and
+the wire edit of the H-tree's spine net, variant ``eco_clear``): SIGNOFF PASS,
+with setup +8.0 ps at SS, hold +3.9 ps at FF and +1.6 ps in shift, no pin
+over its slew limit, every port buffered, static IR drop 1.73% on VDD, DRC,
+LVS and routing passing.
 
 Both levels together (``make flat-timing``, ``make clock-figures`` and
 ``make budget-check`` on the same layouts):
 
-- setup met at SS; the slice copies meet setup and hold
-- hold at FF from the spine into ``u_slice_e0`` -4.4 ps, ``scan_out[33]``
-  -2.9 ps in shift, and at SS from ``u_slice_e0`` into the memory unit's row
-  registers -13.0 ps
-- insertion 640.3 ps against 595 ps and register skew 201.1 ps against
-  100 ps at SS, both set by the spine's registers behind the memory unit's
-  row gates; the tap spread (18.3 ps) meets its 20 ps
+- setup met at SS and hold met at SS and FF in both modes; the closest are
+  +0.2 ps inside the slices at FF and +1.9 ps at ``scan_out[33]`` in shift
+- insertion 590.6 ps against 595 ps and tap spread 18.3 ps against 20 ps
+  are met; register skew is 151.4 ps against 100 ps at SS, set by one memory
+  row's own gated tree (474 to 591 ps) and the spine's earliest registers
+  (from 439 ps)
 - the slice port budgets, with 697 failures at SS and 1,565 at FF
 
 Other open items:

@@ -870,6 +870,11 @@ spine's registers behind the memory unit's row gates, the fill row gates and
 the fill gate arrive up to 145 ps after the slices' registers, because each
 gate hangs on a leaf of the tap's tree and adds its own subtree below it, and
 they set both the insertion and the skew (record Closure pass, Clock tree).
+On the signed-off top the latest of them, the memory unit's column 1, row 0,
+has its gated tree and the H-tree leaf ahead of its gate in SLVT: insertion
+590.6 ps (met) and skew 151.4 ps (open), with that row's own registers at 474
+to 591 ps and the spine's earliest at 439 ps (record Top ECO and supply
+patch).
 
 This leaves 75 ps of insertion and 30 ps of skew, and nothing of the tap
 spread, which the symmetric H-tree must meet by construction. In top layout 1

@@ -55,7 +55,7 @@ define top_stage
 endef
 
 .PHONY: top top-synth top-floorplan top-place top-cts top-grt top-route top-final top-eco-parasitics top-eco \
-  top-eco-clear top-pdn-count \
+  top-eco-flat top-eco-clear top-pdn-count \
   top-power-sources top-ir-trial
 
 top: top-final
@@ -123,18 +123,28 @@ top-eco: top-eco-parasitics
 	    ECO_BASE=$(TOP_RESULTS) ECO_BASE_DRC=$(TOP_WORK)/reports/asap7/fpi_top/base/5_route_drc.rpt && \
 	  $(TOP_ORFS_ECO) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds,../eco/6_final.gds,$(TOP_ECO_SETTINGS))
 
+# Flat timing found hold misses on the ECO's result that sign-off, which times the slices by their
+# views, passed. flow/top/flat_hold.tcl applies the edits of flow/top/flat_hold_edits.txt (threshold
+# swaps, and delay cells with their route) to the ECO's result as the variant eco_flat.
+TOP_FLAT_RESULTS := $(TOP_WORK)/results/asap7/fpi_top/eco_flat
+top-eco-flat: top-eco
+	$(call top_stage,eco_flat,$(TOP_STAMPS)/eco flow/top/flat_hold.tcl flow/top/flat_hold_edits.txt \
+	  flow/common/route_retry.tcl,\
+	  $(TOP_ORFS_ECO) FLOW_VARIANT=eco_flat run RUN_SCRIPT=$(abspath flow/top/flat_hold.tcl) \
+	    RUN_LOG_NAME_STEM=6_0_flat_hold ECO_BASE=$(TOP_ECO_RESULTS) FLAT_HOLD_EDITS=$(abspath flow/top/flat_hold_edits.txt) && \
+	  $(TOP_ORFS_ECO) FLOW_VARIANT=eco_flat do-6_final.sdc do-6_report,../eco_flat/6_final.odb)
+
 # The ECO's VSS bars that came within 0.05 um of VDD on M7 are taken out, with their feed vias, and
-# the supply nets are checked for clearance on M3 to M7 (flow/top/feeds_clear.tcl), as the variant
-# eco_clear, which sign-off reads. Nets named in TOP_CLEAR_NETS would route again in place; none
-# are named (record Top ECO and supply patch: the try on the H-tree's spine net was stopped).
+# the supply nets are checked for clearance on M3 to M7 (flow/top/feeds_clear.tcl). The wire edits of
+# flow/top/eco_wire_edits.txt (flow/common/wire_edit.tcl) then mend the route where sign-off's routing
+# check marked the ECO's result. The variant is eco_clear, which sign-off reads.
 TOP_CLEAR_RESULTS := $(TOP_WORK)/results/asap7/fpi_top/eco_clear
-TOP_CLEAR_NETS :=
-top-eco-clear: top-eco
-	$(call top_stage,eco_clear,$(TOP_STAMPS)/eco flow/top/feeds_clear.tcl flow/common/route_retry.tcl,\
+top-eco-clear: top-eco-flat
+	$(call top_stage,eco_clear,$(TOP_STAMPS)/eco_flat flow/top/feeds_clear.tcl flow/common/wire_edit.tcl \
+	  flow/top/eco_wire_edits.txt,\
 	  $(TOP_ORFS_ECO) FLOW_VARIANT=eco_clear run RUN_SCRIPT=$(abspath flow/top/feeds_clear.tcl) \
-	    RUN_LOG_NAME_STEM=6_0_clear ECO_BASE=$(TOP_ECO_RESULTS) CLEAR_REROUTE_NETS='$(TOP_CLEAR_NETS)' && \
-	  $(TOP_ORFS_ECO) FLOW_VARIANT=eco_clear do-6_final.sdc do-6_report do-gds,../eco_clear/6_final.gds,\
-	  $(TOP_CLEAR_NETS))
+	    RUN_LOG_NAME_STEM=6_0_clear ECO_BASE=$(TOP_FLAT_RESULTS) CLEAR_WIRE_EDITS=$(abspath flow/top/eco_wire_edits.txt) && \
+	  $(TOP_ORFS_ECO) FLOW_VARIANT=eco_clear do-6_final.sdc do-6_report do-gds,../eco_clear/6_final.gds)
 
 # make top-pdn-count counts, on the base layout, the signal nets that the supply feeds
 # (flow/top/pdn_feeds.tcl) come within clearance of, and stops; flow/top/pdn_patch.tcl applies the

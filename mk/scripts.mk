@@ -89,6 +89,11 @@ SKEWED_TAP_LEVELS := SLICE_SIGNOFF=$(SKEWED_TAP)/fpi_slice TOP_SIGNOFF=$(SKEWED_
 # the next copy, its capture and the clock terms need.
 TIGHT_BUDGET_LEVELS := $(SKEWED_TAP_LEVELS) BUDGET_SDC=tests/cases/budget_token_tight.sdc \
   TOP_DEF=tests/cases/budget_token_tight.def
+# The wire edit (flow/common/wire_edit.tcl) must rewrite the jog of tests/cases/wire_edit.def as its
+# good case says, and stop on an edit whose old element is not in the route and on one that the DEF
+# writer spells otherwise.
+WIRE_EDIT_CASE = WIRE_EDITS=tests/cases/wire_edit_$(1).txt WIRE_EDIT_SCRATCH=$(abspath $(SELFTEST_OUT))/wire_edit_$(1).def \
+  openroad -no_splash -no_init -exit tests/cases/wire_edit.tcl
 
 # $(1) case, $(2) command, $(3) message that the failure must print
 define expect_failure
@@ -114,3 +119,10 @@ scripts-selftest:
 	$(call expect_failure,scan_shift_stuck,$(SCAN_SHIFT_FAULTS),FAIL: chain 2: .* bits differ)
 	$(call expect_failure,budget_check,$(MAKE) --no-print-directory budget-check FLAT_CORNERS=slow \
 	  SCRIPTS_OUT=$(SELFTEST_OUT) FLAT_LEVELS='$(TIGHT_BUDGET_LEVELS)',FAIL: u_slice_w0 output max tok_out)
+	@$(call WIRE_EDIT_CASE,good) > $(SELFTEST_OUT)/wire_edit_good.log 2>&1 \
+	  && grep -qx 'M5 ( 2700 3296 ) ( \* 3552 )' $(SELFTEST_OUT)/wire_edit_good.log \
+	  && ! grep -q 'M7\|VIA67' $(SELFTEST_OUT)/wire_edit_good.log \
+	  || { echo "wire_edit_good: the edit did not give the expected route (see $(SELFTEST_OUT)/wire_edit_good.log)"; exit 1; }
+	@echo "wire_edit_good: the jog is rewritten on M5"
+	$(call expect_failure,wire_edit_stale,$(call WIRE_EDIT_CASE,stale),appears 0 times in its route)
+	$(call expect_failure,wire_edit_spelled,$(call WIRE_EDIT_CASE,spelled),reads back otherwise)

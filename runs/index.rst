@@ -420,3 +420,33 @@ Areas are placed standard cells without taps and fill, macros excluded.
      - 1 M7 spacing marker (sign-off); DRC passed
      - 10,877 (sign-off)
      - top_eco.rst
+   * - top wire edit of the H-tree's spine net (make top-eco-clear, variant eco_clear; sign-off with --record)
+     - fpi_top
+     - GDS, sign-off (SIGNOFF PASS, 29 passed)
+     - +8.0 (sign-off)
+     - 0
+     - +4.2 at FF, +1.8 in shift (sign-off)
+     - 0
+     - 0 (sign-off routing and DRC)
+     - 10,877 (sign-off)
+     - top_eco.rst
+   * - flat what-if runs A to C (threshold swaps by replace_cell in flat sessions)
+     - both levels, flat
+     - netlist only, on sign-off's parasitics
+     - flat: met at SS (run C)
+     - n/a
+     - flat: met at SS and FF in both modes (run C)
+     - n/a
+     - n/a
+     - n/a
+     - top_eco.rst
+   * - top flat hold swaps, clean-up and wire edit (make top-eco-flat top-eco-clear; sign-off with --record; make signoff-scripts)
+     - fpi_top
+     - GDS, sign-off (SIGNOFF PASS, 29 passed)
+     - +8.0 (sign-off); flat met
+     - 0
+     - +3.9 at FF, +1.6 in shift (sign-off); flat met
+     - 0
+     - 0 (sign-off routing and DRC)
+     - 10,877 (sign-off)
+     - top_eco.rst

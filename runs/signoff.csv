@@ -20,11 +20,11 @@ fpi_top,core_area_um2,111393
 fpi_top,die_area_um2,112846
 fpi_top,excepted_endpoints,509
 fpi_top,exceptions,17
-fpi_top,hold_slack_ns,0.001733
+fpi_top,hold_slack_ns,0.001623
 fpi_top,max_delays_ns,11.111
 fpi_top,period_ns,1.111
-fpi_top,power_mw,225.828
-fpi_top,setup_slack_ns,0.007983
+fpi_top,power_mw,225.832
+fpi_top,setup_slack_ns,0.007986
 fpi_top,synth_cells,54043
 fpi_top,timed_endpoints,81978
 fpi_top,wire_length_um,996551

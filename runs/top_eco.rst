@@ -116,3 +116,143 @@ scan-shift views``, run while sign-off's later checks were still going):
   top 7.94%), 198,872 cells in all
 - scan shift: PASS, 36 of 36 chains traced and shifted
 - views: 27 files
+
+Wire edit on the H-tree's spine net
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO's route had taken ``clknet_0_htree_spine2`` from the M6 track at y 153.424 um to the one
+at y 153.552 um over 0.128 um of M7 at x 153.040 um, with a VIA67 at each end. The upper via's M7
+shape ends 0.021 um from ``htree_centre`` (0.16 um wide on M7, which asks 0.072 um). The base
+layout's route of the same net made that step on M5: its M5 wire at x 152.700 um ran on to
+y 153.552 um, where the M6 wire at y 153.552 um began. The two nets beside it, ``net16575`` and
+``net16793``, have the same wires in both layouts, and in the ECO's result no other net has a shape
+on M5 at x 152.700 um between y 153.107 and 153.637 um, nor on M6 at y 153.552 um between x 152.684
+and 153.024 um.
+
+The clean-up stage (``make top-eco-clear``) now ends with the wire edits of
+``flow/top/eco_wire_edits.txt`` (``flow/common/wire_edit.tcl``), which give the net the base
+layout's route for that step: the M5 wire and its VIA56 go up to y 153.552 um, the M6 wire at
+y 153.552 um starts at x 152.700 um, and the M6 piece at y 153.424 um, the M7 piece and both VIA67
+are taken out. The script reads the net's route from the DEF that the block writes, replaces the
+listed elements, writes the wire again on the net's non-default rule, and stops unless the DEF
+written afterwards gives back the same elements. It also stops on an element that the route does
+not hold exactly once. ``make scripts-selftest`` runs it on a one-net DEF
+(``tests/cases/wire_edit.def``): the good case gives the M5 step and no M7, an edit written for
+another route fails with "appears 0 times in its route", and an edit that the DEF writer spells
+otherwise fails with "reads back otherwise". On the ECO's result it rewrote the net's 36 elements
+in under 10 seconds.
+
+.. image:: ../doc/images/fpi_top_spine2_eco.png
+   :width: 450
+   :alt: M6 and M7 around the spine net's step before the edit: a short M7 piece beside the wide trunk
+
+.. image:: ../doc/images/fpi_top_spine2_eco_clear.png
+   :width: 450
+   :alt: the same window after the edit: the M6 wire at y 153.552 um runs straight and no M7 piece is left
+
+*M6 (green) and M7 (red) from x 152.5 to 154.3 um and y 153.0 to 153.8 um; the wide M7 wire is
+htree_centre. Above, the ECO's route: the spine net steps from the lower M6 wire to the upper one
+through the short M7 piece beside the trunk. Below, after the edit: the step is on M5 (not drawn)
+at the left, and the upper M6 wire starts there. Drawn from each variant's 6_final.def with*
+``klayout -zz -rd def=... -rd layers=M6:40b040,M7:d04040 -rd solid=1 -rd box=152.5,153.0,154.3,153.8
+-rd width=900 -rd height=400 -r scripts/layout_picture.py`` *(LEF views of the kit and the slice).*
+
+Sign-off of that result (``signoff run signoff/fpi_top.toml --record``, variant ``eco_clear`` after
+the wire edit, 8 threads, 41 minutes) gave SIGNOFF PASS with 29 checks passed and frozen, antenna,
+rebuilt, faults and record not applicable. The run wrote its figures to ``runs/signoff.csv``; the
+pending row of the M7 marker had been taken out before it started.
+
+- routing: 6 of 6 items passed, no marker between two nets
+- slack: setup +8.0 ps at SS, hold +14.8, +11.5 and +4.2 ps at SS, TT and FF in func, +1.8 ps at
+  FF in shift
+- IR: 1.73% (12.1 mV); DRC: no marker beyond a stock block's; LVS: 7 of 7 items passed
+- clocks: 16 of 16 items passed, clock pin slew 57.7 ps at TT
+
+Flat hold edits
+~~~~~~~~~~~~~~~
+
+``make flat-timing`` on the ECO with the supply feeds failed hold in three places that sign-off
+passed (figures above): sign-off reads the slices through their timing views. Each miss was read on
+its worst path in a flat session on the same parasitics (both netlists, each slice copy with its
+own extraction):
+
+- SS, func: 15 row registers of the memory unit's column 1, row 0 missed hold from ``u_slice_e0``,
+  worst -13.0 ps at ``word[274]``, and 29 lay under +5 ps. The slice's register launches at
+  428.2 ps and the data takes 166.5 ps to the D pin; the row register's clock comes at 610.6 ps,
+  148 ps after the H-tree leaf, through the row gate (ICGx1) and three levels of BUFx8, all LVT.
+  The same paths meet hold at FF (+16.7 ps), and setup on the D pin has +315.1 ps at SS.
+- FF, func: five location bits of ``u_slice_e0``'s tracker missed hold from distribution queue 4's
+  request words, worst -4.4 ps; each path is one RVT inverter from its launching register (LVT) to
+  the slice's pin.
+- FF, shift: ``scan_out[33]`` -2.9 ps at the port, behind the chain's last register, an LVT
+  inverter and the port's LVT buffer.
+
+Delay cells would need a route in place of the top (1 h 14 min for the ECO's). A swap between
+threshold flavours keeps the outline and the pins, and so every wire. Each what-if run replaced the
+cells in flat sessions (``replace_cell``) and printed the flat-timing script's own table:
+
+- Run A: the row's gated tree in SLVT, the inverter and port buffer of ``scan_out[33]`` in RVT, and
+  the three launching registers of the FF misses in RVT. Func at SS: PASS, ``u_slice_e0`` to the
+  spine +25.1 ps. Func at FF: PASS, the spine to ``u_slice_e0`` +2.0 ps. Shift at FF: the session
+  stopped on an error of the what-if script itself, before any table.
+- Run B: the same edits as a list. Shift at FF: PASS, ``scan_out[33]`` +1.9 ps. Shift at SS: PASS.
+  Clock figures at SS: insertion 601.1 ps (640.3 before), register skew 161.9 ps (201.1 before),
+  the latest pins still in that row.
+- Run C: B and the H-tree leaf buffer ahead of the row gate (``clkbuf_leaf_3_htree_spine2``, which
+  also drives the gates of fill row 1 and two response queue entries) in SLVT. All four flat runs
+  PASS: inside the spine setup +7.7 ps at SS and hold +3.0 ps at FF (``fill_row_data[83]``, scan
+  input), the other tables as in run A. Clock figures at SS: insertion 590.7 ps against 595 ps,
+  register skew 151.5 ps.
+
+Register skew stays open: the row's own registers spread from 474.2 to 590.7 ps at SS in run C, more
+than the 100 ps that the specification allows across the die, so no swap of the row's tree closes
+it. The cause is the balance of that tree's leaves, and a new tree for the row needs a route.
+
+The stage ``make top-eco-flat`` (``flow/top/flat_hold.tcl``, variant ``eco_flat``) applies the
+edits of ``flow/top/flat_hold_edits.txt`` (run C) to the ECO's result: a ``tree`` line swaps a clock
+gate and every buffer that drives loads below it, a ``swap`` line one cell, each checked for the
+same outline and pin shapes, and a ``delay`` line would add a delay cell and route its nets. It
+swapped 34 cells, added none and left every wire as it was; the clean-up stage reads its result.
+
+Sign-off of the final layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make top-eco-clear`` then ran the clean-up and the wire edit on the swapped result, and
+``signoff run signoff/fpi_top.toml --record`` on it (8 threads, 46 minutes) gave SIGNOFF PASS with
+29 checks passed and frozen, antenna, rebuilt, faults and record not applicable. This run's figures
+replaced those of the wire edit's run in ``runs/signoff.csv``.
+
+- slack: setup +8.0 ps at SS, hold +11.4, +4.9 and +3.9 ps at SS, TT and FF in func, +1.6 ps at FF
+  in shift
+- electrical: no pin over its slew or capacitance limit; every port buffered
+- IR: 1.73% on VDD (12.1 mV) and 1.56% on VSS (11.0 mV)
+- DRC, LVS and routing passed: no marker beyond a stock block's, no short, no open, no marker
+  between two nets
+- clocks: 16 of 16 items passed, clock pin slew 55.9 ps at TT; 68,096 placed cells, 10,877 um2
+
+The project's scripts on this layout (``make flat-timing clock-figures budget-check cell-mix
+scan-shift``, run beside sign-off's later checks, 3 threads a session):
+
+- flat timing: PASS in func and shift at SS and FF. Setup: worst +6.2 ps inside the slices at SS.
+  Hold: worst +0.2 ps inside the slices at FF (a scan input of ``u_slice_e3``'s tracker, as before),
+  +2.0 ps from the spine into ``u_slice_e0``, +1.9 ps at ``scan_out[33]`` in shift and +10.2 ps at
+  SS
+- clock figures: insertion 590.6 ps against 595 ps and tap spread 18.3 ps (met); register skew
+  151.4 ps at SS and 137.4 ps at FF against 100 ps (open)
+- budget check: 697 failures at SS and 1,565 at FF, as before the swaps
+- cell mix: PASS, SLVT 11.55% (slice 12.95%, top 8.87%), hold cells 8.06% of cell area (slice
+  8.12%, top 7.94%), 198,872 cells in all
+- scan shift: PASS, 36 of 36 chains traced and shifted
+
+Weaknesses of these stages:
+
+- The wire edits name the exact elements of one route. Any change upstream of the clean-up stage
+  that moves the spine net's wires makes the stage stop, and the edits must then be read again
+  from sign-off's routing check.
+- The swaps were chosen on flat what-if runs on the parasitics of the layout before them. A swap
+  changes no wire, and the flat runs on the final layout (with the wire edit, extracted again) came
+  within 1.5 ps of run C's tables, but a later route would need the what-if runs again.
+- ``flow/top/flat_hold.tcl`` shares the shape of its route-and-write tail with
+  ``flow/top/pdn_patch.tcl``, and its pin and instance look-ups share one shape (``duplicates
+  --change``). They stay as they are, since the signed-off layout was built with them; the delay
+  cell branch of the stage has not been run.

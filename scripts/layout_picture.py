@@ -1,5 +1,7 @@
 # Renders a DEF with its LEF views to a PNG, cell outlines and the chosen layers only:
 # klayout -zz -rd def=X.def -rd lefs=A.lef,B.lef -rd png=X.png -rd layers=OUTLINE:808080,M5:3050c0 -r scripts/layout_picture.py
+# With -rd box=x0,y0,x1,y1 (um) the picture shows that window only, and with -rd solid=1 the shapes
+# are filled.
 import pya
 
 options = pya.LoadLayoutOptions()
@@ -26,8 +28,12 @@ while not layer.at_end():
         colour = int(colours[name], 16)
         properties.fill_color = colour
         properties.frame_color = colour
-        properties.dither_pattern = 1
+        properties.dither_pattern = 0 if globals().get("solid") == "1" else 1
     layer.next()
 
-view.zoom_fit()
+if "box" in globals():
+    x0, y0, x1, y1 = (float(value) for value in box.split(","))
+    view.zoom_box(pya.DBox(x0, y0, x1, y1))
+else:
+    view.zoom_fit()
 view.save_image(png, int(globals().get("width", 800)), int(globals().get("height", 960)))

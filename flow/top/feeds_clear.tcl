@@ -5,8 +5,8 @@
 # stage reads the ECO's result (ECO_BASE/6_final.odb) and takes out each VSS bar that comes within
 # CLEARANCE of a VDD shape on M7, with the feed vias inside it (its V7 cuts to M8 and its V6 cuts to
 # the band strap). It then checks every layer from M3 to M7 and their cuts for a VDD shape within
-# the clearance (0.03 um on M3 and V3) of a VSS shape, fails on any, routes the signal nets of
-# CLEAR_REROUTE_NETS again, and writes this variant's 6_1_fill.odb with the base's SDC.
+# the clearance (0.03 um on M3 and V3) of a VSS shape, fails on any, applies the wire edits of
+# CLEAR_WIRE_EDITS, and writes this variant's 6_1_fill.odb with the base's SDC.
 source $::env(SCRIPTS_DIR)/load.tcl
 foreach name {ECO_BASE} {
   if {![info exists ::env($name)]} {
@@ -130,32 +130,17 @@ if {[llength $left]} {
 }
 puts "Feeds clear: no VSS shape within [expr {$clearance / double($dbu)}] um of VDD on M3 to M7"
 
-# CLEAR_REROUTE_NETS names signal nets that route again in place. The ECO's route left a VIA67 of
-# clknet_0_htree_spine2 0.021 um from htree_centre (0.16 um wide, which asks 0.072 um on M7), where
-# the router's own last check found nothing and sign-off's routing check found the marker; the two
-# nets whose new wires had taken the spine net's straight path go with it.
-if {[info exists ::env(CLEAR_REROUTE_NETS)] && $::env(CLEAR_REROUTE_NETS) ne ""} {
-  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-  set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-  global_route -start_incremental
-  foreach name $::env(CLEAR_REROUTE_NETS) {
-    set net [$block findNet $name]
-    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
-      error "feeds_clear: no routed net $name"
-    }
-    odb::dbWire_destroy [$net getWire]
-  }
-  global_route -end_incremental
-  source $::env(PROJECT_DIR)/flow/common/route_retry.tcl
-  if {[route_retry::route_with_retries $block [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
-      -output_maze $::env(RESULTS_DIR)/maze.log -droute_end_iter 64 -drc_report_iter_step 5 -verbose 1]]} {
-    error "feeds_clear: the route stopped."
-  }
-  if {![design_is_routed]} {
-    error "feeds_clear: the route left unrouted nets."
-  }
-  puts "Feeds clear: routed again: $::env(CLEAR_REROUTE_NETS)"
+# CLEAR_WIRE_EDITS names a file of edits to signal nets' routes (flow/common/wire_edit.tcl). The
+# ECO's route left a VIA67 of clknet_0_htree_spine2 0.021 um from htree_centre (0.16 um wide, which
+# asks 0.072 um on M7), where the router's own last check found nothing and sign-off's routing check
+# found the marker. A route in place of that net and the two nets whose new wires had taken its
+# straight path was stopped after its first iteration (539 markers, about 20 minutes an iteration);
+# the edit gives the net back the base layout's route for that step instead.
+if {![info exists ::env(CLEAR_WIRE_EDITS)] || $::env(CLEAR_WIRE_EDITS) eq ""} {
+  error "feeds_clear: CLEAR_WIRE_EDITS is not set"
 }
+source $::env(PROJECT_DIR)/flow/common/wire_edit.tcl
+wire_edit::apply $block $::env(CLEAR_WIRE_EDITS) $::env(RESULTS_DIR)/wire_edit_scratch.def
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 foreach sdc {5_route.sdc 6_1_fill.sdc} {
   file copy -force $::env(ECO_BASE)/6_final.sdc $::env(RESULTS_DIR)/$sdc

@@ -13,11 +13,12 @@ at 900 MHz as two levels: the hardened slice `fpi_slice`, placed eight times, an
 outlines, the spine's clock nets and the H-tree's trunk down the strip (the flow's final clock view,
 written by its final report).*
 
-<img src="doc/images/fpi_top_eco_clear.png" width="300" alt="fpi_top after its ECO and supply feeds: the power grid's M8 and M9 straps over the whole die, the spine strip down the middle and the token spans at the north and south edges">
+<img src="doc/images/fpi_top_eco_clear.png" width="300" alt="fpi_top as signed off, after its ECO, supply feeds, flat hold swaps and wire edit: the power grid's M8 and M9 straps over the whole die, the spine strip down the middle and the token spans at the north and south edges">
 
-*fpi_top after its ECO stage with the supply feeds and their clean-up (variant eco_clear): the grid's
-M8 and M9 straps cover the die; the spine strip runs down the middle (the flow's final picture of
-all layers, written by the stage's final report and scaled with ImageMagick).*
+*fpi_top as signed off: its ECO with the supply feeds, the flat hold swaps, and the clean-up with
+the wire edit (variant eco_clear). The grid's M8 and M9 straps cover the die; the spine strip runs
+down the middle (the flow's final picture of all layers, written by the clean-up stage's final
+report and scaled with ImageMagick).*
 
 <img src="doc/images/fpi_slice_eco5.png" width="300" alt="fpi_slice of the fifth ECO round: the macros along the top and the left, the logic below them and its pins on the spine edge at the right">
 
@@ -28,35 +29,36 @@ ImageMagick).*
 
 ## Targets and measured figures
 
-**fpi_slice is signed off**: `signoff run signoff/fpi_slice.toml --record` on the slice of the fifth
-ECO round gave SIGNOFF PASS with 29 checks passed and the rest not applicable (record
-`runs/slice_eco3.rst`, figures in `runs/signoff.csv`). **fpi_top is not signed off**: `signoff run
-signoff/fpi_top.toml --record` on its ECO with the supply feeds (variant `eco_clear`) gave SIGNOFF
-FAIL with 28 checks passed, among them slack, electrical, IR, DRC and LVS. The one failure is a
-router marker on M7 between two H-tree nets; its row in `signoff/pending` was written after the run
-had read the list. The run wrote the top's figures to `runs/signoff.csv` (record `runs/top_eco.rst`).
+**Both levels are signed off.** `signoff run signoff/fpi_slice.toml --record` on the slice of the
+fifth ECO round gave SIGNOFF PASS with 29 checks passed and the rest not applicable (record
+`runs/slice_eco3.rst`). `signoff run signoff/fpi_top.toml --record` on the top's ECO with the supply
+feeds, the flat hold swaps and the wire edit of its spine net (variant `eco_clear`, built by
+`make top-eco-clear`) gave SIGNOFF PASS with 29 checks passed and the rest not applicable (record
+`runs/top_eco.rst`). Both runs wrote their figures to `runs/signoff.csv`. The project's own scripts
+still fail on register skew and on the slice port budgets (below).
 
 Release 1.0 is commit 76bd4ea. Its figures come from one `make signoff` from a clean checkout of
 that commit (record `runs/release_1_0.rst`), which built both levels from the RTL, ran `signoff run`
 on each and then the project's own scripts. They equal, figure for figure, those of the closure pass
 on commit d64e4ac (`runs/closure.rst`), whose stages the release rebuilt from scratch. The column
 "now" gives the slice's figures from its fifth ECO round (its recorded sign-off run and the runs
-named in `runs/slice_eco3.rst`), and the top's from the sign-off of its ECO with the supply feeds
-(`make top-eco-clear`) and `make flat-timing`, `make clock-figures`, `make budget-check`,
-`make cell-mix` and `make scan-shift` on it (record `runs/top_eco.rst`).
+named in `runs/slice_eco3.rst`), and the top's from the recorded sign-off of its ECO with the supply
+feeds, the flat hold swaps and the wire edit (`make top-eco-clear`) and `make flat-timing`,
+`make clock-figures`, `make budget-check`, `make cell-mix` and `make scan-shift` on it (record
+`runs/top_eco.rst`).
 
 | target | specification | release 1.0 (76bd4ea) | now | run |
 | --- | --- | --- | --- | --- |
 | accepted requests per cycle, 90% hits, 100-cycle memory | at least 1.9 | 1.976; 1.871 with hits on the last 32 misses (not met) | unchanged (RTL unchanged) | bench check of sign-off (`workload`), `make sim` (`workload_recent`, seed 10) |
 | hit latency, handshake to handshake | at most 9 cycles | 9 | 9 | bench `uncontended` |
 | clk at SS, 0.63 V, 100 C, 5% OCV, 35 ps uncertainty | 1.111 ns, slack >= 0 | slice -16.4 ps (1 endpoint); top -118.7 ps (225 endpoints, one response path); flat -122.8 ps (the same path) | slice +9.6 ps (met); top +8.0 ps (met; the response path +145.6 ps at TT); flat met, worst +6.2 ps inside the slices | sign-off of both levels, `make flat-timing` |
-| hold at FF, every level and boundary | met | slice -28.6 ps (token inputs), -66.3 ps in shift (scan_en); top -17.4 ps (token port into u_slice_e0); flat spine to slice -19.7 ps | slice +2.6 ps in both modes (met); top +4.2 ps at FF, +1.7 ps in shift (met); flat: spine to u_slice_e0 -4.4 ps, scan_out[33] -2.9 ps in shift, token ports and slices met; hold at SS from u_slice_e0 into the memory unit -13.0 ps | as above |
+| hold at FF, every level and boundary | met | slice -28.6 ps (token inputs), -66.3 ps in shift (scan_en); top -17.4 ps (token port into u_slice_e0); flat spine to slice -19.7 ps | slice +2.6 ps in both modes (met); top +3.9 ps at FF, +1.6 ps in shift (met); flat met in both modes at SS and FF, worst +0.2 ps inside the slices and +1.9 ps at scan_out[33] in shift | as above |
 | slice port budgets, all eight placements | met | 698 failures at SS, 877 at FF | 697 at SS, 1,565 at FF (the token inputs now count on the sender's guarantee, which the check's terms do not carry) | `make budget-check` |
-| SLVT share of cells | at most 28% | 11.47% assembled (slice 13.00%, top 8.55%) | 11.54% (slice 12.95%, top 8.83%) | `make cell-mix` |
+| SLVT share of cells | at most 28% | 11.47% assembled (slice 13.00%, top 8.55%) | 11.55% (slice 12.95%, top 8.87%) | `make cell-mix` |
 | hold buffers | under 10% of cell area, each level | 7.62% assembled (slice 7.49%, top 7.86%) | 8.06% (slice 8.12%, top 7.94%) | `make cell-mix` |
-| insertion delay, skew, tap spread at SS | 595 ps, 100 ps, 20 ps | 641.2 ps, 204.8 ps, 18.4 ps (met) | 640.3 ps, 201.1 ps, 18.3 ps (met) | `make clock-figures` |
+| insertion delay, skew, tap spread at SS | 595 ps, 100 ps, 20 ps | 641.2 ps, 204.8 ps, 18.4 ps (met) | 590.6 ps (met), 151.4 ps, 18.3 ps (met) | `make clock-figures` |
 | port skew, clock pin slew | 5% of the period, 60 ps at TT | met at every corner | met (slice clock pin slew 54.9 ps at TT) | sign-off, clocks |
-| global route overflow, router markers | none | slice 0 and 0, top 0 and 0 | slice 0 markers after each round's route in place; top 0 markers after its ECO's route, 1 M7 spacing marker in sign-off's routing check | flow logs, sign-off |
+| global route overflow, router markers | none | slice 0 and 0, top 0 and 0 | slice 0 markers after each round's route in place; top 0 markers after its ECO's route, and none in sign-off's routing check after the wire edit | flow logs, sign-off |
 | DRC | no class beyond a stock block's | slice none in 36 of 108 windows; top none in 230 of 1,147 windows (sampled by the deck) | slice passed (36 of 108 windows); top passed (0 markers beyond a stock block's) | sign-off |
 | static IR drop | slice 1%, top 2% | slice 0.74%, top 4.54% VDD and 3.72% VSS (band rows) | slice 0.76%; top 1.73% VDD and 1.56% VSS (met) | sign-off |
 | scan shift through every chain | all 36 pass | 36 of 36 (39,958 flops, through the test_mode gates) | 36 of 36 (39,958 flops) | `make scan-shift` |
@@ -68,9 +70,8 @@ named in `runs/slice_eco3.rst`), and the top's from the sign-off of its ECO with
 
 ## Closed and open
 
-**fpi_slice is signed off** (SIGNOFF PASS with its record). **fpi_top is not**: its sign-off fails
-on one router marker, and the project's own scripts fail on flat hold, clock insertion and skew,
-and the slice budgets. The RTL is frozen, and later
+**Both levels are signed off** (SIGNOFF PASS with their records). The project's own scripts fail on
+register skew and on the slice port budgets. The RTL is frozen, and later
 changes need a reason from a report, a review finding or a failing test; the fill row registers and
 the test_mode gates on the slices' scan ports are the two that the routed pass of 590fa7f gave.
 
@@ -134,6 +135,16 @@ Closed since the release, by the runs that the table's column "now" names:
   out bars of one rail within 0.05 um of the other's (`make top-eco-clear`)
 - in flat timing, the top's response path (-124.0 ps before) and the token ports' hold at FF
   (-8.9 ps before)
+- the router marker on M7 that the top's ECO route left between the H-tree's spine net and its
+  trunk, by a wire edit that gives the spine net the base layout's route for that step
+  (`flow/top/eco_wire_edits.txt`, applied by `make top-eco-clear`); the top's sign-off then gave
+  SIGNOFF PASS
+- flat hold at SS from u_slice_e0 into the memory unit (-13.0 ps), at FF from the spine into
+  u_slice_e0 (-4.4 ps) and at scan_out[33] in shift (-2.9 ps), and the clock insertion (640.3 ps
+  against 595 ps), by threshold swaps that keep every wire (`make top-eco-flat`,
+  `flow/top/flat_hold_edits.txt`): the gated tree of the latest memory row and the H-tree leaf
+  ahead of it in SLVT, and three launching registers and the scan output's inverter and buffer in
+  RVT, each chosen on flat what-if runs (record `runs/top_eco.rst`)
 
 Open, each with its figure and cause in `signoff/pending`:
 
@@ -141,9 +152,7 @@ Open, each with its figure and cause in `signoff/pending`:
 | --- | --- | --- |
 | `sim-workload_recent` | throughput with hits on the 32 buckets that missed last | 1.871 at seed 10 |
 | (none: mutants pass their bars) | surviving mutants 11, 16, 95, 98 and 103 at the slice, 17 at the top | 6 without a killing test (12 and 25 have one since the release) |
-| `fpi_top:routing:rules/Metal_Spacing/M7` | the ECO's route left a VIA67 of the H-tree's spine net 0.021 um from the trunk on M7 | 1 marker |
-| `flat-timing-*` | flat hold | at FF spine to u_slice_e0 -4.4 ps, scan_out[33] -2.9 ps in shift; at SS u_slice_e0 to the memory unit -13.0 ps |
-| `clock-insertion`, `clock-skew` | the spine's registers behind the memory unit's row gates | 640.3 ps, 201.1 ps |
+| `clock-skew` | register skew, set by one memory row's own tree (474 to 591 ps) and the spine's early registers (from 439 ps) | 151.4 ps at SS, 137.4 ps at FF |
 | `budget-check-func-SS`, `budget-check-func-FF` | slice port budgets in all eight placements | 697 and 1,565 failures |
 
 ## Building and testing
@@ -155,7 +164,7 @@ level is signed off. `make model` also needs rumur (Debian package).
 
 | command | what it does |
 | --- | --- |
-| `make test` | what CI runs: `signoff run --only lock,design,bench,coverage,mutants` at both levels, the slice flow through placement, `signoff run --early` at both levels, the top's synthesis, the floorplan and scan target check, the four-state simulation, the scan enable protocol run and the self-test of the project's sign-off scripts |
+| `make test` | what CI runs: `signoff run --only lock,design,bench,coverage,mutants` at both levels, the slice flow through placement, `signoff run --early` at both levels, the top's synthesis, the floorplan and scan target check, the four-state simulation, the scan enable protocol run and the self-test of the project's sign-off scripts and of the wire edit |
 | `make sim` | the twelve testbench runs on the RTL, then `workload` at seeds 13 to 15, `workload_recent` at seeds 10 and 13 to 15, and `scan_enable` |
 | `make sim-scan-protocol` | the test `scan_enable` with the tester's scan enable protocol, and a run that breaks it, which the bench's check must fail |
 | `make model` | the Murphi models of the protocol and the slice pipeline (outside CI) |
@@ -163,7 +172,7 @@ level is signed off. `make model` also needs rumur (Debian package).
 | `make top` | the top to GDS, timed from its tree on against the routed slice's views from before the ECO (`TOP_VIEWS_FROM=route`; `final` waits for the ECO's views, `cts` takes the slice's tree-stage views) |
 | `make signoff` | both levels to GDS, `signoff run` on each, then `make signoff-scripts` and `make views`; the slice's sign-off runs beside the top's layout, and the scripts beside the views |
 | `make top-ir-trial` | the routed top's power grid built again with other strap widths or feed points, and sign-off's drop analysis on it (record `runs/top_ir_trials.rst`) |
-| `make top-eco`, `make top-eco-clear` | the ECO on the routed top, on sign-off's own extraction of it: sizing, long-wire buffers, clock delay on early capturing leaves, buffers at the scan outputs, delay cells for hold and the supply feeds, routed in place; then the feeds' clean-up, whose result sign-off reads (record `runs/top_eco.rst`) |
+| `make top-eco`, `make top-eco-flat`, `make top-eco-clear` | the ECO on the routed top, on sign-off's own extraction of it: sizing, long-wire buffers, clock delay on early capturing leaves, buffers at the scan outputs, delay cells for hold and the supply feeds, routed in place; then the threshold swaps for flat hold, and the feeds' clean-up with the wire edits, whose result sign-off reads (record `runs/top_eco.rst`) |
 | `make top-pdn-count` | the signal nets that the supply feeds would come within clearance of on the base layout, counted |
 | `make signoff-scripts` | the project's own checks on the routed levels: flat timing with each slice copy's parasitics, clock insertion, skew and tap spread, the slice port budgets in all eight placements, SLVT share and hold-cell area, and a scan shift through all 36 chains |
 | `make views` | the hand-off views of both levels (below) |
