@@ -152,8 +152,8 @@ Open, each with its figure and cause in `signoff/pending`:
 | --- | --- | --- |
 | `sim-workload_recent` | throughput with hits on the 32 buckets that missed last | 1.871 at seed 10 |
 | (none: mutants pass their bars) | surviving mutants 11, 16, 95, 98 and 103 at the slice, 17 at the top | 6 without a killing test (12 and 25 have one since the release) |
-| `clock-skew` | register skew, set by one memory row's own tree (474 to 591 ps) and the spine's early registers (from 439 ps) | 151.4 ps at SS, 137.4 ps at FF |
-| `budget-check-func-SS`, `budget-check-func-FF` | slice port budgets in all eight placements | 697 and 1,565 failures |
+| `clock-skew` | register skew, set by one memory row's own tree (474 to 591 ps) and the spine's early registers (from 439 ps). Tried: the spine's leaves balanced to the slices' mean in the closure pass (204.8 ps), clock delay on early capturing leaves in the top's ECO (201.1 ps), the latest row's tree in SLVT (151.4 ps); next: a new tree for that row, routed | 151.4 ps at SS, 137.4 ps at FF |
+| `budget-check-func-SS`, `budget-check-func-FF` | slice port budgets in all eight placements: the check counts each path from its launching register's own clock with 50 ps of clock terms, against the 40 ps that the constraints share between the ends. Tried: the budget table of the closure pass (698 and 877), token budgets on the sender's guarantee with four slice ECO rounds (1,609 at FF), the top's ECO (697 and 1,565); next: one budget set from the final tree and a slice built again from placement | 697 and 1,565 failures |
 
 ## Building and testing
 
