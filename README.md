@@ -170,7 +170,7 @@ level is signed off. `make model` also needs rumur (Debian package).
 | `make model` | the Murphi models of the protocol and the slice pipeline (outside CI) |
 | `make slice`, `make slice-abstract` | the slice to GDS through five ECO rounds on its routed database (`make slice-eco` to `make slice-eco5`, each after the first on sign-off's extraction of the round before), and its LEF, Liberty views and mean clock insertion |
 | `make top` | the top to GDS, timed from its tree on against the routed slice's views from before the ECO (`TOP_VIEWS_FROM=route`; `final` waits for the ECO's views, `cts` takes the slice's tree-stage views) |
-| `make signoff` | both levels to GDS, `signoff run` on each, then `make signoff-scripts` and `make views`; the slice's sign-off runs beside the top's layout, and the scripts beside the views |
+| `make signoff` | both levels to GDS, `signoff run` on each, the project's scripts and `make views`; the slice's sign-off runs beside the top's layout, and the scripts beside the top's sign-off, on sign-off's own export and extraction of the same layout (`signoff run --only parasitics` into `build/signoff/fpi_top_extract`, on the final top layout of ea8a84a its netlist and SPEF files equalled the full run's but for the SPEF's date line) |
 | `make top-ir-trial` | the routed top's power grid built again with other strap widths or feed points, and sign-off's drop analysis on it (record `runs/top_ir_trials.rst`) |
 | `make top-eco`, `make top-eco-flat`, `make top-eco-clear` | the ECO on the routed top, on sign-off's own extraction of it: sizing, long-wire buffers, clock delay on early capturing leaves, buffers at the scan outputs, delay cells for hold and the supply feeds, routed in place; then the threshold swaps for flat hold, and the feeds' clean-up with the wire edits, whose result sign-off reads (record `runs/top_eco.rst`) |
 | `make top-pdn-count` | the signal nets that the supply feeds would come within clearance of on the base layout, counted |
