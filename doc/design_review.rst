@@ -536,8 +536,10 @@ Review of the closure plan
        and its trunk. The wire edit of the clean-up stage removed the marker
        (sign-off routing passed, closed). With the latest memory row's tree
        and the H-tree leaf ahead of it in SLVT: insertion 590.6 ps (closed),
-       skew 151.4 ps at SS (open: that row alone spreads from 474 to
-       591 ps), tap spread 18.3 ps
+       skew 151.4 ps at SS (open: the row's gated words at 561.8 to
+       590.6 ps, the spine's other registers at 439.2 to 566.1 ps, and at
+       FF the spine ahead of the slices, ``make clock-leaves``), tap spread
+       18.3 ps
    * - C5
      - With C3 fixed, no mode would time scan_en. Shift held it high and
        func low, so nothing would bound the scan enable tree to the SE pins

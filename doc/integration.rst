@@ -471,9 +471,10 @@ Both levels together (``make flat-timing``, ``make clock-figures`` and
 - setup met at SS and hold met at SS and FF in both modes; the closest are
   +0.2 ps inside the slices at FF and +1.9 ps at ``scan_out[33]`` in shift
 - insertion 590.6 ps against 595 ps and tap spread 18.3 ps against 20 ps
-  are met; register skew is 151.4 ps against 100 ps at SS, set by one memory
-  row's own gated tree (474 to 591 ps) and the spine's earliest registers
-  (from 439 ps)
+  are met; register skew is 151.4 ps against 100 ps at SS and 137.4 ps at
+  FF, set by one memory row's gated words (561.8 to 590.6 ps at SS), the
+  spine's earliest leaves (from 439.2 ps) and, at FF, the spine's registers
+  ahead of the slices' (``make clock-leaves``)
 - the slice port budgets, with 697 failures at SS and 1,565 at FF
 
 Other open items:

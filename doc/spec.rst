@@ -872,9 +872,11 @@ gate hangs on a leaf of the tap's tree and adds its own subtree below it, and
 they set both the insertion and the skew (record Closure pass, Clock tree).
 On the signed-off top the latest of them, the memory unit's column 1, row 0,
 has its gated tree and the H-tree leaf ahead of its gate in SLVT: insertion
-590.6 ps (met) and skew 151.4 ps (open), with that row's own registers at 474
-to 591 ps and the spine's earliest at 439 ps (record Top ECO and supply
-patch).
+590.6 ps (met) and skew 151.4 ps (open), with that row's gated words at 561.8
+to 590.6 ps and the spine's earliest at 439.2 ps. At FF the spine's registers
+lie ahead of the slices' (mean 257.2 ps against 293.6 to 310.4 ps), because
+its branches were balanced at SS only (record Top ECO and supply patch,
+Register skew by leaf).
 
 This leaves 75 ps of insertion and 30 ps of skew, and nothing of the tap
 spread, which the symmetric H-tree must meet by construction. In top layout 1

@@ -25,7 +25,7 @@ endef
 
 FLAT_LEVELS = SLICE_SIGNOFF=$(SLICE_SIGNOFF) TOP_SIGNOFF=$(TOP_SIGNOFF)
 
-.PHONY: flat-timing clock-figures budget-check cell-mix scan-shift signoff-scripts scripts-selftest
+.PHONY: flat-timing clock-figures budget-check cell-mix scan-shift signoff-scripts scripts-selftest clock-leaves
 
 flat-timing:
 	@mkdir -p $(SCRIPTS_OUT)
@@ -67,6 +67,16 @@ scan-shift:
 	python3 scripts/scan_shift.py --top-netlist $(TOP_SIGNOFF)/layout/final.v \
 	  --block-netlist $(SLICE_SIGNOFF)/layout/final.v --models $(SCAN_SHIFT_MODELS) \
 	  --chains $(SCAN_SHIFT_CHAINS) --work $(SCRIPTS_OUT)/scan_shift
+
+# Register arrivals of the top by leaf driver, for the diagnosis of register skew (a report).
+clock-leaves:
+	@mkdir -p $(SCRIPTS_OUT)
+	@status=0; \
+	for corner in $(FLAT_CORNERS); do \
+	  CLOCK_LEAVES_REPORT=$(SCRIPTS_OUT)/clock_leaves_$$corner.txt \
+	    $(call flat_sta,clock_leaves,func,$$corner,clock_leaves_$$corner,$(FLAT_LEVELS)) || status=1; \
+	done; \
+	exit $$status
 
 signoff-scripts:
 	@status=0; \

@@ -450,3 +450,13 @@ Areas are placed standard cells without taps and fill, macros excluded.
      - 0 (sign-off routing and DRC)
      - 10,877 (sign-off)
      - top_eco.rst
+   * - register skew by leaf on the final top (make clock-leaves; a report)
+     - both levels, flat
+     - netlist only, on sign-off's parasitics
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - top_eco.rst

@@ -244,6 +244,62 @@ scan-shift``, run beside sign-off's later checks, 3 threads a session):
   8.12%, top 7.94%), 198,872 cells in all
 - scan shift: PASS, 36 of 36 chains traced and shifted
 
+Register skew by leaf
+~~~~~~~~~~~~~~~~~~~~~
+
+``make clock-leaves`` (``scripts/clock_leaves.tcl``, a report, not a check) lists the top's own
+registers on ``clk`` by leaf driver, in the same flat session as the clock figures, on the final
+layout's sign-off extraction (``build/scripts/clock_leaves_slow.txt`` and ``_fast.txt``). It
+corrects one reading above: the row's registers at 474.3 ps are its two control registers
+(``valid`` and ``slice_ready``), which the row gate does not gate. They hang on a clock delay
+buffer of the ECO. The row's gated words spread over 28.8 ps, from 561.8 to 590.6 ps. The row gate's
+own clock pin is at 401.7 ps, so the words come 160 to 189 ps after it, through the gate and three
+levels of BUFx8 in SLVT. The slices' registers lie at 455.3 to 540.6 ps at SS and at 317.9 to 401.6 ps at FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - top registers on clk (14,230)
+     - SS
+     - FF
+   * - earliest (leaves behind the spine branch's leaf buffers, ``leaf_delay_*``)
+     - 439.2 ps
+     - 264.3 ps
+   * - under 450 ps at SS
+     - 777
+     -
+   * - bulk, in 10 ps bins
+     - 440 to 550 ps: 13,899
+     - 270 to 330 ps: 13,826
+   * - fill row 0, its leaf 23 (5 registers)
+     - 559.0 to 566.1 ps
+     - 336.8 to 343.1 ps
+   * - memory unit column 1, row 0, gated words
+     - 561.8 to 590.6 ps
+     - 345.8 to 373.2 ps
+
+Three causes follow:
+
+- At SS the row's gated words lie up to 35.3 ps past 555.3 ps, the latest arrival that the slices'
+  earliest register (455.3 ps) leaves within 100 ps. They come at least 160 ps after the row
+  gate's clock pin, so a swap cannot bring them in; the gated tree itself must be shorter.
+- Without that row and fill row 0's leaf 23, the spine's registers still span 440 to 550 ps at SS.
+  That is 110 ps, more than the limit. The leaves that the tree builder hung on each tap's branch
+  are balanced only to within that span. The earliest hang on the leaf buffers that
+  ``flow/top/spine_balance.tcl`` added after the tree. It balanced them on placement estimates
+  with a 15 ps tolerance, and on the routed wires they come 40 to 50 ps ahead of the slices' mean.
+- At FF most of the spine's registers (270 to 310 ps) lie ahead of the slices' registers (317.9 to
+  401.6 ps). The budget check reads the spine's mean at 257.2 ps against the slices' 293.6 to
+  310.4 ps at FF (482.8 against 483.7 to 504.0 ps at SS). The spine's branches were balanced to
+  the slices at SS. Their cells and wires scale with the corner otherwise than the path through the
+  taps into the slices, so the balance does not hold at FF.
+
+The next attempt therefore needs a new tree for the spine, not an ECO of the routed one. It
+would balance the spine's branches to the slices' registers at both SS and FF, with the same
+cells and layers as the path through the taps, and build each row gate's tree to that target. That
+means a new clock tree stage and route for the top, and the slice port budgets follow it (class of
+the budget check).
+
 Weaknesses of these stages:
 
 - The wire edits name the exact elements of one route. Any change upstream of the clean-up stage

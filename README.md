@@ -152,7 +152,7 @@ Open, each with its figure and cause in `signoff/pending`:
 | --- | --- | --- |
 | `sim-workload_recent` | throughput with hits on the 32 buckets that missed last | 1.871 at seed 10 |
 | (none: mutants pass their bars) | surviving mutants 11, 16, 95, 98 and 103 at the slice, 17 at the top | 6 without a killing test (12 and 25 have one since the release) |
-| `clock-skew` | register skew, set by one memory row's own tree (474 to 591 ps) and the spine's early registers (from 439 ps). Tried: the spine's leaves balanced to the slices' mean in the closure pass (204.8 ps), clock delay on early capturing leaves in the top's ECO (201.1 ps), the latest row's tree in SLVT (151.4 ps); next: a new tree for that row, routed | 151.4 ps at SS, 137.4 ps at FF |
+| `clock-skew` | register skew, set by the latest memory row's gated words (561.8 to 590.6 ps, 160 ps or more after their row gate), the spine's other leaves, which span 439.2 to 566.1 ps, and at FF the spine's registers ahead of the slices', since its branches were balanced at SS only (`make clock-leaves`, record `runs/top_eco.rst`). Tried: the spine's leaves balanced to the slices' mean in the closure pass (204.8 ps), clock delay on early capturing leaves in the top's ECO (201.1 ps), the latest row's tree in SLVT (151.4 ps); next: a new tree for the spine, balanced to the slices' registers at SS and FF, with each row gate's tree built to it, and a route | 151.4 ps at SS, 137.4 ps at FF |
 | `budget-check-func-SS`, `budget-check-func-FF` | slice port budgets in all eight placements: the check counts each path from its launching register's own clock with 50 ps of clock terms, against the 40 ps that the constraints share between the ends. Tried: the budget table of the closure pass (698 and 877), token budgets on the sender's guarantee with four slice ECO rounds (1,609 at FF), the top's ECO (697 and 1,565); next: one budget set from the final tree and a slice built again from placement | 697 and 1,565 failures |
 
 ## Building and testing
@@ -175,6 +175,7 @@ level is signed off. `make model` also needs rumur (Debian package).
 | `make top-eco`, `make top-eco-flat`, `make top-eco-clear` | the ECO on the routed top, on sign-off's own extraction of it: sizing, long-wire buffers, clock delay on early capturing leaves, buffers at the scan outputs, delay cells for hold and the supply feeds, routed in place; then the threshold swaps for flat hold, and the feeds' clean-up with the wire edits, whose result sign-off reads (record `runs/top_eco.rst`) |
 | `make top-pdn-count` | the signal nets that the supply feeds would come within clearance of on the base layout, counted |
 | `make signoff-scripts` | the project's own checks on the routed levels: flat timing with each slice copy's parasitics, clock insertion, skew and tap spread, the slice port budgets in all eight placements, SLVT share and hold-cell area, and a scan shift through all 36 chains |
+| `make clock-leaves` | a report, not a check: the top's registers on `clk` by leaf driver, with their earliest and latest arrival at SS and FF, for reading register skew |
 | `make views` | the hand-off views of both levels (below) |
 
 Stages rerun when the content of their inputs changes. `build/` holds every result and can be
