@@ -291,12 +291,24 @@ Three causes follow:
 - At FF most of the spine's registers (270 to 310 ps) lie ahead of the slices' registers (317.9 to
   401.6 ps). The budget check reads the spine's mean at 257.2 ps against the slices' 293.6 to
   310.4 ps at FF (482.8 against 483.7 to 504.0 ps at SS). The spine's branches were balanced to
-  the slices at SS. Their cells and wires scale with the corner otherwise than the path through the
-  taps into the slices, so the balance does not hold at FF.
+  the slices at SS, but they scale with the corner otherwise than the slices' own trees do. The
+  script's traces show it stage by stage (``CLOCK_TRACE`` set to the four registers of the
+  reports' trace sections: one in ``u_slice_e0`` at the slices' mean, the notice arbiter's
+  ``grant_fill_lock[0]``, distribution queue 0's ``read_slot_q[2]`` and the row's ``word[274]``):
+
+  - In ``u_slice_e0``, from the first buffer behind the slice's clock pin to a register at the
+    slice's mean: 241.7 ps at SS and 173.7 ps at FF (ratio 0.72). These are BUFx16f in SLVT with
+    long wires between the stages.
+  - In the spine, from the tap buffer ``htree_spine1_buffer`` to a register of the notice arbiter:
+    201.8 ps at SS and 116.6 ps at FF (ratio 0.58). These are BUFx8 and BUFx12f in LVT, with
+    short wires.
+
+  A spine register balanced to the slices' mean at SS therefore comes about 48 ps ahead of it at FF.
 
 The next attempt therefore needs a new tree for the spine, not an ECO of the routed one. It
-would balance the spine's branches to the slices' registers at both SS and FF, with the same
-cells and layers as the path through the taps, and build each row gate's tree to that target. That
+would balance the spine's branches to the slices' registers at both SS and FF. Their stages would
+scale as the slices' own trees do (the same cells and comparable wire between stages), and each
+row gate's tree would be built to that target. That
 means a new clock tree stage and route for the top, and the slice port budgets follow it (class of
 the budget check).
 
