@@ -460,3 +460,13 @@ Areas are placed standard cells without taps and fill, macros excluded.
      - n/a
      - n/a
      - top_eco.rst
+   * - make signoff from a clean checkout of 4487236 (both levels from the RTL, every ECO stage, sign-off, scripts, views)
+     - both levels
+     - GDS, sign-off (SIGNOFF PASS at both, 29 passed each)
+     - slice +9.6, top +8.0 (sign-off); flat met
+     - 0
+     - slice +2.6, top +1.6 in shift (sign-off); flat met
+     - 0
+     - 0 (sign-off routing and DRC)
+     - slice 2,514.8, top 10,877 (sign-off)
+     - closure_checkout.rst

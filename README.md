@@ -37,6 +37,12 @@ feeds, the flat hold swaps and the wire edit of its spine net (variant `eco_clea
 `runs/top_eco.rst`). Both runs wrote their figures to `runs/signoff.csv`. The project's own scripts
 still fail on register skew and on the slice port budgets (below).
 
+One `make signoff` from a clean checkout of commit 4487236 (record `runs/closure_checkout.rst`, 4 h
+48 min) built both levels from the RTL through every ECO stage and gave SIGNOFF PASS at both. Its
+figures lines equal the recorded rows, the top's final database is byte for byte the one that the
+recorded run read, and every script log is the same line for line. Later commits change no stage
+input.
+
 Release 1.0 is commit 76bd4ea. Its figures come from one `make signoff` from a clean checkout of
 that commit (record `runs/release_1_0.rst`), which built both levels from the RTL, ran `signoff run`
 on each and then the project's own scripts. They equal, figure for figure, those of the closure pass
@@ -45,7 +51,7 @@ on commit d64e4ac (`runs/closure.rst`), whose stages the release rebuilt from sc
 named in `runs/slice_eco3.rst`), and the top's from the recorded sign-off of its ECO with the supply
 feeds, the flat hold swaps and the wire edit (`make top-eco-clear`) and `make flat-timing`,
 `make clock-figures`, `make budget-check`, `make cell-mix` and `make scan-shift` on it (record
-`runs/top_eco.rst`).
+`runs/top_eco.rst`). The clean-checkout run of 4487236 gave every figure of that column again.
 
 | target | specification | release 1.0 (76bd4ea) | now | run |
 | --- | --- | --- | --- | --- |
