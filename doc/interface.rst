@@ -414,7 +414,10 @@ the request handshakes and with lane 0 before lane 1 in one cycle, to a model
 of the DRAM table as the slices would see it. Every response must equal the
 model's result. This rule settles every case below, and the list says what
 else is seen at the ports. Requests to different buckets are not ordered
-against each other, and the latency of a response is free.
+against each other, and the latency of a response is free as far as ordering
+goes, while the pipeline of the specification (sections Pipeline and hit
+latency, and Fill path) fixes it only for a hit in an idle slice and for a
+read that waits behind a queued write.
 
 Two lanes to one set or bucket in one cycle
    Lane 0 takes effect first and lane 1 sees its write.
@@ -668,6 +671,32 @@ their requests to be accepted.
 If every response lane is eventually ready, ``mem_req_ready`` is eventually
 1, every read gets its fill and no reset is asserted, every accepted request
 gets its response.
+
+Test mode
+=========
+
+While ``test_mode`` is 1, every clock gate of the block passes clk, so every
+register behind a gate loads at every clk edge, whether or not its stage has
+work. Scan needs this, and func never uses it. ``test_mode`` changes only
+while both clocks are stopped. The open gates lose the state that traffic
+left in the block, so rst_n must be asserted after test mode before func
+traffic resumes.
+
+With the gates open the block does not keep a request that waits inside it.
+A slice reloads its copy of each waiting request at every edge from the
+request path that feeds it, and that path carries zeros once the request
+ports are idle. A testbench sees this with ``scan_en`` at 0 under these
+conditions:
+
+- the cache holds no bucket (after a flush, or after rst_n and its tag
+  clear), DRAM buckets 0 to 7 are empty, and ``rsp0_ready``, ``rsp1_ready``
+  and ``mem_req_ready`` are held at 1
+- up to eight probes are sent on lane 0, to one set of one slice, at least
+  four cycles apart
+
+Each of these probes is answered on lane 0 with all 48 bits of ``rsp0_data``
+at 0 (tag 0, ``MISS``, stream 0, epoch 0, location 0), whatever its own
+fields. In func the same probes are answered with their own tags and epochs.
 
 Ports of fpi_slice
 ==================

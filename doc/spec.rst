@@ -563,6 +563,12 @@ the gates the top's sign-off timed those paths at 900 MHz and missed setup
 by 127.3 ps from ``scan_in[19]`` to ``u_slice_e0`` (record Top clock tree and
 routing, sign-off). In shift test_mode is 1 and the gates pass the chains.
 
+While test_mode is 1, every clock gate passes clk, because each gate's test
+enable is ``scan_en | test_mode``, so every register behind a gate loads at
+every clk edge. The interface specification (section Test mode) gives what
+the ports then show, and ``directed_resets`` checks it in all eight slices
+before the rst_n that ends test mode.
+
 Partitions and floorplan
 ========================
 

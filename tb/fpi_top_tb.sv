@@ -287,6 +287,30 @@ module fpi_top_tb;
     end
   endfunction
 
+  // TEST MODE
+  // Requests sent while test_mode is high are held to the interface specification's rule for test mode,
+  // not to the reference model.
+  bit test_mode_traffic = 1'b0;
+  int test_mode_accepted = 0;
+  int test_mode_answered [2] = '{0, 0};
+
+  function automatic void accept_in_test_mode(int lane);
+    presenting[lane] = 1'b0;
+    tag_used[lane][lane_request[lane].tag] = 1'b0;
+    test_mode_accepted++;
+    last_accept[lane] = cycle;
+    last_progress = cycle;
+  endfunction
+
+  function automatic void check_test_mode_response(int lane);
+    if (lane != 0 || rsp_data[lane] !== '0) begin
+      bench_fail($sformatf("cycle %0d: test mode: lane %0d response %s, expected a zero response on lane 0", cycle,
+                           lane, response_text(rsp_data[lane])));
+    end
+    test_mode_answered[lane]++;
+    last_progress = cycle;
+  endfunction
+
   function automatic void watch_accepts();
     first_watched_accept = 0;
   endfunction
@@ -358,12 +382,20 @@ module fpi_top_tb;
       clk_reset_seen = 1'b0;
       for (int lane = 0; lane < 2; lane++) begin
         if (rsp_valid[lane] && rsp_ready[lane]) begin
-          check_response(lane);
+          if (test_mode_traffic) begin
+            check_test_mode_response(lane);
+          end else begin
+            check_response(lane);
+          end
         end
       end
       for (int lane = 0; lane < 2; lane++) begin
         if (req_valid[lane] && req_ready[lane]) begin
-          accept(lane);
+          if (test_mode_traffic) begin
+            accept_in_test_mode(lane);
+          end else begin
+            accept(lane);
+          end
         end else if (req_valid[lane]) begin
           ready_low_cycles[lane]++;
         end else begin

@@ -814,6 +814,85 @@
     wait_responses();
   endtask
 
+  // HIT BEHIND A MISS
+  // A miss accepted at edge T reads at T+3, and its compare at T+5 queues the new tag word. Nothing else
+  // wants the macros, so the write takes them at T+6 and no read issues at that edge. A hit accepted at
+  // T+3 reads at T+7 instead of T+6 and answers in 10 cycles. Hits accepted at T+1, T+2 and T+4 read at
+  // T+4, T+5 and T+7 and answer in 9.
+  function automatic int latency_behind_miss(int gap);
+    return gap == 3 ? 10 : 9;
+  endfunction
+
+  task automatic wait_lane_answered(int lane, string what);
+    for (int waited = 0; lane_open[lane] > 0 || pending[lane].size() > 0 || presenting[lane]; waited++) begin
+      if (waited > 200) begin
+        bench_fail($sformatf("%s: lane %0d not answered in 200 cycles", what, lane));
+      end
+      wait_cycles(1);
+    end
+  endtask
+
+  // The probe of the cached bucket goes on lane 1 and the miss on lane 0, so each lane's last handshakes
+  // are those of this pair.
+  task automatic hit_latency_check(int gap, bucket_t cached, logic [23:0] tag, bucket_t missed, output int latency);
+    string what = gap < 0 ? $sformatf("uncontended hit in slice %0d", slice_of(cached))
+                          : $sformatf("hit in slice %0d accepted %0d cycles after a miss", slice_of(cached), gap);
+    longint hits = hit_responses;
+    int expected_latency = gap < 0 ? 9 : latency_behind_miss(gap);
+    if (gap >= 0) begin
+      send(0, 1'b0, missed, 24'(random_word()));
+      wait_cycles(gap);
+    end
+    send(1, 1'b0, cached, tag);
+    wait_lane_answered(1, what);
+
+    if (gap >= 0 && last_accept[1] - last_accept[0] != longint'(gap)) begin
+      bench_fail($sformatf("%s: the hit was accepted at cycle %0d and the miss at cycle %0d", what, last_accept[1],
+                           last_accept[0]));
+    end
+    if (hit_responses != hits + 1) begin
+      bench_fail($sformatf("%s: the probe of a cached bucket did not hit", what));
+    end
+    latency = int'(last_response[1] - last_accept[1]);
+    if (latency != expected_latency) begin
+      bench_fail($sformatf("%s: response handshake %0d cycles after the request handshake, expected %0d", what,
+                           latency, expected_latency));
+    end
+    wait_responses();
+  endtask
+
+  // Every set is invalid after the flush, so no miss has a victim to read back.
+  task automatic test_hit_behind_miss();
+    bucket_t cached [8];
+    logic [23:0] tags [8];
+    bucket_t used [$];
+    bucket_t missed;
+    int latency;
+    string seen;
+    no_backpressure();
+    undrain();
+    for (int slice = 0; slice < 8; slice++) begin
+      cached[slice] = fresh_bucket(slice);
+      tags[slice] = 24'(random_word());
+      send(slice % 2, 1'b1, cached[slice], tags[slice]);
+    end
+    wait_responses();
+
+    for (int slice = 0; slice < 8; slice++) begin
+      used = {cached[slice]};
+      hit_latency_check(-1, cached[slice], tags[slice], '0, latency);
+      seen = $sformatf("alone %0d", latency);
+      for (int gap = 1; gap <= 4; gap++) begin
+        missed = bucket_apart(slice, used);
+        used.push_back(missed);
+        hit_latency_check(gap, cached[slice], tags[slice], missed, latency);
+        seen = {seen, $sformatf(", %0d after a miss %0d", gap, latency)};
+      end
+      $display("hit latency in slice %0d: %s", slice, seen);
+    end
+    finish_with_flush("hits behind misses");
+  endtask
+
   task automatic test_miss();
     bucket_t first;
     bucket_t second;
@@ -948,6 +1027,9 @@
     u_memory.ready_percent = 100;
 
     finish_with_flush("miss");
+
+    // hits whose macro read meets a miss's tag write
+    test_hit_behind_miss();
   endtask
 
   // EPOCH RULES AND VICTIM CHOICE
@@ -1799,6 +1881,60 @@
     stop_traffic();
   endtask
 
+  // TEST MODE
+  // The tester moves test_mode only with both clocks stopped, as it does scan_en.
+  task automatic set_test_mode(logic level);
+    stop_clk();
+    #(3.0 * clk_period);
+    test_mode = level;
+    #(3.0 * clk_period);
+    start_clk();
+  endtask
+
+  // Eight probes to one set of each slice in turn, four cycles apart, so that they take the slice's
+  // first eight tracking entries behind the first one's miss. Each must come back on lane 0 as the zero
+  // response. Their epochs are never 0, so a probe that keeps its own fields cannot pass for one.
+  task automatic test_mode_probes();
+    localparam int PROBES = 8;
+    longint start;
+    int answered;
+    no_backpressure();
+    undrain();
+    for (int slice = 0; slice < 8; slice++) begin
+      edit_dram(bucket_of(slice, 0, 0), '0);
+    end
+    set_test_mode(1'b1);
+    test_mode_traffic = 1'b1;
+
+    for (int slice = 0; slice < 8; slice++) begin
+      answered = test_mode_answered[0];
+      for (int index = 0; index < PROBES; index++) begin
+        pending[0].push_back(make_request(1'b0, bucket_of(slice, 0, int'(random_word())), 24'(random_word()),
+                                          6'(random_range(1, 63)), new_location(), 6'(random_below(64))));
+        wait_cycles(4);
+      end
+      start = cycle;
+      while (test_mode_answered[0] < answered + PROBES) begin
+        if (cycle - start > 1000) begin
+          bench_fail($sformatf("test mode: slice %0d answered %0d of %0d probes in 1000 cycles", slice,
+                               test_mode_answered[0] - answered, PROBES));
+        end
+        wait_cycles(1);
+      end
+      wait_cycles(20);
+    end
+    if (test_mode_accepted != 8 * PROBES || test_mode_answered[0] != 8 * PROBES || test_mode_answered[1] != 0) begin
+      bench_fail($sformatf("test mode: %0d probes accepted, %0d and %0d answered on lanes 0 and 1", test_mode_accepted,
+                           test_mode_answered[0], test_mode_answered[1]));
+    end
+
+    // only rst_n brings back the state that the open gates have lost
+    set_test_mode(1'b0);
+    pulse_reset(CLK_DOMAIN, RESET_NS);
+    test_mode_traffic = 1'b0;
+    software_start();
+  endtask
+
   task automatic test_resets();
     software_start();
     make_pool(24, 8, 4);
@@ -1806,6 +1942,12 @@
     apb_reset_cases();
     both_reset_cases();
     finish_with_flush("resets");
+
+    // test mode, then traffic again after the reset that ends it
+    test_mode_probes();
+    generating = 1'b1;
+    wait_cycles(300);
+    finish_with_flush("after test mode");
   endtask
 
   // SCAN ENABLE
