@@ -12,7 +12,7 @@ models then gave M1 and M2, which were fixed in the rules and the RTL before
 the RTL was committed. After the first routed pass, its sign-off, flat timing
 and clock figures gave C1, C3, C4 and C7 to C9, and a review of the closure
 plan against the budgets gave C2, C5 and C6 and corrected the first wording
-of the rule in C1.
+of the rule in C1. The mutant proofs of release 1.1 gave V1.
 
 The last column names the testbench run (``+test=`` name), ``make model``
 for the Murphi models of the document Protocol models, or the flow check that
@@ -20,10 +20,14 @@ covers the row. Every testbench run named here passes and both models report
 no error. A check marked not run yet has not been run. The C rows give the
 figures of the closure pass; the release 1.0 run (``make signoff`` from a
 clean checkout of commit 76bd4ea, record Release 1.0) measured every one of
-them again and found them unchanged, so each C row's final run is that one.
-The second ECO round on the slice and the top's ECO after the release (record
-ECO, second round) have not given layouts that sign-off reads, and change no
-row.
+them again and found them unchanged. The slice's ECO rounds and the top's ECO
+stages after that release (records ECO, second round, ECO, third round and Top
+ECO and supply patch) gave the layouts that sign-off passes at both levels,
+and the C rows give their figures where they changed. The run of ``make
+signoff`` from a clean checkout of commit 4487236 (record Closure run from a
+clean checkout) measured every one of those figures again and found them
+unchanged, so each C row's final run is that one. Release 1.1 carries those
+layouts (record Release 1.1).
 
 First review of the plan
 ========================
@@ -616,3 +620,30 @@ Review of the closure plan
      - the slice's routing, drc and slew checks; the floorplan check.
        Closure pass: channels 9.956 um, 0 router and 0 DRC markers (closed);
        six pins over the slew limit at SS (open)
+
+Findings of the mutant proofs
+=============================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - V1
+     - A slice starts its flush walk on any ``flush_start`` pulse, busy or
+       not, although the specification says it ignores the pulse unless
+       ``idle`` is 1. With a miss outstanding, the walk writes a zero tag word
+       over the set whose fill is pending, and a later probe of that set is
+       kept in order only by the wait on older entries. Slice mutants 103 and
+       16, which weaken that wait, then raise a second notice for a bucket
+       whose fill is already on its way.
+     - low
+     - No fix in release 1.1, whose layouts are those of the signed-off
+       build. The spine sends ``flush_start`` only to an idle, drained block,
+       so the block's ports never show the case. The slice's next rebuild
+       must start the walk only while ``idle`` is 1.
+     - ``make mutant-proofs`` (traces of 103 and 16); open

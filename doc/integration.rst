@@ -240,6 +240,11 @@ belong to slice s (s = 0 to 3 for ``u_slice_w0`` to ``u_slice_w3``, 4 to 7
 for ``u_slice_e0`` to ``u_slice_e3``), bits 32 to 34 to the spine's clk
 chains and bit 35 to its apb_pclk chain.
 
+While test_mode is 1 every clock gate passes clk, in capture as in shift, so
+every register behind a gate loads at every edge. test_mode must change only
+while both clocks are stopped, and rst_n must be asserted after test mode
+before func traffic resumes (interface description, Test mode).
+
 .. list-table:: Chain lengths
    :header-rows: 1
    :widths: 30 15 30 25
@@ -483,7 +488,10 @@ Other open items:
   against at least 1.9 (seed 10), while the specification's workload gives
   1.976
 - the hand-off has no LEF or Liberty view of ``fpi_top``
-- the benches leave six mutants of sign-off's mutant runs alive (five in the
-  slice, one in a slice copy at the top), among them a clock gate's test
-  enable stuck at 0, which no bench run with test_mode high observes; both
-  mutant checks pass their bars, and the survivors are listed in the README
+- a slice starts its flush walk on a ``flush_start`` pulse while it is busy,
+  although the specification says that it ignores the pulse unless it is
+  idle; the spine sends the pulse only to an idle block, so the block's ports
+  never show it, but a walk during traffic would clear pending tag words
+  (found by ``make mutant-proofs``, record Mutant proofs of the slice)
+- slice mutants 103 and 16 (the wait on older entries of a set) survive the
+  benches; they differ from the design only after such a pulse

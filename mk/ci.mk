@@ -21,7 +21,7 @@ CI_FLOW = $(MAKE) -j1 --no-print-directory SLICE_BUILD=$(CI_SLICE_BUILD) TOP_BUI
 
 CI_BENCH_CHECKS := lock,design,bench,coverage,mutants
 CI_STEPS := bench-slice bench-top slice-place fourstate top-synth early-slice floorplan-slice \
-  floorplan-selftest early-top scripts-selftest scan-protocol $(if $(filter 1,$(CI_TOP_PLACE)),top-place floorplan-top)
+  floorplan-selftest early-top scripts-selftest scan-protocol mutant-proofs $(if $(filter 1,$(CI_TOP_PLACE)),top-place floorplan-top)
 
 # A signoff run passes with SIGNOFF PARTIAL or SIGNOFF OPEN on its last line and exit 0.
 # $(1) level, $(2) options, $(3) output folder, $(4) cores
@@ -71,6 +71,9 @@ ci-scan-protocol:
 
 ci-scripts-selftest:
 	$(call ci_step,scripts-selftest,$(MAKE) --no-print-directory scripts-selftest SCRIPTS_OUT=$(CI_DIR)/scripts)
+
+ci-mutant-proofs:
+	$(call ci_step,mutant-proofs,$(MAKE) --no-print-directory -j2 mutant-proofs FORMAL_DIR=$(CI_DIR)/formal)
 
 ci-slice-place:
 	$(call ci_step,slice-place,$(CI_FLOW) slice-place)
