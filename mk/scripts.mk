@@ -78,6 +78,18 @@ clock-leaves:
 	done; \
 	exit $$status
 
+# The README's picture of the top, from the layout that sign-off reads. ImageMagick draws the pin bars.
+TOP_PICTURE ?= $(BUILD)/pictures/fpi_top.png
+TOP_PICTURE_WIDTH ?= 920
+
+.PHONY: top-picture
+top-picture:
+	@mkdir -p $(dir $(TOP_PICTURE)) && rm -f $(TOP_PICTURE)
+	@test -s $(TOP_FINAL_ODB) || { echo "top-picture: $(TOP_FINAL_ODB) is missing or empty"; exit 1; }
+	PICTURE_ODB=$(TOP_FINAL_ODB) PICTURE_PNG=$(TOP_PICTURE) PICTURE_WIDTH=$(TOP_PICTURE_WIDTH) QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -no_init -exit scripts/top_picture.tcl
+	@test -s $(TOP_PICTURE) || { echo "top-picture: no picture written"; exit 1; }
+
 signoff-scripts:
 	@status=0; \
 	for target in $(SIGNOFF_SCRIPT_TARGETS); do \
