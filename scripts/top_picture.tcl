@@ -147,8 +147,8 @@ foreach {outline edge low high} $slice_edges {
   lappend draw -fill $colour -draw "rectangle [join $box]"
 }
 
-set half [expr {max(1, round(0.6 * $dbu * $scale))}]
-lappend draw -fill "#ff5050"
+set half [expr {max(1, round(0.8 * $dbu * $scale))}]
+lappend draw -fill white
 foreach {left bottom right top} $htree_segments {
   set centre_x [expr {([pixel_x $left] + [pixel_x $right]) / 2}]
   set centre_y [expr {([pixel_y $bottom] + [pixel_y $top]) / 2}]
