@@ -470,3 +470,23 @@ Areas are placed standard cells without taps and fill, macros excluded.
      - 0 (sign-off routing and DRC)
      - slice 2,514.8, top 10,877 (sign-off)
      - closure_checkout.rst
+   * - mutant proofs of the slice (make mutant-proofs: 95 proved, 16, 98 and 103 disproved by traces)
+     - fpi_slice, RTL
+     - proof and counterexample search
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - mutant_proofs.rst
+   * - release 1.1 (layouts of the clean-checkout run of 4487236; bench, coverage and mutants in CI of the release commit)
+     - both levels
+     - GDS, sign-off (SIGNOFF PASS at both)
+     - slice +9.6, top +8.0 (sign-off); flat met
+     - 0
+     - slice +2.6, top +1.6 in shift (sign-off); flat met
+     - 0
+     - 0 (sign-off routing and DRC)
+     - slice 2,514.8, top 10,877 (sign-off)
+     - release_1_1.rst
