@@ -617,10 +617,11 @@ rst_n
    the cached buckets, dirty ones included. The DRAM table then holds the
    writes that the link had accepted. Every register takes its reset value,
    so ``DRAIN`` is 1, ``EPOCH_FLOOR`` 0 and every counter 0. After the
-   release the slices clear their tags for about 260 cycles.
-   ``mem_fill_ready`` rises when the clear ends, and the request ports stay
-   closed until software clears ``DRAIN``. The first request accepted after
-   that is handled like any other.
+   release the slices clear their tags. In func ``mem_fill_ready`` rises
+   after the 262nd clk edge counted from the first edge at which rst_n is
+   high (that edge is 0), so the first fill can be accepted at edge 263. The
+   request ports stay closed until software clears ``DRAIN``. The first
+   request accepted after that is handled like any other.
 
 apb_presetn
    ``apb_pready`` is 0 from the assertion. An access in flight is abandoned,
@@ -703,8 +704,10 @@ Ports of fpi_slice
 
 The slice is seen only by the spine. Its ports are listed here for the
 slice's own testbench and budgets. Every port is on clk except the scan ports
-in shift. ``rst_n`` is synchronous and comes from a spine register. The slice
-registers ``rst_n`` and ``epoch_floor`` once at its input. Every output comes
+in shift. ``rst_n`` is synchronous and comes from the second of two spine
+registers, so a slice enters and leaves reset two clk edges after the spine's
+own flops. The slice registers ``rst_n`` and ``epoch_floor`` once at its
+input. Every output comes
 straight from a register. The budgets are in the specification, section
 Timing budgets.
 
@@ -753,7 +756,8 @@ Timing budgets.
      - in
      - 1
      - request, sent only with a request credit, no ready, issued after the
-       tag clear if it arrives during it
+       tag clear if it arrives during it, never sent from a ``flush_start``
+       that the slice takes until ``clear_busy`` has fallen
    * - ``req_lane``
      - in
      - 1

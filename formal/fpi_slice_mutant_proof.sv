@@ -479,7 +479,7 @@ module fpi_slice_mutant_proof (
 
 `ifdef FORMAL_FLUSH_WHEN_IDLE
   // The spine starts a flush only when the block is idle and drained, and sends no request until
-  // the walk has ended. The slice itself does not check idle.
+  // the walk has ended. The slice also ignores a pulse while idle is 0.
   always_comb begin
     if (slice_flush_start) begin
       assume (gold_ports.idle);

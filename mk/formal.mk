@@ -8,7 +8,8 @@ FORMAL_DIR := $(BUILD)/formal
 FORMAL_RTL := $(wildcard rtl/common/*.sv rtl/slice/*.sv)
 FORMAL_COPY := formal/prepare_copy.tcl formal/ungate_clocks.tcl formal/blackboxes.v
 FORMAL_MITER := formal/fpi_slice_mutant_proof.sv formal/pair_registers.tcl
-FORMAL_MUTANTS := 16 95 98 103
+FORMAL_MUTANTS := 95 98
+FORMAL_PROVE_ONLY := 16 103
 FORMAL_PROBES := reset_n read_valid read_set:8 u_compare.older_busy u_compare.tag_pending
 FORMAL_CHECKS := $(FORMAL_MUTANTS) 105 same search-105
 
@@ -16,11 +17,13 @@ FORMAL_CHECKS := $(FORMAL_MUTANTS) 105 same search-105
 FORMAL_SEARCH := FORMAL_TRACKED_SETS FORMAL_TRACKED_ONLY FORMAL_SPINE FORMAL_TRANSFERS FORMAL_DISPROOF
 
 # FORMAL_SBY is the configuration in formal/, FORMAL_DEFINES the harness options and FORMAL_PAIRING
-# either a relation file for the twin registers or "zero" for a search from registers at 0. The
-# searches for 103 and 16 are directed (FORMAL_FILLERS and FORMAL_EARLY_REQUESTS in the harness).
-# Mutant 105 is caught by the bench and must be disproved by the flow that proves 95. The check
-# "same" proves, with signal correspondence and PDR, that the miter of the directed search for 103
-# finds no difference when the copy is unchanged, and "search-105" must disprove 105 in that miter.
+# either a relation file for the twin registers or "zero" for a search from registers at 0. Mutants
+# 16 and 103 go through the flow that proves 95, with every twin merged. That flow starts from a free
+# power-up state and cuts the macros, so a failure there shows no port difference after reset, and
+# for these two only a proof counts (FORMAL_PROVE_ONLY). Mutant 105 is caught by the bench and must
+# be disproved by that flow. The check "same" proves, with signal correspondence and PDR, that the
+# miter of a search from zeros over two tracked sets finds no difference when the copy is unchanged,
+# and "search-105" must disprove 105 in that miter.
 FORMAL_SBY_95 := equivalence
 FORMAL_DEFINES_95 :=
 FORMAL_PAIRING_95 := formal/relations/mutant_95.txt
@@ -33,13 +36,13 @@ FORMAL_SBY_98 := counterexample
 FORMAL_DEFINES_98 := $(FORMAL_SEARCH) FORMAL_FLUSH_WHEN_IDLE
 FORMAL_PAIRING_98 := zero
 
-FORMAL_SBY_103 := counterexample
-FORMAL_DEFINES_103 := $(FORMAL_SEARCH) FORMAL_FILLERS=0
-FORMAL_PAIRING_103 := zero
+FORMAL_SBY_103 := equivalence
+FORMAL_DEFINES_103 :=
+FORMAL_PAIRING_103 := formal/relations/merged.txt
 
-FORMAL_SBY_16 := counterexample
-FORMAL_DEFINES_16 := $(FORMAL_SEARCH) FORMAL_FILLERS=9 FORMAL_EARLY_REQUESTS=10
-FORMAL_PAIRING_16 := zero
+FORMAL_SBY_16 := equivalence
+FORMAL_DEFINES_16 :=
+FORMAL_PAIRING_16 := formal/relations/merged.txt
 
 FORMAL_SBY_same := correspondence
 FORMAL_DEFINES_same := $(FORMAL_SEARCH) FORMAL_FILLERS=0
@@ -49,7 +52,7 @@ FORMAL_SBY_search-105 := correspondence
 FORMAL_DEFINES_search-105 := $(FORMAL_SEARCH) FORMAL_FILLERS=0
 FORMAL_PAIRING_search-105 := zero
 
-.PHONY: mutant-proofs
+.PHONY: mutant-proofs mutant-proofs-open
 .PRECIOUS: $(FORMAL_DIR)/%/gate.il $(FORMAL_DIR)/%/miter.il
 
 # COPIES
@@ -91,7 +94,9 @@ $(FORMAL_DIR)/%/verdict: $(FORMAL_DIR)/%/miter.il $(wildcard formal/*.sby)
 	seconds=$$(( $$(date +%s) - start )); \
 	status=$$(cut -d' ' -f1 $(@D)/sby/status 2>/dev/null || echo ERROR); \
 	trace=$$(ls $(@D)/sby/engine_0/trace.vcd 2>/dev/null || echo -); \
-	case $(FORMAL_SBY_$*)-$$status in \
+	case $(if $(filter $*,$(FORMAL_PROVE_ONLY)),prove-only,$(FORMAL_SBY_$*))-$$status in \
+	  prove-only-PASS) verdict=proved ;; \
+	  prove-only-FAIL) verdict=not-proved ;; \
 	  *-FAIL) verdict=disproved ;; \
 	  equivalence-PASS|correspondence-PASS) verdict=proved ;; \
 	  counterexample-PASS) verdict=no-counterexample ;; \
@@ -117,5 +122,16 @@ mutant-proofs: $(FORMAL_CHECKS:%=$(FORMAL_DIR)/%/verdict)
 	  { echo "The search miter is not proved clean on an unchanged copy."; status=1; }; \
 	grep -Eq '^search-105 +disproved ' $(FORMAL_DIR)/summary.txt || \
 	  { echo "The search miter did not disprove mutant 105."; status=1; }; \
+	echo "Mutants $(FORMAL_PROVE_ONLY) are open: neither proved nor disproved since the walk starts only while idle (make mutant-proofs-open)."; \
 	echo "Summary in $(FORMAL_DIR)/summary.txt"; \
+	exit $$status
+
+# Mutants 16 and 103 have neither a proof nor a test that kills them (record Mutant proofs of the
+# slice). This target runs their proofs and fails until both are proved.
+mutant-proofs-open: $(FORMAL_PROVE_ONLY:%=$(FORMAL_DIR)/%/verdict)
+	@status=0; \
+	for check in $(FORMAL_PROVE_ONLY); do \
+	  grep -Eq "^$$check +proved " $(FORMAL_DIR)/$$check/verdict || \
+	    { echo "Mutant $$check is not proved."; status=1; }; \
+	done; \
 	exit $$status

@@ -294,16 +294,14 @@ Negative tests
 Findings
 ~~~~~~~~
 
-- The slice does not ignore ``flush_start`` while ``idle`` is 0, although the interface
-  description (Ports of fpi_slice) says it does. A flush during traffic clears pending tag words.
-  In the design the wait on older entries still keeps such a set in order, which is why 103 and 16
-  differ only there. Release 1.1 keeps the walk as it is, because its layouts are those of the
-  signed-off build; the slice's next rebuild must give the walk the interface's start condition,
-  and 103 and 16 then need a proof or a test again.
+- The slice did not ignore ``flush_start`` while ``idle`` was 0, although the interface
+  description (Ports of fpi_slice) says it does. A flush during traffic cleared pending tag words.
+  In the design the wait on older entries still kept such a set in order, which is why 103 and 16
+  differed only there. Release 1.1 kept the walk as it was, because its layouts are those of the
+  signed-off build. Release 1.2 fixes it (below).
 - The spine never sends such a pulse. ``FLUSH`` starts a flush only when ``DRAIN`` was 1 and
   ``IDLE`` is 1, and the request ports stay closed until ``FLUSH_BUSY`` is 0 (interface
-  description, Registers and Flush). A test at the top therefore cannot kill 103 or 16. A test at
-  the slice ports can, with the pulse of the trace above.
+  description, Registers and Flush). A test at the top therefore cannot kill 103 or 16.
 - Mutant 98 changes only timing at the ports, so a bench that checks responses by content and not
   by cycle does not see it. The notice of the second miss is the first transfer that moves.
 - The traces are short directed tests at the slice ports: 98 with two misses back to back and the
@@ -314,12 +312,110 @@ Findings
   checks the cycle of a hit whose macro read meets a miss's tag write (10 cycles, against 9 in the
   mutant), which the specification's pipeline and macro priority fix.
 
+Release 1.2: the walk waits for idle
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``fpi_slice_walk`` now starts a flush only on a ``flush_start`` pulse with the slice's registered
+``idle`` at 1, which is the start condition of the interface description. The slice's extra bench
+(``fpi_slice_token_tb``, run ``+seed=1``) gained two checks at the ports. A pulse while a miss
+holds an entry must leave ``clear_busy`` at 0 for 20 cycles, and a flush started while idle must
+write the one dirty bucket back, keep ``clear_busy`` high while that writeback is held and
+invalidate the bucket. The bucket is in set 255, so that the walk reaches its end with the
+writeback still held. On copies of the RTL with the release 1.1 walk, with a walk that leaves its
+drain state without waiting for the memory request register, and with flush writebacks never
+captured, the bench fails with these lines in turn::
+
+  BENCH FAIL clear_busy rose at cycle 764 after flush_start while idle was 0
+  BENCH FAIL clear_busy fell at cycle 1306 with the flush writeback still held
+  BENCH FAIL flush writeback of the dirty bucket: not seen within 600 cycles, at cycle 1393
+
+The sign-off mutant check of the slice on the fixed RTL (``signoff run signoff/fpi_slice.toml
+--only mutants -j 3``, 467 s, with the bench before the dirty bucket moved to set 255) caught 29
+of 30 mutants over all modules and 18 of 20 in control logic. The CI step on the final bench
+(``make ci-bench-slice``, mutants in 939 s) gave the same counts. The survivors are 16, 95 and
+103, with the same changes as the patches here, which still apply. Mutant 98 is caught by
+``directed_miss``.
+
+We then ran ``make -j2 mutant-proofs`` with the release 1.1 configuration on the fixed RTL.
+
+.. list-table:: Verdicts before and after the fix
+   :header-rows: 1
+   :widths: 8 30 30 32
+
+   * - mutant
+     - release 1.1 walk
+     - release 1.2 walk, same searches
+     - release 1.2 walk, other checks
+   * - 95
+     - proved, 21 s
+     - proved, 20 s
+     - not needed
+   * - 98
+     - disproved at cycle 273, 65 s
+     - disproved, 70 s
+     - not needed
+   * - 103
+     - disproved at cycle 275, 70 s
+     - no trace to frame 281, stopped after 571 s
+     - 95's flow: not proved, 10 s (below); PDR stopped at frame 192 after 14 min
+   * - 16
+     - disproved at cycle 284, 229 s
+     - no trace to frame 286, stopped after 452 s
+     - 95's flow: not proved, 8 s (below); PDR stopped at frame 208 after 14 min
+
+The searches for 103 and 16 passed the cycles of their release 1.1 traces without a
+counterexample, and each further frame took about twice as long as the one before, so we stopped
+them. They prove nothing, but they show that the traces of release 1.1 are gone.
+
+Through the flow that proves 95, with every twin merged (``formal/relations/merged.txt``), 103
+fails its base case at step 0 in 10 s on the twin assertions of four registers, and 16 in 8 s on
+that of ``u_read.read_blockers``. For 103 this is the power-up artefact of mutant 105: the slice's
+reset register powers up high, so the compare stage acts once on a free state before reset. For
+16 the register itself differs, in bit 9, whenever entry 9 is an older entry of the set in use,
+after reset as well, and only the ports agree. The flow cannot prove either mutant in any case,
+because it cuts the macros and gives both copies free read data. In that model a pass can find an
+older entry of its set in use while the tag word that it reads is not pending, and there the
+design waits and the mutant does not. The masking argument rests on the tag word that the slice
+itself wrote, which only an exact memory model keeps.
+
+We also ran signal correspondence and PDR (``formal/correspondence.sby``) on the miter of the
+search from zeros for 103 and 16, with both tracked sets kept exactly, the spine's rules and its
+flush rule (``FORMAL_SPINE`` and ``FORMAL_FLUSH_WHEN_IDLE``), and requests free over the two sets.
+After 14 minutes both were still in the frames of the tag clear (frames 192 and 208), and we
+stopped them. They prove nothing. ``make mutant-proofs-open`` runs 103 and 16 through 95's flow
+and counts only a proof for them (``FORMAL_PROVE_ONLY``), so it fails on both until one is proved.
+``make mutant-proofs``, the CI step, no longer runs them and names them as open at its end. With
+them still in it, its run (``make ci-mutant-proofs``, 143 s) gave::
+
+  16    not-proved        equivalence          8 s
+  95    proved            equivalence         22 s
+  98    disproved         counterexample      77 s
+  103   not-proved        equivalence         10 s
+  105   disproved         equivalence          9 s
+  same  proved            correspondence      28 s
+  search-105 disproved         correspondence      39 s
+  Mutant 16 is neither proved nor disproved.
+  Mutant 103 is neither proved nor disproved.
+
+The only case we found in which 103 and 16 could differ from the design at the slice ports has
+requests during a flush walk. A flush started while idle stalls in its read of the next set while
+its writeback waits on ``mreq_ready``, and requests that arrive meanwhile issue, miss and write
+their tag words pending, which the walk then clears. We built that test and dropped it before
+running the mutants on it, because the design itself fails it: the grant of such a miss loads its fill read into the memory request
+register over the held flush writeback (``load_fill_read`` in ``fpi_slice_miss`` does not wait for
+the register), and the dirty bucket is never written back. In the run, the writeback of set 5 sat
+in the register from cycle 805 with ``mreq_ready`` low and was replaced at the grant of cycle 811 by
+the fill read of bucket 0x2d2. The spine sends no request while any slice is flushing, so the block
+never meets this. The interface description (Ports of fpi_slice, ``req_valid``) now states that
+rule at the slice port.
+
 What was not checked
 ~~~~~~~~~~~~~~~~~~~~
 
 - Scan and test mode. ``test_mode`` and ``scan_en`` are 0 in every check.
-- The equivalence of 103 and 16 under the spine's flush rule. It is argued above and the PDR run
-  was undecided, so it is not proved.
+- The equivalence of 103 and 16 under the spine's rules, before and after the walk fix. It is
+  argued above and no proof has been completed, so both stay open and ``make
+  mutant-proofs-open`` fails on them.
 - The counterexample search is bounded (depth 400). Where it finds nothing, that proves nothing.
 - The traces were not replayed in simulation with the behavioural macro models. They rest on the
   harness's exact model of the two tracked sets, which admits no read of another set.

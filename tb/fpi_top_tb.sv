@@ -11,6 +11,7 @@ module fpi_top_tb;
   int unsigned seed = 1;
 
   localparam real RESET_NS = 40.0;    // 4 apb_pclk cycles, above 8 clk cycles
+  localparam int FILL_READY_EDGES = 263;  // first edge with rst_n high to first edge with mem_fill_ready high
   localparam int STALL_LIMIT = 4000;  // cycles without progress while work is open
 
   // CLOCKS
@@ -201,6 +202,7 @@ module fpi_top_tb;
   bit drain_expected = 1'b1;        // CTRL.DRAIN is known to be 1
   bit fill_ready_expected = 1'b0;   // tag clear known to be over
   bit clk_reset_seen = 1'b0;
+  longint release_edge = -1;        // first edge with rst_n high after a reset in func
   logic [5:0] software_floor = '0;
   int next_location = 1;
   int track_depth = 0;              // CONFIG.MISS_TRACK_DEPTH
@@ -212,6 +214,19 @@ module fpi_top_tb;
       bench_fail($sformatf("cycle %0d: handshake output high while rst_n is low (req_ready %b rsp_valid %b mem_req_valid %b mem_fill_ready %b)",
                            cycle, req_ready, rsp_valid, mem_req_valid, mem_fill_ready));
     end
+  endfunction
+
+  // RESET RELEASE
+  // In func the tag clear ends, and mem_fill_ready rises, a fixed number of clk edges after rst_n rises.
+  function automatic void check_fill_ready_edge();
+    if (release_edge < 0 || !mem_fill_ready) begin
+      return;
+    end
+    if (cycle - release_edge != FILL_READY_EDGES) begin
+      bench_fail($sformatf("cycle %0d: mem_fill_ready rose %0d clk edges after rst_n, expected %0d", cycle,
+                           cycle - release_edge, FILL_READY_EDGES));
+    end
+    release_edge = -1;
   endfunction
 
   function automatic void lose_outstanding();
@@ -379,7 +394,11 @@ module fpi_top_tb;
         clk_reset_seen = 1'b1;
       end
     end else begin
+      if (clk_reset_seen) begin
+        release_edge = test_mode ? -1 : cycle;
+      end
       clk_reset_seen = 1'b0;
+      check_fill_ready_edge();
       for (int lane = 0; lane < 2; lane++) begin
         if (rsp_valid[lane] && rsp_ready[lane]) begin
           if (test_mode_traffic) begin

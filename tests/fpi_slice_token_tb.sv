@@ -8,7 +8,7 @@ module fpi_slice_token_tb;
 
   localparam int RESET_CYCLES = 8;
   localparam int RANDOM_CYCLES = 300;
-  localparam int WATCHDOG_CYCLES = 5000;
+  localparam int WATCHDOG_CYCLES = 8000;
 
   // CLOCK
   logic clk = 1'b0;
@@ -31,6 +31,18 @@ module fpi_slice_token_tb;
   logic rst_n = 1'b0;
   logic [TOKEN_BITS-1:0] tok_in = '0;
   logic [TOKEN_BITS-1:0] tok_out;
+
+  logic flush_start = 1'b0;
+  logic req_valid = 1'b0;
+  logic req_insert = 1'b0;
+  logic [TAG_BITS-1:0] req_tag = '0;
+  logic [SLICE_FP_BITS-1:0] req_fp = '0;
+  logic [1:0] rsp_credit = '0;
+  logic grant_valid = 1'b0;
+  logic [LOCK_INDEX_BITS-1:0] grant_fill_lock = '0;
+  logic mreq_ready = 1'b0;
+  logic fill_valid = 1'b0;
+  logic [ENTRY_INDEX_BITS-1:0] fill_entry = '0;
 
   logic [3:0] scan_out;
   logic clear_busy;
@@ -61,41 +73,41 @@ module fpi_slice_token_tb;
     .scan_in              (4'b0),
     .scan_out             (scan_out),
     .epoch_floor          ('0),
-    .flush_start          (1'b0),
+    .flush_start          (flush_start),
     .clear_busy           (clear_busy),
     .idle                 (idle),
-    .req_valid            (1'b0),
+    .req_valid            (req_valid),
     .req_lane             (1'b0),
-    .req_insert           (1'b0),
-    .req_tag              ('0),
+    .req_insert           (req_insert),
+    .req_tag              (req_tag),
     .req_stream           ('0),
     .req_epoch            ('0),
     .req_location         ('0),
-    .req_fp               ('0),
+    .req_fp               (req_fp),
     .req_credit           (req_credit),
     .rsp_valid            (rsp_valid),
     .rsp_lane             (rsp_lane),
     .rsp_data             (rsp_data),
-    .rsp_credit           (2'b0),
+    .rsp_credit           (rsp_credit),
     .notice_valid         (notice_valid),
     .notice_bucket        (notice_bucket),
     .notice_victim_valid  (notice_victim_valid),
     .notice_victim_bucket (notice_victim_bucket),
-    .grant_valid          (1'b0),
-    .grant_fill_lock      ('0),
+    .grant_valid          (grant_valid),
+    .grant_fill_lock      (grant_fill_lock),
     .grant_victim_lock    ('0),
     .unlock_valid         (unlock_valid),
     .unlock_id            (unlock_id),
     .mreq_valid           (mreq_valid),
-    .mreq_ready           (1'b0),
+    .mreq_ready           (mreq_ready),
     .mreq_write           (mreq_write),
     .mreq_bucket          (mreq_bucket),
     .mreq_locked          (mreq_locked),
     .mreq_lock            (mreq_lock),
     .mreq_entry           (mreq_entry),
     .mreq_data            (mreq_data),
-    .fill_valid           (1'b0),
-    .fill_entry           ('0),
+    .fill_valid           (fill_valid),
+    .fill_entry           (fill_entry),
     .fill_data            ('0),
     .tok_in               (tok_in),
     .tok_out              (tok_out)
@@ -159,6 +171,175 @@ module fpi_slice_token_tb;
     end
   endtask
 
+  // SPINE MODEL
+  // Grants every notice, takes memory requests while mreq_ready is 1, returns a response credit for
+  // every response and answers each fill read with an empty bucket unless fills are held.
+  bit fills_held = 1'b0;
+  bit flush_done = 1'b0;
+  int notices = 0;
+  int writebacks = 0;
+  int responses = 0;
+  int last_grant = -10;
+  logic [SLICE_BUCKET_BITS-1:0] granted_bucket [$];
+  logic [SLICE_BUCKET_BITS-1:0] writeback_bucket [$];
+  logic [ENTRY_INDEX_BITS-1:0] fill_reads [$];
+  logic [RSP_BITS-1:0] response_data [$];
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      if (grant_valid) begin
+        notices++;
+        granted_bucket.push_back(notice_bucket);
+      end
+      if (mreq_valid && mreq_ready) begin
+        if (mreq_write) begin
+          writebacks++;
+          writeback_bucket.push_back(mreq_bucket);
+        end else begin
+          fill_reads.push_back(mreq_entry);
+        end
+      end
+      if (rsp_valid) begin
+        responses++;
+        response_data.push_back(rsp_data);
+      end
+    end
+  end
+
+  always @(negedge clk) begin
+    grant_valid = 1'b0;
+    fill_valid = 1'b0;
+    rsp_credit = '0;
+    if (rst_n) begin
+      if (notice_valid && int'(cycle) - last_grant >= 2) begin
+        grant_valid = 1'b1;
+        grant_fill_lock = LOCK_INDEX_BITS'(notices);
+        last_grant = int'(cycle);
+      end
+      if (!fills_held && fill_reads.size() > 0) begin
+        fill_valid = 1'b1;
+        fill_entry = fill_reads.pop_front();
+      end
+      if (rsp_valid) begin
+        rsp_credit[rsp_lane] = 1'b1;
+      end
+    end
+  end
+
+  // REQUESTS AND WAITS
+  function automatic logic [SLICE_FP_BITS-1:0] bucket_fp(int set, int bucket_tag, int partial_tag);
+    return {PARTIAL_TAG_BITS'(partial_tag), BUCKET_TAG_BITS'(bucket_tag), SET_BITS'(set)};
+  endfunction
+
+  task automatic send(bit insert, int set, int bucket_tag, int tag);
+    @(negedge clk);
+    req_valid = 1'b1;
+    req_insert = insert;
+    req_tag = TAG_BITS'(tag);
+    req_fp = bucket_fp(set, bucket_tag, tag + 1);
+    @(negedge clk);
+    req_valid = 1'b0;
+  endtask
+
+  typedef enum {CLEAR_BUSY, IDLE, MREQ_VALID} watched_t;
+
+  function automatic logic level_of(watched_t signal);
+    case (signal)
+      CLEAR_BUSY: return clear_busy;
+      IDLE: return idle;
+      default: return mreq_valid;
+    endcase
+  endfunction
+
+  task automatic wait_for(string what, int limit, watched_t signal, logic value);
+    int waited = 0;
+    while (level_of(signal) !== value) begin
+      if (waited == limit) begin
+        fail($sformatf("%s: not seen within %0d cycles, at cycle %0d", what, limit, cycle));
+      end
+      @(negedge clk);
+      waited++;
+    end
+  endtask
+
+  task automatic wait_responses(int count, int limit);
+    int waited = 0;
+    while (responses < count) begin
+      if (waited == limit) begin
+        fail($sformatf("%0d of %0d responses after %0d cycles, at cycle %0d", responses, count, limit, cycle));
+      end
+      @(negedge clk);
+      waited++;
+    end
+  endtask
+
+  task automatic pulse_flush();
+    @(negedge clk);
+    flush_start = 1'b1;
+    @(negedge clk);
+    flush_start = 1'b0;
+  endtask
+
+  // FLUSH START
+  // A flush_start pulse while idle is 0 must be ignored. One while idle is 1 starts the walk, which
+  // writes the dirty bucket back and invalidates it, and clear_busy stays high until that writeback
+  // has left. No request is sent during the walk, as the spine sends none.
+  localparam int DIRTY_SET = 255;        // the last set, so that the walk ends with its writeback held
+  localparam int DIRTY_TAG = 1;
+
+  task automatic flush_checks();
+    logic [SLICE_BUCKET_BITS-1:0] dirty_bucket = {BUCKET_TAG_BITS'(DIRTY_TAG), SET_BITS'(DIRTY_SET)};
+
+    phase = "flush_start while busy";
+    wait_for("end of the tag clear", 400, CLEAR_BUSY, 1'b0);
+    mreq_ready = 1'b1;
+    fills_held = 1'b1;
+    send(1'b1, DIRTY_SET, DIRTY_TAG, 1);
+    while (fill_reads.size() == 0) begin
+      @(negedge clk);
+    end
+    wait_for("idle low behind a held fill", 10, IDLE, 1'b0);
+    pulse_flush();
+    repeat (20) begin
+      @(negedge clk);
+      if (clear_busy !== 1'b0) begin
+        fail($sformatf("clear_busy rose at cycle %0d after flush_start while idle was 0", cycle));
+      end
+    end
+    fills_held = 1'b0;
+    wait_responses(1, 100);
+    if (response_data[0][35:34] != STATUS_INSERTED) begin
+      fail($sformatf("insert to set %0d answered with status %0d", DIRTY_SET, response_data[0][35:34]));
+    end
+
+    phase = "flush while idle";
+    wait_for("idle after the insert", 50, IDLE, 1'b1);
+    mreq_ready = 1'b0;
+    pulse_flush();
+    wait_for("clear_busy after flush_start while idle was 1", 10, CLEAR_BUSY, 1'b1);
+    wait_for("flush writeback of the dirty bucket", 600, MREQ_VALID, 1'b1);
+    repeat (100) begin
+      @(negedge clk);
+      if (clear_busy !== 1'b1) begin
+        fail($sformatf("clear_busy fell at cycle %0d with the flush writeback still held", cycle));
+      end
+    end
+    mreq_ready = 1'b1;
+    wait_for("end of the flush", 600, CLEAR_BUSY, 1'b0);
+    if (writebacks != 1 || writeback_bucket[0] != dirty_bucket || notices != 1) begin
+      fail($sformatf("%0d writebacks and %0d notices after the flush, expected one writeback of bucket 0x%07h",
+                     writebacks, notices - 1, dirty_bucket));
+    end
+
+    phase = "probe after the flush";
+    send(1'b0, DIRTY_SET, DIRTY_TAG, 2);
+    wait_responses(2, 200);
+    if (notices != 2 || granted_bucket[1] != dirty_bucket || response_data[1][35:34] != STATUS_MISS) begin
+      fail($sformatf("probe after the flush: %0d notices, status %0d, expected a miss of the flushed bucket",
+                     notices - 1, response_data[1][35:34]));
+    end
+  endtask
+
   // MAIN
   initial begin
     void'($value$plusargs("period_ns=%f", clk_period));
@@ -205,6 +386,16 @@ module fpi_slice_token_tb;
     rst_n = 1'b1;
     drive_random(RANDOM_CYCLES / 2);
 
+    fork
+      while (!flush_done) begin
+        drive(random_token());
+      end
+    join_none
+    flush_checks();
+    flush_done = 1'b1;
+    @(negedge clk);
+
+    phase = "end";
     drive('0);
     $display("%0d cycles, %0d token checks of %0d bits", cycle, checks, TOKEN_BITS);
     if (!failed) begin

@@ -486,6 +486,7 @@ module fpi_slice
     .clk         (clk),
     .reset_n     (reset_n),
     .flush_start (flush_start),
+    .idle        (idle),
     .mreq_valid  (mreq_valid),
     .walk_valid  (walk_valid),
     .walk_write  (walk_write),

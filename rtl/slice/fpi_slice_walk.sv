@@ -5,6 +5,7 @@ module fpi_slice_walk
   input  logic                clk,
   input  logic                reset_n,
   input  logic                flush_start,
+  input  logic                idle,
   input  logic                mreq_valid,
 
   output logic                walk_valid,
@@ -60,7 +61,7 @@ module fpi_slice_walk
           end
         end
         default: begin
-          if (flush_start) begin
+          if (flush_start & idle) begin
             state_q <= FLUSH_READ;
           end
         end
