@@ -40,29 +40,34 @@ if {![info exists ::timing_views]} {
 }
 set_load 10 [all_outputs]
 
+# CLOCK TERMS
+# The mean register arrivals of two partitions may differ by these, at SS (slow) and FF (fast), in
+# ps: the tap spread limit, the spine's offset from the slices' mean, and 5% OCV on the unshared
+# tree at each end. The budgets below leave room for them, and the top's budget check reads them
+# from here.
+set clock_terms {
+  slow {spread 20 offset 15 ocv 39}
+  fast {spread 20 offset 15 ocv 29}
+}
+set fast_terms [tcl::mathop::+ {*}[dict values [dict get $clock_terms fast]]]
+
 # PORT BUDGETS
-# The budgets count from the registers' mean clock arrival and hold in all eight placements. A
-# spine input's 450 ps are the spine register's clock to output with one gate, 330 um of buffered
-# wire (230 ps) and 40 ps of tap spread and tree OCV. A spine output's 500 ps are the same wire and
-# spread, the spine's capture logic, delay cells and setup.
-# Sender and receiver share the hold margin. Every output changes no sooner than 30 ps after the
-# mean arrival, which its own clock to output and wire give, and every input may change 10 ps
-# before it: the 40 ps between them cover the 20 ps tap spread and the tree's OCV at FF.
+# Every budget counts from the registers' mean clock arrival and holds in all eight placements.
+# An output changes no sooner than 60 ps after the mean, and an input may change as early as 10 ps
+# before it. The other end of each path must allow for the clock terms on top of that.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-set spine_input_max 450
-set spine_output_max 500
-set early_input -10
-set early_output -30
+set input_min -10
+set output_min -60
 
-proc spine_inputs {ports} {
-  set_input_delay -max $::spine_input_max {*}$::outside [get_ports $ports]
-  set_input_delay -min $::early_input {*}$::outside [get_ports $ports]
+proc spine_inputs {ports {max 460}} {
+  set_input_delay -max $max {*}$::outside [get_ports $ports]
+  set_input_delay -min $::input_min {*}$::outside [get_ports $ports]
 }
 
 proc spine_outputs {ports} {
-  set_output_delay -max $::spine_output_max {*}$::outside [get_ports $ports]
-  set_output_delay -min $::early_output {*}$::outside [get_ports $ports]
+  set_output_delay -max 600 {*}$::outside [get_ports $ports]
+  set_output_delay -min $::output_min {*}$::outside [get_ports $ports]
 }
 
 # REQUESTS FROM DISTRIBUTION
@@ -86,43 +91,29 @@ spine_inputs mreq_ready
 spine_inputs {fill_valid fill_entry[*] fill_data[*]}
 
 # CONTROL
-spine_inputs {rst_n epoch_floor[*] flush_start}
+# Reset, epoch floor and flush start are registered at the slice's edge, which leaves room for a
+# longer budget.
+spine_inputs {rst_n epoch_floor[*] flush_start} 600
 spine_outputs {clear_busy idle}
 
 # SCAN AND TEST
 # In shift the scan ports carry the top's 4 ns tester budget and the spine's wires, 4.5 ns.
 if {$::sdc_mode eq "shift"} {
   set_input_delay -max 4500 {*}$outside [get_ports {scan_en test_mode scan_in[*]}]
-  set_input_delay -min $early_input {*}$outside [get_ports {scan_en test_mode scan_in[*]}]
+  set_input_delay -min $input_min {*}$outside [get_ports {scan_en test_mode scan_in[*]}]
   set_output_delay -max 4500 {*}$outside [get_ports {scan_out[*]}]
-  set_output_delay -min $early_output {*}$outside [get_ports {scan_out[*]}]
+  set_output_delay -min $output_min {*}$outside [get_ports {scan_out[*]}]
 } else {
   spine_inputs {scan_en test_mode scan_in[*]}
   spine_outputs {scan_out[*]}
 }
 
 # TOKEN BUS STAGE
-# The stage meets the next slice's with no spine register between them, so the two max budgets must
-# add up to the cycle less uncertainty plus the tap spread and OCV: 1160 ps against 1116 ps.
-# On the min side the receiver counts on the sender's guarantee. A token output leaves a token
-# register through an inverter and a port buffer, and the token registers' leaves arrive at or after
-# the slice's mean arrival, so the slice guarantees that a token output changes no sooner than 60 ps
-# after its mean (77.8 ps at FF in sign-off's extraction of the second ECO round), and its own output
-# check holds it to that. The next slice's token input may then change 20 ps after its mean: the
-# 60 ps less the 40 ps of tap spread and tree OCV that every port pair keeps. Each token input is
-# another slice's token output, except in the first slice of a column, where the top times its own
-# token port against the slice's timing view.
-# The flow and the first two ECO rounds, which read this file before the token budgets were split
-# so, keep the earlier ones, in which the receiver held the whole margin: in the flow's own mode,
-# and in func when ::token_receiver_margin is set.
-if {$::sdc_mode eq "flow" || [info exists ::token_receiver_margin]} {
-  set token_input_min $early_input
-  set token_output_min $early_output
-} else {
-  set token_input_min 20
-  set token_output_min -60
-}
-set_input_delay -max 600 {*}$outside [get_ports {tok_in[*]}]
+# Each token output feeds the next slice's token input directly, and the first and last slice of a
+# column meet the top's 500 ps token ports. The next slice's token input counts on the output's
+# guarantee less the clock terms at FF.
+set token_input_min [expr {-$output_min - $fast_terms}]
+set_input_delay -max 680 {*}$outside [get_ports {tok_in[*]}]
 set_input_delay -min $token_input_min {*}$outside [get_ports {tok_in[*]}]
-set_output_delay -max 560 {*}$outside [get_ports {tok_out[*]}]
-set_output_delay -min $token_output_min {*}$outside [get_ports {tok_out[*]}]
+set_output_delay -max 640 {*}$outside [get_ports {tok_out[*]}]
+set_output_delay -min $output_min {*}$outside [get_ports {tok_out[*]}]

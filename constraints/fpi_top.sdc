@@ -59,6 +59,23 @@ set_input_delay {*}$clk_arrival -min 0 $token_inputs
 set_output_delay {*}$clk_arrival -max 500 $token_outputs
 set_output_delay {*}$clk_arrival -min 0 $token_outputs
 
+# CLK: SLICE BOUNDARY
+# The flow times the slices by their views, which carry each slice's own hold need, not the budgets
+# and clock terms that the flat budget check holds every boundary path to. In the flow, paths from
+# the spine and the token ports into the slices therefore keep 49 ps more than hold (the tap spread
+# and OCV at FF), and paths from slice outputs into the spine 69 ps more (the clock terms at FF and
+# the spine's 15 ps lead over the slices, which the flow counts in the spine's favour and the check
+# does not, less the hold uncertainty). A token output meets the next slice on its own guarantee and
+# keeps plain hold.
+if {![info exists ::sdc_mode]} {
+  set slice_cells [get_cells u_slice_*]
+  set slice_inputs [get_pins -of_objects $slice_cells -filter "direction == input && name != clk && name !~ tok_in*"]
+  set slice_outputs [get_pins -of_objects $slice_cells -filter "direction == output && name !~ tok_out*"]
+  set_min_delay 49 -to $slice_inputs
+  set_min_delay 49 -from $token_inputs -to [get_pins -of_objects $slice_cells -filter "name =~ tok_in*"]
+  set_min_delay 69 -through $slice_outputs
+}
+
 # CLK: SCAN
 # Chains 0 to 34 run on clk and chain 35 on apb_pclk.
 set clk_scan_in {}
@@ -78,9 +95,11 @@ set_output_delay {*}$clk_arrival -min 0 $scan_outputs
 # cycle around the change, so its paths get two cycles for setup there, and hold stays on the launching
 # edge. The testbench's scan enable check fails any clock edge that comes sooner than two periods less
 # this input delay after a change. Sign-off holds it low here and times it as data in shift.
+# Towards apb_pclk it has the 10 ns that shift gives it.
 if {![info exists ::sdc_mode]} {
   set_multicycle_path 2 -setup -from [get_ports scan_en]
   set_multicycle_path 1 -hold -from [get_ports scan_en]
+  set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks apb_pclk]
 }
 
 # APB_PCLK: BUS AND SCAN CHAIN

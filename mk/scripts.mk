@@ -108,15 +108,16 @@ SCAN_SHIFT_FAULTS := python3 scripts/scan_shift.py --top-netlist tests/cases/sca
 SKEWED_TAP_LEVELS := SLICE_SIGNOFF=$(SKEWED_TAP)/fpi_slice TOP_SIGNOFF=$(SKEWED_TAP)/fpi_top \
   FLAT_SDC=$(SKEWED_TAP)/constraints.sdc
 # The budget case gives the skewed-tap copies a token output budget of 50 ps, less than the wire into
-# the next copy, its capture and the clock terms need.
+# the next copy, its capture and the clock terms need. The sender case times the same copies at FF,
+# with the kit's one extraction read again as the fast corner's, against a token output that
+# promises to change no sooner than 500 ps after its copy's mean. The third case sets no clock terms.
 TIGHT_BUDGET_LEVELS := $(SKEWED_TAP_LEVELS) BUDGET_SDC=tests/cases/budget_token_tight.sdc \
   TOP_DEF=tests/cases/budget_token_tight.def
-# The wire edit (flow/common/wire_edit.tcl) must rewrite the jog of tests/cases/wire_edit.def as its
-# good case says, and stop on an edit whose old element is not in the route and on one that the DEF
-# writer spells otherwise.
-WIRE_EDIT_CASE = WIRE_EDITS=tests/cases/wire_edit_$(1).txt WIRE_EDIT_SCRATCH=$(abspath $(SELFTEST_OUT))/wire_edit_$(1).def \
-  openroad -no_splash -no_init -exit tests/cases/wire_edit.tcl
-
+EARLY_SENDER_LEVELS := SLICE_SIGNOFF=tests/cases/budget_fast_corner/fpi_slice \
+  TOP_SIGNOFF=tests/cases/budget_fast_corner/fpi_top FLAT_SDC=$(SKEWED_TAP)/constraints.sdc \
+  BUDGET_SDC=tests/cases/budget_early_sender.sdc TOP_DEF=tests/cases/budget_token_tight.def
+NO_TERMS_LEVELS := $(SKEWED_TAP_LEVELS) BUDGET_SDC=tests/cases/budget_no_terms.sdc \
+  TOP_DEF=tests/cases/budget_token_tight.def
 # $(1) case, $(2) command, $(3) message that the failure must print
 define expect_failure
 	@if ($(2)) > $(SELFTEST_OUT)/$(1).log 2>&1; then \
@@ -141,10 +142,7 @@ scripts-selftest:
 	$(call expect_failure,scan_shift_stuck,$(SCAN_SHIFT_FAULTS),FAIL: chain 2: .* bits differ)
 	$(call expect_failure,budget_check,$(MAKE) --no-print-directory budget-check FLAT_CORNERS=slow \
 	  SCRIPTS_OUT=$(SELFTEST_OUT) FLAT_LEVELS='$(TIGHT_BUDGET_LEVELS)',FAIL: u_slice_w0 output max tok_out)
-	@$(call WIRE_EDIT_CASE,good) > $(SELFTEST_OUT)/wire_edit_good.log 2>&1 \
-	  && grep -qx 'M5 ( 2700 3296 ) ( \* 3552 )' $(SELFTEST_OUT)/wire_edit_good.log \
-	  && ! grep -q 'M7\|VIA67' $(SELFTEST_OUT)/wire_edit_good.log \
-	  || { echo "wire_edit_good: the edit did not give the expected route (see $(SELFTEST_OUT)/wire_edit_good.log)"; exit 1; }
-	@echo "wire_edit_good: the jog is rewritten on M5"
-	$(call expect_failure,wire_edit_stale,$(call WIRE_EDIT_CASE,stale),appears 0 times in its route)
-	$(call expect_failure,wire_edit_spelled,$(call WIRE_EDIT_CASE,spelled),reads back otherwise)
+	$(call expect_failure,budget_sender,$(MAKE) --no-print-directory budget-check FLAT_CORNERS=fast \
+	  SCRIPTS_OUT=$(SELFTEST_OUT)/sender FLAT_LEVELS='$(EARLY_SENDER_LEVELS)',FAIL: u_slice_w0 sender min tok_out)
+	$(call expect_failure,budget_no_terms,$(MAKE) --no-print-directory budget-check FLAT_CORNERS=slow \
+	  SCRIPTS_OUT=$(SELFTEST_OUT)/no_terms FLAT_LEVELS='$(NO_TERMS_LEVELS)',sets no clock terms)

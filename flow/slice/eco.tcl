@@ -20,11 +20,6 @@ set block [ord::get_db_block]
 # its register from unannotated clock arrivals.
 set ::clock_tree_built 1
 set ::sdc_mode func
-# With ECO_TOKEN_RECEIVER_MARGIN set, the token inputs keep the budget that the first two rounds
-# repaired against, in which the receiver held the whole hold margin (constraints/fpi_slice.sdc).
-if {[env_var_exists_and_non_empty ECO_TOKEN_RECEIVER_MARGIN]} {
-  set ::token_receiver_margin 1
-}
 set spef_names {slow SS typical TT fast FF}
 set signoff_extraction [env_var_exists_and_non_empty ECO_SPEF_DIR]
 if {!$signoff_extraction} {
@@ -925,17 +920,6 @@ if {[env_var_exists_and_non_empty ECO_FREE_PINS_FILE]} {
   }
   close $pins_file
   puts "ECO free pins: $freed_pins nets routed again around the pins of $::env(ECO_FREE_PINS_FILE)"
-}
-
-# With ECO_PDN_FEEDS set (the top), the supply feeds of flow/top/pdn_feeds.tcl join the grid here,
-# and every signal net beside them routes again with the ECO's own (record Top ECO and supply patch).
-if {[env_var_exists_and_non_empty ECO_PDN_FEEDS]} {
-  source $::env(TOP_FLOW)/pdn_feeds.tcl
-  lassign [pdn_feeds::conflicting_nets 0.15] feed_nets feed_layers
-  foreach net $feed_nets {
-    odb::dbWire_destroy [$net getWire]
-  }
-  puts "ECO supply feeds: [llength $feed_nets] nets beside them routed again (by layer: $feed_layers)"
 }
 
 # With ECO_REROUTE=all every signal net routes again from a new global route, with the flow's own

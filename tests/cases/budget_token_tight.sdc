@@ -3,6 +3,12 @@ create_clock -name clk -period 1111 [get_ports clk]
 set_clock_uncertainty -setup 35 [get_clocks clk]
 set_clock_uncertainty -hold 10 [get_clocks clk]
 
+# CLOCK TERMS
+set clock_terms {
+  slow {spread 20 offset 15 ocv 38}
+  fast {spread 20 offset 15 ocv 26}
+}
+
 # PORT BUDGETS
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]

@@ -1,0 +1,1 @@
+../../../flat_skewed_tap/fpi_slice/layout/final.v

@@ -1,0 +1,1 @@
+../../../flat_skewed_tap/fpi_top/layout/final.v
