@@ -12,7 +12,8 @@ models then gave M1 and M2, which were fixed in the rules and the RTL before
 the RTL was committed. After the first routed pass, its sign-off, flat timing
 and clock figures gave C1, C3, C4 and C7 to C9, and a review of the closure
 plan against the budgets gave C2, C5 and C6 and corrected the first wording
-of the rule in C1. The mutant proofs of release 1.1 gave V1.
+of the rule in C1. The mutant proofs of release 1.1 gave V1, which release
+1.2 fixes.
 
 The last column names the testbench run (``+test=`` name), ``make model``
 for the Murphi models of the document Protocol models, or the flow check that
@@ -258,7 +259,8 @@ Review of the specification
        the output budget by a max-delay constraint, without a hold check.
        The spine's flops take their synchronous reset from a register after
        the synchronizer, so they enter reset one edge after the gated ports
-       close. The slices take theirs through two registers. Open for the
+       close. The slices take theirs through two spine registers and one of
+       their own, two edges after the spine's flops. Open for the
        APB domain, whose flops still take their reset from the synchronizer
        that gates ``apb_pready``.
      - ``directed_resets``; the top's sign-off passes constrained and
@@ -605,9 +607,12 @@ Review of the closure plan
        ran; 4.54% on VDD and 3.72% on VSS, still over the 2.0% share
        (open). Supply feeds to the slices' pin centres, the band straps and
        the token spans' rails (specification, Power grid and IR drop), with
-       a clean-up of the rails' clearance, take the top's ECO to 1.73% on
-       VDD and 1.56% on VSS in its sign-off, with DRC and LVS passing
-       (closed; records Top IR trials and Top ECO and supply patch)
+       a clean-up of the rails' clearance, took the top's ECO of release 1.1
+       to 1.73% on VDD and 1.56% on VSS in its sign-off, with DRC and LVS
+       passing (closed; records Top IR trials and Top ECO and supply patch).
+       Release 1.2 builds the feeds into the floorplan's grid, where trial N
+       read 0.78% and 0.76% on the routed top of release 1.1 (record Top IR
+       trials)
    * - C9
      - Slice routing and outline details. Two M4 markers at the clock-side
        pin edge of way 3 (net2682), two pins over the slew limit, and pin
@@ -642,8 +647,166 @@ Findings of the mutant proofs
        16, which weaken that wait, then raise a second notice for a bucket
        whose fill is already on its way.
      - low
-     - No fix in release 1.1, whose layouts are those of the signed-off
-       build. The spine sends ``flush_start`` only to an idle, drained block,
-       so the block's ports never show the case. The slice's next rebuild
-       must start the walk only while ``idle`` is 1.
-     - ``make mutant-proofs`` (traces of 103 and 16); open
+     - Fixed in release 1.2. ``fpi_slice_walk`` starts the walk only on a
+       pulse with ``idle`` at 1. The spine already sent ``flush_start`` only
+       to an idle, drained block, so the block's ports never showed the case.
+       Mutants 103 and 16 then differ only if requests reach a slice during
+       its walk, which the spine never sends, and their equivalence is not
+       proved.
+     - ``fpi_slice_token_tb`` (a pulse while busy is ignored); 103 and 16
+       open (record Mutant proofs of the slice)
+
+Review of the clock plan
+========================
+
+The clock plan of release 1.2 (specification, Clock tree and Clock terms) was
+worked through before its layout runs, corner by corner, gate by gate and tap
+by tap, on tree trial D (the placed top of release 1.1 after the H-tree, the
+tree builder and the group balance on placement estimates) and on the slice
+of release 1.1 (its ECO 5 layout with the sign-off extraction). Arrivals are
+late, with the 5% derate, as ``make clock-figures`` reads them, unless a row
+says otherwise. Tree trial E, the balance on the global route guides, did not
+exist at the time, so nothing here compares estimates against guides, and
+the routed tap spread was not recomputed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - K1
+     - The spine offset is not 15 ps at either corner. The target adds the
+       slice's midpoint insertion from its slow view (225.5 ps, halfway
+       between early and late) to a late tap arrival, and the view was
+       written with an ideal slew at ``clk``, while the slice's clock pin
+       sees 108 ps at SS and 85 ps at FF in trial D. Timed late with those
+       slews, the slice's mean register arrival is 252.9 ps at SS and
+       179.5 ps at FF, against 225.5 and 162.6 ps in the views. With the
+       slice pins at 259.2 ps (SS) and 181.0 ps (FF), the slices' mean is
+       512.1 and 360.5 ps, and the spine's mean of 503.2 and 330.0 ps lies
+       8.9 ps ahead at SS and 30.5 ps ahead at FF, where the plan has 15 ps
+       after and 15 ps ahead. The FF figure is twice the 15 ps of the clock
+       terms, on the spine-to-slice hold paths.
+     - high
+     - Fixed in the plan and the flow. The slice's views now record its
+       mean late register arrival at the row node's slew (110 ps at SS,
+       85 ps at FF), and the offset was derived again from both corners: it
+       stays 15 ps (specification, Target and corner scaling).
+     - review run on tree trial D, SS and FF; review run on the slice of
+       release 1.1 at 0 ps and at the top's pin slew; then ``make
+       clock-figures``
+   * - K2
+     - The balance on the guides runs after the last hold repair. At the
+       global route stage the flow repairs setup and hold first, then
+       recovers power and writes the guides, and only then sources
+       ``POST_GLOBAL_ROUTE_TCL``, where every pad that is added or removed
+       and every raised anchor moves a whole group by 10 to 30 ps. Detailed
+       routing repairs nothing, so a neighbour path whose capture group
+       moves later is left short of hold at FF until sign-off. The slice
+       runs the same hook, and there the macros' clock buffers hang on the
+       tree builder's delay buffer nets, which the balance may remove, so
+       the macros' 60 ps advance is not measured again either.
+     - high
+     - Fixed in the flow. The global route stage of both levels runs with
+       ``SKIP_INCREMENTAL_REPAIR``, and its hook balances first and then
+       repairs the design and the timing. The slice's macro clocks are not
+       placed again; the ECO's hold repair covers their advance.
+     - sign-off (hold, both levels); not covered by ``make tree-judge``,
+       which reads the tree stage
+   * - K3
+     - Moving the gates to their sinks breaks the enables' setup at SS. In
+       trial D the gate's clock pin lies 82 to 150 ps ahead of its
+       registers, and nine enables fail: ``u_ingress0.u_main_gate`` at
+       -76.8 ps, ``u_ingress0.u_skid_gate`` at -60.9 ps,
+       ``u_ingress1.u_main_gate`` at -59.2 ps and six distribution queue
+       entries down to -0.0 ps. On the placed top with ideal clocks the same
+       enables had +68.2 to +145.7 ps. The memory unit's row gates keep 127
+       to 450 ps and the fill gates 122 to 778 ps.
+     - high
+     - Fixed in the plan and the flow. Only the memory unit's and the fill
+       rows' 13 gates move to their sinks, whose enables keep more than
+       120 ps. The other gates stay where placement put them.
+     - review run on tree trial D, SS; then the tree stage's timing report
+   * - K4
+     - Groups behind the tree builder's delay buffers cannot be brought
+       back. ``remove_pad`` takes out a delay buffer only when it drives the
+       anchor alone, and in the pad rounds a late group cannot be raised,
+       so four distribution queue entries (``g_queue[2]`` entries 0 to 2
+       and ``g_queue[6]`` entry 2, each behind four delay buffers) stay
+       17.2 to 19.6 ps late at 516.9 to 519.3 ps, with 92 to 95 ps of slew
+       at the gate's clock pin. They set the spine's top at 521.6 ps. A
+       raise in the first four rounds also moves load onto the net above
+       and can make a group there late that no later round may raise.
+     - medium
+     - Fixed in the flow. A late group with no removable pad is raised in
+       the pad rounds too, and every round measures again. Nested gates do
+       not occur (no gate of trial D is behind another), and no gate or
+       register hangs on a tap net.
+     - review run on tree trial D, SS; ``make tree-judge``
+   * - K5
+     - The spine's corner ratio holds but is not uniform. Below the tap it
+       is 0.653 on average (0.621 to 0.691 per register), which agrees with
+       the plan's 0.66, and the slice's tree scales 162.6 / 225.5 = 0.721 in
+       its views. The gates are ``ICGx1_ASAP7_75t_L``, not the slices' SLVT
+       cells as the plan states, and their clock-to-output scales 0.535
+       (29.0 ps at SS, 15.5 ps at FF). The H-tree nodes scale 0.666 up to
+       the row nodes.
+     - low
+     - Fixed in the plan, which now names the LVT gates and their ratio.
+       The 0.07 difference in ratio is inside K1.
+     - review run on tree trial D, SS and FF
+   * - K6
+     - The skew across both levels, recomputed with the release 1.1 slice
+       at the new tap, is 63.7 ps at SS and 87.7 ps at FF. The slices' own
+       registers lie at 486.1 to 549.8 ps (SS) and 340.8 to 405.2 ps (FF),
+       not at 455.3 to 540.6 and 317.9 to 401.6 ps as the plan quotes from
+       the top of release 1.1, whose taps differ. The spine's groups span
+       487.8 to 521.6 ps (SS) and 317.5 to 344.8 ps (FF). At FF the skew is
+       set by the spine's earliest group against the slices' latest
+       register, so K1 costs margin there, 12.3 ps remaining. Insertion is
+       549.8 ps at SS against 595 ps.
+     - medium
+     - The figures meet the limits on these views. The FF margin must be
+       judged again after the slice's rebuild and K1.
+     - review run on tree trial D and on the slice of release 1.1, SS and
+       FF; ``make clock-figures``
+   * - K7
+     - OCV on the unshared tree, recomputed for w1 to w2 (shared only to the
+       die centre, nominal figures): at SS the latest slice registers give
+       2 x 390 ps and 39.0 ps, the mean ones 35.5 ps, so the plan's 38 ps
+       holds within 1 ps. At FF the same latest pair gives 2 x 292 ps and
+       29.2 ps, against the plan's 26 ps, which is the mean pair's 25.0 ps.
+       The north end of the spine to a south-row slice gives 38.0 ps at SS.
+     - medium
+     - Fixed in the clock terms: OCV 39 ps at SS and 29 ps at FF, from the
+       latest pair. With K1 fixed the offset is 15 ps at both corners, so
+       the sums are 74 ps at SS and 64 ps at FF.
+     - review run on tree trial D and on the slice of release 1.1, SS and
+       FF
+   * - K8
+     - Tap spread on estimates is 0.3 ps at SS and FF (slice pins 259.00
+       and 259.31 ps at SS), because both columns see the same estimated
+       wire. Release 1.1 routed 18.3 ps against the limit of 20 ps, and the
+       pins' slew of 108 ps at SS makes the slice's first stage sensitive
+       to any difference in the routed row branches (9.3 ps of the slice's
+       mean comes from that slew alone). The spine's quarters spread 8.1 ps
+       (tap 3) to 28.7 ps (tap 2) in group means.
+     - medium
+     - Not checked, since trial E had not been run. The plan must not
+       count on the estimate.
+     - ``make clock-figures`` on the routed top
+   * - K9
+     - The clock pins meet the Liberty limits in trial D: at most 95.3 ps at
+       a gate's clock pin and 54.8 ps at a register at SS, against 320 ps.
+       One data pin fails, the scan enable of
+       ``u_memory_unit.g_column[1].g_row[0].u_row.u_gate.u_icg`` at
+       323.8 ps, because the moved gate lies far from the scan enable's
+       buffers.
+     - low
+     - Repair of the design after the tree must cover it. Slews were not
+       read on guides or on the routed top.
+     - review run on tree trial D, SS; sign-off (slew)

@@ -190,9 +190,11 @@ Timing budgets). apb_presetn is bounded the same way to one apb_pclk period.
 A reset of clk alone loses every cached bucket, dirty ones included. Before a
 planned rst_n, software drains and flushes the block, and the engines expect
 no response to a request that was in flight. After the release each slice
-clears its 256 tag words (about 260 cycles), and the request ports and
-``mem_fill_ready`` stay low until that has finished and software has cleared
-``DRAIN``.
+clears its 256 tag words, and ``mem_fill_ready`` rises 262 clk edges after
+the first edge at which rst_n is high (interface specification, section
+Resets). The request ports stay low until then and until software has
+cleared ``DRAIN``. Each slice takes its reset through two spine registers and
+one of its own, so it enters and leaves reset two edges after the spine.
 
 Power grid and IR drop
 ======================
@@ -279,21 +281,25 @@ Hold at neighbouring slices
 ===========================
 
 Paths between slices (the token bus) and between a slice and the spine run
-flop to flop from different taps of the tree. Sender and receiver share the
-hold margin, and each slice meets its side alone, so that one set of slice
-budgets holds in all eight placements:
+flop to flop from different taps of the tree. Each slice meets its own side
+of every path alone, so that one set of slice budgets holds in all eight
+placements:
 
-- every slice output changes no sooner than 30 ps after the slice's mean clock
-  arrival, and every token output no sooner than 60 ps after it
+- every slice output, token outputs included, changes no sooner than 60 ps
+  after the slice's mean clock arrival
 - every slice input may change as early as 10 ps before it, and every token
-  input 20 ps after it
+  input as early as 1 ps before it
 
-The 40 ps between each pair cover the tap spread (at most 20 ps at SS) and the
-OCV of the unshared tree at FF. The token pair counts on the token registers,
-which sit on leaves at or after the mean, and every token input but a column's
-first is another slice's token output. A column's first token input takes the
-top's ``tok_w_in`` or ``tok_e_in``, which the top times against the slice's
-timing view. A block that replaces the spine, or a slice
+The other end must allow for the clock terms on top of that, 61 ps at FF for
+the tap spread, the spine's offset and OCV (specification, section Clock
+terms). A spine path into a slice must therefore change there no sooner than
+51 ps after its launching register's clock, and a spine register that
+captures a slice output must take a change 1 ps before its own clock. Every
+token input but a column's first is another slice's token output and counts
+on its guarantee alone. A column's first token input takes the top's
+``tok_w_in`` or ``tok_e_in``, and the top's own wire and cells between the
+port and the slice must give at least 60 ps at FF after the block's mean and
+at most 107 ps at SS. A block that replaces the spine, or a slice
 placed elsewhere, must keep to the same rule. Flat timing of the routed pass
 of commit 590fa7f met hold on every partition-to-partition and
 partition-to-spine path at FF, by at least 1.7 ps (spine to ``u_slice_w2``).
@@ -335,7 +341,7 @@ same buffer chain.
      - one at each row's clock pin height, drives the ``clk`` pins of the
        row's two slices and one spine tap
    * - spine tap
-     - BUFx8_ASAP7_75t_L
+     - BUFx16f_ASAP7_75t_SL
      - one row of sites below each row point, drives the spine's registers
        of that quarter
 
@@ -348,12 +354,15 @@ no even multiple of the minimum. The routed pass of commit 590fa7f used
 
 The tap points are the eight slice ``clk`` pins, which face each other across
 the strip at each row's mid-height, and the four spine taps. The tree builder
-buffers only below the spine taps, below the clock gates and on apb_pclk,
-with BUFx4, BUFx8 and BUFx12f cells. Head buffers on each spine tap, and a
-BUFx8 on every leaf of the spine's tree more than 15 ps ahead of it, then
-bring the spine's registers to the slices' mean arrival
-(flow/top/spine_balance.tcl). Leaves behind the memory unit's row gates stay
-up to 145 ps later.
+builds below the spine taps with the slices' SLVT buffers (BUFx8, BUFx12f and
+BUFx16f), each tap a clock of its own while it runs, and on apb_pclk. The
+group balance (flow/common/clock_balance.tcl) then brings every group of
+spine registers, behind a gate or on a tap's ungated tree, to the slices'
+mean late register arrival plus 15 ps at SS with pad buffers, and the
+global route stage evens out the leaves on the guides
+(flow/common/grt_balance.tcl). The specification's section Clock tree gives
+the plan with its arrivals at SS and FF. The figures below are those of
+release 1.1's tree.
 
 .. list-table:: Tap arrivals of top layout 2 (``make clock-figures``)
    :header-rows: 1
@@ -460,12 +469,17 @@ that rests on them is an estimate.
 Known limits and open items
 ===========================
 
-Both levels are routed to GDS and run through sign-off in both modes at every
-corner, and both are signed off. The slice of the fifth ECO round gives
-SIGNOFF PASS with setup +9.6 ps at SS and hold +2.6 ps at FF.
+The figures below are those of release 1.1. The main branch rebuilds both
+levels for release 1.2 (new clock plan, one set of port budgets, supply feeds
+in the top's floorplan grid, a second reset stage to each slice), and no
+sign-off has been run on that rebuild yet. In release 1.1 both levels are
+routed to GDS and run through sign-off in both modes at every corner. The
+slice of the fifth ECO round gives SIGNOFF PASS with setup +9.6 ps at SS and
+hold +2.6 ps at FF.
 
 Top (sign-off of the top's ECO with the supply feeds, the flat hold swaps and
-the wire edit of the H-tree's spine net, variant ``eco_clear``): SIGNOFF PASS,
+the wire edit of the H-tree's spine net, release 1.1's variant ``eco_clear``,
+whose patch chain the rebuild no longer has): SIGNOFF PASS,
 with setup +8.0 ps at SS, hold +3.9 ps at FF and +1.6 ps in shift, no pin
 over its slew limit, every port buffered, static IR drop 1.73% on VDD, DRC,
 LVS and routing passing.
@@ -488,10 +502,8 @@ Other open items:
   against at least 1.9 (seed 10), while the specification's workload gives
   1.976
 - the hand-off has no LEF or Liberty view of ``fpi_top``
-- a slice starts its flush walk on a ``flush_start`` pulse while it is busy,
-  although the specification says that it ignores the pulse unless it is
-  idle; the spine sends the pulse only to an idle block, so the block's ports
-  never show it, but a walk during traffic would clear pending tag words
-  (found by ``make mutant-proofs``, record Mutant proofs of the slice)
 - slice mutants 103 and 16 (the wait on older entries of a set) survive the
-  benches; they differ from the design only after such a pulse
+  benches. Now that a slice starts its flush walk only while ``idle`` is 1,
+  they differ from the design only if requests reach a slice during its
+  flush walk, which the spine never sends. Their equivalence under the
+  spine's rules is not proved (record Mutant proofs of the slice)

@@ -270,7 +270,8 @@ Nothing else is delayed with the fill, for the following reasons.
   reaches a row register before the slices have cleared their tags.
 - A reset of clk alone clears the row registers at the same edge as the fill
   register and the read table. A fill that left a row register at that edge
-  is cleared by the slice's own reset, one edge later, and by its tag clear.
+  is still installed by its slice, which takes its own reset two edges later,
+  and the tag clear removes it.
   The rule that the fabric drops its outstanding reads in reset (design
   review, R6) is unchanged, and so is the minimum length of rst_n.
 - The memory request ports, their handshakes and the writeback frees of lock
@@ -468,15 +469,14 @@ combinationally (``req0_ready``, ``req1_ready``, ``rsp0_valid``,
 ``apb_pready`` for apb_presetn). The spine's clk-domain flops take a
 synchronous reset from a register after the synchronizer, so they enter reset
 one edge after the gated ports have closed, and no port accepts a transfer at
-an edge at which the logic behind it is in reset. Each slice takes its reset
-from one spine register of its own and registers it again at its input. The
-rst_n pin is at the south end and the request and response ports at the north
-end, so the assertion path to those ports is asynchronous and is bounded to
-one clk period in the top constraints (`Timing budgets`_). The APB domain
-still gates ``apb_pready`` and resets its flops from the same synchronizer
-output, so an apb_presetn that falls within that short path's delay before an
-apb_pclk edge can complete an access at the edge at which the APB side resets.
-The design review keeps this open under S1.
+an edge at which the logic behind it is in reset. The rst_n pin is at the
+south end and the request and response ports at the north end, so the
+assertion path to those ports is asynchronous and is bounded to one clk
+period in the top constraints (`Timing budgets`_). The APB domain still
+gates ``apb_pready`` and resets its flops from the same synchronizer output,
+so an apb_presetn that falls within that short path's delay before an
+apb_pclk edge can complete an access at the edge at which the APB side
+resets. The design review keeps this open under S1.
 
 .. list-table:: Minimum reset lengths
    :header-rows: 1
@@ -489,8 +489,9 @@ The design review keeps this open under S1.
    * - ``rst_n``
      - 8
      - 4
-     - the synchronizer, the slice reset register stages and the
-       synchronous reset edge behind them (four clk edges), and the APB side,
+     - the slices' reset ahead of the spine's release, which needs rst_n low
+       at three clk edges in test mode and at one in func
+       (`Slice reset stages`_), and the APB side,
        which must see the clk side in reset through its own two-flop
        synchronizer and end an access in flight before the clk side leaves
        reset (four apb_pclk edges)
@@ -508,8 +509,8 @@ count in those cycles.
 rst_n alone clears every clk-domain register. ``DRAIN`` resets to 1, the
 counters to 0 and ``EPOCH_FLOOR`` to 0, and the lock table, hold buffer,
 queues and slices are emptied. After release each slice writes its 256 tag
-words to zero (about 260 cycles), and the request ports and ``mem_fill_ready``
-stay low until every slice has finished. The request ports then stay low while
+words to zero, and the request ports and ``mem_fill_ready`` stay low until
+every slice has finished (`Slice reset stages`_). The request ports then stay low while
 ``DRAIN`` is 1, until software has written ``EPOCH_FLOOR`` and cleared
 ``DRAIN``. Cached buckets are lost in the reset, dirty ones included, so the
 DRAM table afterwards holds exactly what the link had accepted as writebacks.
@@ -521,6 +522,78 @@ apb_presetn alone resets the APB bus interface and its half of the handshake.
 Traffic, registers and counters run on. The clk side finishes its half of an
 abandoned access, and the APB side takes no new access until the handshake is
 idle again. The APB side's synchronizers are not reset by apb_presetn.
+
+Slice reset stages
+------------------
+
+Each slice takes its reset through two spine registers of its own
+(``g_slice_reset`` in ``fpi_reset_test``). The first, ``rst_stage_spine_q``,
+is placed beside the synchronizer, and the second, ``rst_stage_slice_q``,
+beside the slice's row, as the fill row registers are. The slice registers
+``rst_n`` once more at its input. We added the second stage because the wire
+runs about 330 um from the synchronizer at the south end to the north row,
+and the path from the single spine register to a slice's ``rst_n`` was 234 ps
+over the slice's 450 ps input budget (``make budget-check`` at SS on the
+top's ECO). Both stages match the flow's scan exclusion (``*rst_stage*_q*``),
+so they are not scan flops and follow the pin in shift. The single stage
+that they replace was a scan flop. The slice's input register is still a
+scan flop, so scan keeps control of the slice's reset in capture.
+
+The sixteen stages and ``logic_reset_n`` all load from the synchronizer
+output or from a copy of it, and their processes carry a keep attribute so
+that synthesis does not merge the copies. A generic yosys synthesis of
+release 1.1's ``fpi_reset_test`` turned ``logic_reset_n`` and the eight
+single stages into one flop, and the same synthesis of the new module keeps
+all 17.
+
+The two stages delay the slices by one more edge than the spine's flops on
+both assertion and release. In func, with rst_n falling after edge A and
+first seen high at edge R:
+
+.. list-table:: Reset edges in func
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Edge
+     - Event
+   * - after A
+     - synchronizer output low, every handshake output of the clk domain 0
+   * - A+1
+     - ``logic_reset_n`` and ``rst_stage_spine_q`` load 0
+   * - A+2
+     - the spine's flops take their reset, ``rst_stage_slice_q`` loads 0
+   * - A+3
+     - the slice's input register loads 0
+   * - A+4
+     - the slices' flops take their reset
+   * - R+1
+     - synchronizer output high, the gated outputs still 0 from the
+       registers behind them
+   * - R+3
+     - first edge of the spine's flops out of reset
+   * - R+5
+     - first edge of the slices' flops out of reset, the tag clear writes
+       set 0
+   * - R+260
+     - the tag clear writes set 255 and ``clear_busy`` falls, which the
+       spine's registers see two edges later (``mem_fill_ready`` in the
+       interface description, section Resets)
+
+At A+3 the slices still run while the spine is in reset. Every spine output
+to a slice then holds its reset value, so the slices take no request, grant,
+fill or ``flush_start``, and whatever a slice sends is dropped with the
+spine's state. From R+3 the spine reads the slices' reset outputs
+(``clear_busy`` 1, ``idle`` 0, no valid) and sends nothing to them until the
+tag clear has ended, because the request ports and ``mem_fill_ready`` are
+closed and ``flush_start`` needs a register write.
+
+That holds only if every slice has taken its reset before the spine's first
+edge out of reset, that is A+4 at or before R+2, so rst_n must be low at one
+clk edge at least. In test mode the synchronizer hands the pin through, the
+spine leaves reset at R+1, and rst_n must be low at three clk edges (two
+before the second stage was added). Otherwise the spine would start from a
+slice's state from before the reset and could take a stale response, credit
+or memory request.
 
 Modes and scan
 ==============
@@ -774,123 +847,230 @@ Slices route on M1 to M5 and the top on M1 to M7. M8 and M9 carry only power.
 Clock tree
 ==========
 
-clk enters at the south end of the spine. A scripted H-tree on M6 and M7, with
-its buffers in the spine strip, runs a trunk to the strip's centre and
-branches symmetrically in three levels to eight taps (flow/top/htree.tcl).
-Each tap is a slice's clock pin on its spine edge at mid-height (the branch
-points lie at the centre, at the row-pair centres and at the row centres, and
-the last level splits west and east). Every tap sees the same wire, about
-190 um of trunk and about 170 um of branches, and the same chain of four
-BUFx12f, all on the strip's centre line. The spine's own registers hang on a
-BUFx8 spine tap one row below each row point, and the tree builder buffers
-only below those taps.
+The tree has three parts. A scripted H-tree carries clk from the port at the
+south end of the spine to eight slice taps and four spine taps. Each slice
+has its own tree below its clock pin, and each spine tap feeds a tree built
+by the tree builder for the spine's registers of that quarter. Every
+register of both levels is brought to one target arrival at SS, and the
+cells below each tap are the same family and threshold at both levels, so
+that the levels track from SS to FF.
 
-H-tree wires
-------------
+.. list-table:: Clock targets
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Figure
+     - Limit
+     - Judged by
+   * - insertion, latest register of either level
+     - 595 ps
+     - ``make clock-figures``, SS
+   * - register skew across both levels
+     - 100 ps
+     - ``make clock-figures``, SS and FF
+   * - tap spread, the eight slice clock pins
+     - 20 ps
+     - ``make clock-figures``, SS
+   * - slew at every clock pin
+     - the Liberty limits
+     - sign-off
+
+H-tree
+------
+
+clk enters at the south end of the spine. The H-tree runs a trunk up the
+strip's centre line to the die's centre, splits north and south, splits
+again at each pair of rows and ends at one row point at the mid-height of
+each row of slices (flow/top/htree.tcl). Each row point drives the clock
+pins of its two slices, which face each other across the strip at the same
+distance, and a spine tap one row of sites below it. All buffers stand on
+the centre line and are fixed there, so every branch of a level has the
+same wire. The tree builder builds only below the spine taps.
 
 The H-tree nets carry a routing rule of their own on M6 and M7, 0.16 um wide
 with 0.072 um spacing. The kit's width table allows only certain widths on
 these layers and no even multiple of the minimum width. The first rule
 doubled the width to 0.064 um, which gave 847 DRC markers along the trunk in
-top layout 1 (M6.W.2, M6.W.3 and M7.W.3), so the rule now takes the table's
+top layout 1 (M6.W.2, M6.W.3 and M7.W.3), so the rule takes the table's
 0.16 um. The tree is estimated with the clock wire parasitics of M5, whose
 resistance is near that of M6 and M7, in place of the platform's average.
 
-Slice tree
-----------
+.. list-table:: Stages from the clk port, planned arrivals at the output
+   :header-rows: 1
+   :widths: 26 20 22 16 16
 
-The slice builds its tree from SLVT buffers no larger than BUFx16f
-(BUFx8, BUFx12f and BUFx16f, with a BUFx16f at the root, flow/slice/layout.mk).
-With the default buffer list every level was a BUFx24, whose input load slowed
-the level above, and the tree took 294 ps with 72 ps of skew at SS in slice
-layout 4. The smaller buffers keep the tree shallower.
+   * - Stage
+     - Cell
+     - Wire before it
+     - SS (ps)
+     - FF (ps)
+   * - root, south end of the strip
+     - BUFx12f, SLVT
+     - port pin, 1 um
+     - 32
+     - 17
+   * - centre node, die centre
+     - BUFx12f, SLVT
+     - trunk, 182 um, M6 and M7
+     - 132
+     - 93
+   * - north and south nodes, row-pair centres
+     - BUFx12f, SLVT
+     - 91 um, M7
+     - 187
+     - 130
+   * - row nodes, row mid-heights
+     - BUFx12f, SLVT
+     - 45 um, M7
+     - 233
+     - 155
+   * - slice clock pins
+     - (pin)
+     - 30 um, M6, west and east
+     - 259
+     - 181
+   * - spine taps, one row below the row node
+     - BUFx16f, SLVT
+     - under 1 um
+     - 263
+     - 173
 
-Spine balance
+The arrivals in the table are those of tree trial D, whose nodes were
+BUFx12f in LVT (cell delays of 27, 49, 36 and 39 ps at SS). The nodes are now
+SLVT, which the tree stage of the rebuild measures, because the slice's
+routed insertion (291.5 ps at SS at the row node's slew, against 252.9 ps in
+release 1.1) left the latest registers within a few picoseconds of the
+595 ps limit. The H-tree above the row nodes is shared by every register of a
+row, so its threshold sets no skew between the levels. Below the row nodes both levels
+use the slices' tree cells: BUFx8, BUFx12f and BUFx16f in SLVT. The clock
+gates are the wrapper's ICGx1 in LVT at both levels, and their 29 ps at SS
+scales 0.54 to FF, which leaves a gated group about 3 ps earlier at FF than
+an ungated one balanced with it at SS. The row node drives the slice's clock
+pin at about 110 ps of slew at SS and 85 ps at FF (tree trial D), which adds
+about 9 ps to the slice's own insertion at SS.
+
+Spine quarters
+--------------
+
+Each spine tap is a clock of its own while the tree builder runs, so that it
+builds below the four taps only and balances each tap's gated branches
+against its ungated one, as it does in the slices. With the port's clock and
+a list of nets (``-clk_nets``) it balanced no gated branch. The clocks are
+removed again before the constraints are read after the tree
+(flow/common/post_cts.tcl). Before the tree is built the memory unit's eight
+row gates, its link and fill gates and the four fill row gates, each of
+which clocks 260 to 300 registers along the spine, are moved to the centre of
+their registers, so that their own subtrees are short. Their enables keep
+more than 120 ps at SS there. The other 142 gates stay where placement put
+them, because at their sinks the ingress and queue gates' enables missed
+setup by up to 77 ps (review row K3).
+
+The tree builder leaves the groups of a quarter up to about 100 ps apart at
+SS, because a gate's branch hangs wherever its place falls on the tap's tree
+(tree trial A: spine registers 428.5 to 529.3 ps at SS). The groups
+themselves are tight: the registers behind one gate, or on one tap's
+ungated tree, lie within 3 to 20 ps of each other.
+
+Group balance
 -------------
 
-The spine's registers are balanced to the slices' mean register arrival,
-which is the mean tap arrival plus the slice's own mean insertion that its
-timing view records (flow/top/spine_balance.tcl). It works in two steps.
+flow/common/clock_balance.tcl brings every group to the target through its
+anchor, which is the gate's clock pin or the input of the ungated tree's
+root buffer.
 
-- Buffers (BUFx12f) go in at the head of all four spine taps together, one
-  at a time, until the latest leaf of the spine's tree reaches the slices'
-  mean register arrival, within half a buffer. The leaves behind clock gates
-  come latest. The script stops with an error beyond 12 buffers a tap.
-- Every leaf net whose mean register arrival is more than 15 ps ahead of its
-  target then gets a BUFx8 between the net and its registers, again until it
-  is within 15 ps. The target is the later of the slices' mean register
-  arrival and the latest leaf less 30 ps. Clock gates stay on the leaf net,
-  so that their own leaves are not delayed twice, and leaves later than the
-  target stay as they are.
+- A group more than 14 ps late gives up the pads above its anchor, the tree
+  builder's own delay buffers included, and then moves its anchor one level
+  up its tree, so that its branch starts earlier by its own subtree's
+  delay. Raising comes first and alone, in up to four rounds, because it
+  moves load onto the net above and delays the other groups there.
+- A group more than 8 ps early then gets a pad (BUFx4, SLVT) before its
+  anchor, one a round, and a group more than 14 ps late loses one, or is
+  raised if it has none. The gap between the two thresholds is larger than
+  one pad's delay, so no group swings round the target.
 
-Clock budget
-------------
+At the top, when every group lies well ahead of the target, the common part
+of the delay first goes in at the head of the four spine taps, one BUFx16f a
+tap at a time, until the latest group is within half a pad of the target, so
+that the groups need only their differences.
 
-The budget below holds the planned figures at SS beside those of top layout
-2 of the closure pass (``make clock-figures``, and the slice's views for its
-mean arrival). Register skew counts registers only, so the macros' early
-clock (below) is outside it.
+The tree stage balances on placement estimates, which on release 1.1 came
+within 7 ps of the routed spine (record Clock tree trials). The global route
+stage then evens out the leaves on the guides: every leaf net is a group,
+anchored at its leaf buffer's input, the target is the mean of the leaves,
+and only pads move, because raising a leaf buffer loaded the net above and
+made the other leaves there later. The stage measures again after each
+round without routing, routes the changed nets once, and only then repairs
+the design and the timing (flow/common/grt_balance.tcl, with the stage's own
+repair switched off), so that hold is repaired on the moved clocks. The slice runs the same script
+with the latest group, once the late ones are raised, as its target, which
+keeps its insertion short. Its macros' clock branches are placed on the tree
+stage's balance and are not moved at global route, so the ECO's hold repair
+covers any change in their advance.
 
-.. list-table:: Clock budget at SS
+Target and corner scaling
+-------------------------
+
+The spine's target at SS is the slices' mean register arrival plus 15 ps.
+The slices' mean is the mean late arrival at the slice pins plus the slice's
+mean late insertion, which its slow timing view records at the slew of the
+top's row node (flow/common/write_views.tcl). Every arrival here is late, with
+the 5% derate, as ``make clock-figures`` reads it. The midpoint of the early
+and late arrivals at an ideal slew, which the views recorded before, lay
+27 ps under that (review row K1).
+
+The spine's branches below the tap are SLVT buffers with short wires and
+scale 0.65 from SS to FF, against 0.72 for a slice's tree, whose stages have
+long wires between them. On the slice of release 1.1 (late insertion
+252.9 ps at SS and 179.5 ps at FF at the row node's slew) a spine balanced
+exactly to the slices' mean at SS would lie about 25 ps ahead of it at FF.
+An offset o at SS moves the spine by 0.65 o at FF, so the FF offset is
+0.65 o - 25 ps, and o = 15 ps gives 15 ps after the slices' mean at SS and
+15 ps ahead of it at FF. The offset enters the clock terms of the port
+budgets (`Clock terms`_).
+
+.. list-table:: Planned register arrivals (ps) on the placed top of release 1.1
    :header-rows: 1
-   :widths: 32 17 17 22 12
+   :widths: 40 15 15 15 15
 
-   * - Item
-     - Planned arrival (ps)
-     - Planned spread (ps)
-     - Top layout 2 (ps)
-     - Limit (ps)
-   * - H-tree, clk port to the eight slice taps
-     - 235 to 255
-     - 20
-     - 254.9 to 273.3, spread 18.4
-     - 20 (tap spread)
-   * - slice tree, tap to registers (mean about 240)
-     - 215 to 265
-     - 50
-     - mean 222.2, skew 61.7
+   * - Registers
+     - SS from
+     - SS to
+     - FF from
+     - FF to
+   * - slices of release 1.1 at the new taps (review of the plan, K6)
+     - 486.1
+     - 549.8
+     - 340.8
+     - 405.2
+   * - slices' mean
+     - 512.1
      -
-   * - slice registers, from the clk port
-     - 450 to 520
-     - 70
-     - 453.8 to 541.6
+     - 360.5
      -
-   * - spine registers, balanced inside the slices' window
-     - 450 to 520
-     - 0 added
-     - 436.4 to 641.2
-     -
-   * - insertion, latest register
-     - 520
-     -
-     - 641.2
-     - 595
-   * - skew across both levels
-     -
-     - 70
-     - 204.8
-     - 100
+   * - spine, all groups, tree trial D (target 499.7 ps, before K1)
+     - 487.8
+     - 521.6
+     - 317.5
+     - 344.8
+   * - spine, planned with the target of 527.1 ps
+     - 511
+     - 545
+     - 333
+     - 361
 
-The slices now keep to their part, and the tap spread meets its limit. The
-spine's registers behind the memory unit's row gates, the fill row gates and
-the fill gate arrive up to 145 ps after the slices' registers, because each
-gate hangs on a leaf of the tap's tree and adds its own subtree below it, and
-they set both the insertion and the skew (record Closure pass, Clock tree).
-On the signed-off top the latest of them, the memory unit's column 1, row 0,
-has its gated tree and the H-tree leaf ahead of its gate in SLVT: insertion
-590.6 ps (met) and skew 151.4 ps (open), with that row's gated words at 561.8
-to 590.6 ps and the spine's earliest at 439.2 ps. At FF the spine's registers
-lie ahead of the slices' (mean 257.2 ps against 293.6 to 310.4 ps), because
-its branches were balanced at SS only (record Top ECO and supply patch,
-Register skew by leaf).
+The slices' own spread sets the skew at SS (64 ps) and the slices' latest
+against the spine's earliest at FF (72 ps). Insertion is about 550 ps. The
+slices are balanced by the same script at their rebuild, which should bring
+each slice's registers within about 30 ps at global route.
 
-This leaves 75 ps of insertion and 30 ps of skew, and nothing of the tap
-spread, which the symmetric H-tree must meet by construction. In top layout 1
-``make clock-figures`` measured taps at 254.3 to 277.3 ps (23.0 ps of
-spread), slice registers at 507.6 to 614.7 ps and spine registers at 421.7 to
-627.9 ps, so insertion was 627.9 ps and skew 206.2 ps. The slices' registers
-alone then spread over about 107 ps, which the shallower slice tree and the
-20 ps tap spread must bring to about 70 ps.
+Judging the tree
+----------------
+
+``make tree-judge`` writes each level's netlist and estimated parasitics at
+SS and FF from a stage before routing, the top's tree stage and the slice's
+global route by default, and runs ``make clock-figures`` and ``make
+clock-leaves`` on them. The top routes only once both corners meet the
+targets there.
 
 Macro clocks
 ------------
@@ -975,23 +1155,34 @@ without them, and the slice 0.74% (sign-off of the closure pass). The top's
 share is not met: the bands' M6 pair is fed only where the strip's M5 straps
 cross it.
 
-Supply feeds bring the top within its share (flow/top/pdn_feeds.tcl, applied
-by the top's ECO stage before its route in place). Sign-off's drop analysis draws a
-hardened slice's current from the centre of each of its M5 supply pins, 1.4 to
-1.7 um from the nearest stack of the pin's rail, so an M7 bar 0.544 um wide
-runs from the nearest M8 strap of that rail to each pin's centre, with a stack
-down to the pin there. pdngen joins none of the bands' M5 straps to M8, since
-the other rail's band strap lies where each stack would go, and the north
-band's VDD strap stopped at the token spans: M6 closes that strap's gaps, and
-M7 bars join each band strap to the nearest M8 strap of its rail. In the token
-spans, where the bands have no M5 strap, single-cut stubs join each rail to
-its band strap wherever the signal wires leave room, and an M4 strap 0.024 um
-wide over each of the four rails nearest the core's edge crosses each span
-between M5 straps of its rail. A clean-up stage takes out bars of one rail
-that come within 0.05 um of the other's and checks the two rails' clearance
-on M3 to M7. The record Top IR trials gives the steps and their figures. In
-the top's sign-off after its ECO the drop is 1.73% on VDD and 1.56% on VSS,
-against the 2.0% share.
+Supply feeds bring the top within its share. They are part of the top's grid
+and are built with it at the floorplan stage (flow/top/pdn_feeds.tcl, after
+pdngen), so placement and routing see them:
+
+- Sign-off's drop analysis draws a hardened slice's current from the centre of
+  each of its M5 supply pins, 1.4 to 1.7 um from the nearest stack of the
+  pin's rail. An M7 bar 0.544 um wide runs from the nearest M8 strap of that
+  rail to each pin's centre, with a stack down to the pin there.
+- pdngen joins none of the bands' M5 straps to M8, since the other rail's band
+  strap lies where each stack would go, and it stops the north band's VDD
+  strap at the token spans. M6 closes that strap's gap, and M7 bars join each
+  band strap to the nearest M8 strap of its rail at each of the rail's M5
+  straps.
+- The bands have no M5 strap in the token spans. The token pins lie on every
+  second M5 track in groups, and each gap between groups (0.384 or 0.48 um),
+  and the 1 um margin at each end of a span, holds one VDD and one VSS stub on
+  the tracks either side of its middle, so the token tracks and their
+  neighbours stay free. A stub is an M5 wire of track width from its rail's
+  band strap across every row of the band, with single-cut vias down to each
+  rail of its net. Alternate pairs carry an M7 bar to M8 for VDD and for VSS.
+
+Every feed keeps the layer's spacing to the other rail's shapes, cuts
+included, and is left out where it would not. make check-supply-top holds the
+floorplan's database to the same rule on M2 to M9 and the cut layers. With
+this grid built again on the routed top of release 1.1, sign-off's drop
+analysis reads 0.78% on VDD and 0.76% on VSS, both at cells in the strip,
+against the 2.0% share (record Top IR trials, trial N). The top has not yet
+been placed and routed on this grid.
 
 Timing budgets
 ==============
@@ -1088,451 +1279,324 @@ Slice port budgets
 The slice has one set of budgets for all eight placements, given in the slice
 constraints and counted from the mean clock arrival at the slice's registers.
 A boundary path runs flop to flop between two partitions on different taps,
-so the budgets of its two ends share the cycle and the clock terms. With T'
-the period less setup uncertainty (1.076 ns), a path closes at SS when
+so its two ends share the cycle and the clock terms C. With T' the period
+less setup uncertainty (1,076 ps), a path from one slice to the next closes
+at SS when
 
-   (T' - O_sender) + wire + (T' - I_receiver) <= T' - tap spread - OCV
+   (T' - O_sender) + wire + (T' - I_receiver) <= T' - C_SS
 
 so the sender's output budget and the receiver's input budget must add up to
-at least T' plus the wire and the clock terms. At FF the receiver's minimum
-input delay may be at most the sender's guaranteed earliest change (the
-negated minimum output delay) less the tap spread and OCV. Hold uncertainty
-appears on both sides and cancels.
+at least T' + wire + C_SS. At FF the receiver's minimum input delay may be at
+most the sender's guaranteed earliest change (the negated minimum output
+delay) less C_FF. Hold uncertainty appears at both ends and cancels.
 
 The spine has no budgets of its own, because it is timed flat with the
-slices. For a slice input from the spine the outside part is the spine
-register's clock to output, its logic and the wire, and for a slice output it
-is the wire, the spine's capture logic and the setup.
+slices. Its part of a path is what the slice's budget leaves once the clock
+terms are taken off, and the budget check measures it in every placement.
 
 Clock terms
 ~~~~~~~~~~~
 
-The outside part of each path is measured from the launching register's own
-clock pin, so that the budgets do not move when the tree is rebalanced. The
-clock terms are then added as separate items.
+The mean register arrivals of two partitions can differ by the clock terms
+below. They are set once, as ``clock_terms`` in the slice constraints, and the
+budget check reads them from there. The token input's minimum is derived from
+them in the same file.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 18 9 9 64
 
    * - Term
      - SS (ps)
      - FF (ps)
-     - Set by
+     - Derivation
    * - tap spread
      - 20
      - 20
-     - the specification's limit at SS (23.0 at SS and 19.5 at FF in
-       ``make clock-figures`` on top layout 1)
-   * - spine-to-slice mean offset
-     - 0
-     - 0
-     - spine registers balanced to the slices' mean (`Clock tree`_), 37 to
-       65 ps early in top layout 1
-   * - OCV, 5% on the divergent tree
-     - 45
-     - 30
-     - 2 x 450 ps at SS and 2 x 300 ps at FF of unshared tree (estimate)
+     - the specification's limit on the spread of the eight slice clock pins,
+       which the symmetric H-tree meets (0.3 ps on placement estimates in tree
+       trial D, 18.3 ps on the routed top of release 1.1)
+   * - spine offset
+     - 15
+     - 15
+     - the spine is balanced 15 ps after the slices' mean at SS. Its branches
+       (SLVT buffers, short wires) scale less from SS to FF than the slices'
+       trees, which puts it about 15 ps ahead at FF (`Clock tree`_)
+   * - OCV
+     - 39
+     - 29
+     - 5% late at one end and 5% early at the other, on the insertion that the
+       two ends do not share. The worst pair (w1 to w2) shares the H-tree only
+       to its centre node, and its latest registers lie about 390 ps below it
+       at SS and 292 ps at FF, so 0.05 x 2 x 390 ps at SS and
+       0.05 x 2 x 292 ps at FF (review of the clock plan, K7)
    * - sum
-     - 65
-     - 50
+     - 74
+     - 64
      -
 
-The divergent tree is largest for a south-row slice and the north end of the
-spine, and for w1 to w2 and e1 to e2 on the token bus, where the paths share
-only the trunk to the spine's centre. Same-row paths share the tree down to
-the row point and carry about 32 ps of OCV at SS, but one set of budgets
-covers every placement, so the worst pair sets the term. The offset is 0 on
-the balanced tree. In top layout 1 the spine's registers were still ahead of
-the slices' (421.7 to 627.9 ps against 507.6 to 614.7 ps at SS in ``make
-clock-figures``), which is why the measurement starts at each register's own
-clock pin and not at the mean arrival.
+One set of budgets covers every placement, so the worst pair sets each term,
+and the check adds all three to every boundary path. That is pessimistic in
+two places. A same-row pair shares the tree down to its row node, and on a
+path from a slice into the spine the spine's lead at FF helps hold, while the
+check counts it as a loss.
 
 Budgets by port group
 ~~~~~~~~~~~~~~~~~~~~~
 
-Each budget is set by the worst of the eight placements. The first table
-gives the terms from which each budget is built. The second gives the worst
-outside part of each port group over the eight placements, from ``make
-budget-check`` (func, SS for max and FF for min) on top layout 1 with the
-slice of ECO round 3, with the copy that sets it (N is the west column, FN
-the mirrored east column). That layout predates these budgets, the fill row
-registers and the test_mode gates on the scan ports, so several groups miss,
-and the margins show by how much.
-
-.. list-table:: Slice port budgets and the terms that make them up (ps, SS for max, FF for min)
+.. list-table:: Slice budgets and the other end's share (ps)
    :header-rows: 1
+   :widths: 25 10 10 10 10 35
 
    * - Ports
-     - Budget
-     - Sender clock to output and logic
-     - Wire
-     - Tap spread
-     - Offset
-     - OCV
-     - Capture, setup or hold
-     - Sum
-   * - spine inputs, max (requests, ``rsp_credit``, grants, ``mreq_ready``,
-       fills, control)
-     - 450
-     - 180 (estimate)
-     - 230
-     - 20
-     - 0
-     - 45
-     -
-     - 475
-   * - spine outputs, max (``req_credit``, responses, notices, unlocks,
-       memory requests, ``clear_busy``, ``idle``)
-     - 500
-     -
-     - 230
-     - 20
-     - 0
-     - 45
-     - 205 (logic, delay cell, setup)
-     - 500
-   * - ``tok_in``, max
-     - 600
-     - 184.8 with the wire (top layout 1)
-     -
-     - 20
-     - 0
-     - 45
-     -
-     - 250
-   * - ``tok_out``, max
-     - 560
-     -
-     - under 19
-     - 20
-     - 0
-     - 45
-     - 476 (next copy, 1,076 - 600)
-     - 560
-   * - every input but ``tok_in``, min
+     - In max
+     - In min
+     - Out max
+     - Out min
+     - Other end
+   * - requests, responses, notices and grants, memory requests, fills
+     - 460
      - -10
-     - 30 (the sender's minimum)
-     -
-     - -20
-     - 0
-     - -30
-     -
-     - -20
-   * - every output but ``tok_out``, min
-     - -30
-     - 30 (clock to output at FF)
-     -
-     -
-     -
-     -
-     -
-     - 30
-   * - ``tok_in``, min
-     - 20
-     - 60 (the guarantee of ``tok_out``)
-     -
-     - -20
-     - 0
-     - -20
-     -
-     - 20
-   * - ``tok_out``, min
+     - 600
      - -60
-     - 77.8 at FF (token register, inverter and port buffer; sign-off
-       extraction of ECO round 2)
-     -
-     -
-     -
-     -
-     -
-     - 60
-   * - scan ports in shift, max
+     - spine. Into a slice at most 386 at SS and at least 54 at FF. From a
+       slice at most 526 at SS, and at FF a capture path of at least hold
+       plus 4
+   * - control (``rst_n``, ``epoch_floor``, ``flush_start``; ``clear_busy``,
+       ``idle``)
+     - 600
+     - -10
+     - 600
+     - -60
+     - spine. Into a slice at most 526 at SS, the rest as above
+   * - scan and test in func
+     - 460
+     - -10
+     - 600
+     - -60
+     - constant at the top, because the test_mode gates hold them
+   * - scan and test in shift
      - 4,500
-     - 4,000 (tester)
-     - 500
-     -
-     -
-     -
-     -
+     - -10
      - 4,500
+     - -60
+     - the top's 4 ns tester budget and 500 ps of spine wire
+   * - token bus stage
+     - 680
+     - -4
+     - 640
+     - -60
+     - the next or previous slice. At a column's end, the top's 500 ps
+       token port plus at most 106 (in) or 66 (out) of the top's own wire and
+       cells at SS, and into a slice at least 60 at FF
 
-Setup and hold uncertainty (35 and 10 ps) are part of T' and of the hold
-check at both ends and do not appear in the sums.
+The other end's share follows from the rules above with T' = 1,076 ps,
+C_SS = 74 ps and C_FF = 64 ps:
 
-Every token input but the first of each column is the previous slice's token
-output, and no spine logic lies between them. The token registers' leaves
-arrive at or after the slice's mean (8 to 68 ps after it at FF in ECO round
-2), so a token output changes 77.8 ps after the mean at the earliest, and the
-slice guarantees 60 ps, which its own output check holds it to. The receiving
-token input takes that guarantee less the same 40 ps of tap spread and OCV
-that the slice constraints keep between every other input and output pair
-(-10 and -30 ps). Until this split the receiver held the whole margin (-10 ps)
-and its token registers needed up to 80 ps of delay cells at FF, which the
-setup guard of the ECO did not let it add. The first slice of each column
-takes its token bus from the top's port, whose own budget (0 ps) the top
-times against the slice's timing view. The flow and the ECO's first two
-rounds repaired against the earlier token budgets. The offset is that of the
-balanced tree. In top layout 1 the spine's registers averaged 499.5 ps at SS
-against 536.1 to 564.4 ps for the slice copies, 37 to 65 ps early (271.2 ps
-against 317.1 to 336.7 ps at FF), in ``make budget-check`` on that layout.
+- Spine into a slice: 460 - 74 = 386 ps at SS for the spine register's
+  clock to output, its logic and the wire, counted from its own clock pin. At
+  FF the spine's earliest change at the slice must come -10 + 64 = 54 ps
+  after that clock. The slice keeps 1,076 - 460 = 616 ps from pin to
+  register.
+- Slice into the spine: 600 - 74 = 526 ps at SS for the wire, the spine's
+  capture logic and setup. At FF the output guarantees 60 ps, so the spine's
+  capture must hold for anything later than 60 - 64 = -4 ps, that is, its
+  path from the slice pin must be at least the hold time plus 4 ps.
+- Token stage, slice to slice: 680 + 640 = 1,320 ps against T' + C_SS =
+  1,150 ps, which leaves 170 ps for the wire across the 4.32 um channel. The
+  input's minimum is 60 - 64 = -4 ps.
+- Token stage at a column's end: 680 - 500 - 74 = 106 ps at SS for the top's
+  port buffer, delay cells and wire into the first slice, which must give at
+  least -4 + 64 = 60 ps at FF from the block's mean. Out of the last slice,
+  640 - 500 - 74 = 66 ps at SS, and any positive path at FF.
 
-.. list-table:: Outside parts in top layout 1 (make budget-check)
+We chose each split where it costs least, from the slice of release 1.1 (ECO
+round 5, sign-off's extraction) timed alone against these constraints in
+OpenSTA, and from the top of release 1.1 in ``make budget-check``:
+
+- The input minimum stays at -10 ps, where the slice was built. Each 10 ps
+  lower costs about 800 delay cells in every slice copy. The spine's paths
+  into the slices carry the FF terms instead, and their delay cells are on
+  paths with setup room at SS.
+- The output minimum moves from -30 to -60 ps. 215 outputs of the released
+  slice change sooner than 60 ps after its mean (198 of ``mreq_data``, 14 of
+  ``rsp_data`` and three others, by up to 22.6 ps), which one or two delay
+  cells each mend. At -30 ps every spine capture of a slice output would
+  need 30 ps more, on the response and memory request merges, whose setup
+  is the shortest at SS.
+- The output maximum moves from 500 to 600 ps, because every slice output
+  had at least 235 ps of setup slack at 500 ps. The spine gets the 100 ps.
+- The input maximum moves only from 450 to 460 ps, because ``grant_valid``
+  had 13.6 ps of setup slack inside the slice at 450 ps. The control inputs
+  are registered at the slice's edge (285 ps of slack at 450 ps) and get
+  600 ps.
+- The token budgets are set by the column ends. The token input's minimum is
+  the output guarantee less C_FF, and the released slice missed it by up to
+  16.0 ps on 33 of its 160 token inputs.
+
+Every budget is the same in every mode. The flow's own mode (``::sdc_mode``
+unset) differs from func only in leaving scan_en and test_mode free, so that
+hold is repaired on the shift paths too, and the ECO reads func.
+
+The top flow times the slices by their views, which carry each slice's own
+hold need and the layout's own clock skew, not the budgets and terms. In the
+flow's mode the top constraints therefore ask for more than hold at the
+boundary:
+
+- 49 ps more on paths from the spine and from the token ports into a slice
+  (tap spread and OCV at FF; the flow sees the spine's offset itself)
+- 69 ps more on paths from a slice output into the spine (C_FF and the
+  spine's 15 ps lead, which the flow counts in its favour and the check does
+  not, less the 10 ps of hold uncertainty)
+
+These margins match the check only where the slice's own hold slack at the
+pin is small and the tree meets its plan. A slice output that changes later
+than its guarantee, or an input with hold slack inside the slice, is credited
+by the flow and not by the check, so the budget check on the routed top
+decides.
+
+The slice port budget check
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make budget-check`` times both levels' final netlists flat in one session
+per corner, func only, with sign-off's extractions, and reads the slice's
+budgets, clock terms, period and setup uncertainty from the slice
+constraints as slice sign-off reads them in func. Max budgets are judged at
+SS and min budgets at FF, in every slice copy. It measures three parts of
+each boundary path:
+
+- Into a slice: the latest or earliest arrival at the first cell inside the
+  slice, counted from the launching register's reference clock.
+- Out of a slice: from the slice's driver to the capturing register, path
+  plus setup at SS and hold less path at FF, counted from the capturing
+  register's reference clock. At a top port the output delay takes the place
+  of setup or hold.
+- Senders: each slice output's own change at its driver, counted from its
+  copy's mean, at FF no sooner than its guarantee and at SS no later than
+  T' less its max budget.
+
+A spine register is its own reference clock. A register inside a slice copy
+counts from that copy's mean arrival, because the slice's budgets and its
+guarantee do, and a top port counts from the mean of the whole block, as the
+top's port budgets do. The clock terms are added to the first two parts at
+SS and taken off at FF. The sender rows carry no terms, because they check
+the slice's own side of the sum.
+
+The self-test (``make scripts-selftest``) must see the check fail on three
+cases: a token output budget of 50 ps (SS), a token output that promises to
+change 500 ps after its copy's mean (FF, the sender rows), and slice
+constraints without clock terms.
+
+No layout has been built with these budgets yet. We ran ``make
+budget-check`` on the layouts of release 1.1 (the slice of ECO round 5 and
+the top after its ECO and supply clean-up, each with sign-off's extraction),
+once as the check and budgets stood before (65 and 50 ps of clock terms,
+every path counted from its launching register's own clock) and once with
+the new budgets and clock terms of 73 and 61 ps, before the review of the
+clock plan raised the OCV term to 39 and 29 ps (K7). The counts below are
+from that second run, and the check has not been run with 74 and 64 ps. The pins that a case analysis holds (the scan ports in func) are
+now left out, where before they failed as groups without a timed pin. Nine
+outputs of each copy (``notice_bucket[*]`` and ``clear_busy``) have no timed
+path outside the slice in either run and are now judged on their sender rows
+only.
+
+.. list-table:: Failing pins on the layouts of release 1.1, before and now
    :header-rows: 1
+   :widths: 40 15 15 15 15
 
-   * - Ports
-     - Dir
-     - Max (ps)
-     - Outside part at SS
-     - Margin
-     - Worst copy
-     - Min (ps)
-     - Outside part at FF
-     - Margin
-     - Worst copy
-   * - requests from distribution
-     - input
-     - 450
-     - 376.4
-     - 8.6
-     - u_slice_w2 N (``req_valid``)
-     - -10
-     - 37.8
-     - -2.2
-     - u_slice_e0 FN (``req_tag[0]``)
-   * - requests from distribution
-     - output
-     - 500
-     - 135.4
-     - 299.6
-     - u_slice_e2 FN (``req_credit``)
-     - -30
-     - -10.1
-     - -9.9
-     - u_slice_w3 N (``req_credit``)
-   * - responses to the merge
-     - input
-     - 450
-     - 337.0
-     - 48.0
-     - u_slice_e2 FN (``rsp_credit[1]``)
-     - -10
-     - 109.3
-     - 69.3
-     - u_slice_w3 N (``rsp_credit[1]``)
-   * - responses to the merge
-     - output
-     - 500
-     - 472.7
-     - -37.7
-     - u_slice_e0 FN (``rsp_lane``)
-     - -30
-     - 3.8
-     - -23.8
-     - u_slice_w2 N (``rsp_data[1]``)
-   * - miss notices and lock grants
-     - input
-     - 450
-     - 423.5
-     - -38.5
-     - u_slice_w3 N (``grant_victim_lock[2]``)
-     - -10
-     - 62.5
-     - 22.5
-     - u_slice_e1 FN (``grant_victim_lock[1]``)
-   * - miss notices and lock grants
-     - output
-     - 500
-     - 232.0
-     - 203.0
-     - u_slice_e3 FN (``unlock_valid``)
-     - -30
-     - 3.4
-     - -23.4
-     - u_slice_w1 N (``unlock_id[4]``)
-   * - memory requests
-     - input
-     - 450
-     - 381.7
-     - 3.3
-     - u_slice_w3 N (``mreq_ready``)
-     - -10
-     - 83.0
-     - 43.0
-     - u_slice_w1 N (``mreq_ready``)
-   * - memory requests
-     - output
-     - 500
-     - 739.0
-     - -304.0
-     - u_slice_e1 FN (``mreq_valid``)
-     - -30
-     - -5.3
-     - -14.7
-     - u_slice_e0 FN (``mreq_data[45]``)
-   * - fills
-     - input
-     - 450
-     - 573.2
-     - -188.2
-     - u_slice_w0 N (``fill_data[36]``)
-     - -10
-     - 43.9
-     - 3.9
-     - u_slice_w3 N (``fill_valid``)
-   * - control
-     - input
-     - 450
-     - 556.8
-     - -171.8
-     - u_slice_e1 FN (``rst_n``)
-     - -10
-     - 59.0
-     - 19.0
-     - u_slice_e3 FN (``flush_start``)
-   * - control
-     - output
-     - 500
-     - 204.7
-     - 230.3
-     - u_slice_e0 FN (``idle``)
-     - -30
-     - -8.0
-     - -12.0
-     - u_slice_w2 N (``idle``)
-   * - scan and test
-     - input
-     - 450
-     - 755.1
-     - -370.1
-     - u_slice_e0 FN (``scan_in[3]``)
-     - -10
-     - 18.2
-     - -21.8
-     - u_slice_w3 N (``scan_in[1]``)
-   * - scan and test
-     - output
-     - 500
-     - 858.7
-     - -423.7
-     - u_slice_e0 FN (``scan_out[1]``)
-     - -30
-     - -24.1
-     - 4.1
-     - u_slice_e3 FN (``scan_out[3]``)
-   * - token stage from or to a top port
-     - output
-     - 560
-     - 551.4
-     - -56.4
-     - u_slice_e3 FN (``tok_out[71]``)
-     - -30
-     - -20.8
-     - 0.8
-     - u_slice_e3 FN (``tok_out[137]``)
-   * - token stage, w<r> to w<r+1>, e<r> to e<r+1>
-     - output
-     - 560
-     - 518.1
-     - -23.1
-     - u_slice_w1 N (``tok_out[142]``)
-     - -30
-     - -127.8
-     - 107.8
-     - u_slice_e0 FN (``tok_out[134]``)
-   * - token stage from or to a top port
-     - input
-     - 600
-     - 672.1
-     - -137.1
-     - u_slice_w0 N (``tok_in[86]``)
-     - -10
-     - 19.1
-     - -20.9
-     - u_slice_w0 N (``tok_in[57]``)
-   * - token stage, w<r> to w<r+1>, e<r> to e<r+1>
-     - input
-     - 600
-     - 184.8
-     - 350.2
-     - u_slice_e1 FN (``tok_in[73]``)
-     - -10
-     - 58.6
-     - 18.6
-     - u_slice_e3 FN (``tok_in[140]``)
+   * - Class
+     - SS before
+     - SS now
+     - FF before
+     - FF now
+   * - spine into a slice
+     - 33
+     - 14
+     - 0
+     - 101
+   * - slice into the spine
+     - 10
+     - 6
+     - 686
+     - 94
+   * - token inputs
+     - 318
+     - 183
+     - 863
+     - 260
+   * - token outputs
+     - 320
+     - 0
+     - 0
+     - 0
+   * - senders
+     -
+     - 0
+     -
+     - 1,646
+   * - scan group without a timed pin
+     - 16
+     - 0
+     - 16
+     - 0
+   * - all
+     - 697
+     - 203
+     - 1,565
+     - 2,101
 
-The measured column is the outside part of the path. For an input it runs
-from the launching register's clock pin to the first cell inside the slice,
-so it holds the sender's clock to output, its logic and the wire (for the
-token stage also the sending copy's own path from its register to its pin).
-For an output it runs from the slice's driver to the capturing register and
-holds the wire, the capture logic and the setup, or at FF the hold less the
-path. A path from or to a top port counts from the block's mean register
-arrival, because the top's port budgets do. The clock terms are added to the
-measured part at SS and taken from it at FF. In top layout 1 the check found
-1,427 ports over their budgets at SS and 803 at FF.
+The classes that fail now are these.
 
-The terms are read as follows.
+.. list-table:: Budget check on the layouts of release 1.1
+   :header-rows: 1
+   :widths: 34 10 10 46
 
-Spine inputs, 0.450 ns
-   Spine register clock to output and one gate (180 ps, estimate), up to
-   330 um of buffered wire (230 ps), and 65 ps of clock terms, 475 ps in all.
-   The slice keeps 1.111 - 0.035 - 0.450 = 0.626 ns from pin to register, so
-   the spine side has 385 ps, 25 ps less than planned. In top layout 1 the
-   request inputs fit (376.4 ps at worst, u_slice_w2), the grants missed by
-   up to 38.5 ps (u_slice_w3), and the fills, rst_n and ``epoch_floor`` of
-   the two north rows missed by up to 188.2 ps (``fill_data[36]``,
-   u_slice_w0). The fill bus now passes a register beside each row (`Fill
-   path`_). The control inputs still come from the south end. In top layout 2 the
-   fills fit (+24.1 ps at worst), and rst_n and the grants miss their
-   budgets by up to 311.1 ps and 52.5 ps (``make budget-check`` at SS), so
-   the control inputs need a shorter path or a budget of their own.
-
-Spine outputs, 0.500 ns
-   The same wire and clock terms, and the spine's capture logic and setup,
-   which have 435 ps. The slice keeps 0.576 ns from register to pin. In top
-   layout 1 the response outputs and the column request bus (``mreq_valid``,
-   whose select fans out to all 288 bits of the row merge) missed.
-
-Token stage, 0.600 ns in and 0.560 ns out
-   The output budget of w<r> (e<r>) and the input budget of w<r+1> (e<r+1>)
-   must add up to at least 1,076 + 65 ps plus the wire in the 4.32 um
-   channel. They add up to 1,160 ps. The sending side took 184.8 ps in every
-   copy of top layout 1, which fits 600 - 65. The receiving side took
-   517.8 ps there, because the delay cells that the earlier -0.050 ns
-   minimum asked for fill the receiver's 476 ps. The new minimum no longer
-   asks for them.
-
-Minimum delays, -0.010 ns in and -0.030 ns out
-   A slice output changes no sooner than 30 ps after the mean arrival, and an
-   input may change up to 10 ps before it. The 40 ps between them must cover
-   the tap spread and the OCV at FF, which we estimate at 50 ps, so by the
-   estimate the minima are 10 ps short. This is open. The flat hold at FF of
-   the closure layout (``make flat-timing``) and ``make budget-check``
-   decide it, and the constraints keep -0.010 and -0.030 ns until then. In
-   top layout 2 flat hold at FF missed from the spine into the slices by up
-   to 19.7 ps, and the budget check failed 877 times at FF, so the minima
-   stay open. With the slice of the fifth ECO round flat hold misses by
-   4.8 ps into u_slice_e0, and the budget check fails 1,609 times at FF. If
-   they miss, the input minimum moves to -0.020 ns, which covers the 50 ps
-   with the outputs at -0.030 ns. The spine's request outputs, 37.8 ps at
-   their earliest in top layout 1 (u_slice_e0), would meet it with 7.8 ps to
-   spare. Note that the outputs' minimum already asks the spine's capture
-   registers to tolerate a change 20 ps before their own clock once the
-   clock terms are taken off. In top layout 1 they needed up to 3.8 ps after
-   it (``rsp_data[1]`` of u_slice_w2), so the spine's hold repair must add
-   about 24 ps there.
-
-Scan in shift, 4.5 ns
-   The top's 4 ns tester budget and the spine's wires. When the slice is
-   timed alone in func its scan ports carry the spine budgets. At the top
-   they are constant in func, because the test_mode gates hold them.
-
-In the slice flow scan_en and test_mode are left free, with the input
-budgets of the spine's buses in func, so that hold is repaired on the scan
-paths too. Slice sign-off holds both at 0 in func, and in shift it holds only
-test_mode at 1 and times scan_en as data, with the 4.5 ns of the scan ports.
-Every slice output comes straight from a register.
+   * - Class
+     - Pins
+     - Worst (ps)
+     - Cause
+   * - token inputs at SS
+     - 183
+     - 177.4
+     - the top's path from its token ports into u_slice_e0 and u_slice_w0,
+       with the delay cells of the top's hold repair
+   * - ``rst_n`` at SS
+     - 5
+     - 167.7
+     - the reset still comes from the south end, without the reset register
+       beside each slice that the RTL now adds
+   * - lock grants at SS
+     - 9
+     - 50.3
+     - ``grant_fill_lock`` into the south row (u_slice_w3, u_slice_e3)
+   * - ``mreq_valid`` at SS
+     - 6
+     - 220.0
+     - the row merge's select, which fans out to all 288 bits
+   * - memory request senders at FF
+     - 1,636
+     - 24.3
+     - ``mreq_data``, ``mreq_bucket`` and ``mreq_lock`` change sooner than
+       the new 60 ps guarantee in every copy
+   * - response senders at FF
+     - 10
+     - 2.2
+     - as above, ``rsp_data``
+   * - token inputs at FF
+     - 260
+     - 44.5
+     - the top's part into u_slice_w0 and u_slice_e0 is about 16 ps against
+       60 ps
+   * - request, fill and credit inputs at FF
+     - 101
+     - 10.3
+     - spine paths into five copies change sooner than 51 ps (10.3 ps short
+       at ``req_location[17]`` of u_slice_w0)
+   * - spine captures at FF
+     - 94
+     - 6.2
+     - notices, unlocks and responses whose capture path is shorter than
+       hold plus 1 ps
 
 Hold buffers must stay under 10% of the cell area at each level. The flow
 frees HB1xp67 to HB4xp67, which the platform bars, for hold repair.
@@ -1562,14 +1626,16 @@ and delay cells. Item by item it stands as follows (estimate).
      - 35
    * - tap spread
      - 20
-   * - OCV on the unshared tree, 5% of about 2 x 450 ps
-     - 45
+   * - spine offset
+     - 15
+   * - OCV on the unshared tree, 5% of about 2 x 390 ps
+     - 39
    * - OCV on the data path, 5%
      - 20
    * - sum without logic
-     - 490
+     - 499
 
-Against the 870 ps booked this leaves about 380 ps for logic at the two
+Against the 870 ps booked this leaves about 370 ps for logic at the two
 ends, and about 240 ps of slack in the cycle.
 
 Verification and sign-off
@@ -1612,7 +1678,8 @@ drops its outstanding reads when rst_n is asserted. The runs are these.
      - each reset alone and both together at their minimum lengths, asserted
        in every phase of a handshake and of an APB access, mid-traffic with
        fills outstanding, and an access in the first cycle after each reset
-       ends
+       ends. Every run checks the edge at which ``mem_fill_ready`` rises
+       after each rst_n in func.
    * - ``+test=directed_apb``
      - register map, reset values, ``PSLVERR`` rules, wait states
    * - ``+test=random_backpressure``

@@ -129,3 +129,32 @@ check-floorplan-selftest:
 	@grep -q "MAX_ROUTING_LAYER is 'M6'" $(CI_DIR)/floorplan_selftest.log || \
 	  { echo "The floorplan check failed on $(FLOORPLAN_SELFTEST_CONFIG), but not on its routing layer."; exit 1; }
 	@echo "The floorplan check fails on $(FLOORPLAN_SELFTEST_CONFIG), as it must."
+
+# SUPPLY CLEARANCE
+# The top's grid and its feeds are built at the floorplan, so the check reads that stage's database.
+SUPPLY_ODB ?= $(TOP_RESULTS)/2_floorplan.odb
+check_supply = SUPPLY_ODB=$(1) openroad -exit -no_splash -no_init -threads 1 scripts/supply_clearance.tcl
+
+.PHONY: check-supply-top check-supply-selftest
+check-supply-top:
+	@test -f $(SUPPLY_ODB) || { echo "$(SUPPLY_ODB) is missing: build the top's floorplan first"; exit 1; }
+	@$(call check_supply,$(SUPPLY_ODB))
+
+# The check must fail on the same grid with one VSS bar moved onto a VDD bar, and with one moved to
+# 0.05 um beside it, where M7 asks 0.072 um.
+check-supply-selftest:
+	@mkdir -p $(CI_DIR)
+	@for gap in none 0.05; do \
+	  log=$(CI_DIR)/supply_selftest_$$gap.log; \
+	  env $$([ $$gap = none ] || echo SUPPLY_SHORT_GAP=$$gap) SUPPLY_ODB=$(SUPPLY_ODB) \
+	    SUPPLY_SHORT_ODB=$(CI_DIR)/supply_short_$$gap.odb \
+	    openroad -exit -no_splash -no_init -threads 1 tests/cases/supply_short.tcl > $$log 2>&1 || \
+	    { echo "The supply short could not be made (gap $$gap), see $$log"; exit 1; }; \
+	  if ($(call check_supply,$(CI_DIR)/supply_short_$$gap.odb)) >> $$log 2>&1; then \
+	    echo "The supply clearance check passed a VSS bar moved beside VDD (gap $$gap)."; exit 1; \
+	  fi; \
+	  grep -q "^Supply clearance: FAIL, .*M7" $$log || \
+	    { echo "The supply clearance check failed (gap $$gap), but not on M7: see $$log"; exit 1; }; \
+	  grep "supply_short:\|^  M7\|^Supply clearance: FAIL" $$log | head -n 3; \
+	done
+	@echo "The supply clearance check fails on both moved bars, as it must."

@@ -27,8 +27,10 @@ SLICE_FLOORPLAN_INPUTS := flow/slice/config.mk flow/slice/macros.tcl flow/slice/
 SLICE_PLACE_INPUTS := flow/slice/config.mk flow/common/scan_stitch.tcl flow/common/repair_setup.tcl \
   flow/common/connect_supplies.tcl
 SLICE_CTS_INPUTS := flow/slice/layout.mk flow/slice/pre_cts.tcl flow/slice/macro_clock.tcl flow/common/post_cts.tcl \
+  flow/common/clock_balance.tcl \
   constraints/fpi_slice.sdc
-SLICE_GRT_INPUTS := flow/slice/layout.mk flow/slice/global_route.tcl
+SLICE_GRT_INPUTS := flow/slice/layout.mk flow/slice/global_route.tcl flow/common/grt_balance.tcl \
+  flow/common/clock_balance.tcl
 SLICE_ROUTE_INPUTS := flow/slice/layout.mk
 SLICE_FINAL_INPUTS := flow/slice/layout.mk
 SLICE_SETTINGS = $(DONT_USE) $(THREADS) $(shell openroad -version) $(shell yosys -V)
@@ -89,7 +91,7 @@ slice-eco: slice-final
 	$(call slice_stage,eco,$(SLICE_STAMPS)/final $(SLICE_ECO_INPUTS),\
 	  $(SLICE_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/slice/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco \
 	    CORNERS='slow typical fast' TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' ECO_REROUTE=all \
-	    ECO_TOKEN_RECEIVER_MARGIN=1 ECO_BASE=$(SLICE_RESULTS) ECO_BASE_DRC=$(SLICE_WORK)/reports/asap7/fpi_slice/base/5_route_drc.rpt && \
+	    ECO_BASE=$(SLICE_RESULTS) ECO_BASE_DRC=$(SLICE_WORK)/reports/asap7/fpi_slice/base/5_route_drc.rpt && \
 	  $(SLICE_ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds,$(SLICE_ECO_RESULTS)/6_final.gds)
 
 # Every later round starts from the round before with sign-off's own extraction of it at each corner
@@ -122,8 +124,7 @@ slice-eco-parasitics: slice-eco
 # first round's on hold and slew but worse on setup (record ECO, second round).
 slice-eco2: slice-eco-parasitics
 	$(call slice_eco_round,eco2,eco,ECO_HOLD_MARGIN=8 ECO_HOLD_SETUP_CHECK=1 ECO_SHIFT_HOLD=1 \
-	  ECO_PIN_LOCATION=1 ECO_HOLD_CHAIN=1 ECO_PAD_NEW=1 ECO_ACCESS_RETRY=1 ECO_HOLD_SKIP='u_token_stage.*' \
-	  ECO_TOKEN_RECEIVER_MARGIN=1)
+	  ECO_PIN_LOCATION=1 ECO_HOLD_CHAIN=1 ECO_PAD_NEW=1 ECO_ACCESS_RETRY=1 ECO_HOLD_SKIP='u_token_stage.*')
 
 slice-eco2-parasitics: slice-eco2
 	$(call slice_eco_parasitics,eco2)

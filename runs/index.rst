@@ -490,3 +490,23 @@ Areas are placed standard cells without taps and fill, macros excluded.
      - 0 (sign-off routing and DRC)
      - slice 2,514.8, top 10,877 (sign-off)
      - release_1_1.rst
+   * - top floorplan with the feeds in its grid (do-floorplan on release 1.1's synthesis); top IR trials J to N (scripts/ir_trial.tcl on release 1.1's base layout; sign-off's ir check alone)
+     - fpi_top
+     - floorplan; for the trials, the grid built again on the routed top, signal wires as they are
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - supply clearance PASS at the floorplan (make check-supply-top); trials not checked
+     - n/a
+     - top_ir_trials.rst
+   * - clock tree trials A to E3 on the placed top of release 1.1 (H-tree, per-tap tree builder, group balance on placement estimates and on the guides); a slice of the 1.2 RTL to global route; calibration of the estimates on release 1.1
+     - fpi_top, fpi_slice
+     - clock tree and global route
+     - not read (slice -2.9 after the global route stage's repair)
+     - not read
+     - not read
+     - not read
+     - n/a
+     - n/a
+     - clock_tree_trials.rst

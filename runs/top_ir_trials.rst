@@ -152,3 +152,94 @@ clearance, the top's sign-off reads 1.73% on VDD (12.1 mV at output1395, south b
 VSS (11.0 mV at output1275), with DRC and LVS passing (record Top ECO and supply patch). The ECO's
 result has 286 stubs against the 195 of trial I, since the nets that the ECO routes again had no
 wires when the stubs were placed.
+
+Feeds in the floorplan's grid (trials J to N)
+---------------------------------------------
+
+The feeds of trial I were added after routing, where they had to dodge the signal wires, and the
+band bars of one rail came to lie on the other's (record Top ECO and supply patch). They are now part
+of the top's grid at the floorplan stage: ``flow/top/pdn_release.tcl`` sources
+``flow/top/pdn_feeds.tcl`` after pdngen, so placement and routing see every feed. With no signal
+wires to read, the feeds moved to fixed places:
+
+- Stubs. The token pins lie on every second M5 track in groups, with six gaps of 0.384 or 0.48 um
+  in each span. Each gap, and the 1 um margin at each end of the span, takes a VDD and a VSS stub on
+  the M5 tracks either side of its middle, so every token track and both its neighbours stay free.
+  A stub runs from its rail's band strap across every row of the band, with VIA23, VIA34 and VIA45
+  on each rail of its net (64 stubs, 16 of the 400 M5 tracks of a span).
+- Band bars at stubs. Every second pair carries a bar of VDD, the others a bar of VSS, so bars of
+  the two rails stand about 2.7 um apart.
+- Every feed is checked against the other rail's supply shapes, cuts included, with the layer's
+  spacing (0.072 um beside wide M7), and is left out where it would break it. VDD is built first.
+  At the floorplan nothing is left out.
+
+The slice feeds, the north band's VDD gap on M6 and the bars at the bands' M5 straps are as before.
+Each trial rebuilds the grid with ``scripts/ir_trial.tcl`` on the routed base layout of release 1.1
+and runs ``signoff run --only ir`` on it. The drop analysis takes its activity from the workload
+test on the final netlist, which fails with the bench now in work ahead of the next release
+(``BENCH FAIL cycle 304: mem_fill_ready rose 262 clk edges after rst_n, expected 263``), so every
+trial below ran from the sources of the release 1.1 commit. Trials J and K rebuild the release's
+grid and its post-route feeds on the same base, for comparison.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial (layout variant)
+     - grid
+     - VDD
+     - VSS
+     - worst in the bands (VDD, VSS)
+   * - J (``old_nofeeds``)
+     - the release's grid, without feeds
+     - 4.50% (31.5 mV, input773, north band)
+     - 3.67% (25.7 mV, output1419, south band)
+     - 31.5, 25.7 mV
+   * - K (``old_patch``)
+     - the release's grid with the feeds of trial I placed around the routed wires (121 band bars,
+       195 stubs, 24 rail straps with 536 joins)
+     - 1.62% (11.3 mV, output1557, south band)
+     - 1.50% (10.5 mV, output1275, south band)
+     - 11.3, 10.5 mV
+   * - L (``floorplan_grid``)
+     - floorplan grid with stubs at fixed places, and M4 rail straps on the four rails nearest the
+       core's edge joined every 0.54 um (128 band bars, 64 stubs, 24 straps, 840 joins)
+     - 0.78% (5.48 mV, htree_row3_buffer, strip)
+     - 0.76% (5.29 mV, leaf_delay_186, strip)
+     - 2.24, 1.91 mV
+   * - M (``norail``)
+     - as L, with a rail strap on the edge rail only (4 straps, 140 joins)
+     - 0.78% (5.48 mV, htree_row3_buffer)
+     - 0.76% (5.29 mV, leaf_delay_186)
+     - 2.68, 2.60 mV
+   * - N (``floorplan_feeds``)
+     - as L, without rail straps; the grid that the floorplan stage builds
+     - 0.78% (5.48 mV, htree_row3_buffer)
+     - 0.76% (5.29 mV, leaf_delay_186)
+     - 2.68, 2.63 mV
+
+With stubs crossing every rail at fixed places, the bands are no longer the worst part of the top:
+the worst points of L to N lie in the strip, at the same cells and figures as in J and K, and the
+bands come within 2.7 mV. The rail straps gained at most 0.7 mV in the bands (L against N), where
+in trial I they had taken 10 mV off the rows of the token ports' buffers. They cost M4 tracks and an M3
+pad every 0.54 um in exactly those rows, so the grid leaves them out.
+
+The floorplan stage of the top with this grid ran with the synthesis and the placed slice's views
+of release 1.1 (ORFS do-floorplan, called as ``make top-floorplan`` calls it, 4 threads, 3 minutes):
+
+::
+
+  [INFO FLW-0950] Supply feeds: 336 to slice pins, 128 to band straps, 64 stubs in 2 token spans,
+    1 band gaps closed; left out for clearance: band_feed 0 stub 0 slice_feed 0.
+
+- ``make check-supply-top`` on its database: PASS. The same check fails on the release's ECO
+  layout before its clean-up (50 VDD and VSS pairs on M7, the bars of record Top ECO and supply
+  patch), and ``make check-supply-selftest`` makes it fail on the floorplan's grid with one VSS bar
+  moved onto a VDD bar and with one moved to 0.05 um beside it.
+- ``scripts/check_floorplan.tcl`` on the floorplan: 7 targets met, and the scan chains missed, since
+  they are stitched at placement.
+- ``check_power_grid`` finds one unconnected M1 piece on each rail at the core's south-west corner,
+  as on the same floorplan without feeds, and no other unconnected shape.
+
+Not done: the top has not been placed or routed on this grid, so the tracks that the feeds take
+from the router, and the pin access of the buffers under the stubs' stacks, are not measured. In
+the trials the routed signal wires overlap some feeds, which the drop analysis ignores.

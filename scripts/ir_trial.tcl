@@ -1,15 +1,17 @@
 # IR TRIAL ON THE ROUTED TOP
-# Builds the top's power grid again on its routed database from flow/top/pdn.tcl, with the M8 and M9
-# strap width and the band straps' width replaced by IR_STRAP_WIDTH and IR_BAND_WIDTH (um) where set,
-# with the supply feeds of flow/top/pdn_feeds.tcl where IR_FEEDS is set,
-# and writes the result as the variant IR_TRIAL, for 'signoff run --only ir -D top_layout=IR_TRIAL'.
-# Signal wires are left as they are, so the result serves the drop analysis only.
+# Builds the top's power grid again on a routed database (IR_BASE, by default the base layout) as the
+# floorplan stage builds it, from flow/top/pdn.tcl and flow/top/pdn_release.tcl with the supply feeds
+# of flow/top/pdn_feeds.tcl, with the M8 and M9 strap width and the band straps' width replaced by
+# IR_STRAP_WIDTH and IR_BAND_WIDTH (um) where set, and writes the result as the variant IR_TRIAL,
+# for 'signoff run --only ir -D top_layout=IR_TRIAL'. Signal wires are left as they are, so the
+# result serves the drop analysis only.
 foreach name {IR_TRIAL TOP_FLOW TOP_RESULTS_DIR} {
   if {![info exists ::env($name)]} {
     error "ir_trial: $name is not set"
   }
 }
-set base $::env(TOP_RESULTS_DIR)/base/6_final.odb
+set base_dir [expr {[info exists ::env(IR_BASE)] ? $::env(IR_BASE) : "$::env(TOP_RESULTS_DIR)/base"}]
+set base [file normalize $base_dir/6_final.odb]
 if {![file exists $base]} {
   error "ir_trial: no routed top at $base"
 }
@@ -30,13 +32,9 @@ foreach {variable name} {strap_width IR_STRAP_WIDTH band_width IR_BAND_WIDTH} {
 eval $script
 pdngen
 source $::env(TOP_FLOW)/pdn_release.tcl
-# With IR_FEEDS set, the slice and band feeds of flow/top/pdn_feeds.tcl are added.
-if {[info exists ::env(IR_FEEDS)] && $::env(IR_FEEDS) ne ""} {
-  source $::env(TOP_FLOW)/pdn_feeds.tcl
-}
 
 set out $::env(TOP_RESULTS_DIR)/$::env(IR_TRIAL)
 file mkdir $out
 write_db $out/6_final.odb
 file delete -force $out/6_final.gds
-file link -symbolic $out/6_final.gds ../base/6_final.gds
+file link -symbolic $out/6_final.gds [file normalize $base_dir/6_final.gds]

@@ -2,10 +2,17 @@
 # The port budgets count from the registers' mean clock arrival, which exists only once the tree is
 # built, so the constraints are read again before timing repair. SDC_FILE is gone by this stage.
 set ::clock_tree_built 1
+if {[info exists ::spine_tree_clocks]} {
+  foreach name $::spine_tree_clocks {
+    delete_clock [get_clocks $name]
+  }
+}
 read_sdc $::env(CONSTRAINTS_FILE)
 estimate_parasitics -placement
 if {[info exists ::env(TREE_ADJUST_TCL)]} {
-  source $::env(TREE_ADJUST_TCL)
+  foreach script $::env(TREE_ADJUST_TCL) {
+    source $script
+  }
 }
 
 # TIMING REPAIR

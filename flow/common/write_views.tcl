@@ -30,12 +30,21 @@ if {[env_var_exists_and_non_empty VIEW_SPEF]} {
   estimate_parasitics -placement
 }
 
-# The top balances its own registers against the slice's mean register arrival.
-set arrival [mean_clock_arrival clk $corner]
+# The top balances its own registers against the slice's mean late register arrival, taken at the
+# slew that the top's H-tree gives the slice's clock pin (specification, Clock tree). The midpoint of
+# the early and late arrivals, at an ideal slew, lay 27 ps under it.
+set_input_transition [dict get $::env(SLICE_CLOCK_PIN_SLEW) $corner] [get_ports clk]
+set arrivals {}
+foreach pin [all_registers -clock clk -clock_pins] {
+  if {[get_property [get_cells -of_objects $pin] is_memory]} continue
+  lappend arrivals [get_property $pin arrival_max_rise]
+}
+set_input_transition 0 [get_ports clk]
+set arrival [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 set file [open $::env(VIEW_DIR)/$::env(DESIGN_NAME)_$corner.clock w]
 puts $file [format "%.1f" $arrival]
 close $file
-puts [format "Mean register clock arrival at %s: %.1f ps" $corner $arrival]
+puts [format "Mean late register clock arrival at %s: %.1f ps" $corner $arrival]
 
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -scene $corner $::env(VIEW_DIR)/$::env(DESIGN_NAME)_$corner.lib

@@ -4,12 +4,15 @@
 # each other across the strip at the same distance, and a spine tap that feeds the spine's registers of
 # that quarter. Every buffer of the tree stands on the centre line, in the strip. The tree builder then
 # builds only below the spine taps, so the H-tree itself is not buffered again.
+# Every buffer is SLVT. The spine tap and every buffer below it are the slices' own tree cells (BUFx8,
+# BUFx12f and BUFx16f), so that the spine's branches scale from SS to FF as the slices' trees do, and
+# the nodes' SLVT takes about 45 ps off the insertion at SS.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set tech [ord::get_db_tech]
-set node_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
-set tap_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+set node_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+set tap_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
 
 # SINKS
 set clock_port [$block findBTerm clk]
@@ -111,22 +114,46 @@ foreach iterm [$clock_net getITerms] {
 }
 puts "htree: $moved spine sinks on four taps"
 
-# TREE BUILDER
-# The tree builder buffers only the nets that it is given: the spine taps, the outputs of the clock gates
-# below them and the APB clock.
-set built_nets {}
-for {set row 0} {$row < $rows} {incr row} {
-  lappend built_nets [$spine_net($row) getName]
-}
-lappend built_nets [[[$block findBTerm apb_pclk] getNet] getName]
+# CLOCK GATES AT THEIR SINKS
+# The memory unit's and the fill rows' gates each clock a row of about 260 to 300 registers along the
+# spine. Each stands at the centre of its registers, so that its own subtree is short and the balance
+# below can start its branch earlier by that subtree's delay. Their enables keep over 120 ps at SS
+# there. The other gates stay where placement put them, since the ingress and queue gates' enables
+# missed setup by up to 77 ps at their sinks.
+set gates 0
 foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
-    lappend built_nets [[[$inst findITerm GCLK] getNet] getName]
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  if {![regexp {^(u_memory_unit\.|g_fill_row)} [$inst getName]]} continue
+  set sum_x 0
+  set sum_y 0
+  set sinks 0
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+    incr sinks
   }
+  if {!$sinks} continue
+  $inst setLocation [expr {$sum_x / $sinks}] [expr {$sum_y / $sinks}]
+  incr gates
 }
-# The tree builder splits -clk_nets at spaces, so the names go in as a plain string, not a Tcl list.
-set ::env(CTS_ARGS) [list -clk_nets [join $built_nets] -sink_clustering_enable -repair_clock_nets \
-  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}]
+puts "htree: $gates clock gates moved to their sinks"
+detailed_placement
+
+# TREE BUILDER
+# Each spine tap becomes a clock of its own while the tree is built, so that the tree builder builds
+# below the taps only and balances the gated branches there as it does in the slices. With the
+# clock port's clock and -clk_nets it balances no gated branch. post_cts.tcl removes these clocks
+# before it reads the constraints again.
+delete_clock [get_clocks clk]
+set ::spine_tree_clocks {}
+for {set row 0} {$row < $rows} {incr row} {
+  create_clock -name spine_tap$row -period 1111 [get_pins htree_spine$row/Y]
+  lappend ::spine_tree_clocks spine_tap$row
+}
+set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
+  -buf_list {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} -root_buf BUFx16f_ASAP7_75t_SL]
 
 # ROUTING RULE
 # The H-tree nets are wide on M6 and M7. The kit allows only the widths of its width table there, and
@@ -138,4 +165,3 @@ foreach name {htree_trunk htree_centre htree_north htree_south htree_row0 htree_
   assign_ndr -ndr htree -net $name
 }
 set_wire_rc -clock -layer M5
-detailed_placement

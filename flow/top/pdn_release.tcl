@@ -3,3 +3,5 @@ foreach obstruction $::top_pdn_keepouts {
   odb::dbObstruction_destroy $obstruction
 }
 puts "pdn: [llength $::top_pdn_keepouts] M5 keep-outs released"
+
+source $::env(TOP_FLOW)/pdn_feeds.tcl

@@ -7,9 +7,13 @@ SRAM macros, sit in two columns around a spine that distributes requests, holds 
 in transit, merges responses and talks to the chip fabric over the memory link. It is built in ASAP7
 at 900 MHz as two levels: the hardened slice `fpi_slice`, placed eight times, and the top `fpi_top`.
 
-`make signoff` from a clean checkout gives SIGNOFF PASS at fpi_slice and fpi_top, but two of the
+Release 1.1 gives SIGNOFF PASS at fpi_slice and fpi_top from a clean checkout, but two of the
 project's own scripts fail (register skew and the slice port budgets), so the design is not signed
-off.
+off. The main branch carries the rework of release 1.2: a new clock plan (specification, Clock tree),
+one set of slice port budgets with the clock terms derived once, the supply feeds in the top's
+floorplan grid, a second reset register stage to each slice and a flush walk that starts only while
+the slice is idle. Its layouts are being rebuilt, and no sign-off has been run on them yet, so the
+table below still gives release 1.1's figures.
 
 <img src="doc/images/fpi_top_release.png" width="460" alt="fpi_top as released: eight slice outlines in two columns, the spine's cells and clock nets between them, the H-tree in white down the spine to each row of slices, and coloured bars over the pin spans on the die edges and the slices' edges">
 
@@ -57,10 +61,11 @@ Open (the first three stand in `signoff/pending` with their causes and attempts)
 - slice port budgets, 697 failures at SS and 1,565 at FF (`budget-check-func-SS`,
   `budget-check-func-FF`)
 - throughput with hits on the 32 buckets that missed last, 1.871 against 1.9 (`sim-workload_recent`)
-- a slice starts its flush walk on a `flush_start` pulse while it is busy, which the specification
-  says it ignores; the spine sends the pulse only to an idle block (found by `make mutant-proofs`)
-- slice mutants 16 and 103 (the wait on older entries of a set) survive: they differ from the
-  design only after such a pulse (record `runs/mutant_proofs.rst`)
+- release 1.1's slice starts its flush walk on a `flush_start` pulse while it is busy, which the
+  specification says it ignores; the main branch fixes it (review row V1)
+- slice mutants 16 and 103 (the wait on older entries of a set) survive: with the walk fixed, the
+  traces that disproved them are gone and no proof has completed (`make mutant-proofs-open`, record
+  `runs/mutant_proofs.rst`)
 
 Of the other survivors of release 1.0, a clock gate's test enable stuck at 0 (slice 11, top 17) is
 killed by the test-mode check of `directed_resets`, the lost tag write of a miss (98) by the cycle
@@ -79,11 +84,13 @@ SIGNOFF PASS at every level is signed off. `make model` also needs rumur (Debian
 | --- | --- |
 | `make test` | what CI runs: `signoff run --only lock,design,bench,coverage,mutants` at both levels, the slice flow through placement, `signoff run --early` at both levels, the top's synthesis, the floorplan and scan target check, the four-state simulation, the scan enable protocol run, the mutant proofs and the self-test of the project's scripts |
 | `make signoff` | both levels from the RTL to GDS with every ECO stage, `signoff run` on each, the project's scripts and `make views` (about 5 hours) |
-| `make slice`, `make top`, `make top-eco-clear` | the slice to GDS through its five ECO rounds, with its views; the top to GDS; the top through its ECO stages |
+| `make slice`, `make top`, `make top-eco` | the slice to GDS through its five ECO rounds, with its views; the top to GDS; the top through its ECO stage |
 | `make signoff-scripts` | flat timing, clock figures, budget check, cell mix and scan shift on the routed levels |
 | `make clock-leaves` | a report: the top's registers by clock leaf, with their arrivals at SS and FF |
 | `make sim` | the testbench runs on the RTL, with more workload seeds and `scan_enable` |
-| `make mutant-proofs` | the equivalence proof and the counterexample searches for the slice's surviving mutants (about 5 minutes) |
+| `make mutant-proofs` | the equivalence proof and the counterexample search for the slice's surviving mutants 95 and 98, and the checks of the miters themselves (about 5 minutes); `make mutant-proofs-open` tries to prove 16 and 103 |
+| `make tree-judge` | clock figures and clock leaves on the top's tree stage and the routed slice, at SS and FF, before the top routes |
+| `make check-supply-top` | clearance of the top's VDD and VSS shapes at the floorplan |
 | `make model` | the Murphi models of the protocol and the slice pipeline |
 | `make views` | the hand-off views below |
 | `make top-picture` | the picture above, from the top's final layout |
