@@ -770,8 +770,11 @@ the routed tap spread was not recomputed.
        register, so K1 costs margin there, 12.3 ps remaining. Insertion is
        549.8 ps at SS against 595 ps.
      - medium
-     - The figures meet the limits on these views. The FF margin must be
-       judged again after the slice's rebuild and K1.
+     - The figures meet the limits on these views. Judged again on the
+       rebuild with K1 fixed (``make tree-judge`` on the top's tree stage
+       and the routed slice): 64.9 ps at SS and 54.8 ps at FF, insertion
+       556.4 ps (record Release 1.2 rebuild). Open until the routed top is
+       measured.
      - review run on tree trial D and on the slice of release 1.1, SS and
        FF; ``make clock-figures``
    * - K7
@@ -797,7 +800,10 @@ the routed tap spread was not recomputed.
        (tap 3) to 28.7 ps (tap 2) in group means.
      - medium
      - Not checked, since trial E had not been run. The plan must not
-       count on the estimate.
+       count on the estimate. On the rebuild's global route the east
+       branches arrive 18 ps after the west ones in every row (18.1 ps of
+       spread at SS, record Release 1.2 rebuild), as on the routed top of
+       release 1.1. Open.
      - ``make clock-figures`` on the routed top
    * - K9
      - The clock pins meet the Liberty limits in trial D: at most 95.3 ps at

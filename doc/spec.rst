@@ -1066,11 +1066,13 @@ each slice's registers within about 30 ps at global route.
 Judging the tree
 ----------------
 
-``make tree-judge`` writes each level's netlist and estimated parasitics at
-SS and FF from a stage before routing, the top's tree stage and the slice's
-global route by default, and runs ``make clock-figures`` and ``make
-clock-leaves`` on them. The top routes only once both corners meet the
-targets there.
+``make tree-judge`` writes each level's netlist and parasitics at SS and FF
+from a stage before the top routes, the top's tree stage on placement
+estimates and the routed slice with the flow's extraction by default, and
+runs ``make clock-figures``, ``make clock-leaves`` and ``make budget-check``
+on them. The top routes only once both corners meet the clock targets there.
+On the rebuild of release 1.2 it gave 556.4 ps of insertion and 64.9 ps of
+skew at SS and 54.8 ps of skew at FF (record Release 1.2 rebuild).
 
 Macro clocks
 ------------

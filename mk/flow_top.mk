@@ -142,13 +142,14 @@ top-ir-trial: top-final
 
 # TREE JUDGEMENT BEFORE ROUTING
 # make tree-judge writes each level's netlist and parasitics at SS and FF from a stage before the top
-# routes (TREE_JUDGE_TOP: 4_cts or 5_1_grt, estimated; TREE_JUDGE_SLICE: those, or 6_final with the
-# flow's extraction) and runs make clock-figures and clock-leaves on them, so that the tree is judged
-# at both corners before the top routes. The top's placement estimate came within 7 ps of its routed
-# spine on release 1.1, the slice's 51 ps short of it (record Clock tree trials).
+# routes (TREE_JUDGE_TOP: 4_cts or 5_1_grt, estimated, or 5_route, extracted in the session;
+# TREE_JUDGE_SLICE: those, or 6_final with the flow's extraction) and runs make clock-figures, clock-leaves and budget-check on them, so that the
+# tree and the port budgets are judged at both corners before the top routes. The top's placement
+# estimate came within 7 ps of its routed spine on release 1.1, the slice's 51 ps short of it
+# (record Clock tree trials).
 TREE_JUDGE_TOP ?= 4_cts
 TREE_JUDGE_SLICE ?= 6_final
-TREE_JUDGE_DIR := $(BUILD)/tree_judge
+TREE_JUDGE_DIR ?= $(BUILD)/tree_judge
 .PHONY: tree-judge
 tree-judge:
 	@mkdir -p $(TREE_JUDGE_DIR)
@@ -158,5 +159,5 @@ tree-judge:
 	  $(TOP_ORFS_FINAL) run RUN_SCRIPT=$(abspath flow/common/write_estimate.tcl) RUN_LOG_NAME_STEM=estimate_$$corner \
 	    CORNERS=$$corner ESTIMATE_STAGE=$(TREE_JUDGE_TOP) ESTIMATE_DIR=$(abspath $(TREE_JUDGE_DIR))/fpi_top || exit 1; \
 	done
-	$(MAKE) --no-print-directory -k clock-figures clock-leaves SLICE_SIGNOFF=$(TREE_JUDGE_DIR)/fpi_slice \
+	$(MAKE) --no-print-directory -k clock-figures clock-leaves budget-check SLICE_SIGNOFF=$(TREE_JUDGE_DIR)/fpi_slice \
 	  TOP_SIGNOFF=$(TREE_JUDGE_DIR)/fpi_top SCRIPTS_OUT=$(TREE_JUDGE_DIR)/scripts

@@ -510,3 +510,13 @@ Areas are placed standard cells without taps and fill, macros excluded.
      - n/a
      - n/a
      - clock_tree_trials.rst
+   * - release 1.2 rebuild, to the top's global route (make tree-judge and make budget-check on the top's tree stage and the routed slice)
+     - both levels
+     - slice ECO round 3, top global route; top detailed route running
+     - top +10.2 at global route (flow); slice -12.2 at the start of ECO round 3 (func, sign-off extraction)
+     - not read
+     - top +10.0 at global route (flow); slice -17.2 at FF at the start of round 3
+     - 0 (top global route)
+     - slice route 0 markers
+     - top 92,812 um2 at the tree stage (design area, 83%)
+     - rebuild_1_2.rst

@@ -1,0 +1,226 @@
+Release 1.2 rebuild
+===================
+
+Both levels were built again from the RTL with the flow of commit 50eb75b and the working tree
+after it (the tree judgement's netlist filter and DEF, which change no stage input), in the build
+folder of the development machine: the slice with 8 threads, the top with 12. This record gives
+what had run when the work was committed. The rebuild goes on from its stages, which rerun only
+when their inputs change. No sign-off has been run on it.
+
+Slice
+-----
+
+Synthesis to route took 48 minutes. The tree stage balanced the slice's 29 groups to its latest
+group on placement estimates, and the global route stage its 225 leaves on the guides.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - registers at SS (ps from the clock pin)
+     - note
+   * - tree, after the balance
+     - 240.4 to 274.5 (estimate)
+     - 18 pads, target 255.3 ps
+   * - global route, after the leaf balance
+     - 301.5 to 354.3 (estimate on the guides)
+     - 99 pads; 53 leaves of the ungated tree stay up to 38 ps late
+   * - routed, the flow's extraction, in the top's flat session
+     - 491.5 to 538.5 from the clk port (47 ps, with the taps at 251.1 to 251.4)
+     - release 1.1's slices spread over 85 ps on the routed top
+
+The routed slice's views record a mean late register arrival of 291.5 ps at SS and 205.0 ps at FF
+(110 and 85 ps of slew at the clock pin, ``SLICE_CLOCK_PIN_SLEW``). The route ended with no DRC
+marker. The flow's own final report reads setup -27.9 ps and hold -37.5 ps there; its worst setup
+path starts at ``scan_en``, which the flow leaves free and sign-off holds low in func.
+
+The ECO rounds read sign-off's extraction from the second round on. The first three rounds began
+at these figures (func, scan_en held low):
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - setup SS (ps)
+     - hold SS (ps)
+     - hold FF (ps)
+     - cells added
+   * - 1 (flow's extraction)
+     - -27.7
+     - -9.8
+     - -22.1
+     - 284
+   * - 2
+     - -39.8
+     - -1.4
+     - -18.6
+     - 116
+   * - 3
+     - -12.2
+     - +6.6
+     - -17.2
+     - 54
+
+Rounds 4 and 5 were running when the work was committed.
+
+The slice's base stages ran a second time once, because a change of ``clock_balance.tcl`` (the head
+pads, which act at the top only) changed their stamps while the ECO rounds ran. The second tree and
+global route stages printed the same balance figures as the first, line for line. We stopped that
+rerun, and wrote the stamps of the tree, global route, route, final and route-view stages again
+from their inputs, so that the ECO rounds' results stand.
+
+Top
+---
+
+The top was synthesized against the placed slice's views, with the feeds in its floorplan grid
+(``make check-supply-top``: PASS, every VDD shape keeps its spacing to every VSS shape on M2 to
+M9). The tree stage put the 14 gates of the memory unit and the fill rows at their sinks, built
+the four quarters with the tree builder, and balanced 159 groups to 533.0 ps at SS: four head pads
+a tap, then 287 group pads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - spine registers at SS (ps)
+     - setup and hold after the stage's repair (flow)
+   * - tree, before the balance
+     - 380.4 to 469.5
+     -
+   * - tree, after the balance
+     - 520.9 to 560.1
+     - +10.0 ps, +2.7 ps (603 s and 283 s of repair)
+   * - global route, after the leaf balance
+     - 533.8 to 570.4 (estimate on the guides, 199 pads)
+     - +10.2 ps, +10.0 ps; no overflow on any layer
+
+Detailed routing of the top started at 15:37.
+
+Tree judgement at the tree stage
+--------------------------------
+
+``make tree-judge`` read the top's tree stage on placement estimates and the routed slice with the
+flow's extraction, in the flat session of ``make clock-figures``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - taps (ps)
+     - slice registers (ps)
+     - top registers (ps)
+     - insertion (ps)
+     - register skew (ps)
+     - verdict
+   * - SS
+     - 251.1 to 251.4
+     - 491.5 to 538.5
+     - 517.6 to 556.4
+     - 556.4 (limit 595)
+     - 64.9 (limit 100)
+     - PASS
+   * - FF
+     - 197.5 to 197.8
+     - 354.6 to 405.2
+     - 350.4 to 379.9
+     - 405.2
+     - 54.8 (limit 100)
+     - PASS
+
+At release 1.1 the same figures on the routed top were 590.6 ps of insertion and 151.4 ps of skew
+at SS, and 137.4 ps of skew at FF. The spine lies about 20 ps after the slices' mean at SS and
+about 15 ps ahead of it at FF, as the offset plans. The tap spread of 0.3 ps is an estimate: both
+columns see the same estimated wire, so the routed top decides it (review row K8).
+
+The same judgement on the top's global route stage (``make tree-judge TREE_JUDGE_TOP=5_1_grt``,
+which routes the top again in its session) reads the guides' wires:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - taps (ps)
+     - slice registers (ps)
+     - top registers (ps)
+     - insertion (ps)
+     - register skew (ps)
+     - verdict
+   * - SS
+     - west 246.5 to 246.7, east 264.2 to 264.5 (spread 18.1)
+     - 485.5 to 554.3
+     - 521.7 to 568.8
+     - 568.8
+     - 83.3
+     - PASS
+   * - FF
+     - spread 17.9
+     - 349.7 to 420.1
+     - 355.3 to 392.1
+     - 420.1
+     - 70.4
+     - PASS
+
+On the guides the east row branches arrive 18 ps after the west ones in every row, as on the
+routed top of release 1.1 (18.3 ps). The row node stands on the strip's centre line and the two
+pins lie 29.5 and 30.7 um from it, so the difference comes from the routes of the two branches,
+not from the placement. It takes 18 ps of the 100 ps skew budget and nearly all of the 20 ps tap
+spread limit; the routed top decides it.
+
+``SLICE_CLOCK_PIN_SLEW`` (110 ps at SS) came from tree trial D, whose H-tree nodes were LVT. The
+SLVT nodes give the slice's pin a sharper edge, so the views read the slices' mean some
+picoseconds late. The balance target follows the views, which is one cause of the spine's 20 ps
+at SS.
+
+Budget check before the top routes
+----------------------------------
+
+``make budget-check`` on the same netlists and parasitics, with the clock terms of 74 ps at SS and
+64 ps at FF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - failures
+     - classes
+   * - SS
+     - 317
+     - token inputs of u_slice_w0 and u_slice_e0 from the top's ports, 300, up to 158.6 ps over;
+       grants into the same two slices, 13, up to 63.6 ps; ``mreq_valid`` out of four slices, 4,
+       up to 36.3 ps
+   * - FF
+     - 433
+     - token inputs of w0 and e0, 203, up to 41.4 ps; request inputs (``req_location``,
+       ``req_stream``, ``req_fp``, ``req_tag``) in every copy, 154, up to 13.1 ps; notice outputs,
+       52, up to 8.1 ps; ``rst_n`` in every copy, 8, up to 18.7 ps; fills, 14, up to 13.5 ps;
+       two others
+
+On the global route stage the check gave 306 failures at SS (token inputs 300, up to 161.3 ps;
+``mreq_valid`` 4, up to 101.2 ps; grants 2, up to 13.1 ps) and 403 at FF (token inputs 215, up to
+42.9 ps; request inputs 132, up to 11.6 ps; notices 41, up to 8.5 ps; ``rst_n`` 8, up to 17.5 ps;
+fills and others 7).
+
+The token inputs from the top's ports are a matter of the cells that carry the top's hold delay.
+The first slice of a column may take a token input 680 ps after its mean at SS, of which the top's
+port has 500 ps and the clock terms 74 ps, which leaves 106 ps for the top's own port buffer and
+wire. At FF it needs the input no sooner than 60 ps after its mean. On ``tok_e_in[134]`` the tree
+stage's hold repair put two HB4xp67 (RVT) delay cells in the top's part, one on each side of the
+port buffer, and the slice has a third of its own. An HB4xp67 takes 114 ps at SS and 38 ps at FF
+there, a ratio of 0.34, so 60 ps at FF costs about 180 ps at SS. SLVT buffers, which scale about
+0.65, would give the same 60 ps at FF for about 92 ps at SS, inside the 106 ps. Flat timing of the
+same path passes at both corners (setup +52.9 ps at SS), so the miss is against the budget
+contract and its clock terms, not against the timing of this layout. The hold repair at the
+top's token ports must use buffers in place of delay cells; that has not been done.
+
+The request inputs and ``rst_n`` miss at FF by up to 19 ps, before the top's hold repair on the
+routed layout and its ECO. The grants and ``mreq_valid`` at SS are placement estimates. Both are
+judged again on the routed top.
+
+Not run
+-------
+
+- The slice's ECO rounds 4 and 5, its final views, the top's route, final stage and ECO, sign-off
+  at both levels and the project's scripts on routed layouts had not finished or not started.
+- The tree stage's judgement rests on the top's placement estimate, which came within 7 ps of the
+  routed spine on release 1.1, and on the slice before its ECO, whose ECO rerouted every net of
+  release 1.1's slice and moved its mean by 32 ps (record Clock tree trials).

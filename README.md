@@ -53,7 +53,14 @@ Closed: setup and hold at both levels and flat in both modes, the top's IR drop,
 routing at both levels, clock insertion and tap spread, cell mix and the scan shift, each by the run
 that the table names. How each closed is told in the run records (`runs/index.rst` lists them).
 
-Open (the first three stand in `signoff/pending` with their causes and attempts):
+On the release 1.2 rebuild (record `runs/rebuild_1_2.rst`), `make tree-judge` on the top's tree
+stage and the routed slice gives 556.4 ps of insertion and 64.9 ps of register skew at SS and
+54.8 ps at FF (83.3 ps and 70.4 ps on the top's global route, where the east taps arrive 18 ps after
+the west ones), and the budget check there still fails 317 times at SS and 433 at FF, most of them
+the token inputs from the top's ports into the first slice of each column, which the tree stage's
+hold repair gave HB4xp67 delay cells that take three times as long at SS as at FF.
+
+Open at release 1.1 (the first three stand in `signoff/pending` with their causes and attempts):
 
 - register skew, 151.4 ps at SS and 137.4 ps at FF (`clock-skew`): the latest memory row's gated
   words, the spine's leaf buffers balanced on placement estimates, and the spine's branches, which
