@@ -61,7 +61,15 @@ at these figures (func, scan_en held low):
      - -17.2
      - 54
 
-Rounds 4 and 5 were running when the work was committed.
+Round 4 stopped in its hold step on ``unlock_id[0]``: with the output minimum of -60 ps an output
+port now misses its own hold budget, and the step looked the endpoint up as a cell pin. The step
+now takes an output port's delay cell up its path (flow/slice/eco.tcl). Rounds 1 to 3 never met
+such an endpoint, so the change leaves their results as they are, and their stamps were written
+again from their inputs. Round 4 then began at setup -13.8 ps at SS, hold -9.0 ps at SS and
+-20.6 ps at FF, and its own timing after the edits, before its route, read setup -13.8 ps, hold
++5.1 ps at SS and -3.0 ps at FF. Its sizing step did not move the setup miss, which lies on a port
+path: the reg-to-reg paths of round 3 had +7.3 ps. Round 5 and the slice's sign-off were running
+when the work was committed.
 
 The slice's base stages ran a second time once, because a change of ``clock_balance.tcl`` (the head
 pads, which act at the top only) changed their stamps while the ECO rounds ran. The second tree and

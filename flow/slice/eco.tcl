@@ -573,12 +573,23 @@ foreach corner {fast typical} {
     if {[env_var_exists_and_non_empty ECO_HOLD_SKIP] && [string match $::env(ECO_HOLD_SKIP) $name]} {
       continue
     }
-    set pin [get_pins $name]
-    set margin [pin_margin $pin]
+    # An output port that misses its own hold budget takes its delay cell up its path, since it is no
+    # cell's pin.
+    set pin [get_pins -quiet $name]
+    set output_port [expr {![llength $pin]}]
+    if {$output_port} {
+      set pin [get_ports $name]
+      set margin $hold_margin
+    } else {
+      set margin [pin_margin $pin]
+    }
     set hold [expr {[get_property $pin slack_min] - $margin}]
     set setup [get_property $pin slack_max]
     if {[dict exists $delayed $name] || $hold >= 0} {
       continue
+    }
+    if {$output_port} {
+      set setup [expr {-1.0e6}]
     }
     # With ECO_HOLD_PATH set, an endpoint whose setup slack can't take the delay cell gets it further
     # up its worst hold path instead, at the input pin nearest the path's start whose setup slack can. In
