@@ -328,16 +328,16 @@ same buffer chain.
      - Cell
      - Place and load
    * - root
-     - BUFx12f_ASAP7_75t_L
+     - BUFx12f_ASAP7_75t_SL
      - south end of the core, drives the trunk
    * - centre
-     - BUFx12f_ASAP7_75t_L
+     - BUFx12f_ASAP7_75t_SL
      - midway between the north and south row pairs, drives both halves
    * - half
-     - BUFx12f_ASAP7_75t_L
+     - BUFx12f_ASAP7_75t_SL
      - one at the centre of each row pair, drives two row points
    * - row point
-     - BUFx12f_ASAP7_75t_L
+     - BUFx12f_ASAP7_75t_SL
      - one at each row's clock pin height, drives the ``clk`` pins of the
        row's two slices and one spine tap
    * - spine tap

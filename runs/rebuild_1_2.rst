@@ -102,7 +102,10 @@ a tap, then 287 group pads.
      - 533.8 to 570.4 (estimate on the guides, 199 pads)
      - +10.2 ps, +10.0 ps; no overflow on any layer
 
-Detailed routing of the top started at 15:37.
+Detailed routing of the top started at 15:37. The kernel killed it 53 minutes in, in its first
+pass, for memory (29.3 GB peak), while a CI run and the slice's fourth ECO round shared the
+machine. It started again at 16:42 with the machine otherwise lighter, and was running when the
+work was committed.
 
 Tree judgement at the tree stage
 --------------------------------
