@@ -68,8 +68,21 @@ such an endpoint, so the change leaves their results as they are, and their stam
 again from their inputs. Round 4 then began at setup -13.8 ps at SS, hold -9.0 ps at SS and
 -20.6 ps at FF, and its own timing after the edits, before its route, read setup -13.8 ps, hold
 +5.1 ps at SS and -3.0 ps at FF. Its sizing step did not move the setup miss, which lies on a port
-path: the reg-to-reg paths of round 3 had +7.3 ps. Round 5 and the slice's sign-off were running
-when the work was committed.
+path: the reg-to-reg paths of round 3 had +7.3 ps. Round 5 followed without its sizing step.
+
+Sign-off of the rebuilt slice (``make signoff-slice`` on round 5, 8 threads) gave SIGNOFF FAIL with
+28 checks passed:
+
+- slack: setup at SS -17.0 ps, from ``req_valid`` to the enable of
+  ``u_tracker.g_payload[11].u_payload_gate`` (4 of 6,772 endpoints). The tree stage raised that
+  gate's clock pin, which starts its branch earlier and shortens its enable path by the same
+  amount (review row K3 found the same at the top).
+- slack: output hold at FF -2.9 ps in func and shift, at ``unlock_id[0]`` (14 of 568 endpoints),
+  against the new -60 ps output minimum.
+- record: the figures differ from those recorded for release 1.1 (setup, cells 12,828 against
+  12,532, wire length), as a rebuilt slice's must until its record is written.
+
+Bench (15 of 15), coverage, mutants, DRC, LVS, routing, IR and the clock checks passed.
 
 The slice's base stages ran a second time once, because a change of ``clock_balance.tcl`` (the head
 pads, which act at the top only) changed their stamps while the ECO rounds ran. The second tree and
@@ -230,8 +243,8 @@ judged again on the routed top.
 Not run
 -------
 
-- The slice's ECO rounds 4 and 5, its final views, the top's route, final stage and ECO, sign-off
-  at both levels and the project's scripts on routed layouts had not finished or not started.
+- The top's route, final stage and ECO, its sign-off and the project's scripts on routed layouts
+  had not finished or not started.
 - The tree stage's judgement rests on the top's placement estimate, which came within 7 ps of the
   routed spine on release 1.1, and on the slice before its ECO, whose ECO rerouted every net of
   release 1.1's slice and moved its mean by 32 ps (record Clock tree trials).

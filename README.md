@@ -58,7 +58,9 @@ stage and the routed slice gives 556.4 ps of insertion and 64.9 ps of register s
 54.8 ps at FF (83.3 ps and 70.4 ps on the top's global route, where the east taps arrive 18 ps after
 the west ones), and the budget check there still fails 317 times at SS and 433 at FF, most of them
 the token inputs from the top's ports into the first slice of each column, which the tree stage's
-hold repair gave HB4xp67 delay cells that take three times as long at SS as at FF.
+hold repair gave HB4xp67 delay cells that take three times as long at SS as at FF. The rebuilt
+slice's sign-off gives SIGNOFF FAIL: setup -17.0 ps at SS into a payload gate's enable, whose clock
+the tree stage raised, and output hold -2.9 ps at FF at `unlock_id`.
 
 Open at release 1.1 (the first three stand in `signoff/pending` with their causes and attempts):
 
