@@ -50,7 +50,7 @@ endef
 .PHONY: slice slice-synth slice-floorplan slice-place slice-cts slice-grt slice-route slice-final slice-abstract \
   slice-place-abstract slice-cts-abstract slice-route-abstract slice-eco slice-eco-parasitics slice-eco2 \
   slice-eco2-parasitics slice-eco3 slice-eco3-parasitics slice-eco4 \
-  slice-eco4-parasitics slice-eco5
+  slice-eco4-parasitics slice-eco5 slice-eco5-parasitics slice-eco6
 
 slice: slice-abstract
 
@@ -156,14 +156,26 @@ slice-eco4-parasitics: slice-eco4
 	$(call slice_eco_parasitics,eco4)
 
 # The fifth round (make slice-eco5) only splits the net whose load lies over the slew limit and
-# repairs hold misses, without the sizing step, so that as few nets as possible route again. Its
-# result, in the variant eco5, is the slice that the views, the top and sign-off read.
-SLICE_FINAL_RESULTS := $(SLICE_WORK)/results/asap7/fpi_slice/eco5
+# repairs hold misses, without the sizing step, so that as few nets as possible route again.
 
 slice-eco5: slice-eco4-parasitics
 	$(call slice_eco_round,eco5,eco4,ECO_HOLD_MARGIN=8 ECO_SKIP_SIZING=1 ECO_HOLD_PATH=1 \
 	  ECO_HOLD_SETUP_CHECK=1 ECO_PIN_LOCATION=1 ECO_PAD_NEW=1 ECO_ACCESS_RETRY=1 ECO_SLEW_DRIVERS=1 \
 	  ECO_KEEP_CLOCKS=1 ECO_NEIGHBOUR_MAX_PINS=8)
+
+slice-eco5-parasitics: slice-eco5
+	$(call slice_eco_parasitics,eco5)
+
+# The sixth round (make slice-eco6) sizes for setup, splits the wire of a setup miss whose own wire
+# takes 20 ps or more, with an SLVT BUFx6f halfway, and lifts hold within 3 ps of a miss to 8 ps, an
+# output port's by a delay cell up its path. Its result, in the variant eco6, is the slice that the
+# views, the top and sign-off read.
+SLICE_FINAL_RESULTS := $(SLICE_WORK)/results/asap7/fpi_slice/eco6
+
+slice-eco6: slice-eco5-parasitics
+	$(call slice_eco_round,eco6,eco5,ECO_HOLD_MARGIN=8 ECO_HOLD_FILTER=3 ECO_HOLD_PASSES=2 ECO_HOLD_PATH=1 \
+	  ECO_HOLD_SETUP_CHECK=1 ECO_PIN_LOCATION=1 ECO_PAD_NEW=1 ECO_ACCESS_RETRY=1 ECO_SLEW_DRIVERS=1 \
+	  ECO_KEEP_CLOCKS=1 ECO_NEIGHBOUR_MAX_PINS=8 ECO_SETUP_WIRE=20 ECO_WIRE_BUFFER=BUFx6f_ASAP7_75t_SL)
 
 # Each corner's view is written in a session of its own: with both corners loaded, the fast view
 # would get the slow clock-to-output and hide hold misses at the top. The placed slice's views let
@@ -195,7 +207,7 @@ slice-route-abstract: slice-final
 	$(call slice_stage,abstract_route,$(SLICE_STAMPS)/final constraints/fpi_slice.sdc flow/common/write_views.tcl,\
 	  $(call slice_views,6_final,$(SLICE_ROUTE_ABSTRACT)),$(SLICE_ROUTE_ABSTRACT)/fpi_slice_typical.lib)
 
-slice-abstract: slice-eco5
+slice-abstract: slice-eco6
 	@mkdir -p $(SLICE_ABSTRACT)
-	$(call slice_stage,abstract,$(SLICE_STAMPS)/eco5 constraints/fpi_slice.sdc flow/common/write_views.tcl,\
-	  $(call slice_views,6_final,$(SLICE_ABSTRACT),FLOW_VARIANT=eco5),$(SLICE_ABSTRACT)/fpi_slice_typical.lib)
+	$(call slice_stage,abstract,$(SLICE_STAMPS)/eco6 constraints/fpi_slice.sdc flow/common/write_views.tcl,\
+	  $(call slice_views,6_final,$(SLICE_ABSTRACT),FLOW_VARIANT=eco6),$(SLICE_ABSTRACT)/fpi_slice_typical.lib)

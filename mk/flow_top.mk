@@ -37,7 +37,7 @@ TOP_FLOORPLAN_INPUTS = flow/top/config.mk flow/top/outline.tcl flow/top/floorpla
   flow/top/pdn_release.tcl flow/top/pdn_feeds.tcl flow/common/scan_replace.tcl $(TOP_PLACE_VIEWS)
 TOP_PLACE_INPUTS := flow/top/config.mk flow/top/place_buffers.tcl flow/common/scan_stitch.tcl flow/common/repair_setup.tcl \
   flow/common/connect_supplies.tcl
-TOP_CTS_INPUTS = flow/top/layout.mk flow/top/htree.tcl flow/common/clock_balance.tcl flow/common/post_cts.tcl constraints/fpi_top.sdc $(TOP_FINAL_VIEWS)
+TOP_CTS_INPUTS = flow/top/layout.mk flow/top/htree.tcl flow/common/clock_balance.tcl flow/top/port_hold.tcl flow/common/post_cts.tcl constraints/fpi_top.sdc $(TOP_FINAL_VIEWS)
 TOP_GRT_INPUTS := flow/top/layout.mk flow/common/grt_balance.tcl flow/common/clock_balance.tcl
 TOP_ROUTE_INPUTS := flow/top/layout.mk
 TOP_FINAL_INPUTS := flow/top/layout.mk flow/top/top_layer_rc.tcl flow/common/unique_names.tcl
@@ -78,7 +78,7 @@ top-route: top-grt
 	$(call top_stage,route,$(TOP_STAMPS)/grt $(TOP_ROUTE_INPUTS),\
 	  $(TOP_ORFS_FINAL) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,5_route.odb)
 
-top-final: top-route slice-eco5
+top-final: top-route slice-eco6
 	$(call top_stage,final,$(TOP_STAMPS)/route $(TOP_FINAL_INPUTS) $(SLICE_FINAL_RESULTS)/6_final.gds,$(TOP_ORFS_FINAL) do-finish do-gds,6_final.gds)
 
 # The slice's ECO script serves the top too, on the routed top with sign-off's own extraction of it at

@@ -7,8 +7,11 @@ proc fail {message} {
 }
 
 # Hold repair names its buffers hold<N> and may use the HB delay cells, which are barred elsewhere.
+# The top's tree stage names the SLVT buffers that it puts before the slices' token inputs port_hold
+# (flow/top/port_hold.tcl).
 proc is_hold_buffer {inst} {
-  return [expr {[regexp {^hold\d+$} [$inst getName]] || [string match {HB[1-4]xp67_*} [[$inst getMaster] getName]]}]
+  return [expr {[regexp {^(hold|port_hold)\d*$} [$inst getName]]
+    || [string match {HB[1-4]xp67_*} [[$inst getMaster] getName]]}]
 }
 
 proc figures_of {block} {

@@ -223,6 +223,42 @@ foreach name [slew_violators] {
     }
   }
 }
+# SETUP MISSES ON LONG WIRES
+# With ECO_SETUP_WIRE set (ps), an endpoint under the setup margin at SS whose own wire from its driver
+# takes at least that long is a late load of its net as well, so that the step below splits that wire
+# halfway. In the rebuilt slice's fifth round, sign-off read -17.0 ps at SS into the gate enable of
+# u_tracker.g_payload[11]: 42.0 ps of the path lay on the 88 um wire from the enable logic beside the
+# ports to the gate, whose 126 ps of slew also cost the gate 58 ps of setup time.
+set setup_wires 0
+if {[env_var_exists_and_non_empty ECO_SETUP_WIRE]} {
+  foreach path_end [find_timing_paths -path_delay max -scenes slow -slack_max $setup_margin \
+      -group_path_count 5000 -endpoint_path_count 1] {
+    set pin [$path_end pin]
+    if {[$pin is_top_level_port]} {
+      continue
+    }
+    set net_name [get_full_name [get_nets -of_objects $pin]]
+    set driver [get_pins -quiet -of_objects [get_nets $net_name] -filter direction==output]
+    if {[llength $driver] != 1} {
+      continue
+    }
+    set wire 0.0
+    foreach edge {rise fall} {
+      set wire [expr {max($wire, [get_property $pin arrival_max_$edge] - [get_property $driver arrival_max_$edge])}]
+    }
+    if {$wire < $::env(ECO_SETUP_WIRE)} {
+      continue
+    }
+    if {![dict exists $late $net_name] || [lsearch -exact [lmap p [dict get $late $net_name] {get_full_name $p}] \
+        [get_full_name $pin]] < 0} {
+      dict lappend late $net_name $pin
+    }
+    incr setup_wires
+    puts [format "ECO setup wire: %s, %.1f ps of setup slack, %.1f ps on its wire from %s" [get_full_name $pin] \
+      [get_property $pin slack_max] $wire [get_full_name $driver]]
+  }
+}
+puts "ECO setup wires: $setup_wires endpoints"
 # ECO_WIRE_BUFFER names the buffer cell; BUFx4_ASAP7_75t_L otherwise, as in the round that made the
 # release's slice. On the top's spine wires a BUFx4 took 70 ps to drive 15 fF.
 set wire_buffer_cell [expr {[env_var_exists_and_non_empty ECO_WIRE_BUFFER] ? $::env(ECO_WIRE_BUFFER) : "BUFx4_ASAP7_75t_L"}]
@@ -508,8 +544,13 @@ proc hold_data_path {pin corner} {
   if {$path_end eq ""} {
     return {}
   }
-  set data {}
-  foreach candidate [[$path_end path] pins] {
+  # The endpoint itself is taken without the test: an output port endpoint is a top-level port, and the
+  # search stopped on it with no data pin, so that no output could take its delay cell up its path (the
+  # rebuilt slice's rounds 4 and 5 kept unlock_id[0] at -3.2 ps of hold at FF with 333 ps of setup
+  # slack at SS on its path).
+  set pins [[$path_end path] pins]
+  set data [lrange $pins 0 0]
+  foreach candidate [lrange $pins 1 end] {
     if {[$candidate is_top_level_port] || [llength [get_pins -quiet $candidate -filter is_register_clock]]} {
       return [list $data $candidate]
     }

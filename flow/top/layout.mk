@@ -2,7 +2,12 @@
 export PRE_CTS_TCL = $(TOP_FLOW)/htree.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(COMMON_FLOW_DIR)/post_cts.tcl
-export TREE_ADJUST_TCL = $(COMMON_FLOW_DIR)/clock_balance.tcl
+# The slices' token inputs from the top's ports then get their hold delay from SLVT buffers, ahead of
+# the stage's hold repair (flow/top/port_hold.tcl).
+export TREE_ADJUST_TCL = $(COMMON_FLOW_DIR)/clock_balance.tcl $(TOP_FLOW)/port_hold.tcl
+export PORT_HOLD_PORTS = tok_w_in[*] tok_e_in[*]
+export PORT_HOLD_PINS = u_slice_*/tok_in*
+export PORT_HOLD_BUFFER = BUFx2_ASAP7_75t_SL
 export CLOCK_BALANCE_TARGET = slices
 # The spine's registers are balanced this far after the slices' mean at SS, which puts them as far
 # ahead of it at FF (specification, Clock tree).
