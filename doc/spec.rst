@@ -1410,7 +1410,11 @@ C_SS = 74 ps and C_FF = 64 ps:
 - Token stage at a column's end: 680 - 500 - 74 = 106 ps at SS for the top's
   port buffer, delay cells and wire into the first slice, which must give at
   least -4 + 64 = 60 ps at FF from the block's mean. Out of the last slice,
-  640 - 500 - 74 = 66 ps at SS, and any positive path at FF.
+  640 - 500 - 74 = 66 ps at SS, and any positive path at FF. The top's delay
+  must therefore scale by at least 60 / 106 = 0.57 from SS to FF. HB4xp67
+  delay cells scale by 0.33 (38 ps at FF, 114 ps at SS), so the top builds
+  it from BUFx2 SLVT buffers, which scale by about 0.65, at the slice's pin,
+  before the tree stage's hold repair (``flow/top/port_hold.tcl``).
 
 We chose each split where it costs least, from the slice of release 1.1 (ECO
 round 5, sign-off's extraction) timed alone against these constraints in

@@ -36,10 +36,11 @@ SLICE_FINAL_INPUTS := flow/slice/layout.mk
 SLICE_SETTINGS = $(DONT_USE) $(THREADS) $(shell openroad -version) $(shell yosys -V)
 
 # A stage reruns when the content of its inputs, or of the stage before it, changes. Dates are not
-# used, because the build folder outlives the checkout.
+# used, because the build folder outlives the checkout. $(5), where given, is the stage's own
+# settings, which are part of its stamp.
 define slice_stage
 	@mkdir -p $(SLICE_STAMPS)
-	@hash=$$( { echo '$(SLICE_SETTINGS)'; cat $(2); } | sha256sum | cut -d' ' -f1); \
+	@hash=$$( { echo '$(SLICE_SETTINGS)'$(if $(5), "$(5)"); cat $(2); } | sha256sum | cut -d' ' -f1); \
 	if [ -f $(4) ] && [ "$$hash" = "$$(cat $(SLICE_STAMPS)/$(1) 2>/dev/null)" ]; then \
 	  echo "fpi_slice $(1) is up to date"; \
 	else \
@@ -50,7 +51,7 @@ endef
 .PHONY: slice slice-synth slice-floorplan slice-place slice-cts slice-grt slice-route slice-final slice-abstract \
   slice-place-abstract slice-cts-abstract slice-route-abstract slice-eco slice-eco-parasitics slice-eco2 \
   slice-eco2-parasitics slice-eco3 slice-eco3-parasitics slice-eco4 \
-  slice-eco4-parasitics slice-eco5 slice-eco5-parasitics slice-eco6
+  slice-eco4-parasitics slice-eco5 slice-eco5-parasitics slice-eco6 slice-eco6-parasitics slice-eco7
 
 slice: slice-abstract
 
@@ -85,14 +86,16 @@ slice-final: slice-route
 # slice again from a new global route. Its result, in the variant eco, is the slice that is signed off
 # and placed at the top, and its final report extracts the wires that sign-off then times.
 SLICE_ECO_RESULTS := $(SLICE_WORK)/results/asap7/fpi_slice/eco
-SLICE_ECO_INPUTS := flow/slice/layout.mk flow/slice/eco.tcl flow/slice/global_route.tcl constraints/fpi_slice.sdc mk/flow.mk
+# Each round's settings are part of its stamp, in place of this file, so that a new round leaves the
+# earlier rounds' stamps as they are.
+SLICE_ECO_INPUTS := flow/slice/layout.mk flow/slice/eco.tcl flow/slice/global_route.tcl constraints/fpi_slice.sdc
 
 slice-eco: slice-final
 	$(call slice_stage,eco,$(SLICE_STAMPS)/final $(SLICE_ECO_INPUTS),\
 	  $(SLICE_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/slice/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco \
 	    CORNERS='slow typical fast' TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' ECO_REROUTE=all \
 	    ECO_BASE=$(SLICE_RESULTS) ECO_BASE_DRC=$(SLICE_WORK)/reports/asap7/fpi_slice/base/5_route_drc.rpt && \
-	  $(SLICE_ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds,$(SLICE_ECO_RESULTS)/6_final.gds)
+	  $(SLICE_ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds,$(SLICE_ECO_RESULTS)/6_final.gds,ECO_REROUTE=all)
 
 # Every later round starts from the round before with sign-off's own extraction of it at each corner
 # (signoff run --only parasitics in the folder VARIANT_parasitics), repairs with the steps of
@@ -105,7 +108,7 @@ define slice_eco_round
 	    ECO_SPEF_DIR=$(SLICE_WORK)/$(2)_parasitics/parasitics $(3) \
 	    ECO_BASE=$(SLICE_WORK)/results/asap7/fpi_slice/$(2) \
 	    ECO_BASE_DRC=$(SLICE_WORK)/reports/asap7/fpi_slice/$(2)/5_route_drc.rpt && \
-	  $(SLICE_ORFS) FLOW_VARIANT=$(1) do-6_final.sdc do-6_report do-gds,$(SLICE_WORK)/results/asap7/fpi_slice/$(1)/6_final.gds)
+	  $(SLICE_ORFS) FLOW_VARIANT=$(1) do-6_final.sdc do-6_report do-gds,$(SLICE_WORK)/results/asap7/fpi_slice/$(1)/6_final.gds,$(3))
 endef
 
 # $(1) the variant whose layout sign-off extracts
@@ -168,14 +171,27 @@ slice-eco5-parasitics: slice-eco5
 
 # The sixth round (make slice-eco6) sizes for setup, splits the wire of a setup miss whose own wire
 # takes 20 ps or more, with an SLVT BUFx6f halfway, and lifts hold within 3 ps of a miss to 8 ps, an
-# output port's by a delay cell up its path. Its result, in the variant eco6, is the slice that the
-# views, the top and sign-off read.
-SLICE_FINAL_RESULTS := $(SLICE_WORK)/results/asap7/fpi_slice/eco6
-
+# output port's by a delay cell up its path. The split gained nothing on the one gate enable that it
+# served (record Rebuild of release 1.2).
 slice-eco6: slice-eco5-parasitics
 	$(call slice_eco_round,eco6,eco5,ECO_HOLD_MARGIN=8 ECO_HOLD_FILTER=3 ECO_HOLD_PASSES=2 ECO_HOLD_PATH=1 \
 	  ECO_HOLD_SETUP_CHECK=1 ECO_PIN_LOCATION=1 ECO_PAD_NEW=1 ECO_ACCESS_RETRY=1 ECO_SLEW_DRIVERS=1 \
 	  ECO_KEEP_CLOCKS=1 ECO_NEIGHBOUR_MAX_PINS=8 ECO_SETUP_WIRE=20 ECO_WIRE_BUFFER=BUFx6f_ASAP7_75t_SL)
+
+slice-eco6-parasitics: slice-eco6
+	$(call slice_eco_parasitics,eco6)
+
+# The seventh round (make slice-eco7) delays the clock of a gate whose enable misses setup at SS by
+# clock buffers in front of the gate, while the registers below it keep their launch slack, and
+# lifts the hold of the registers below it and every endpoint within 3 ps of a miss to 8 ps, without
+# the sizing step. Its result, in the variant eco7, is the slice that the views, the top and sign-off
+# read.
+SLICE_FINAL_RESULTS := $(SLICE_WORK)/results/asap7/fpi_slice/eco7
+
+slice-eco7: slice-eco6-parasitics
+	$(call slice_eco_round,eco7,eco6,ECO_HOLD_MARGIN=8 ECO_HOLD_FILTER=3 ECO_HOLD_PASSES=2 ECO_HOLD_PATH=1 \
+	  ECO_HOLD_SETUP_CHECK=1 ECO_PIN_LOCATION=1 ECO_PAD_NEW=1 ECO_ACCESS_RETRY=1 ECO_SLEW_DRIVERS=1 \
+	  ECO_KEEP_CLOCKS=1 ECO_NEIGHBOUR_MAX_PINS=8 ECO_SKIP_SIZING=1 ECO_CLOCK_SKEW=1 ECO_SKEW_GATES=1)
 
 # Each corner's view is written in a session of its own: with both corners loaded, the fast view
 # would get the slow clock-to-output and hide hold misses at the top. The placed slice's views let
@@ -207,7 +223,7 @@ slice-route-abstract: slice-final
 	$(call slice_stage,abstract_route,$(SLICE_STAMPS)/final constraints/fpi_slice.sdc flow/common/write_views.tcl,\
 	  $(call slice_views,6_final,$(SLICE_ROUTE_ABSTRACT)),$(SLICE_ROUTE_ABSTRACT)/fpi_slice_typical.lib)
 
-slice-abstract: slice-eco6
+slice-abstract: slice-eco7
 	@mkdir -p $(SLICE_ABSTRACT)
-	$(call slice_stage,abstract,$(SLICE_STAMPS)/eco6 constraints/fpi_slice.sdc flow/common/write_views.tcl,\
-	  $(call slice_views,6_final,$(SLICE_ABSTRACT),FLOW_VARIANT=eco6),$(SLICE_ABSTRACT)/fpi_slice_typical.lib)
+	$(call slice_stage,abstract,$(SLICE_STAMPS)/eco7 constraints/fpi_slice.sdc flow/common/write_views.tcl,\
+	  $(call slice_views,6_final,$(SLICE_ABSTRACT),FLOW_VARIANT=eco7),$(SLICE_ABSTRACT)/fpi_slice_typical.lib)

@@ -78,7 +78,7 @@ top-route: top-grt
 	$(call top_stage,route,$(TOP_STAMPS)/grt $(TOP_ROUTE_INPUTS),\
 	  $(TOP_ORFS_FINAL) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,5_route.odb)
 
-top-final: top-route slice-eco6
+top-final: top-route slice-eco7
 	$(call top_stage,final,$(TOP_STAMPS)/route $(TOP_FINAL_INPUTS) $(SLICE_FINAL_RESULTS)/6_final.gds,$(TOP_ORFS_FINAL) do-finish do-gds,6_final.gds)
 
 # The slice's ECO script serves the top too, on the routed top with sign-off's own extraction of it at

@@ -84,6 +84,52 @@ Sign-off of the rebuilt slice (``make signoff-slice`` on round 5, 8 threads) gav
 
 Bench (15 of 15), coverage, mutants, DRC, LVS, routing, IR and the clock checks passed.
 
+Rounds 6 and 7
+~~~~~~~~~~~~~~
+
+The output hold misses had one cause in the ECO: its search for the data pins of a hold path began
+with the endpoint and stopped at the first top-level port, which for an output port is the endpoint
+itself. Rounds 4 and 5 therefore printed "no pin on its path has the setup slack" for
+``unlock_id[0]`` and 46 other outputs, whose paths had 333 ps of setup slack at SS. The search now
+takes the endpoint without the test. Rounds 1 to 5 were not run again with the corrected script;
+a rebuild from the committed files runs them with it.
+
+The gate enable of ``u_tracker.g_payload[11]`` sits 88 um from the enable logic beside the ports,
+and 42.0 ps of its path lay on that wire, whose 126 ps of slew cost the gate 57.8 ps of setup time.
+The gate's clock pin arrives 157 ps before the reference register's at SS, by the depth of the
+subtree below it, so its enable has that much less of the 1.111 ns than a register's D pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - start: setup SS, hold SS, hold FF (ps)
+     - what it did
+     - sign-off of its result
+   * - 6 (``make slice-eco6``)
+     - -16.4, +3.2, -3.5
+     - a BUFx6f (SLVT) halfway along the enable's wire (``ECO_SETUP_WIRE=20``); a delay cell up the
+       path of 47 outputs (``unlock_id[0]``, ``rsp_lane``, 45 ``rsp_data`` bits); sizing resized 2
+       cells; 48 cells added, 730 nets routed again
+     - setup -18.1 ps at SS into the same enable; hold +3.1 ps at FF. The wire to the buffer and the
+       buffer took 49.2 ps, and its output wire 9.9 ps, against the 42.0 ps of the wire alone, which
+       ate the 15.2 ps of setup time that the sharper slew gave back.
+   * - 7 (``make slice-eco7``)
+     - -17.4, +4.3, +3.1
+     - two BUFx8 (LVT) in front of the gate's clock pin (``ECO_CLOCK_SKEW=1``,
+       ``ECO_SKEW_GATES=1``), judged on the 97 registers below the gate, whose launched paths had
+       363.5 ps of setup slack at SS and the enable 190.2 ps of hold slack at FF: capture slack
+       -17.4 to +24.4 ps; hold into the gate's registers fell to -19.1 ps at SS and -20.3 ps at FF,
+       and 46 delay cells lifted it; 48 cells added, 932 nets routed again
+     - SIGNOFF FAIL, 29 checks passed: setup +7.9 ps at SS, hold +0.3 ps at FF; only the record
+       check failed, on release 1.1's figures (cells 12,828 against 12,532, cell area 2,622.7 um2,
+       wire length 213,450 um)
+
+The two clock buffers delay the gate's 97 registers by about 42 ps at SS. The slice's final views
+record a mean late register arrival of 304.7 ps at SS and 216.8 ps at FF, 13.2 ps and 11.8 ps later
+than the routed slice's views before the ECO (291.5 ps and 205.0 ps), against which the top's tree
+was balanced.
+
 The slice's base stages ran a second time once, because a change of ``clock_balance.tcl`` (the head
 pads, which act at the top only) changed their stamps while the ECO rounds ran. The second tree and
 global route stages printed the same balance figures as the first, line for line. We stopped that

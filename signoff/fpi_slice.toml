@@ -1,10 +1,10 @@
 include = "signoff/fpi_slice.limits.toml"
 design = "designs/fpi_slice.json"
 
-# The slice's layout is the ECO's sixth round (variant eco6). Each round reads sign-off's extraction
-# of the one before through -D slice_layout=eco, eco2, eco3, eco4 or eco5 (mk/flow.mk).
+# The slice's layout is the ECO's seventh round (variant eco7). Each round reads sign-off's extraction
+# of the one before through -D slice_layout=eco, eco2, eco3, eco4, eco5 or eco6 (mk/flow.mk).
 [vars]
-slice_layout = "eco6"
+slice_layout = "eco7"
 
 # MACROS
 [[macro]]

@@ -341,7 +341,12 @@ puts "ECO long wires: $wire_buffers buffers, $drivers_upsized drivers upsized"
 # tree's own leaf delay cells are, while its worst capture slack improves, the worst setup slack of
 # the paths that its registers launch stays above the setup margin and the hold slack into them at
 # FF and TT stays above the hold margin. A leaf with the port budgets' reference register, or with a
-# load that is no register clock pin, stays as it is.
+# load that is no register clock pin, stays as it is. With ECO_SKEW_GATES set as well, a setup miss at
+# a clock gate's enable counts at the gate's clock pin, and a leaf whose loads are all clock gates'
+# clock pins takes the buffers in front of them, judged on the registers below the gates: in the
+# rebuilt slice's sixth round, sign-off read -18.1 ps at SS into u_tracker.g_payload[11]'s gate
+# enable, 59 ps of it on the wire from the enable logic beside the ports, with 190 ps of hold slack
+# at the enable and 363.5 ps of setup slack on the paths that the gate's 97 registers launch.
 set skew_buffers 0
 set skew_leaves 0
 if {[env_var_exists_and_non_empty ECO_CLOCK_SKEW]} {
@@ -360,12 +365,42 @@ if {[env_var_exists_and_non_empty ECO_CLOCK_SKEW]} {
       set end_pin [$path_end pin]
       set end_cell [get_cells -of_objects $end_pin]
       set clock_pin [get_pins -quiet -of_objects $end_cell -filter is_register_clock]
+      if {![llength $clock_pin] && [env_var_exists_and_non_empty ECO_SKEW_GATES] && [is_clock_gate $end_cell]} {
+        set clock_pin [get_pins -of_objects $end_cell -filter "name == CLK"]
+      }
       if {[llength $clock_pin] != 1} {
         continue
       }
       dict lappend leaf_ends [get_full_name [get_nets -of_objects $clock_pin]] [get_full_name $end_pin]
     }
     return $leaf_ends
+  }
+  proc is_clock_gate {cell} {
+    return [string match ICG* [get_property $cell ref_name]]
+  }
+  # The register clock pins that a clock gate's output reaches through the buffers below it.
+  proc gated_register_clocks {gate} {
+    set found {}
+    set frontier [get_nets -of_objects [get_pins -of_objects $gate -filter "name == GCLK"]]
+    while {[llength $frontier]} {
+      set next {}
+      foreach net $frontier {
+        foreach pin [get_pins -of_objects $net -filter direction==input] {
+          if {[llength [get_pins -quiet $pin -filter is_register_clock]]} {
+            lappend found $pin
+            continue
+          }
+          foreach output [get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter direction==output] {
+            set output_net [get_nets -quiet -of_objects $output]
+            if {[llength $output_net]} {
+              lappend next $output_net
+            }
+          }
+        }
+      }
+      set frontier $next
+    }
+    return $found
   }
   proc worst_capture {ends} {
     set worst ""
@@ -417,12 +452,25 @@ if {[env_var_exists_and_non_empty ECO_CLOCK_SKEW]} {
       set loads [get_pins -of_objects [get_nets $leaf] -filter direction==input]
       set registers [get_cells -of_objects $loads]
       set clock_loads [get_pins -quiet -of_objects $registers -filter is_register_clock]
-      if {[llength $clock_loads] != [llength $loads]} {
+      set gates {}
+      foreach cell $registers {
+        if {[is_clock_gate $cell]} {
+          lappend gates $cell
+        }
+      }
+      if {[llength $clock_loads] != [llength $loads] && [env_var_exists_and_non_empty ECO_SKEW_GATES]
+          && [llength $gates] == [llength $loads]} {
+        set clock_loads {}
+        foreach gate $gates {
+          lappend clock_loads {*}[gated_register_clocks $gate]
+        }
+        set registers [get_cells -of_objects $clock_loads]
+      } elseif {[llength $clock_loads] != [llength $loads]} {
         puts "ECO clock delay: $leaf skipped, it has loads that are no register clock pins"
         continue
       }
       set reference 0
-      foreach pin $loads {
+      foreach pin [concat $loads $clock_loads] {
         if {[get_full_name $pin] in $reference_pins} {
           set reference 1
         }
