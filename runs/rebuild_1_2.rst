@@ -125,6 +125,16 @@ subtree below it, so its enable has that much less of the 1.111 ns than a regist
        check failed, on release 1.1's figures (cells 12,828 against 12,532, cell area 2,622.7 um2,
        wire length 213,450 um)
 
+The corrected path search and the new steps changed the ECO script, and the stamps now hold each
+round's settings in place of mk/flow.mk, so the stamps of rounds 1 to 6 changed. They were written
+again from their inputs, by make with the flow command replaced by ``true``, so that their results
+stand. Rounds 1 to 5 were not run again; a rebuild from the committed files would run rounds 4 and 5
+with the corrected search, and their outputs would take their delay cells there.
+
+``signoff run signoff/fpi_slice.toml --record`` on round 7 (4 threads) then gave SIGNOFF PASS with
+29 checks passed and wrote the slice's figures to runs/signoff.csv: setup +7.9 ps at SS, hold
++0.3 ps at FF, 12,828 cells after synthesis, 2,622.7 um2 of cell area, 213,450 um of wire.
+
 The two clock buffers delay the gate's 97 registers by about 42 ps at SS. The slice's final views
 record a mean late register arrival of 304.7 ps at SS and 216.8 ps at FF, 13.2 ps and 11.8 ps later
 than the routed slice's views before the ECO (291.5 ps and 205.0 ps), against which the top's tree
@@ -163,8 +173,37 @@ a tap, then 287 group pads.
 
 Detailed routing of the top started at 15:37. The kernel killed it 53 minutes in, in its first
 pass, for memory (29.3 GB peak), while a CI run and the slice's fourth ECO round shared the
-machine. It started again at 16:42 with the machine otherwise lighter, and was running when the
-work was committed.
+machine. It started again at 16:42 and was stopped unfinished with the session.
+
+Second build of the top's tree stage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The budget check of the first build (below) traced the token inputs' misses to the HB4xp67 cells of
+the tree stage's hold repair. The tree stage now first builds the hold delay of the slices' token
+inputs that the top's ports reach from BUFx2 SLVT buffers at the slice's pin
+(``flow/top/port_hold.tcl``), and the stage ran again from the same placement: 320 pins, worst
+hold slack at FF -53.9 ps against the flow's 49 ps minimum, 1,242 buffers in eight passes, none
+left under the 10 ps margin. The group balance printed the same figures as in the first build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - spine registers at SS (ps)
+     - setup and hold after the stage's repair (flow)
+   * - tree, after the balance
+     - 520.9 to 560.1
+     - setup +10.0 ps (273 s), hold +2.7 ps (218 s; 8,728 endpoints had been under the margin)
+   * - global route, after the leaf balance
+     - 539.5 to 596.9 (estimate on the guides, 201 pads); 14 groups late with no pad above them
+     - the stage's report: setup -17.8 ps, 1,353 hold buffers; no overflow
+
+The 14 late groups are leaves of one branch of spine quarter 1: its node
+``clkbuf_1_0__f_htree_spine1_regs`` drives 14 of the quarter's 20 leaf buffers, which arrive at
+565.7 to 595.8 ps on the guides against 550.8 ps for the leaves' mean. The balance only adds delay,
+so it could not bring them back; the tree builder's split of that quarter decides it. The first
+build's global route stage read 533.8 to 570.4 ps. Detailed routing started at 18:00 with 12
+threads and ended after 1 h 20 min of routing with no violation (peak 29.0 GB).
 
 Tree judgement at the tree stage
 --------------------------------
@@ -240,6 +279,77 @@ spread limit; the routed top decides it.
 SLVT nodes give the slice's pin a sharper edge, so the views read the slices' mean some
 picoseconds late. The balance target follows the views, which is one cause of the spine's 20 ps
 at SS.
+
+Judgement of the routed top
+---------------------------
+
+``make clock-figures``, ``clock-leaves`` and ``budget-check`` read the routed top of the second
+build (``5_route``, extracted in its own session by ``flow/common/write_estimate.tcl``, as
+``make tree-judge TREE_JUDGE_TOP=5_route`` does) with the slice's sign-off layout and extraction of
+round 7, before the top's ECO:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - insertion (ps)
+     - register skew (ps)
+     - tap spread (ps)
+     - slice registers (ps)
+     - top registers (ps)
+   * - SS
+     - 610.1 (limit 595)
+     - 115.0 (limit 100)
+     - 24.1 (limit 20)
+     - 495.1 to 610.1
+     - 526.7 to 586.6
+   * - FF
+     - 451.0
+     - 89.0
+     - 23.0
+     - 362.0 to 451.0
+     - 365.5 to 407.8
+
+- The latest registers are the 97 below ``u_tracker.g_payload[11]``'s gate in u_slice_e0, which
+  round 7 of the slice's ECO delayed by about 42 ps to meet that gate's enable (slice, Rounds 6 and
+  7). Without them the slices' registers end about 40 ps sooner, and the spine's latest (586.6 ps)
+  would set the insertion and about 92 ps of skew.
+- The taps arrive at 266.1 (w3) to 290.2 ps (e0) at SS. The east tap is later in every row (by
+  11.3, 4.8, 8.9 and 21.3 ps from row 0 to row 3), and the end rows later than the middle ones, as
+  review row K8 expected of the routes of the branches.
+- The slices' views after the ECO put their mean 13.2 ps later at SS and 11.8 ps later at FF than
+  the routed slice's views against which the top's tree was balanced, so the spine's planned lead
+  of 15 ps at FF grew to about 27 ps.
+
+The budget check on the same layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - failures
+     - classes
+   * - SS
+     - 185
+     - token inputs of u_slice_w0 and u_slice_e0, 174, up to 80.2 ps over (measured 606 to 686 ps
+       against 606 ps); ``mreq_valid`` out of five copies, 5, up to 131.9 ps; ``grant_fill_lock``
+       into w0 and e0, 4, up to 53.0 ps; ``req_epoch`` into e2, 2, up to 10.6 ps
+   * - FF
+     - 397
+     - token inputs of w0 and e0, 190, up to 38.4 ps (measured 21.6 to 60.0 ps against 60 ps);
+       request inputs (``req_location``, ``req_stream``, ``req_fp``, ``req_tag``) in six copies,
+       142, up to 13.8 ps; notice outputs, 39, up to 8.3 ps; ``rst_n`` in every copy, 8, up to
+       19.1 ps; fills, 8, up to 13.7 ps; others 10
+
+The SLVT buffers took the token inputs from 300 failures at SS (up to 161.3 ps) to 174 (up to
+80.2 ps), but not to none, and at FF they still miss. Of the 320 pins, 130 miss at SS only (up to
+80.2 ps late), 146 at FF only (up to 38.4 ps early) and 44 at both: ``tok_in[82]`` of w0 arrives
+0.1 ps early at FF and 16.1 ps late at SS, so for those 44 no delay meets both ends with these
+clock terms. The tree stage built the chains against the flow's 49 ps minimum, which counts from
+the top's own clock; the check counts from the slice copy's mean, which lies about 27 ps later at
+FF on this layout (the spine's planned lead and the slice ECO's shift). The token input of a
+column's first slice needs a smaller clock term between the top's port and the slice, or a
+register stage at the top's port; neither has been tried.
 
 Budget check before the top routes
 ----------------------------------

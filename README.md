@@ -12,8 +12,9 @@ project's own scripts fail (register skew and the slice port budgets), so the de
 off. The main branch carries the rework of release 1.2: a new clock plan (specification, Clock tree),
 one set of slice port budgets with the clock terms derived once, the supply feeds in the top's
 floorplan grid, a second reset register stage to each slice and a flush walk that starts only while
-the slice is idle. Its layouts are being rebuilt, and no sign-off has been run on them yet, so the
-table below still gives release 1.1's figures.
+the slice is idle. Its slice is rebuilt and gives SIGNOFF PASS; its top is routed and in its ECO,
+and the project's clock figures and budget check still fail on it (below). The table therefore
+still gives release 1.1's figures.
 
 <img src="doc/images/fpi_top_release.png" width="460" alt="fpi_top as released: eight slice outlines in two columns, the spine's cells and clock nets between them, the H-tree in white down the spine to each row of slices, and coloured bars over the pin spans on the die edges and the slices' edges">
 
@@ -53,14 +54,19 @@ Closed: setup and hold at both levels and flat in both modes, the top's IR drop,
 routing at both levels, clock insertion and tap spread, cell mix and the scan shift, each by the run
 that the table names. How each closed is told in the run records (`runs/index.rst` lists them).
 
-On the release 1.2 rebuild (record `runs/rebuild_1_2.rst`), `make tree-judge` on the top's tree
-stage and the routed slice gives 556.4 ps of insertion and 64.9 ps of register skew at SS and
-54.8 ps at FF (83.3 ps and 70.4 ps on the top's global route, where the east taps arrive 18 ps after
-the west ones), and the budget check there still fails 317 times at SS and 433 at FF, most of them
-the token inputs from the top's ports into the first slice of each column, which the tree stage's
-hold repair gave HB4xp67 delay cells that take three times as long at SS as at FF. The rebuilt
-slice's sign-off gives SIGNOFF FAIL: setup -17.0 ps at SS into a payload gate's enable, whose clock
-the tree stage raised, and output hold -2.9 ps at FF at `unlock_id`.
+On the release 1.2 rebuild (record `runs/rebuild_1_2.rst`):
+
+- The rebuilt slice (ECO round 7) gives SIGNOFF PASS with 29 checks, setup +7.9 ps at SS and hold
+  +0.3 ps at FF (`signoff run signoff/fpi_slice.toml --record`). Its last setup miss, a payload
+  gate's enable 88 um from its logic, was met by delaying that gate's clock about 42 ps.
+- On the routed top before its ECO, `make clock-figures` gives 610.1 ps of insertion, 115.0 ps of
+  register skew and 24.1 ps of tap spread at SS (89.0 ps of skew at FF). The latest registers are
+  the 97 behind that payload gate in u_slice_e0; the spine spans 526.7 to 586.6 ps. The east taps
+  arrive later than the west ones in every row (review row K8).
+- The budget check there fails 185 times at SS and 397 at FF. The token inputs from the top's ports
+  into the first slice of each column, now delayed by SLVT buffers in place of HB4xp67 cells, still
+  fail at both corners: 44 of them arrive too late at SS and too early at FF at once, so no delay
+  meets both ends with these clock terms.
 
 Open at release 1.1 (the first three stand in `signoff/pending` with their causes and attempts):
 
@@ -93,7 +99,7 @@ SIGNOFF PASS at every level is signed off. `make model` also needs rumur (Debian
 | --- | --- |
 | `make test` | what CI runs: `signoff run --only lock,design,bench,coverage,mutants` at both levels, the slice flow through placement, `signoff run --early` at both levels, the top's synthesis, the floorplan and scan target check, the four-state simulation, the scan enable protocol run, the mutant proofs and the self-test of the project's scripts |
 | `make signoff` | both levels from the RTL to GDS with every ECO stage, `signoff run` on each, the project's scripts and `make views` (about 5 hours) |
-| `make slice`, `make top`, `make top-eco` | the slice to GDS through its five ECO rounds, with its views; the top to GDS; the top through its ECO stage |
+| `make slice`, `make top`, `make top-eco` | the slice to GDS through its seven ECO rounds, with its views; the top to GDS; the top through its ECO stage |
 | `make signoff-scripts` | flat timing, clock figures, budget check, cell mix and scan shift on the routed levels |
 | `make clock-leaves` | a report: the top's registers by clock leaf, with their arrivals at SS and FF |
 | `make sim` | the testbench runs on the RTL, with more workload seeds and `scan_enable` |
