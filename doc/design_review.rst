@@ -803,8 +803,13 @@ the routed tap spread was not recomputed.
        count on the estimate. On the rebuild's global route the east
        branches arrive 18 ps after the west ones in every row (18.1 ps of
        spread at SS, record Release 1.2 rebuild), as on the routed top of
-       release 1.1. Open.
-     - ``make clock-figures`` on the routed top
+       release 1.1. On the rebuild's routed top the spread is 24.1 ps at SS.
+       The routes decide it: each row's east branch runs 15 to 23 um on M2,
+       the west branch on M4 and M6 (the row nodes stand within 0.1 um of
+       the middle). Open; the next route keeps the clock nets on M4 and
+       above.
+     - ``make clock-figures`` on the routed top; the row nets' wires in its
+       DEF
    * - K9
      - The clock pins meet the Liberty limits in trial D: at most 95.3 ps at
        a gate's clock pin and 54.8 ps at a register at SS, against 320 ps.

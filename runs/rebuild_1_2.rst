@@ -135,6 +135,13 @@ with the corrected search, and their outputs would take their delay cells there.
 29 checks passed and wrote the slice's figures to runs/signoff.csv: setup +7.9 ps at SS, hold
 +0.3 ps at FF, 12,828 cells after synthesis, 2,622.7 um2 of cell area, 213,450 um of wire.
 
+A trial of round 7 with ``ECO_SKEW_MARGIN=0`` (variant ``eco7b``, by the same command with that
+setting added, outside the make flow) stopped after one BUFx8 (capture slack -17.4 to +3.2 ps in
+its own reading). Its sign-off (``signoff run signoff/fpi_slice.toml -D slice_layout=eco7b``, 4
+threads) gave SIGNOFF PASS with 30 checks passed, the record check among them: setup +3.4 ps at SS,
+hold +1.5 ps at FF. It delays the gate's registers by about half as much. The top's ECO had by then
+started against round 7's views, so round 7 stays the slice that the top reads.
+
 The two clock buffers delay the gate's 97 registers by about 42 ps at SS. The slice's final views
 record a mean late register arrival of 304.7 ps at SS and 216.8 ps at FF, 13.2 ps and 11.8 ps later
 than the routed slice's views before the ECO (291.5 ps and 205.0 ps), against which the top's tree
@@ -316,7 +323,11 @@ round 7, before the top's ECO:
   would set the insertion and about 92 ps of skew.
 - The taps arrive at 266.1 (w3) to 290.2 ps (e0) at SS. The east tap is later in every row (by
   11.3, 4.8, 8.9 and 21.3 ps from row 0 to row 3), and the end rows later than the middle ones, as
-  review row K8 expected of the routes of the branches.
+  review row K8 expected of the routes of the branches. The routed top's DEF shows why: each row
+  node stands within 0.1 um of the middle between its two slice pins (30.0 and 30.1 um away), but
+  the east branch runs 14.8 to 23.4 um on M2 and the west one on M4 and M6 (row 3: 23.4 um of M2
+  east, 28.8 um of M6 west, 21.3 ps apart). The top's clock nets may use M2
+  (``MIN_ROUTING_LAYER``, with no clock layer of their own).
 - The slices' views after the ECO put their mean 13.2 ps later at SS and 11.8 ps later at FF than
   the routed slice's views against which the top's tree was balanced, so the spine's planned lead
   of 15 ps at FF grew to about 27 ps.
