@@ -407,11 +407,22 @@ The request inputs and ``rst_n`` miss at FF by up to 19 ps, before the top's hol
 routed layout and its ECO. The grants and ``mreq_valid`` at SS are placement estimates. Both are
 judged again on the routed top.
 
+Top ECO
+-------
+
+``make top-eco`` started at 19:31 from the routed top, with sign-off's extraction of it (2 min) and
+the slice's round 7 views. Its own reading began at setup -65.7 ps at SS and hold +4.6 ps at FF
+(+25.0 ps at SS); sizing (553 cells) took setup to -7.2 ps, the output ports got 32 buffers, and no
+endpoint needed a delay cell. Its route in place of 7,963 nets stopped twice in its second pass on
+a pin without an access point (``u_distribution.g_queue[2].u_queue.g_entry[0].stored_q[86]/D``,
+then ``u_hold_buffer.g_entry[3].stored_q[18]/SE``), cells that the ECO had not touched; each stop
+took out the wires around the pin and ran the route again (about 35 minutes a try). The third try
+was past its second pass when this record was written.
+
 Not run
 -------
 
-- The top's route, final stage and ECO, its sign-off and the project's scripts on routed layouts
-  had not finished or not started.
-- The tree stage's judgement rests on the top's placement estimate, which came within 7 ps of the
-  routed spine on release 1.1, and on the slice before its ECO, whose ECO rerouted every net of
-  release 1.1's slice and moved its mean by 32 ps (record Clock tree trials).
+- The top's ECO had not finished, so neither the top's sign-off nor flat timing, cell mix and scan
+  shift on the routed levels have run.
+- The clock figures and the budget check ran on the routed top before its ECO (above), not on the
+  layout that sign-off would read.
