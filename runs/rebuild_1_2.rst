@@ -417,12 +417,49 @@ endpoint needed a delay cell. Its route in place of 7,963 nets stopped twice in 
 a pin without an access point (``u_distribution.g_queue[2].u_queue.g_entry[0].stored_q[86]/D``,
 then ``u_hold_buffer.g_entry[3].stored_q[18]/SE``), cells that the ECO had not touched; each stop
 took out the wires around the pin and ran the route again (about 35 minutes a try). The third try
-was past its second pass when this record was written.
+ran all 64 passes and ended at 22:10 with 3,376 markers that did not fall after its fifth pass:
+metal spacing 2,389, end-of-line keep-out 441, shorts 298, cut spacing 151, others 97, nearly all
+on M1 and M2, and about half of them between VDD or VSS and the nets from the clock gates' roots
+(``clknet_0_*gated_clk``, which carry the tree's non-default rules) at their buffers' pins. Those
+buffers stand where they stood in the routed top, which routed with no marker; the cause has not
+been found.
+
+Sign-off of the top
+~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/fpi_top.toml`` on the ECO's layout (8 threads, without ``--record``, so
+runs/signoff.csv keeps release 1.1's top figures):
+
+- slack: setup -28.5 ps at SS in func, from ``u_ingress0.main_q[21]`` to
+  ``u_distribution.g_queue[2].u_queue.space_one`` (49 of 33,078 endpoints); hold and the other
+  modes and corners met.
+- Placement, size, structure, grid, design, crossings, macros, equivalence, LVS, bench (16 of 16),
+  power, parasitics, electrical, corners, coverage, routing, IR, RTL and gate simulation passed.
+- Checks still running when this record was written are named with the scripts below.
+
+The project's scripts on the same layout (``make signoff-scripts-beside``: sign-off's export and
+extraction of the ECO's layout, with the slice's sign-off folder of round 7):
+
+.. list-table::
+   :header-rows: 1
+
+   * - script
+     - result
+   * - flat timing
+     - func SS FAIL: setup -29.5 ps spine to spine at the same endpoint; func FF, shift SS and shift
+       FF pass
+   * - clock figures
+     - SS FAIL: insertion 611.5 ps, skew 116.4 ps, tap spread 25.5 ps; FF PASS: insertion 452.1 ps,
+       skew 90.2 ps
+   * - budget check
+     - FAIL: 185 failures at SS, 398 at FF (the classes of the routed top above)
+   * - cell mix
+     - PASS: 209,294 cells, SLVT 11.88% (top 12.57%, slice 11.55%), hold cells 9.50% of cell area
+       (top 9.33%, slice 9.58%)
 
 Not run
 -------
 
-- The top's ECO had not finished, so neither the top's sign-off nor flat timing, cell mix and scan
-  shift on the routed levels have run.
-- The clock figures and the budget check ran on the routed top before its ECO (above), not on the
-  layout that sign-off would read.
+- The design is not signed off: the top fails sign-off on setup, and its ECO's route leaves
+  3,376 markers for the DRC check to judge.
+- The hand-off views of the rebuild were not written.

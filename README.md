@@ -12,9 +12,10 @@ project's own scripts fail (register skew and the slice port budgets), so the de
 off. The main branch carries the rework of release 1.2: a new clock plan (specification, Clock tree),
 one set of slice port budgets with the clock terms derived once, the supply feeds in the top's
 floorplan grid, a second reset register stage to each slice and a flush walk that starts only while
-the slice is idle. Its slice is rebuilt and gives SIGNOFF PASS; its top is routed and in its ECO,
-and the project's clock figures and budget check still fail on it (below). The table therefore
-still gives release 1.1's figures.
+the slice is idle. Its slice is rebuilt and gives SIGNOFF PASS; its top is routed and through its
+ECO but fails sign-off on setup (-28.5 ps at SS), its ECO's route leaves 3,376 markers, and the
+project's clock figures and budget check fail on it (below). The design of the main branch is not
+signed off, and the table therefore still gives release 1.1's figures.
 
 <img src="doc/images/fpi_top_release.png" width="460" alt="fpi_top as released: eight slice outlines in two columns, the spine's cells and clock nets between them, the H-tree in white down the spine to each row of slices, and coloured bars over the pin spans on the die edges and the slices' edges">
 
@@ -63,7 +64,12 @@ On the release 1.2 rebuild (record `runs/rebuild_1_2.rst`):
   register skew and 24.1 ps of tap spread at SS (89.0 ps of skew at FF). The latest registers are
   the 97 behind that payload gate in u_slice_e0; the spine spans 526.7 to 586.6 ps. The east taps
   arrive later than the west ones in every row (review row K8).
-- The budget check there fails 185 times at SS and 397 at FF. The token inputs from the top's ports
+- On the top's ECO, sign-off fails setup at SS by 28.5 ps on 49 spine endpoints (flat timing:
+  -29.5 ps, the other modes and corners pass), and the ECO's route in place ended with 3,376
+  markers, mostly on M1 and M2 beside the clock gates' root nets; `make clock-figures` gives
+  611.5 ps, 116.4 ps and 25.5 ps at SS there, and `make cell-mix` passes (SLVT 11.88%, hold cells
+  9.50% of cell area).
+- The budget check on the routed top fails 185 times at SS and 397 at FF (398 after the ECO). The token inputs from the top's ports
   into the first slice of each column, now delayed by SLVT buffers in place of HB4xp67 cells, still
   fail at both corners: 44 of them arrive too late at SS and too early at FF at once, so no delay
   meets both ends with these clock terms.
