@@ -427,15 +427,34 @@ been found.
 Sign-off of the top
 ~~~~~~~~~~~~~~~~~~~
 
+.. image:: ../doc/images/fpi_top_rebuild_1_2.png
+   :width: 460
+
+*The top's ECO layout as sign-off exports it, drawn by ``make top-picture
+TOP_FINAL_ODB=build/signoff/fpi_top_extract/layout/final.odb
+TOP_PICTURE=doc/images/fpi_top_rebuild_1_2.png``: slice outlines, the spine's cells and clock
+nets, the H-tree in white, and the pin spans.*
+
 ``signoff run signoff/fpi_top.toml`` on the ECO's layout (8 threads, without ``--record``, so
 runs/signoff.csv keeps release 1.1's top figures):
 
 - slack: setup -28.5 ps at SS in func, from ``u_ingress0.main_q[21]`` to
   ``u_distribution.g_queue[2].u_queue.space_one`` (49 of 33,078 endpoints); hold and the other
   modes and corners met.
+- clocks: clock pin slew 63.1 ps at TT against 60 ps at two register clock pins of the memory
+  unit's column 1, row 0 (``word[193]``), in func and shift.
 - Placement, size, structure, grid, design, crossings, macros, equivalence, LVS, bench (16 of 16),
-  power, parasitics, electrical, corners, coverage, routing, IR, RTL and gate simulation passed.
-- Checks still running when this record was written are named with the scripts below.
+  power, parasitics, electrical, corners, coverage, routing, IR, RTL, gate simulation, constraints,
+  exceptions and SDC passed.
+- drc: V7.S.1-2-3 (30 markers, V7 spacing under 45 nm) and V7.W.1 (18, V7 width under 32 nm) at
+  x 104 to 110 um, y 361 um, by the die's north edge, in the grid's via arrays between M7 and M8;
+  the supply feeds of the rebuild's floorplan grid put them there. The deck ran on a sample of the
+  die's windows, as sign-off's DRC does at the top.
+- record: the figures differ from release 1.1's (setup, cell area 11,114 um2, wire length
+  976,490 um, 525 excepted endpoints against 509), as a rebuilt top's must until its record is
+  written.
+- SIGNOFF FAIL with 26 checks passed (mutants, levels and goals among them); failed: drc, slack,
+  clocks, record. Hold +2.9 ps at FF.
 
 The project's scripts on the same layout (``make signoff-scripts-beside``: sign-off's export and
 extraction of the ECO's layout, with the slice's sign-off folder of round 7):
@@ -456,10 +475,12 @@ extraction of the ECO's layout, with the slice's sign-off folder of round 7):
    * - cell mix
      - PASS: 209,294 cells, SLVT 11.88% (top 12.57%, slice 11.55%), hold cells 9.50% of cell area
        (top 9.33%, slice 9.58%)
+   * - scan shift
+     - PASS: 36 of 36 chains traced and shifted, 39,958 flops, 4,807 shift cycles
 
 Not run
 -------
 
-- The design is not signed off: the top fails sign-off on setup, and its ECO's route leaves
-  3,376 markers for the DRC check to judge.
+- The design is not signed off: the top fails sign-off on setup, clock pin slew and DRC, and its
+  ECO's route leaves 3,376 markers of the flow's own check.
 - The hand-off views of the rebuild were not written.

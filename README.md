@@ -13,7 +13,9 @@ off. The main branch carries the rework of release 1.2: a new clock plan (specif
 one set of slice port budgets with the clock terms derived once, the supply feeds in the top's
 floorplan grid, a second reset register stage to each slice and a flush walk that starts only while
 the slice is idle. Its slice is rebuilt and gives SIGNOFF PASS; its top is routed and through its
-ECO but fails sign-off on setup (-28.5 ps at SS), its ECO's route leaves 3,376 markers, and the
+ECO but fails sign-off on setup (-28.5 ps at SS), two clock pins' slew (63.1 ps at TT) and 48 V7
+markers in the supply grid's via arrays by the north edge, its ECO's route leaves 3,376 markers of
+the flow's own check, and the
 project's clock figures and budget check fail on it (below). The design of the main branch is not
 signed off, and the table therefore still gives release 1.1's figures.
 
@@ -67,8 +69,8 @@ On the release 1.2 rebuild (record `runs/rebuild_1_2.rst`):
 - On the top's ECO, sign-off fails setup at SS by 28.5 ps on 49 spine endpoints (flat timing:
   -29.5 ps, the other modes and corners pass), and the ECO's route in place ended with 3,376
   markers, mostly on M1 and M2 beside the clock gates' root nets; `make clock-figures` gives
-  611.5 ps, 116.4 ps and 25.5 ps at SS there, and `make cell-mix` passes (SLVT 11.88%, hold cells
-  9.50% of cell area).
+  611.5 ps, 116.4 ps and 25.5 ps at SS there, `make cell-mix` passes (SLVT 11.88%, hold cells
+  9.50% of cell area) and `make scan-shift` passes (36 of 36 chains).
 - The budget check on the routed top fails 185 times at SS and 397 at FF (398 after the ECO). The token inputs from the top's ports
   into the first slice of each column, now delayed by SLVT buffers in place of HB4xp67 cells, still
   fail at both corners: 44 of them arrive too late at SS and too early at FF at once, so no delay
