@@ -135,7 +135,10 @@ Units
        read port, two write ports), credit flow to the slice. The two
        writes go to the hold buffer's release, the older lane and the
        younger lane in that order, so a release stops the younger lane only
-       when the release and the older lane write the same queue
+       when the release and the older lane write the same queue. In a cycle
+       in which the older lane does not write its queue, whatever the cause,
+       the younger lane's request is placed and counted as if the older one
+       were for another slice
    * - response merge
      - top, north
      - one queue per slice and lane (depth 4), one 8:1 round-robin arbiter per

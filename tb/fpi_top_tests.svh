@@ -467,6 +467,83 @@
     wait_responses();
   endtask
 
+  // The insert lane fills the hold buffer with inserts to eight buckets whose fills are held, then sends
+  // an insert to a ninth locked bucket of slice 0, which must wait for a free entry. The other lane probes
+  // a cached bucket of slice 0 beside it. The probe is to another bucket, so it must not wait behind the
+  // stalled insert and hits in 9 cycles. The block must be drained with nothing cached on entry.
+  task automatic hit_beside_full_hold_buffer(int insert_lane);
+    int probe_lane = 1 - insert_lane;
+    bucket_t cached = bucket_of(0, 201, int'(random_word()));
+    bucket_t locked [9];
+    logic [23:0] tag = 24'(random_word());
+    logic [31:0] holds;
+    longint probe_cycle;
+    longint hits;
+    int reads;
+    string what = $sformatf("lane %0d probe of a cached bucket beside a lane %0d insert on a full hold buffer",
+                            probe_lane, insert_lane);
+
+    // cached bucket, with an entry for the probe
+    edit_dram(cached, 256'(make_entry(tag, 6'(random_below(64)), software_floor, new_location())));
+    software_start();
+    no_backpressure();
+    send(probe_lane, 1'b0, cached, 24'(random_word()));
+    wait_responses();
+    poll_status(STATUS_IDLE, 1'b1, what);
+
+    // nine misses with their fills held
+    u_memory.fills_held = 1'b1;
+    reads = u_memory.reads;
+    foreach (locked[index]) begin
+      locked[index] = bucket_of(index % 4, 30 + index, int'(random_word()));
+      send(insert_lane, 1'b0, locked[index], 24'(random_word()));
+    end
+    wait_link_reads(reads + 9, what);
+
+    // full hold buffer
+    reg_read(REG_HOLD_COUNT, holds);
+    for (int index = 0; index < 8; index++) begin
+      send(insert_lane, 1'b1, locked[index], 24'(random_word()));
+    end
+    wait_open_at_most(17, 200, what);
+    wait_cycles(4);
+    check_hold_count(longint'(holds), 8, {what, ", hold buffer filled"});
+
+    // stalled insert and probe
+    // Lane 0 is the older of two requests accepted at one edge, so a lane 1 insert goes one edge ahead.
+    // The register read ends on apb_pclk, so a falling clk edge comes first.
+    wait_cycles(1);
+    hits = status_count[STATUS_HIT];
+    send(insert_lane, 1'b1, locked[8], 24'(random_word()));
+    if (insert_lane == 1) begin
+      wait_cycles(1);
+    end
+    send(probe_lane, 1'b0, cached, tag);
+    wait_open_at_most(19, 50, what);
+    probe_cycle = last_accept[probe_lane];
+    if (last_accept[insert_lane] != probe_cycle - longint'(insert_lane)) begin
+      bench_fail($sformatf("%s: insert accepted at cycle %0d and probe at cycle %0d", what,
+                           last_accept[insert_lane], probe_cycle));
+    end
+    while (cycle < probe_cycle + 9) begin
+      wait_cycles(1);
+    end
+    if (lane_open[probe_lane] != 0) begin
+      bench_fail($sformatf("%s: probe accepted at cycle %0d not answered within 9 cycles", what, probe_cycle));
+    end
+    if (status_count[STATUS_HIT] != hits + 1) begin
+      bench_fail($sformatf("%s: the probe answered at cycle %0d did not hit", what, last_response[probe_lane]));
+    end
+    check_hold_count(longint'(holds), 8, {what, ", insert stalled"});
+
+    // The first fill frees a hold buffer entry, and the stalled insert takes it while its own fill is held.
+    release_one_fill();
+    wait_cycles(20);
+    check_hold_count(longint'(holds), 9, {what, ", insert held after the first fill"});
+    u_memory.fills_held = 1'b0;
+    finish_with_flush(what);
+  endtask
+
   task automatic test_hold();
     bucket_t target;
     bucket_t spread [40];
@@ -474,6 +551,11 @@
     logic [31:0] holds;
     longint released;
     int reads;
+
+    // a probe beside the other lane's insert stalled on a full hold buffer, from rst_n on
+    hit_beside_full_hold_buffer(0);
+    hit_beside_full_hold_buffer(1);
+
     software_start();
     warm_up();
 

@@ -94,9 +94,9 @@ module fpi_steering
   assign own_hold = (insert & locked) | in_hold | hold_write;
 
   // QUEUE ROOM
-  // A release takes bus 0 and moves the older head to bus 1, so the younger head waits in that cycle.
-  // Data are placed by target before the decisions are known, so a younger head may enter a queue
-  // that the older head also targets only together with it.
+  // A release takes bus 0 and moves the heads to bus 1. Data are placed by target before the
+  // decisions are known; only the word on the first bus of a queue that both heads target waits
+  // for the older head's decision (first_word below).
   assign release_go = release_valid & queue_space_one[release_slice];
 
   always_comb begin
@@ -107,8 +107,9 @@ module fpi_steering
   // Each head's room if it were the older one, and if it were the younger one.
   assign fits_first[0] = (|(release_target & target[0])) ? queue_space_two[slice[0]] : queue_space_one[slice[0]];
   assign fits_first[1] = (|(release_target & target[1])) ? queue_space_two[slice[1]] : queue_space_one[slice[1]];
-  // Each queue takes its two writes from the release and the heads in that order, so a release
-  // stops the younger head only when the release and the older head both target its queue.
+  // Each queue takes its two writes from the release and the heads in that order. fits_second is
+  // the younger head's room behind the older head in a shared queue; a release stops it only when
+  // the release and the older head both take that queue.
   logic [1:0] release_same;
   assign release_same[0] = |(release_target & target[0]);
   assign release_same[1] = |(release_target & target[1]);
@@ -124,8 +125,10 @@ module fpi_steering
   assign older_to_queue = head_valid[older] & !own_hold[older] & !blocked[older] & fits_first[older];
   assign older_pop = older_to_queue | hold_write[older];
   assign younger_hold = own_hold[younger] | (same_bucket & own_hold[older]);
-  assign younger_to_queue = head_valid[younger] & !younger_hold & !blocked[younger] & fits_second[younger]
-                            & (!same_slice | older_to_queue);
+  // In a cycle in which the older head does not write the queue that both target, for whatever
+  // reason, the younger head is placed and counted as if the older head targeted another queue.
+  assign younger_to_queue = head_valid[younger] & !younger_hold & !blocked[younger]
+                            & ((same_slice & older_to_queue) ? fits_second[younger] : fits_first[younger]);
   assign younger_pop = younger_to_queue | hold_write[younger];
 
   assign to_queue = lane1_first ? {older_to_queue, younger_to_queue} : {younger_to_queue, older_to_queue};
@@ -152,6 +155,10 @@ module fpi_steering
   assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !((|(hold_write & blocked)) | (hold_write[younger] & same_bucket & !older_pop)));
 
+  // A younger head never enters a queue ahead of an older head of its bucket.
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    !(younger_to_queue & same_bucket & !older_to_queue));
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       hold_pending_q <= 1'b0;
@@ -165,22 +172,35 @@ module fpi_steering
   assign hold_lane = hold_lane_q;
 
   // QUEUE WRITES
-  // Each queue's two ports take the release, the older head and the younger head, in that order.
+  // Each queue's two ports take the release, the older head and the younger head, in that order,
+  // and places both words by target. In the queue that both heads target, the first of the heads'
+  // places takes first_word: the older head's word if it writes the queue, else the younger's,
+  // which then counts alone. first_word is one 100-bit select shared by all queues, so the late
+  // decision drives one select and not one per queue.
+  logic [99:0] first_word;
+
+  assign first_word = older_to_queue ? head_word[older] : head_word[younger];
+
   always_comb begin
     for (int queue = 0; queue < SLICES; queue++) begin
       logic from_release;
       logic from_older;
       logic from_younger;
+      logic older_here;
+      logic younger_here;
+      logic [99:0] heads_word;
       from_release = release_target[queue];
       from_older = target[older][queue];
       from_younger = target[younger][queue];
+      older_here = from_older & older_to_queue;
+      younger_here = from_younger & younger_to_queue;
+      heads_word = (from_older & from_younger) ? first_word : (from_older ? head_word[older] : head_word[younger]);
       target_bus0[queue] = from_release | from_older | from_younger;
       target_bus1[queue] = from_release ? (from_older | from_younger) : (from_older & from_younger);
-      commit_bus0[queue] = from_release | (from_older ? older_to_queue : (from_younger & younger_to_queue));
-      commit_bus1[queue] = from_release ? (from_older ? older_to_queue : (from_younger & younger_to_queue))
-                                        : (from_older & from_younger & younger_to_queue);
-      bus0_word[queue] = from_release ? release_word : (from_older ? head_word[older] : head_word[younger]);
-      bus1_word[queue] = (from_release & from_older) ? head_word[older] : head_word[younger];
+      commit_bus0[queue] = from_release | older_here | younger_here;
+      commit_bus1[queue] = from_release ? (older_here | younger_here) : (older_here & younger_here);
+      bus0_word[queue] = from_release ? release_word : heads_word;
+      bus1_word[queue] = from_release ? heads_word : head_word[younger];
     end
   end
 
