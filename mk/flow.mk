@@ -182,8 +182,9 @@ slice-eco6-parasitics: slice-eco6
 	$(call slice_eco_parasitics,eco6)
 
 # The seventh round (make slice-eco7) delays the clock of a gate whose enable misses setup at SS by
-# clock buffers in front of the gate, while the registers below it keep their launch slack, and
-# lifts the hold of the registers below it and every endpoint within 3 ps of a miss to 8 ps, without
+# clock buffers in front of the gate, stopping at the first buffer that meets it (ECO_SKEW_MARGIN=0),
+# so that the registers below the gate move as little as they can off the balanced tree and keep
+# their launch slack, and lifts the hold of the registers below it and every endpoint within 3 ps of a miss to 8 ps, without
 # the sizing step. Its result, in the variant eco7, is the slice that the views, the top and sign-off
 # read.
 SLICE_FINAL_RESULTS := $(SLICE_WORK)/results/asap7/fpi_slice/eco7
@@ -191,7 +192,8 @@ SLICE_FINAL_RESULTS := $(SLICE_WORK)/results/asap7/fpi_slice/eco7
 slice-eco7: slice-eco6-parasitics
 	$(call slice_eco_round,eco7,eco6,ECO_HOLD_MARGIN=8 ECO_HOLD_FILTER=3 ECO_HOLD_PASSES=2 ECO_HOLD_PATH=1 \
 	  ECO_HOLD_SETUP_CHECK=1 ECO_PIN_LOCATION=1 ECO_PAD_NEW=1 ECO_ACCESS_RETRY=1 ECO_SLEW_DRIVERS=1 \
-	  ECO_KEEP_CLOCKS=1 ECO_NEIGHBOUR_MAX_PINS=8 ECO_SKIP_SIZING=1 ECO_CLOCK_SKEW=1 ECO_SKEW_GATES=1)
+	  ECO_KEEP_CLOCKS=1 ECO_NEIGHBOUR_MAX_PINS=8 ECO_SKIP_SIZING=1 ECO_CLOCK_SKEW=1 ECO_SKEW_GATES=1 \
+	  ECO_SKEW_MARGIN=0)
 
 # Each corner's view is written in a session of its own: with both corners loaded, the fast view
 # would get the slow clock-to-output and hide hold misses at the top. The placed slice's views let

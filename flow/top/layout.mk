@@ -18,7 +18,7 @@ export SETUP_SLACK_MARGIN = 10
 
 # GLOBAL ROUTE
 export SKIP_INCREMENTAL_REPAIR = 1
-export POST_GLOBAL_ROUTE_TCL = $(COMMON_FLOW_DIR)/grt_balance.tcl
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/global_route.tcl
 
 # FINISH
 # The slice's GDS holds the fakeram macros as empty cells, since the kit ships no layout for them.

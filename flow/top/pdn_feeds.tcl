@@ -8,6 +8,7 @@ namespace eval pdn_feeds {
   variable span_margin 1.0        ;# beyond the outer token pins, as the M5 keep-outs
   variable stub_gap 0.3           ;# narrowest gap between token tracks that takes a pair of stubs
   variable tile 5.0
+  variable cut_spacing 0.045      ;# V7.S of the kit's deck, between cuts of either rail
 }
 
 proc pdn_feeds::um {value} {
@@ -78,9 +79,51 @@ proc pdn_feeds::via_shapes {via x y} {
   return $found
 }
 
-# A feed is a list of items {box LAYER x0 y0 x1 y1} and {via VIA x y}. It is added whole, or not at
-# all when one of its shapes lacks clearance to the other rail.
+# Whether the V7 cuts of a via at x y keep the cut spacing to every V7 shape of both rails.
+proc pdn_feeds::cuts_clear {via x y} {
+  variable grid
+  variable tile
+  variable cut_spacing
+  set step [um $tile]
+  set need [um $cut_spacing]
+  foreach shape [via_shapes $via $x $y] {
+    lassign $shape layer x0 y0 x1 y1
+    if {$layer ne "V7"} continue
+    foreach net {VDD VSS} {
+      for {set ix [expr {($x0 - $need) / $step}]} {$ix <= ($x1 + $need) / $step} {incr ix} {
+        for {set iy [expr {($y0 - $need) / $step}]} {$iy <= ($y1 + $need) / $step} {incr iy} {
+          if {![info exists grid($net,V7,$ix,$iy)]} continue
+          foreach box $grid($net,V7,$ix,$iy) {
+            lassign $box bx0 by0 bx1 by1
+            set dx [expr {max(0, max($bx0 - $x1, $x0 - $bx1))}]
+            set dy [expr {max(0, max($by0 - $y1, $y0 - $by1))}]
+            if {$dx * $dx + $dy * $dy < $need * $need} {
+              return 0
+            }
+          }
+        }
+      }
+    }
+  }
+  return 1
+}
+
+# A feed is a list of items {box LAYER x0 y0 x1 y1}, {via VIA x y} and {side VIA x y}. It is added
+# whole, or not at all when one of its shapes lacks clearance to the other rail. A side via whose
+# cuts would come within the cut spacing of a V7 cut already there is left out: that cut belongs to a
+# stack of pdngen's under the bar, which joins the bar to its strap in its place.
 proc pdn_feeds::add {swire net items} {
+  set kept {}
+  foreach item $items {
+    if {[lindex $item 0] ne "side"} {
+      lappend kept $item
+    } elseif {[cuts_clear {*}[lrange $item 1 end]]} {
+      lappend kept [lreplace $item 0 0 via]
+    } else {
+      incr pdn_feeds::side_vias_left_out
+    }
+  }
+  set items $kept
   set shapes {}
   foreach item $items {
     if {[lindex $item 0] eq "box"} {
@@ -197,8 +240,8 @@ proc pdn_feeds::bar {strap x end} {
   set side [via V7 [rows_in $height 0.04] 3 0.224 $height 0.224 $height]
   set offset [um 0.16]
   return [list [list box M7 [expr {$x - $half}] [expr {min($sy0, $end)}] [expr {$x + $half}] [expr {max($sy1, $end)}]] \
-    [list via $side [expr {$x - $offset}] [expr {($sy0 + $sy1) / 2}]] \
-    [list via $side [expr {$x + $offset}] [expr {($sy0 + $sy1) / 2}]]]
+    [list side $side [expr {$x - $offset}] [expr {($sy0 + $sy1) / 2}]] \
+    [list side $side [expr {$x + $offset}] [expr {($sy0 + $sy1) / 2}]]]
 }
 
 # y of the net's M2 rails in a band, which lies wholly south or north of the slices' rows
@@ -265,6 +308,7 @@ set pdn_feeds::slice_feeds 0
 set pdn_feeds::band_feeds 0
 set pdn_feeds::stub_count 0
 set pdn_feeds::band_gaps 0
+set pdn_feeds::side_vias_left_out 0
 array unset pdn_feeds::dropped
 array set pdn_feeds::dropped {slice_feed 0 band_feed 0 stub 0}
 array unset pdn_feeds::grid
@@ -484,5 +528,5 @@ foreach net_name {VDD VSS} {
 }
 utl::info FLW 950 "Supply feeds: $pdn_feeds::slice_feeds to slice pins, $pdn_feeds::band_feeds to band straps,\
   $pdn_feeds::stub_count stubs in [llength $pdn_feeds::spans] token spans,\
-  $pdn_feeds::band_gaps band gaps closed;\
+  $pdn_feeds::band_gaps band gaps closed, $pdn_feeds::side_vias_left_out side vias left out beside pdngen's stacks;\
   left out for clearance: [array get pdn_feeds::dropped]."
