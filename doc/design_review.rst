@@ -396,7 +396,7 @@ Review of the specification
        already raised its request.
      - low
      - Such an access ends after at most one wait state once the APB side
-       has seen the reset, and within four wait states otherwise, normally or
+       has seen the reset, and within five wait states otherwise, normally or
        with ``apb_pslverr``.
      - ``directed_resets``, ``directed_apb``
 

@@ -332,7 +332,7 @@ w at bits [64w+63:64w]. The DRAM table starts at zero.
      - the set holds a bucket
    * - dirty
      - [18]
-     - the bucket differs from the DRAM table
+     - an ``INSERTED`` has written the bucket since its fill
    * - fill pending
      - [19]
      - the fill of this bucket is in flight
@@ -372,8 +372,9 @@ The fabric's side of the link must keep these rules.
   not answered and performs the writes that it has accepted.
 
 ``mem_fill_ready`` is 1 except while rst_n is asserted and during the tag
-clear. The block drops a fill that arrives with no read outstanding and counts
-it in ``FILL_ERROR_COUNT``. ``mem_req_valid`` is 0 from the assertion of rst_n
+clear. The block drops a fill that arrives with no read outstanding (a read is
+outstanding from the edge after its handshake) and counts it in
+``FILL_ERROR_COUNT``. ``mem_req_valid`` is 0 from the assertion of rst_n
 until the tag clear has finished.
 
 Epoch rules
@@ -417,7 +418,10 @@ else is seen at the ports. Requests to different buckets are not ordered
 against each other, and the latency of a response is free as far as ordering
 goes, while the pipeline of the specification (sections Pipeline and hit
 latency, and Fill path) fixes it only for a hit in an idle slice and for a
-read that waits behind a queued write.
+read that waits behind a queued write. A hit is a request to a cached bucket
+whose set has no fill pending, whatever its status, and takes exactly 9
+cycles in an idle slice. No response is transferred before edge T+9, where T
+is the edge of its request handshake.
 
 Two lanes to one set or bucket in one cycle
    Lane 0 takes effect first and lane 1 sees its write.
@@ -458,10 +462,10 @@ Full tracking entries
    requests of that lane for other slices wait too.
 
 Full hold buffer
-   A lane whose request must be held holds ready low until an entry leaves.
-   At most one request enters the hold buffer per cycle. The other lane goes
-   on unless its request must be held too or is to the bucket of the stalled
-   request.
+   A lane whose request must be held accepts at most one more request and
+   then holds ready low until an entry leaves. At most one request enters
+   the hold buffer per cycle. The other lane goes on unless its request must
+   be held too or is to the bucket of the stalled request.
 
 Epoch wrap
    All epoch arithmetic is modulo 64, and an entry outside the window is
@@ -554,9 +558,13 @@ byte addresses of 32-bit words.
 
 Unlisted bits read 0 and ignore writes. The reset value of ``STATUS`` is the
 value of the first read that succeeds after rst_n (ready, idle and drained).
+A read returns the value of some clk cycle during the access.
 
 - ``DRAIN`` at 1 closes both request ports from the second clk edge after the
-  write at the latest, which is before the write's ``apb_pready``.
+  write at the latest, which is before the write's ``apb_pready``. ``DRAIN``
+  at 0 opens both request ports from the second clk edge after the write,
+  before its ``apb_pready``, unless the tag clear or a flush keeps them
+  closed.
 - ``FLUSH`` reads 0. Writing 1 starts a flush only when ``DRAIN`` was 1
   before the write, the same write keeps it at 1 and ``IDLE`` is 1.
   Otherwise the bit is ignored, and ``DRAIN`` still takes the written value.
@@ -566,12 +574,12 @@ value of the first read that succeeds after rst_n (ready, idle and drained).
 - ``READY`` is 1 once the tag clear after rst_n has finished. ``IDLE`` is 1
   when every accepted request has been answered (the responses sent equal
   the requests accepted), the lock table and the memory unit are empty and
-  every slice is idle. ``FLUSH_BUSY`` is 1 from the flush write until every slice
-  has walked its sets and the link has accepted every writeback of the
+  every slice is idle. ``IDLE`` rises within four clk cycles of the last
+  response handshake. ``FLUSH_BUSY`` is 1 from the flush write until every
+  slice has walked its sets and the link has accepted every writeback of the
   flush. ``DRAINED`` is ``DRAIN`` and ``IDLE``.
 - The counters are 32 bits, wrap, count up to two events a cycle, and are
-  cleared by rst_n and ``COUNT_CLEAR``. A read returns the value of some clk
-  cycle during the access.
+  cleared by rst_n and ``COUNT_CLEAR``.
 - ``PROBE_COUNT``, ``INSERT_COUNT`` and ``HIT_COUNT`` follow from the
   requests and responses alone. ``MISS_COUNT``, ``WRITEBACK_COUNT`` and
   ``HOLD_COUNT`` depend on timing inside the block, so a testbench can bound
@@ -583,22 +591,24 @@ APB behaviour
 The bus is APB without ``pstrb`` and ``pprot``. Every access crosses into the
 clk domain and back through two-flop synchronizers, so only an access refused
 during rst_n or the tag clear ends within one wait state. With clk at its
-functional period any other access takes two to four wait states, so
-``apb_pready`` is sampled high at the third to fifth rising edge of apb_pclk
-after the setup phase. The longest case is an access that follows the
-previous one back to back, because the handshake must first return to idle.
+functional period any other access takes two to six wait states, so
+``apb_pready`` is sampled high at the third to seventh rising edge of
+apb_pclk after the setup phase. With clk at 10 ns an access takes six to 13
+wait states. The longest case is an access that follows the previous one
+back to back, because the handshake must first return to idle.
 
 ``apb_pslverr`` is 1 in these cases, and 0 otherwise.
 
 - The address is not in the map, or ``apb_paddr[1:0]`` is not 0. The access
   takes the usual wait states, a write has no effect and a read returns 0.
 - rst_n is asserted or the tag clear is running. The access has no effect and
-  a read returns 0. Once the APB side has seen this state (at most three
-  apb_pclk edges after rst_n falls) such an access ends after at most one
-  wait state.
-  An access already in flight when rst_n falls ends within four wait states,
-  either normally or with ``apb_pslverr``, which one is free, and rst_n
-  clears whatever it wrote.
+  a read returns 0. An access that starts four or more apb_pclk edges after
+  rst_n falls ends after at most one wait state. An access already in flight
+  when rst_n falls ends within five wait states, either normally or with
+  ``apb_pslverr``, which one is free, and rst_n clears whatever it wrote.
+  The APB side sees the end of the tag clear at most four apb_pclk edges
+  after edge 262 (`Resets`_), and an access that starts later completes
+  normally.
 
 Writes to read-only registers are ignored without error.
 
@@ -619,16 +629,18 @@ rst_n
    so ``DRAIN`` is 1, ``EPOCH_FLOOR`` 0 and every counter 0. After the
    release the slices clear their tags. In func ``mem_fill_ready`` rises
    after the 262nd clk edge counted from the first edge at which rst_n is
-   high (that edge is 0), so the first fill can be accepted at edge 263. The
-   request ports stay closed until software clears ``DRAIN``. The first
-   request accepted after that is handled like any other.
+   high (that edge is 0), so the first fill can be accepted at edge 263. In
+   test mode ``mem_fill_ready`` rises after edge 260, so the first fill can
+   be accepted at edge 261. The request ports stay closed until software
+   clears ``DRAIN``. The first request accepted after that is handled like
+   any other.
 
 apb_presetn
    ``apb_pready`` is 0 from the assertion. An access in flight is abandoned,
    and whether a write in flight takes effect is free. Traffic, registers and
    counters are not affected. The APB side's synchronizers are not reset.
-   The first access after the release completes normally, perhaps with more
-   wait states while the handshake returns to idle.
+   The first access after the release completes normally, with the usual
+   wait states.
 
 Both
    Each acts as above. The block is ready when rst_n's tag clear has
@@ -686,8 +698,8 @@ traffic resumes.
 With the gates open the block does not keep a request that waits inside it.
 A slice reloads its copy of each waiting request at every edge from the
 request path that feeds it, and that path carries zeros once the request
-ports are idle. A testbench sees this with ``scan_en`` at 0 under these
-conditions:
+ports are idle, whatever data the idle ports carry. A testbench sees this
+with ``scan_en`` at 0 under these conditions:
 
 - the cache holds no bucket (after a flush, or after rst_n and its tag
   clear), DRAM buckets 0 to 7 are empty, and ``rsp0_ready``, ``rsp1_ready``

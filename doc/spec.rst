@@ -319,6 +319,9 @@ Pipeline and hit latency
 ========================
 
 A request whose handshake is at clk edge T passes these registers on a hit.
+A hit is a request to a cached bucket whose set has no fill pending, whatever
+its status, and takes exactly 9 cycles in an idle slice. No response is
+transferred before edge T+9.
 
 .. list-table::
    :header-rows: 1
@@ -371,19 +374,18 @@ estimate. The ``workload`` run draws its requests to cached buckets evenly
 from the buckets that the cache holds at that moment, the last bucket brought
 into each slice and set, fills in flight included. Requests therefore meet
 buckets whose fill is in flight at their natural rate (finding P4 of the
-design review). On that workload ``make sim`` measures 1.976 requests per
-cycle (seed 10) and 1.951 to 1.972 with seeds 13 to 15. With inserts only
-(``workload_inserts``, seed 11) it measures 1.990. Before the fill bus had
-its row registers the same runs gave 1.987, 1.977 to 1.985 and 1.974, so the
-extra cycle of fill latency moves the rate by about as much as a change of
-seed.
+design review). On that workload ``make sim`` measures 1.984 requests per
+cycle (seed 10) and 1.978 to 1.991 with seeds 13 to 15. With inserts only
+(``workload_inserts``, seed 11) it measures 1.990.
 
 The ``workload_recent`` run sends each of the 32 buckets that missed last as
 many hits as each of 256 warm buckets, which holds about eight times as many
-requests (``HOLD_COUNT`` 480 against 57, seed 10). It measures 1.871
-requests per cycle (seed 10) and 1.893 to 1.896 with seeds 13 to 15, below
-the target, and is listed as open. Without the fill row registers it gave
-1.893 and 1.876 to 1.902.
+requests (``HOLD_COUNT`` 480 against 57, seed 10). The warm buckets are the
+cached buckets of sets 0 to 31 in every slice, and the misses go to sets 32 to
+255. A bucket joins the list of the 32 that missed last when its miss is sent,
+and a later miss in its set takes its place. It measures 1.892
+requests per cycle (seed 10) and 1.897 to 1.916 with seeds 13 to 15, below
+the target with seeds 10 and 15, and is listed as open.
 
 Lane offer
    Both lanes offer 2 requests per cycle. The slice is picked by
@@ -1723,10 +1725,10 @@ plain text.
      - 12 of 12
      - all of the above except ``workload_recent``
    * - ``requests_per_cycle``
-     - 1.976
+     - 1.984
      - ``workload``, seed 10
    * - requests per cycle, hits on recent misses
-     - 1.871 (below the 1.9 target)
+     - 1.892 (below the 1.9 target)
      - ``workload_recent``, seed 10, ``make sim``
    * - requests per cycle, inserts only
      - 1.990

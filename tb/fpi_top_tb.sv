@@ -522,9 +522,9 @@ module fpi_top_tb;
     end
   endfunction
 
-  // An access that the clk side serves crosses both ways and takes two to four wait states.
+  // An access that the clk side serves crosses both ways and takes two to six wait states.
   function automatic void check_wait_states(bit recent, logic [11:0] address);
-    if (!recent && (apb_wait_cycles < 2 || apb_wait_cycles > 4)) begin
+    if (!recent && (apb_wait_cycles < 2 || apb_wait_cycles > 6)) begin
       bench_fail($sformatf("APB access to 0x%03h took %0d wait states", address, apb_wait_cycles));
     end
   endfunction

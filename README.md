@@ -49,7 +49,9 @@ in magenta.*
 
 All but the last row come from one `make signoff` from a clean checkout of commit 4487236 (record
 `runs/closure_checkout.rst`). No later commit changes an input of a stage, so they stand for
-release 1.1, whose own record is `runs/release_1_1.rst`.
+release 1.1, whose own record is `runs/release_1_1.rst`. The setup, hold and slice port budget
+figures are estimates, because the fakeram macros have a typical timing view only (integration
+notes, section Hand-off views).
 
 ## Closed and open
 
