@@ -656,6 +656,40 @@ Findings of the mutant proofs
      - ``fpi_slice_token_tb`` (a pulse while busy is ignored); 103 and 16
        open (record Mutant proofs of the slice)
 
+Findings of the rebuild
+=======================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - D1
+     - Lane 0's insert to a locked bucket of slice 0 waits for a hold buffer
+       entry while the fills are held back, and lane 1's probe of a cached
+       bucket of slice 0 arrives beside it. The probe was not answered for
+       as long as the fills were held (over 2,000 cycles), because the
+       younger head of a slice that both heads targeted entered its queue
+       only together with the older head. The same held with the lanes
+       swapped.
+     - medium
+     - Fixed in part. When the older head is known at the start of the
+       cycle to write no queue (marked for the hold buffer, waiting for an
+       entry, blocked or without room), the younger head is placed and
+       counted as if the older head were for another slice (specification,
+       Units, distribution). In the cycle in which the lock or hold buffer
+       check first holds the older head, the younger head still waits, so
+       the probe is not answered by T+9 (one cycle of wait by the steering's
+       terms, not measured). Steering the queues'
+       data by that check missed setup at placement by 81 ps on 3,181 queue
+       endpoints, with one shared select and with a select in each queue.
+     - ``hit_beside_stall`` (both lanes), which fails and is listed as
+       open; the earlier steering answered only after the first fill
+
 Review of the clock plan
 ========================
 

@@ -135,10 +135,13 @@ Units
        read port, two write ports), credit flow to the slice. The two
        writes go to the hold buffer's release, the older lane and the
        younger lane in that order, so a release stops the younger lane only
-       when the release and the older lane write the same queue. In a cycle
-       in which the older lane does not write its queue, whatever the cause,
-       the younger lane's request is placed and counted as if the older one
-       were for another slice
+       when the release and the older lane write the same queue. When the
+       older lane's request is known at the start of the cycle to write no
+       queue (marked for the hold buffer, waiting for an entry, blocked or
+       without room), the younger lane's request is placed and counted as if
+       the older one were for another slice. In the cycle in which the lock
+       or hold buffer check first holds the older request, a younger request
+       to its slice waits
    * - response merge
      - top, north
      - one queue per slice and lane (depth 4), one 8:1 round-robin arbiter per
@@ -374,8 +377,8 @@ estimate. The ``workload`` run draws its requests to cached buckets evenly
 from the buckets that the cache holds at that moment, the last bucket brought
 into each slice and set, fills in flight included. Requests therefore meet
 buckets whose fill is in flight at their natural rate (finding P4 of the
-design review). On that workload ``make sim`` measures 1.984 requests per
-cycle (seed 10) and 1.978 to 1.991 with seeds 13 to 15. With inserts only
+design review). On that workload ``make sim`` measures 1.977 requests per
+cycle (seed 10) and 1.964 to 1.984 with seeds 13 to 15. With inserts only
 (``workload_inserts``, seed 11) it measures 1.990.
 
 The ``workload_recent`` run sends each of the 32 buckets that missed last as
@@ -383,9 +386,9 @@ many hits as each of 256 warm buckets, which holds about eight times as many
 requests (``HOLD_COUNT`` 480 against 57, seed 10). The warm buckets are the
 cached buckets of sets 0 to 31 in every slice, and the misses go to sets 32 to
 255. A bucket joins the list of the 32 that missed last when its miss is sent,
-and a later miss in its set takes its place. It measures 1.892
-requests per cycle (seed 10) and 1.897 to 1.916 with seeds 13 to 15, below
-the target with seeds 10 and 15, and is listed as open.
+and a later miss in its set takes its place. It measures 1.903
+requests per cycle (seed 10) and 1.870 to 1.936 with seeds 13 to 15, below
+the target with seed 13, and is listed as open.
 
 Lane offer
    Both lanes offer 2 requests per cycle. The slice is picked by
@@ -1725,11 +1728,11 @@ plain text.
      - 12 of 12
      - all of the above except ``workload_recent``
    * - ``requests_per_cycle``
-     - 1.984
+     - 1.977
      - ``workload``, seed 10
    * - requests per cycle, hits on recent misses
-     - 1.892 (below the 1.9 target)
-     - ``workload_recent``, seed 10, ``make sim``
+     - 1.903 (seed 10); 1.870 with seed 13, below the 1.9 target
+     - ``workload_recent``, seeds 10 and 13, ``make sim``
    * - requests per cycle, inserts only
      - 1.990
      - ``workload_inserts``, seed 11
