@@ -1,15 +1,16 @@
 source [file join $::env(PROJECT_DIR) flow common grt_balance.tcl]
 
 # H-TREE ON M6 AND M7
-# The router counts a slice's clock pin as a register's, so the tree's nets take the signal layers
-# and the east branches of the rows ran on M2. Each net is routed again on its own with M6 and M7
-# only, after the balance, and its guides replace the earlier ones. Pins below M6 are reached by
-# stacks in their own cell.
+# The router counts a slice's clock pin as a register's, so the row nets take the signal layers and
+# their east branches ran on M2, while the nets above them take the clock layers (M4 to M7). Each
+# net is routed again on its own with both ranges at M6 and M7, after the balance, and its guides
+# replace the earlier ones. Pins below M6 are reached by stacks in their own cell.
 set htree_nets {htree_trunk htree_centre htree_north htree_south htree_row0 htree_row1 htree_row2 htree_row3}
-set_routing_layers -signal M6-M7
+set_routing_layers -signal M6-M7 -clock M6-M7
 set_nets_to_route $htree_nets
 global_route
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # A guide that spans more than one cell of the grid carries a wire, and every such guide must lie
 # on M6 or M7.
