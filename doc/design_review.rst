@@ -13,7 +13,7 @@ the RTL was committed. After the first routed pass, its sign-off, flat timing
 and clock figures gave C1, C3, C4 and C7 to C9, and a review of the closure
 plan against the budgets gave C2, C5 and C6 and corrected the first wording
 of the rule in C1. The mutant proofs of release 1.1 gave V1, which release
-1.2 fixes.
+1.2 fixes. The rebuild's own checks gave D1.
 
 The last column names the testbench run (``+test=`` name), ``make model``
 for the Murphi models of the document Protocol models, or the flow check that
@@ -840,8 +840,12 @@ the routed tap spread was not recomputed.
        release 1.1. On the rebuild's routed top the spread is 24.1 ps at SS.
        The routes decide it: each row's east branch runs 15 to 23 um on M2,
        the west branch on M4 and M6 (the row nodes stand within 0.1 um of
-       the middle). Open; the next route keeps the clock nets on M4 and
-       above.
+       the middle). The router takes the row nets for leaf nets, since the
+       slices' clock pins count as register clock pins, and the nets above
+       them for clock nets on M4 to M7. The top's global route now routes
+       the eight H-tree nets again on M6 and M7 alone (record Steering mend
+       and the H-tree on M6 and M7), and its guides give each row 30.2 um of
+       M6 west and 30.8 um east. Open until the routed spread is read.
      - ``make clock-figures`` on the routed top; the row nets' wires in its
        DEF
    * - K9

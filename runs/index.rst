@@ -520,3 +520,13 @@ Areas are placed standard cells without taps and fill, macros excluded.
      - slice route 0 markers
      - top 92,812 um2 at the tree stage (design area, 83%)
      - rebuild_1_2.rst
+   * - steering mend and H-tree on M6 and M7 (both levels from the RTL on a new machine; slice sign-off with --record)
+     - both levels
+     - slice ECO round 7, signed off; top global route; top detailed route running
+     - slice +4.5 (sign-off); top -25.5 at global route (flow)
+     - top -0.207 at global route (flow)
+     - slice +3.0 (sign-off)
+     - 0 (top global route)
+     - slice: sign-off's drc passed
+     - slice 2,620.3 um2 (sign-off)
+     - steering_htree.rst

@@ -12,11 +12,12 @@ project's own scripts fail (register skew and the slice port budgets), so the de
 off. The main branch carries the rework of release 1.2: a new clock plan (specification, Clock tree),
 one set of slice port budgets with the clock terms derived once, the supply feeds in the top's
 floorplan grid, a second reset register stage to each slice and a flush walk that starts only while
-the slice is idle. Its slice is rebuilt and gives SIGNOFF PASS; its top is routed and through its
-ECO but fails sign-off on setup (-28.5 ps at SS), two clock pins' slew (63.1 ps at TT) and 48 V7
-markers in the supply grid's via arrays by the north edge, its ECO's route leaves 3,376 markers of
-the flow's own check, and the
-project's clock figures and budget check fail on it (below). The design of the main branch is not
+the slice is idle. It also lets a lane go on beside the other lane's request to the same slice
+when that request writes no queue, routes the H-tree on M6 and M7 alone and keeps the supply feeds'
+V7 cuts clear of pdngen's stacks. Its slice is rebuilt and gives SIGNOFF PASS. Its top was last
+signed off before those three changes, on the earlier rebuild, and failed on setup (-28.5 ps at
+SS), two clock pins' slew (63.1 ps at TT) and 48 V7 markers in the supply grid's via arrays; the
+top with the changes has reached its global route (below). The design of the main branch is not
 signed off, and the table therefore still gives release 1.1's figures.
 
 <img src="doc/images/fpi_top_release.png" width="460" alt="fpi_top as released: eight slice outlines in two columns, the spine's cells and clock nets between them, the H-tree in white down the spine to each row of slices, and coloured bars over the pin spans on the die edges and the slices' edges">
@@ -59,11 +60,25 @@ Closed: setup and hold at both levels and flat in both modes, the top's IR drop,
 routing at both levels, clock insertion and tap spread, cell mix and the scan shift, each by the run
 that the table names. How each closed is told in the run records (`runs/index.rst` lists them).
 
-On the release 1.2 rebuild (record `runs/rebuild_1_2.rst`):
+On the latest build (record `runs/steering_htree.rst`):
 
-- The rebuilt slice (ECO round 7) gives SIGNOFF PASS with 29 checks, setup +7.9 ps at SS and hold
-  +0.3 ps at FF (`signoff run signoff/fpi_slice.toml --record`). Its last setup miss, a payload
-  gate's enable 88 um from its logic, was met by delaying that gate's clock about 42 ps.
+- The slice, built again from its RTL through its seven ECO rounds, gives SIGNOFF PASS with 29
+  checks, setup +4.5 ps at SS and hold +3.0 ps at FF (`signoff run signoff/fpi_slice.toml
+  --record`).
+- The top's global route puts every multi-cell guide of the eight H-tree nets on M6 and M7, has no
+  overflow and reads setup -25.5 ps at SS in the flow's report. Its detailed route, ECO and
+  sign-off have not run to their end on this build.
+- The steering lets a younger lane head go on beside an older head of its slice whenever the older
+  head is known at the start of the cycle to write no queue. In the cycle in which the lock or hold
+  buffer check first holds the older head, the younger head still waits, so `hit_beside_stall`
+  fails (`sim-hit_beside_stall` in `signoff/pending`): steering the queues' data by that check
+  missed setup by 81 to 100 ps on about 3,200 queue endpoints.
+
+On the earlier release 1.2 rebuild (record `runs/rebuild_1_2.rst`):
+
+- The rebuilt slice (ECO round 7) gave SIGNOFF PASS with 29 checks, setup +7.9 ps at SS and hold
+  +0.3 ps at FF. Its last setup miss, a payload gate's enable 88 um from its logic, was met by
+  delaying that gate's clock about 42 ps; round 7 now stops that delay at the first buffer.
 - On the routed top before its ECO, `make clock-figures` gives 610.1 ps of insertion, 115.0 ps of
   register skew and 24.1 ps of tap spread at SS (89.0 ps of skew at FF). The latest registers are
   the 97 behind that payload gate in u_slice_e0; the spine spans 526.7 to 586.6 ps. The east taps
@@ -85,7 +100,8 @@ Open at release 1.1 (the first three stand in `signoff/pending` with their cause
   scale differently from the slices' from SS to FF (`make clock-leaves`, `runs/top_eco.rst`)
 - slice port budgets, 697 failures at SS and 1,565 at FF (`budget-check-func-SS`,
   `budget-check-func-FF`)
-- throughput with hits on the 32 buckets that missed last, 1.871 against 1.9 (`sim-workload_recent`)
+- throughput with hits on the 32 buckets that missed last, 1.871 against 1.9 (`sim-workload_recent`;
+  on the main branch 1.903 with seed 10 and 1.870 with seed 13)
 - release 1.1's slice starts its flush walk on a `flush_start` pulse while it is busy, which the
   specification says it ignores; the main branch fixes it (review row V1)
 - slice mutants 16 and 103 (the wait on older entries of a set) survive: with the walk fixed, the
