@@ -833,7 +833,9 @@ the routed tap spread was not recomputed.
        mean comes from that slew alone). The spine's quarters spread 8.1 ps
        (tap 3) to 28.7 ps (tap 2) in group means.
      - medium
-     - Not checked, since trial E had not been run. The plan must not
+     - Fixed. The routed top of the build with the H-tree on M6 and M7
+       has every row on M6 both ways and reads 6.5 ps of tap spread at SS
+       (record Routed top with the H-tree on M6 and M7). The plan must not
        count on the estimate. On the rebuild's global route the east
        branches arrive 18 ps after the west ones in every row (18.1 ps of
        spread at SS, record Release 1.2 rebuild), as on the routed top of
@@ -845,7 +847,7 @@ the routed tap spread was not recomputed.
        them for clock nets on M4 to M7. The top's global route now routes
        the eight H-tree nets again on M6 and M7 alone (record Steering mend
        and the H-tree on M6 and M7), and its guides give each row 30.2 um of
-       M6 west and 30.8 um east. Open until the routed spread is read.
+       M6 west and 30.8 um east.
      - ``make clock-figures`` on the routed top; the row nets' wires in its
        DEF
    * - K9

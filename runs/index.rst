@@ -530,3 +530,13 @@ Areas are placed standard cells without taps and fill, macros excluded.
      - slice: sign-off's drc passed
      - slice 2,620.3 um2 (sign-off)
      - steering_htree.rst
+   * - routed top of the steering and H-tree build (sign-off's export and extraction; the project's scripts; ECO stopped)
+     - fpi_top
+     - detailed route; ECO stopped in its route in place
+     - -41.7 (flat timing); -25.9 after the ECO's sizing (ECO's reading)
+     - not read
+     - +5.8 at FF (ECO's reading); flat timing passes at FF
+     - n/a
+     - sign-off's drc passed (230 of 1,147 windows)
+     - 32,019.0 um2 with the eight slices (make cell-mix)
+     - routed_top_htree.rst

@@ -16,9 +16,10 @@ the slice is idle. It also lets a lane go on beside the other lane's request to 
 when that request writes no queue, routes the H-tree on M6 and M7 alone and keeps the supply feeds'
 V7 cuts clear of pdngen's stacks. Its slice is rebuilt and gives SIGNOFF PASS. Its top was last
 signed off before those three changes, on the earlier rebuild, and failed on setup (-28.5 ps at
-SS), two clock pins' slew (63.1 ps at TT) and 48 V7 markers in the supply grid's via arrays; the
-top with the changes has reached its global route (below). The design of the main branch is not
-signed off, and the table therefore still gives release 1.1's figures.
+SS), two clock pins' slew (63.1 ps at TT) and 48 V7 markers in the supply grid's via arrays. The
+top with the changes is routed and meets the clock plan, but misses setup by 41.7 ps before its ECO
+(below). The design of the main branch is not signed off, and the table therefore still gives
+release 1.1's figures.
 
 <img src="doc/images/fpi_top_release.png" width="460" alt="fpi_top as released: eight slice outlines in two columns, the spine's cells and clock nets between them, the H-tree in white down the spine to each row of slices, and coloured bars over the pin spans on the die edges and the slices' edges">
 
@@ -65,9 +66,18 @@ On the latest build (record `runs/steering_htree.rst`):
 - The slice, built again from its RTL through its seven ECO rounds, gives SIGNOFF PASS with 29
   checks, setup +4.5 ps at SS and hold +3.0 ps at FF (`signoff run signoff/fpi_slice.toml
   --record`).
-- The top's global route puts every multi-cell guide of the eight H-tree nets on M6 and M7, has no
-  overflow and reads setup -25.5 ps at SS in the flow's report. Its detailed route, ECO and
-  sign-off have not run to their end on this build.
+- The routed top has the eight H-tree nets on M6 and M7, apart from pin access jogs of at most
+  3.9 um a net. On it, `make clock-figures` gives 527.8 ps of insertion, 77.1 ps of register skew
+  and 6.5 ps of tap spread at SS (64.4 ps of skew at FF), all met (record
+  `runs/routed_top_htree.rst`).
+- On the same routed top, flat timing fails setup at SS by 41.7 ps, from the lane heads through the
+  lock table's compare into the request queues' state, and by 12.6 ps at a response merge register.
+  The other modes and corners pass, and so do `make cell-mix`, `make scan-shift` and sign-off's
+  drc on its default windows, with no V7 marker left in the supply grid. The budget check fails
+  236 times at SS and 310 at FF, mostly the token inputs of u_slice_e0 and u_slice_w0.
+- The top's ECO sized setup to -25.9 ps in its own reading, and its route in place stopped on a pin
+  without an access point and had not converged when it was stopped. The top has no sign-off run
+  on this build.
 - The steering lets a younger lane head go on beside an older head of its slice whenever the older
   head is known at the start of the cycle to write no queue. In the cycle in which the lock or hold
   buffer check first holds the older head, the younger head still waits, so `hit_beside_stall`
