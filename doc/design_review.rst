@@ -677,18 +677,14 @@ Findings of the rebuild
        only together with the older head. The same held with the lanes
        swapped.
      - medium
-     - Fixed in part. When the older head is known at the start of the
-       cycle to write no queue (marked for the hold buffer, waiting for an
-       entry, blocked or without room), the younger head is placed and
-       counted as if the older head were for another slice (specification,
-       Units, distribution). In the cycle in which the lock or hold buffer
-       check first holds the older head, the younger head still waits, so
-       the probe is not answered by T+9 (one cycle of wait by the steering's
-       terms, not measured). Steering the queues'
-       data by that check missed setup at placement by 81 ps on 3,181 queue
-       endpoints, with one shared select and with a select in each queue.
-     - ``hit_beside_stall`` (both lanes), which fails and is listed as
-       open; the earlier steering answered only after the first fill
+     - Fixed. The lock and hold buffer checks of each lane head come from
+       registers, formed one cycle ahead for the word that will be the head
+       (specification, Lane checks), so the older head's decision is known
+       early enough to steer the queues' data. When the older head writes no
+       queue, whatever the reason, the younger head is placed and counted as
+       if the older head were for another slice, from the first cycle of the
+       older head's stall.
+     - ``directed_hold`` (both lanes, the probe answered within 9 cycles)
 
 Review of the clock plan
 ========================

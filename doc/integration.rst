@@ -498,12 +498,9 @@ Both levels together (``make flat-timing``, ``make clock-figures`` and
 
 Other open items:
 
-- the throughput run ``workload_recent`` gives 1.870 requests per cycle
-  against at least 1.9 with seed 13 (1.903 with seed 10), while the
-  specification's workload gives 1.977
-- a probe beside the other lane's request that the lock check first holds in
-  that cycle, for the same slice, waits a cycle and misses its 9 cycles
-  (``hit_beside_stall``)
+- the throughput run ``workload_recent`` gives 1.892 requests per cycle
+  against at least 1.9 with seed 10 and 1.897 with seed 15 (1.909 and 1.916
+  with seeds 13 and 14), while the specification's workload gives 1.984
 - the hand-off has no LEF or Liberty view of ``fpi_top``
 - slice mutants 103 and 16 (the wait on older entries of a set) survive the
   benches. Now that a slice starts its flush walk only while ``idle`` is 1,

@@ -465,7 +465,10 @@ Full hold buffer
    A lane whose request must be held accepts at most one more request and
    then holds ready low until an entry leaves. At most one request enters
    the hold buffer per cycle. The other lane goes on unless its request must
-   be held too or is to the bucket of the stalled request.
+   be held too or is to the bucket of the stalled request. The stall does
+   not delay the other lane's requests, even those for the stalled
+   request's slice, so a hit of the other lane in an idle slice still takes
+   9 cycles.
 
 Epoch wrap
    All epoch arithmetic is modulo 64, and an entry outside the window is

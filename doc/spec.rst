@@ -123,12 +123,14 @@ Units
    * - lock table
      - top, north
      - 32 entries of ``{valid, bucket[27:0]}``, allocated from miss notices,
-       checked by both lanes every cycle, entries allocated in the same cycle
-       included
+       checked for both lane heads every cycle, entries allocated in the same
+       cycle included, with the check registered a cycle ahead (`Lane
+       checks`_)
    * - hold buffer
      - top, north
      - eight requests shared by both lanes, at most one entering per cycle,
-       released per bucket in order, lowest releasable entry first
+       released per bucket in order, lowest releasable entry first, checked
+       for both lane heads with the check registered a cycle ahead
    * - distribution
      - top, north
      - one queue per slice (depth 4, a head register and three entries, one
@@ -136,12 +138,10 @@ Units
        writes go to the hold buffer's release, the older lane and the
        younger lane in that order, so a release stops the younger lane only
        when the release and the older lane write the same queue. When the
-       older lane's request is known at the start of the cycle to write no
-       queue (marked for the hold buffer, waiting for an entry, blocked or
+       older lane's request writes no queue (held by the lock or hold buffer
+       check, marked for the hold buffer, waiting for an entry, blocked or
        without room), the younger lane's request is placed and counted as if
-       the older one were for another slice. In the cycle in which the lock
-       or hold buffer check first holds the older request, a younger request
-       to its slice waits
+       the older one were for another slice
    * - response merge
      - top, north
      - one queue per slice and lane (depth 4), one 8:1 round-robin arbiter per
@@ -334,11 +334,10 @@ transferred before edge T+9.
      - Stage
      - Place
    * - T
-     - ingress register
+     - ingress register, lock and hold buffer check registers
      - spine, north
    * - T+1
-     - lock and hold check, write into the slice's queue (bypassed when
-       empty)
+     - steering, write into the slice's queue (bypassed when empty)
      - spine, north
    * - T+2
      - slice input register and tracking entry write (spine crossing)
@@ -367,6 +366,47 @@ exactly the 9 cycles allowed, counted from the request handshake to the
 response handshake. There is no spare cycle. If a slice stage has to be
 added, the merge register becomes the response port register.
 
+Lane checks
+-----------
+
+The lock table and the hold buffer check each lane's head for its bucket,
+and the steering decides from the checks where the head goes. The checks are
+formed one cycle ahead and registered, because the steering selects the
+queues' 100-bit words by the older head's decision, and compares made in the
+head's own cycle left too little time for that select (setup at the top's
+placement missed by 81 to 100 ps on about 3,200 queue endpoints).
+
+Each lane has three candidates for its next head: the head itself, which
+stays if it is not popped, the skid entry, which the head loads if it is
+popped and the entry is valid, and the port's incoming word otherwise. At
+the end of each cycle both units form the check of every candidate against
+their entries as they will be in the next cycle, and the lane's pop picks
+one of the three results last.
+
+- The lock table's next entries are the present ones less those freed in
+  this cycle, plus those that a grant of this cycle allocates. A grant of the
+  next cycle counts too, as it would in a compare made in that cycle. It is
+  known a cycle early because the held notice stays unchanged from its match
+  until its grant.
+- The lock table compares only the port's word with its 32 entries. The head
+  and the skid entry keep the check and the lock entry index that they were
+  given when they arrived, less the entry if it is freed, plus the next
+  cycle's grant if it allocates their bucket. This is exact because a bucket
+  is in at most one entry, since a notice waits while its fill bucket is in
+  the table and a victim bucket is never in it.
+- The hold buffer's next entries are the present ones less the entry
+  released in this cycle, plus the request written in this cycle. It
+  compares all three words with them, since a bucket can have several
+  entries.
+
+The request inputs arrive 450 ps into the cycle. The port's word is
+therefore compared on its own, with no select in front of its compare, and
+only the OR over the entries and the final pick follow the compare.
+Assertions in both units check that each registered result equals the
+compare of the head with the entries in its own cycle, that the lock entry
+index of a locked head holds its bucket, and that the port's word matches at
+most one lock entry.
+
 Throughput
 ==========
 
@@ -377,18 +417,22 @@ estimate. The ``workload`` run draws its requests to cached buckets evenly
 from the buckets that the cache holds at that moment, the last bucket brought
 into each slice and set, fills in flight included. Requests therefore meet
 buckets whose fill is in flight at their natural rate (finding P4 of the
-design review). On that workload ``make sim`` measures 1.977 requests per
-cycle (seed 10) and 1.964 to 1.984 with seeds 13 to 15. With inserts only
+design review). On that workload ``make sim`` measures 1.984 requests per
+cycle (seed 10) and 1.978 to 1.991 with seeds 13 to 15. With inserts only
 (``workload_inserts``, seed 11) it measures 1.990.
 
 The ``workload_recent`` run sends each of the 32 buckets that missed last as
 many hits as each of 256 warm buckets, which holds about eight times as many
-requests (``HOLD_COUNT`` 480 against 57, seed 10). The warm buckets are the
+requests (``HOLD_COUNT`` 445 against 59, seed 10). The warm buckets are the
 cached buckets of sets 0 to 31 in every slice, and the misses go to sets 32 to
 255. A bucket joins the list of the 32 that missed last when its miss is sent,
-and a later miss in its set takes its place. It measures 1.903
-requests per cycle (seed 10) and 1.870 to 1.936 with seeds 13 to 15, below
-the target with seed 13, and is listed as open.
+and a later miss in its set takes its place. It measures 1.892
+requests per cycle (seed 10) and 1.897 to 1.916 with seeds 13 to 15, below
+the target with seeds 10 and 15, and is listed as open. Over seeds 20 to 49
+it averages 1.904, with single seeds from 1.872 to 1.935. A held request
+keeps its lane's head for two cycles, the one in which it is found to hold
+and the one in which its mark writes it into the hold buffer, so each hold
+costs its lane about one accepted request (estimate).
 
 Lane offer
    Both lanes offer 2 requests per cycle. The slice is picked by
@@ -1677,7 +1721,9 @@ drops its outstanding reads when rst_n is asserted. The runs are these.
        flight together, back-to-back requests to a set
    * - ``+test=directed_hold``
      - inserts and probes of both lanes to buckets with a fill or writeback in
-       flight, a full hold buffer, a full lock table
+       flight, a full hold buffer, a full lock table, a probe of each lane
+       answered within 9 cycles beside the other lane's insert that stalls on
+       a full hold buffer
    * - ``+test=directed_miss``
      - more misses to one set than tracking entries with the fill delayed, a
        queued request to the set in the cycle after the install, writeback
@@ -1728,11 +1774,12 @@ plain text.
      - 12 of 12
      - all of the above except ``workload_recent``
    * - ``requests_per_cycle``
-     - 1.977
+     - 1.984
      - ``workload``, seed 10
    * - requests per cycle, hits on recent misses
-     - 1.903 (seed 10); 1.870 with seed 13, below the 1.9 target
-     - ``workload_recent``, seeds 10 and 13, ``make sim``
+     - 1.892 (seed 10) and 1.897 (seed 15), below the 1.9 target; 1.909
+       and 1.916 with seeds 13 and 14
+     - ``workload_recent``, ``make sim``
    * - requests per cycle, inserts only
      - 1.990
      - ``workload_inserts``, seed 11

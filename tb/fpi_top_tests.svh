@@ -552,6 +552,10 @@
     longint released;
     int reads;
 
+    // a probe beside the other lane's insert stalled on a full hold buffer, from rst_n on
+    hit_beside_full_hold_buffer(0);
+    hit_beside_full_hold_buffer(1);
+
     software_start();
     warm_up();
 
@@ -2090,10 +2094,6 @@
     case (test_name)
       "directed_order": test_order();
       "directed_hold": test_hold();
-      "hit_beside_stall": begin
-        hit_beside_full_hold_buffer(0);
-        hit_beside_full_hold_buffer(1);
-      end
       "directed_miss": test_miss();
       "directed_epoch": test_epoch();
       "directed_flush": test_flush();

@@ -7,12 +7,17 @@ module fpi_hold_buffer
   input  logic                             test_enable,
 
   // LANE HEADS AND DECISIONS
+  input  logic [1:0]                       head_valid,         // for the assertion only
   input  logic [1:0][99:0]                 head_word,
+  input  logic [1:0]                       head_stays,
+  input  logic [1:0]                       second_valid,
+  input  logic [1:0][BUCKET_BITS-1:0]      second_bucket,
+  input  logic [1:0][BUCKET_BITS-1:0]      port_bucket,
   input  logic [1:0]                       locked,
   input  logic [1:0][LOCK_INDEX_BITS-1:0]  locked_index,
   input  logic [1:0]                       to_hold,            // only the hold lane, at most one per cycle
   input  logic                             hold_lane,          // registered: which head may be written
-  output logic [1:0]                       in_hold,
+  output logic [1:0]                       in_hold,            // registered, for the heads
   output logic                             space,
 
   // LOCK FREES
@@ -37,7 +42,10 @@ module fpi_hold_buffer
   logic [ENTRIES-1:0][ENTRIES-1:0]              behind_q;      // older entries of the same bucket
   logic [3:0]                                   count_q;
   logic [ENTRIES-1:0]                           release_pick_q;
-  logic [1:0][ENTRIES-1:0]                      match;
+  logic [ENTRIES-1:0]                           writer_match;
+  logic [ENTRIES-1:0]                           staying;
+  logic [1:0][2:0][BUCKET_BITS-1:0]             next_bucket;   // the head, the second entry, the port
+  logic [1:0][2:0]                              next_hold;
   logic [ENTRIES-1:0]                           free_slots;
   logic [ENTRIES-1:0]                           free_slot;
   logic [ENTRIES-1:0]                           leaving;
@@ -55,14 +63,62 @@ module fpi_hold_buffer
   logic [ENTRIES-1:0]                           writer_behind;
   logic [3:0]                                   count_next;
 
-  // BUCKET MATCH FOR BOTH LANES
+  // BUCKET CHECK FOR BOTH LANES
+  // Formed one cycle ahead, for the word that will be the head, against the entries as they will be,
+  // and picked last by pop. A released entry still counts in the cycle in which it leaves.
+  assign staying = valid_q & ~leaving;
+
   always_comb begin
     for (int lane = 0; lane < 2; lane++) begin
-      for (int entry = 0; entry < ENTRIES; entry++) begin
-        match[lane][entry] = valid_q[entry] & (word_q[entry][BUCKET_BITS-1:0] == head_word[lane][BUCKET_BITS-1:0]);
+      next_bucket[lane] = {port_bucket[lane], second_bucket[lane], head_word[lane][BUCKET_BITS-1:0]};
+      for (int word = 0; word < 3; word++) begin
+        next_hold[lane][word] = write_one & (writer_word[BUCKET_BITS-1:0] == next_bucket[lane][word]);
+        for (int entry = 0; entry < ENTRIES; entry++) begin
+          next_hold[lane][word] = next_hold[lane][word]
+                                  | (staying[entry] & (word_q[entry][BUCKET_BITS-1:0] == next_bucket[lane][word]));
+        end
       end
-      in_hold[lane] = |match[lane];
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_hold <= '0;
+    end else begin
+      for (int lane = 0; lane < 2; lane++) begin
+        if (head_stays[lane]) begin
+          in_hold[lane] <= next_hold[lane][0];
+        end else if (second_valid[lane]) begin
+          in_hold[lane] <= next_hold[lane][1];
+        end else begin
+          in_hold[lane] <= next_hold[lane][2];
+        end
+      end
+    end
+  end
+
+  // The check waits for a first reset, since registers may start at any value. The flag drives
+  // nothing else, so synthesis removes it.
+  logic reset_seen = 1'b0;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  // The registered check of a valid head equals the compare of that head with the entries now.
+  function automatic logic entries_hold(logic [BUCKET_BITS-1:0] bucket);
+    logic found;
+    found = 1'b0;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      found = found | (valid_q[entry] & (word_q[entry][BUCKET_BITS-1:0] == bucket));
+    end
+    return found;
+  endfunction
+
+  for (genvar lane = 0; lane < 2; lane++) begin : g_lane_check
+    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+      !head_valid[lane] | (in_hold[lane] == entries_hold(head_word[lane][BUCKET_BITS-1:0])));
   end
 
   // WRITER
@@ -83,7 +139,13 @@ module fpi_hold_buffer
   assign writer_word = head_word[writer_lane];
   assign writer_lock_wait = writer_word[98] & locked[writer_lane] & !free_mask[locked_index[writer_lane]];
   assign writer_lock_index = locked_index[writer_lane];
-  assign writer_behind = match[writer_lane] & ~leaving;
+  always_comb begin
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      writer_match[entry] = valid_q[entry] & (word_q[entry][BUCKET_BITS-1:0] == writer_word[BUCKET_BITS-1:0]);
+    end
+  end
+
+  assign writer_behind = writer_match & ~leaving;
   assign write = write_one ? free_slot : '0;
 
   // ENTRY STATE

@@ -29,6 +29,11 @@ module fpi_ingress
   output logic [BUCKET_BITS-1:0] second_bucket,
   input  logic                   pop,
 
+  // NEXT HEAD, FOR THE CHECKS ONE CYCLE AHEAD
+  output logic                   head_stays,
+  output logic                   second_valid,     // the head loads the second entry, else the port
+  output logic [BUCKET_BITS-1:0] port_bucket,
+
   // EVENTS
   output logic                   probe_event,
   output logic                   insert_event
@@ -148,5 +153,10 @@ module fpi_ingress
   assign head_word = {LANE, main_q};
   assign head_older = main_older_q;
   assign second_bucket = skid_q[BUCKET_BITS-1:0];
+
+  // NEXT HEAD
+  assign head_stays = !main_free;
+  assign second_valid = skid_valid_q;
+  assign port_bucket = incoming[BUCKET_BITS-1:0];
 
 endmodule

@@ -6,10 +6,15 @@ module fpi_lock_table
   input  logic                                   rst_n,
   input  logic                                   test_enable,
 
-  // LANE CHECKS
-  input  logic [1:0][BUCKET_BITS-1:0]            lane_bucket,
+  // LANE CHECKS, REGISTERED FOR THE NEXT HEADS
+  input  logic [1:0]                             head_valid,         // for the assertion only
+  input  logic [1:0][BUCKET_BITS-1:0]            head_bucket,
+  input  logic [1:0]                             head_stays,
+  input  logic [1:0]                             second_valid,
+  input  logic [1:0][BUCKET_BITS-1:0]            second_bucket,
+  input  logic [1:0][BUCKET_BITS-1:0]            port_bucket,
   output logic [1:0]                             locked,
-  output logic [1:0][LOCK_INDEX_BITS-1:0]        locked_index,
+  output logic [1:0][LOCK_INDEX_BITS-1:0]        locked_index,       // the entry that the head found
 
   // MISS NOTICE UNDER CHECK AND GRANT
   input  logic                                   held_valid,
@@ -40,9 +45,28 @@ module fpi_lock_table
   logic [LOCK_ENTRIES-1:0]                  fill_slot_q;
   logic [LOCK_ENTRIES-1:0]                  victim_slot_q;
   logic [LOCK_ENTRIES-1:0]                  valid_after_free;
-  logic [1:0][LOCK_ENTRIES-1:0]             hit;
-  logic [1:0]                               new_fill_hit;
-  logic [1:0]                               new_victim_hit;
+  logic                                     check_ready_next;
+  logic                                     grant_ok_next;
+  logic                                     grant_next;
+  logic                                     held_allocates;
+  logic [LOCK_INDEX_BITS-1:0]               held_fill_index;
+  logic [LOCK_INDEX_BITS-1:0]               held_victim_index;
+  logic [LOCK_INDEX_BITS-1:0]               next_fill_index;
+  logic [LOCK_INDEX_BITS-1:0]               next_victim_index;
+  logic [1:0]                               second_locked_q;
+  logic [1:0][LOCK_INDEX_BITS-1:0]          second_index_q;
+  logic [1:0][1:0][BUCKET_BITS-1:0]         kept_bucket;        // the head, the second entry
+  logic [1:0][1:0]                          kept_locked_q;
+  logic [1:0][1:0][LOCK_INDEX_BITS-1:0]     kept_index_q;
+  logic [1:0][1:0]                          kept_fill_hit;
+  logic [1:0][1:0]                          kept_victim_hit;
+  logic [1:0][1:0]                          kept_locked;
+  logic [1:0][1:0][LOCK_INDEX_BITS-1:0]     kept_index;
+  logic [1:0][LOCK_ENTRIES-1:0]             port_hit;
+  logic [1:0]                               port_fill_hit;
+  logic [1:0]                               port_victim_hit;
+  logic [1:0]                               port_locked;
+  logic [1:0][LOCK_INDEX_BITS-1:0]          port_index;
   logic [LOCK_ENTRIES-1:0]                  match;
   logic [LOCK_ENTRIES-1:0]                  free_slots;
   logic [LOCK_ENTRIES-1:0]                  first_free;
@@ -81,23 +105,102 @@ module fpi_lock_table
   assign valid_after_free = valid_q & ~free_mask;
 
   // LANE CHECKS
-  // Entries allocated at the end of this cycle count too, through the notice under grant. An entry
-  // freed in this cycle still counts, to keep the free decode out of the check; the hold buffer
-  // sees that free when it writes the request, so the request does not wait for it.
+  // Each check is registered one cycle ahead, for the word that will be the head, against the table
+  // as it will be. Entries allocated at the end of the head's cycle count too. An entry freed in the
+  // head's cycle still counts, to keep the free decode out of the check; the hold buffer sees that
+  // free when it writes the request, so the request does not wait for it.
+  assign check_ready_next = match_ready_q & !grant;
+  assign grant_ok_next = !(|(match_q & valid_q)) & enough_free;
+
+  // A notice that can be granted in the next cycle is held now and stays, so its buckets are known.
+  assign grant_next = check_ready_next & grant_ok_next;
+  assign held_allocates = grant | grant_next;
+
+  always_comb begin
+    next_fill_index = '0;
+    next_victim_index = '0;
+    for (int entry = 0; entry < LOCK_ENTRIES; entry++) begin
+      next_fill_index = next_fill_index | (first_free[entry] ? LOCK_INDEX_BITS'(entry) : '0);
+      next_victim_index = next_victim_index | (second_free[entry] ? LOCK_INDEX_BITS'(entry) : '0);
+    end
+  end
+
+  assign held_fill_index = grant ? grant_fill_index : next_fill_index;
+  assign held_victim_index = grant ? grant_victim_index : next_victim_index;
+
+  // A word that stays in its register keeps its check. It loses the entry it found if that entry is
+  // freed now, and gains one if the next cycle's grant allocates its bucket. This holds because a
+  // bucket is in at most one entry, since a notice waits while its fill bucket is in the table and a
+  // victim bucket is never in it.
+  always_comb begin
+    for (int lane = 0; lane < 2; lane++) begin
+      kept_bucket[lane] = {second_bucket[lane], head_bucket[lane]};
+      kept_locked_q[lane] = {second_locked_q[lane], locked[lane]};
+      kept_index_q[lane] = {second_index_q[lane], locked_index[lane]};
+      for (int word = 0; word < 2; word++) begin
+        kept_fill_hit[lane][word] = grant_next & (held_fill_bucket == kept_bucket[lane][word]);
+        kept_victim_hit[lane][word] = grant_next & held_victim_valid & (held_victim_bucket == kept_bucket[lane][word]);
+        kept_locked[lane][word] = (kept_locked_q[lane][word] & !free_mask[kept_index_q[lane][word]])
+                                  | kept_fill_hit[lane][word] | kept_victim_hit[lane][word];
+        kept_index[lane][word] = kept_index_q[lane][word];
+        if (kept_fill_hit[lane][word]) begin
+          kept_index[lane][word] = next_fill_index;
+        end
+        if (kept_victim_hit[lane][word]) begin
+          kept_index[lane][word] = next_victim_index;
+        end
+      end
+    end
+  end
+
+  // The port's word arrives late in the cycle, so it meets no select before its compare.
   always_comb begin
     for (int lane = 0; lane < 2; lane++) begin
       for (int entry = 0; entry < LOCK_ENTRIES; entry++) begin
-        hit[lane][entry] = valid_q[entry] & (bucket_q[entry] == lane_bucket[lane]);
+        port_hit[lane][entry] = valid_after_free[entry] & (bucket_q[entry] == port_bucket[lane]);
       end
-      new_fill_hit[lane] = grant & (held_fill_bucket == lane_bucket[lane]);
-      new_victim_hit[lane] = grant & held_victim_valid & (held_victim_bucket == lane_bucket[lane]);
-      locked[lane] = (|hit[lane]) | new_fill_hit[lane] | new_victim_hit[lane];
-      locked_index[lane] = '0;
+      port_fill_hit[lane] = held_allocates & (held_fill_bucket == port_bucket[lane]);
+      port_victim_hit[lane] = held_allocates & held_victim_valid & (held_victim_bucket == port_bucket[lane]);
+      port_locked[lane] = (|port_hit[lane]) | port_fill_hit[lane] | port_victim_hit[lane];
+      port_index[lane] = '0;
       for (int entry = 0; entry < LOCK_ENTRIES; entry++) begin
-        locked_index[lane] = locked_index[lane] | (hit[lane][entry] ? LOCK_INDEX_BITS'(entry) : '0);
+        port_index[lane] = port_index[lane] | (port_hit[lane][entry] ? LOCK_INDEX_BITS'(entry) : '0);
       end
-      locked_index[lane] = locked_index[lane] | (new_fill_hit[lane] ? grant_fill_index : '0);
-      locked_index[lane] = locked_index[lane] | (new_victim_hit[lane] ? grant_victim_index : '0);
+      port_index[lane] = port_index[lane] | (port_fill_hit[lane] ? held_fill_index : '0);
+      port_index[lane] = port_index[lane] | (port_victim_hit[lane] ? held_victim_index : '0);
+    end
+  end
+
+  // CHECK REGISTERS
+  // The head keeps its word, loads the second entry or loads the port's word; pop picks last.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      locked <= '0;
+      second_locked_q <= '0;
+    end else begin
+      for (int lane = 0; lane < 2; lane++) begin
+        if (head_stays[lane]) begin
+          locked[lane] <= kept_locked[lane][0];
+        end else if (second_valid[lane]) begin
+          locked[lane] <= kept_locked[lane][1];
+        end else begin
+          locked[lane] <= port_locked[lane];
+        end
+        second_locked_q[lane] <= second_valid[lane] ? kept_locked[lane][1] : port_locked[lane];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < 2; lane++) begin
+      if (head_stays[lane]) begin
+        locked_index[lane] <= kept_index[lane][0];
+      end else if (second_valid[lane]) begin
+        locked_index[lane] <= kept_index[lane][1];
+      end else begin
+        locked_index[lane] <= port_index[lane];
+      end
+      second_index_q[lane] <= second_valid[lane] ? kept_index[lane][1] : port_index[lane];
     end
   end
 
@@ -125,6 +228,37 @@ module fpi_lock_table
     if (!rst_n) begin
       reset_seen <= 1'b1;
     end
+  end
+
+  // The registered check of a valid head equals the compare of that head with the table now.
+  function automatic logic table_holds(logic [BUCKET_BITS-1:0] bucket);
+    logic found;
+    found = grant & (held_fill_bucket == bucket);
+    found = found | (grant & held_victim_valid & (held_victim_bucket == bucket));
+    for (int entry = 0; entry < LOCK_ENTRIES; entry++) begin
+      found = found | (valid_q[entry] & (bucket_q[entry] == bucket));
+    end
+    return found;
+  endfunction
+
+  // A locked head's index names the entry that holds its bucket, or the one that a grant now allocates.
+  function automatic logic index_holds(logic [BUCKET_BITS-1:0] bucket, logic [LOCK_INDEX_BITS-1:0] index);
+    logic found;
+    found = valid_q[index] & (bucket_q[index] == bucket);
+    found = found | (grant & (held_fill_bucket == bucket) & (grant_fill_index == index));
+    found = found | (grant & held_victim_valid & (held_victim_bucket == bucket) & (grant_victim_index == index));
+    return found;
+  endfunction
+
+  for (genvar lane = 0; lane < 2; lane++) begin : g_lane_check
+    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+      !head_valid[lane] | (locked[lane] == table_holds(head_bucket[lane])));
+    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+      !head_valid[lane] | !locked[lane] | index_holds(head_bucket[lane], locked_index[lane]));
+    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+      !second_valid[lane] | (second_locked_q[lane] == table_holds(second_bucket[lane])));
+    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+      $onehot0(port_hit[lane]));
   end
 
   for (genvar entry = 0; entry < LOCK_ENTRIES; entry++) begin : g_victim_check
@@ -164,8 +298,8 @@ module fpi_lock_table
       grant_ok_q <= 1'b0;
     end else begin
       match_ready_q <= held_valid & !grant;
-      check_ready_q <= match_ready_q & !grant;
-      grant_ok_q <= !(|(match_q & valid_q)) & enough_free;
+      check_ready_q <= check_ready_next;
+      grant_ok_q <= grant_ok_next;
     end
   end
 

@@ -11,7 +11,7 @@ module fpi_steering
   input  logic [1:0][1:0]                   head_older,
   input  logic [1:0][BUCKET_BITS-1:0]       second_bucket,
 
-  // CHECKS
+  // CHECKS, REGISTERED FOR THE HEADS
   input  logic [1:0]                        locked,
   input  logic [1:0]                        in_hold,
 
@@ -53,7 +53,6 @@ module fpi_steering
   logic                        older;
   logic                        younger;
   logic                        older_marked;
-  logic                        older_early;
   logic                        older_to_queue;
   logic                        older_pop;
   logic                        younger_hold;
@@ -121,24 +120,21 @@ module fpi_steering
                           & ((release_same[1] | same_slice) ? queue_space_two[slice[1]] : queue_space_one[slice[1]]);
 
   // OLDER AND YOUNGER HEAD
-  // Written as few terms after the compares as possible, since they arrive late in the cycle.
-  // older_early leaves out the lock and hold buffer compares, which arrive too late to steer the
-  // queues' data. A marked head goes only to the hold buffer, or waits unmarked for a cycle once its
-  // lock has gone, so that the mark alone says early that it writes no queue.
+  // The lock and hold buffer checks come from registers, so older_to_queue is known early enough to
+  // steer the queues' data. A marked head goes only to the hold buffer, or waits unmarked for a
+  // cycle once its lock has gone.
   assign older = lane1_first;
   assign younger = !lane1_first;
   assign older_marked = hold_pending_q & (hold_lane_q == older);
-  assign older_early = head_valid[older] & !older_marked & !blocked[older] & fits_first[older];
-  assign older_to_queue = older_early & !own_hold[older];
+  assign older_to_queue = head_valid[older] & !older_marked & !blocked[older] & fits_first[older]
+                          & !own_hold[older];
   assign older_pop = older_to_queue | hold_write[older];
   assign younger_hold = own_hold[younger] | (same_bucket & own_hold[older]);
-  // Where the older head is known early to write no queue, the younger head is placed and counted
-  // as if the older head targeted another queue. In the cycle in which the compares first hold the
-  // older head, a younger head of its queue still waits.
+  // When the older head writes no queue, the younger head is placed and counted as if the older
+  // head targeted another queue.
   assign younger_to_queue = head_valid[younger] & !younger_hold & !blocked[younger]
-                            & !(same_bucket & !older_early)
-                            & ((same_slice & older_early) ? (fits_second[younger] & older_to_queue)
-                                                          : fits_first[younger]);
+                            & !(same_bucket & !older_to_queue)
+                            & ((same_slice & older_to_queue) ? fits_second[younger] : fits_first[younger]);
   assign younger_pop = younger_to_queue | hold_write[younger];
 
   assign to_queue = lane1_first ? {older_to_queue, younger_to_queue} : {younger_to_queue, older_to_queue};
@@ -184,11 +180,11 @@ module fpi_steering
   // QUEUE WRITES
   // Each queue's two ports take the release, the older head and the younger head, in that order,
   // and places both words by target. In the queue that both heads target, the first of the heads'
-  // places takes first_word: the older head's word unless it is known early to write no queue, else
-  // the younger's, which then counts alone.
+  // places takes first_word: the older head's word if it writes the queue, else the younger's,
+  // which then counts alone.
   logic [99:0] first_word;
 
-  assign first_word = older_early ? head_word[older] : head_word[younger];
+  assign first_word = older_to_queue ? head_word[older] : head_word[younger];
 
   always_comb begin
     for (int queue = 0; queue < SLICES; queue++) begin

@@ -110,6 +110,9 @@ module fpi_top
   logic [1:0][1:0]                          head_older;
   logic [1:0][BUCKET_BITS-1:0]              second_bucket;
   logic [1:0][BUCKET_BITS-1:0]              head_bucket;
+  logic [1:0]                               head_stays;
+  logic [1:0]                               second_valid;
+  logic [1:0][BUCKET_BITS-1:0]              port_bucket;
   logic [1:0]                               lane_pop;
   logic [1:0]                               probe_event;
   logic [1:0]                               insert_event;
@@ -211,6 +214,9 @@ module fpi_top
     .head_older    (head_older[0]),
     .second_bucket (second_bucket[0]),
     .pop           (lane_pop[0]),
+    .head_stays    (head_stays[0]),
+    .second_valid  (second_valid[0]),
+    .port_bucket   (port_bucket[0]),
     .probe_event   (probe_event[0]),
     .insert_event  (insert_event[0])
   );
@@ -236,6 +242,9 @@ module fpi_top
     .head_older    (head_older[1]),
     .second_bucket (second_bucket[1]),
     .pop           (lane_pop[1]),
+    .head_stays    (head_stays[1]),
+    .second_valid  (second_valid[1]),
+    .port_bucket   (port_bucket[1]),
     .probe_event   (probe_event[1]),
     .insert_event  (insert_event[1])
   );
@@ -248,7 +257,12 @@ module fpi_top
     .clk                  (clk),
     .rst_n                (logic_reset_n),
     .test_enable          (test_enable),
-    .lane_bucket          (head_bucket),
+    .head_valid           (head_valid),
+    .head_bucket          (head_bucket),
+    .head_stays           (head_stays),
+    .second_valid         (second_valid),
+    .second_bucket        (second_bucket),
+    .port_bucket          (port_bucket),
     .locked               (locked),
     .locked_index         (locked_index),
     .held_valid           (held_valid),
@@ -270,7 +284,12 @@ module fpi_top
     .clk           (clk),
     .rst_n         (logic_reset_n),
     .test_enable   (test_enable),
+    .head_valid    (head_valid),
     .head_word     (head_word),
+    .head_stays    (head_stays),
+    .second_valid  (second_valid),
+    .second_bucket (second_bucket),
+    .port_bucket   (port_bucket),
     .locked        (locked),
     .locked_index  (locked_index),
     .to_hold       (to_hold),

@@ -68,11 +68,10 @@ On the latest build (record `runs/steering_htree.rst`):
 - The top's global route puts every multi-cell guide of the eight H-tree nets on M6 and M7, has no
   overflow and reads setup -25.5 ps at SS in the flow's report. Its detailed route, ECO and
   sign-off have not run to their end on this build.
-- The steering lets a younger lane head go on beside an older head of its slice whenever the older
-  head is known at the start of the cycle to write no queue. In the cycle in which the lock or hold
-  buffer check first holds the older head, the younger head still waits, so `hit_beside_stall`
-  fails (`sim-hit_beside_stall` in `signoff/pending`): steering the queues' data by that check
-  missed setup by 81 to 100 ps on about 3,200 queue endpoints.
+- The lock and hold buffer checks of each lane head are registered a cycle ahead, so the steering
+  lets a younger lane head go on beside an older head of its slice whenever the older head writes
+  no queue, from the first cycle of its stall (review row D1). The top placed with this RTL reads
+  +2.1 ps of setup at SS after placement's repair (record `runs/early_check.rst`).
 
 On the earlier release 1.2 rebuild (record `runs/rebuild_1_2.rst`):
 
@@ -101,7 +100,7 @@ Open at release 1.1 (the first three stand in `signoff/pending` with their cause
 - slice port budgets, 697 failures at SS and 1,565 at FF (`budget-check-func-SS`,
   `budget-check-func-FF`)
 - throughput with hits on the 32 buckets that missed last, 1.871 against 1.9 (`sim-workload_recent`;
-  on the main branch 1.903 with seed 10 and 1.870 with seed 13)
+  on the main branch 1.892 with seed 10 and 1.897 with seed 15)
 - release 1.1's slice starts its flush walk on a `flush_start` pulse while it is busy, which the
   specification says it ignores; the main branch fixes it (review row V1)
 - slice mutants 16 and 103 (the wait on older entries of a set) survive: with the walk fixed, the
