@@ -530,3 +530,13 @@ Areas are placed standard cells without taps and fill, macros excluded.
      - slice: sign-off's drc passed
      - slice 2,620.3 um2 (sign-off)
      - steering_htree.rst
+   * - lane checks a cycle ahead (top synthesis to the tree stage on the slice of the main build)
+     - fpi_top
+     - tree stage
+     - +2.1 after placement (flow); -17.7 at the tree stage after hold repair (propagated clocks)
+     - 0 after placement; -0.57 at the tree stage
+     - not read
+     - n/a
+     - n/a
+     - 92,677 um2 at placement (design area, 83%)
+     - early_check.rst

@@ -71,7 +71,9 @@ On the latest build (record `runs/steering_htree.rst`):
 - The lock and hold buffer checks of each lane head are registered a cycle ahead, so the steering
   lets a younger lane head go on beside an older head of its slice whenever the older head writes
   no queue, from the first cycle of its stall (review row D1). The top placed with this RTL reads
-  +2.1 ps of setup at SS after placement's repair (record `runs/early_check.rst`).
+  +2.1 ps of setup at SS after placement's repair, and -17.7 ps on the lane check registers at its
+  tree stage after hold repair, which later stages have not yet repaired (record
+  `runs/early_check.rst`).
 
 On the earlier release 1.2 rebuild (record `runs/rebuild_1_2.rst`):
 
