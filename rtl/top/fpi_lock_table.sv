@@ -258,7 +258,7 @@ module fpi_lock_table
     assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
       !second_valid[lane] | (second_locked_q[lane] == table_holds(second_bucket[lane])));
     assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
-      $onehot0(port_hit[lane]));
+      (port_hit[lane] & (port_hit[lane] - 1'b1)) == '0);
   end
 
   for (genvar entry = 0; entry < LOCK_ENTRIES; entry++) begin : g_victim_check
