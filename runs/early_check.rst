@@ -107,9 +107,31 @@ check registers are clocked at about 530 ps, so the ports' compares lose about 9
 placement's ideal clocks. The stage's report (``4_cts_final.rpt``) reads -437.5 ps in both builds,
 on the clk to apb_pclk crossing that its spine tap clocks time. The queue registers keep +15.6 ps.
 
+Global route
+------------
+
+The merged RTL (with the one-entry assertion written without ``$onehot0``) ran again from
+synthesis to the global route in a build folder of its own, with 12 threads beside the project's
+scripts on the routed top. Synthesis, placement and the tree stage took 35 minutes. The global
+route did not clear its overflow. Its first round of 30 extra iterations ended near 820 overflowed
+cells, after which the router took the non-default rule off a lock table entry's gated clock net
+and began again; the second round read 1,195 at iteration 15 and 879 at iteration 25, and took the
+rule off a request queue head's gated clock net before a third round. The overflow is horizontal,
+at y 340 to 380 um and x 80 to 220 um, where the lanes' ingress, the lock table and the hold buffer
+are placed (congestion report, second round, iteration 25)::
+
+   cells per 20 um square   x 180, y 340: 203   x 100, y 340: 186   x 100, y 360: 98
+                            x 120, y 340: 97    x 180, y 360: 71    x 200, y 360: 65
+
+The build of the earlier steering cleared its overflow within six extra iterations. We stopped the
+run at 21:20, at the third round's fifth iteration, since it was not converging. The likely
+source is the wiring of the port's compares into the lock table and of the hold buffer's
+three-word compares across that band, but neither the nets in the overflowed cells nor the
+placement density there were read.
+
 Not run
 -------
 
-The global route, the routed top's repair, the ECO and sign-off's timing have not run on this RTL,
-so the tree stage's misses on the check registers are not yet known to close. The slice was not
-rebuilt, since its RTL is unchanged.
+The routed top's repair, the ECO and sign-off's timing have not run on this RTL, so the tree
+stage's misses on the check registers are not yet known to close. The slice was not rebuilt,
+since its RTL is unchanged.

@@ -540,13 +540,13 @@ Areas are placed standard cells without taps and fill, macros excluded.
      - sign-off's drc passed (230 of 1,147 windows)
      - 32,019.0 um2 with the eight slices (make cell-mix)
      - routed_top_htree.rst
-   * - lane checks a cycle ahead (top synthesis to the tree stage on the slice of the main build)
+   * - lane checks a cycle ahead (top synthesis to the tree stage on the slice of the main build; global route stopped)
      - fpi_top
-     - tree stage
+     - tree stage; global route stopped with overflow
      - +2.1 after placement (flow); -17.7 at the tree stage after hold repair (propagated clocks)
      - 0 after placement; -0.57 at the tree stage
      - not read
-     - n/a
+     - 879 at the second round's iteration 25, not cleared
      - n/a
      - 92,677 um2 at placement (design area, 83%)
      - early_check.rst

@@ -84,7 +84,9 @@ On the latest build (record `runs/steering_htree.rst`):
   first cycle of its stall (review row D1). The path that fails flat timing above then starts at
   registers. The top placed with this RTL reads +2.1 ps of setup at SS after placement's repair,
   and -17.7 ps on the lane check registers at its tree stage after hold repair, which later stages
-  have not yet repaired (record `runs/early_check.rst`). The top has not been routed with it.
+  have not yet repaired. Its global route did not clear the overflow in the north of the spine,
+  where the lanes' ingress, the lock table and the hold buffer are placed, and was stopped (record
+  `runs/early_check.rst`). The top has not been routed with it.
 
 On the earlier release 1.2 rebuild (record `runs/rebuild_1_2.rst`):
 
