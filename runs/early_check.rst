@@ -116,8 +116,8 @@ scripts on the routed top. Synthesis, placement and the tree stage took 35 minut
 route did not clear its overflow. Its first round of 30 extra iterations ended near 820 overflowed
 cells, after which the router took the non-default rule off a lock table entry's gated clock net
 and began again; the second round read 1,195 at iteration 15 and 879 at iteration 25, and took the
-rule off a request queue head's gated clock net before a third round. The overflow is horizontal,
-at y 340 to 380 um and x 80 to 220 um, where the lanes' ingress, the lock table and the hold buffer
+rule off a request queue head's gated clock net before a third round. Of the 879 cells, 849
+overflow horizontally, and they lie at y 340 to 380 um and x 80 to 220 um, where the lanes' ingress, the lock table and the hold buffer
 are placed (congestion report, second round, iteration 25)::
 
    cells per 20 um square   x 180, y 340: 203   x 100, y 340: 186   x 100, y 360: 98
