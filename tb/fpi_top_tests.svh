@@ -2017,6 +2017,88 @@
     software_start();
   endtask
 
+  // Probes to different buckets of one set of slice 4, after an rst_n taken in test mode. Their misses
+  // hold several lock entries at once, and the open gates reload those entries at every edge, so one
+  // bucket can stand in two of them.
+  task automatic test_mode_reset_probes();
+    int probes = random_range(4, 8);
+    int set = int'(random_below(256));
+    bucket_t buckets [$];
+    int accepted;
+    int answered;
+    int reads_before;
+    longint start;
+
+    // empty buckets for every fill
+    while (buckets.size() < probes) begin
+      bucket_t bucket = bucket_of(4, set, int'(random_word()));
+      if (!(bucket inside {buckets})) begin
+        buckets.push_back(bucket);
+      end
+    end
+    for (int slice = 0; slice < 8; slice++) begin
+      edit_dram(bucket_of(slice, 0, 0), '0);
+    end
+    foreach (buckets[index]) begin
+      edit_dram(buckets[index], '0);
+    end
+
+    // test mode, then rst_n and its tag clear
+    no_backpressure();
+    lane_request[1] = '0;
+    set_test_mode(1'b1);
+    if (scan_en !== 1'b0) begin
+      bench_fail("test mode reset: scan_en is not 0");
+    end
+    test_mode_traffic = 1'b1;
+    pulse_reset(CLK_DOMAIN, RESET_NS);
+    software_start();
+
+    // probes on lane 0, at least four cycles apart
+    accepted = test_mode_accepted;
+    answered = test_mode_answered[0];
+    reads_before = u_memory.read_order.size();
+    foreach (buckets[index]) begin
+      pending[0].push_back(make_request(1'b0, buckets[index], 24'(random_word()), 6'(random_range(1, 63)),
+                                        new_location(), 6'(random_below(64))));
+      start = cycle;
+      while (test_mode_accepted < accepted + index + 1) begin
+        if (cycle - start > 200) begin
+          bench_fail($sformatf("test mode reset: probe %0d of %0d not accepted in 200 cycles", index + 1, probes));
+        end
+        wait_cycles(1);
+      end
+      wait_cycles(random_range(4, 8));
+    end
+
+    // every probe answered on lane 0 with the zero response
+    start = cycle;
+    while (test_mode_answered[0] < answered + probes) begin
+      if (cycle - start > 1000) begin
+        bench_fail($sformatf("test mode reset: %0d of %0d probes answered in 1000 cycles",
+                             test_mode_answered[0] - answered, probes));
+      end
+      wait_cycles(1);
+    end
+    wait_cycles(20);
+    if (test_mode_answered[0] != answered + probes || test_mode_answered[1] != 0) begin
+      bench_fail($sformatf("test mode reset: %0d probes, %0d and %0d answered on lanes 0 and 1", probes,
+                           test_mode_answered[0] - answered, test_mode_answered[1]));
+    end
+    for (int index = reads_before; index < u_memory.read_order.size(); index++) begin
+      if (dram_row(u_memory.read_order[index]) !== '0) begin
+        bench_fail($sformatf("test mode reset: link read of bucket 0x%07h, which is not empty",
+                             u_memory.read_order[index]));
+      end
+    end
+
+    // leave test mode as the tester does
+    set_test_mode(1'b0);
+    pulse_reset(CLK_DOMAIN, RESET_NS);
+    test_mode_traffic = 1'b0;
+    software_start();
+  endtask
+
   task automatic test_resets();
     software_start();
     make_pool(24, 8, 4);
@@ -2030,6 +2112,12 @@
     generating = 1'b1;
     wait_cycles(300);
     finish_with_flush("after test mode");
+
+    // rst_n in test mode, probes, then traffic again
+    test_mode_reset_probes();
+    generating = 1'b1;
+    wait_cycles(300);
+    finish_with_flush("after the test mode reset");
   endtask
 
   // SCAN ENABLE

@@ -97,8 +97,9 @@ module fpi_hold_buffer
     end
   end
 
-  // The check waits for a first reset, since registers may start at any value. The flag drives
-  // nothing else, so synthesis removes it.
+  // The checks wait for a first reset, since registers may start at any value. The flag drives
+  // nothing else, so synthesis removes it. In test mode the clock gates pass clk, the entries reload
+  // at every edge and one bucket may stand in several of them, so the checks are off.
   logic reset_seen = 1'b0;
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -117,7 +118,7 @@ module fpi_hold_buffer
   endfunction
 
   for (genvar lane = 0; lane < 2; lane++) begin : g_lane_check
-    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen || test_enable)
       !head_valid[lane] | (in_hold[lane] == entries_hold(head_word[lane][BUCKET_BITS-1:0])));
   end
 

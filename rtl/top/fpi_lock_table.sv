@@ -221,8 +221,9 @@ module fpi_lock_table
     match_q <= match;
   end
 
-  // The check waits for a first reset, since registers may start at any value. The flag drives
-  // nothing else, so synthesis removes it.
+  // The checks wait for a first reset, since registers may start at any value. The flag drives
+  // nothing else, so synthesis removes it. In test mode the clock gates pass clk, the entries reload
+  // at every edge and one bucket may stand in several of them, so the checks are off.
   logic reset_seen = 1'b0;
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -251,18 +252,18 @@ module fpi_lock_table
   endfunction
 
   for (genvar lane = 0; lane < 2; lane++) begin : g_lane_check
-    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen || test_enable)
       !head_valid[lane] | (locked[lane] == table_holds(head_bucket[lane])));
-    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen || test_enable)
       !head_valid[lane] | !locked[lane] | index_holds(head_bucket[lane], locked_index[lane]));
-    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen || test_enable)
       !second_valid[lane] | (second_locked_q[lane] == table_holds(second_bucket[lane])));
-    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen || test_enable)
       (port_hit[lane] & (port_hit[lane] - 1'b1)) == '0);
   end
 
   for (genvar entry = 0; entry < LOCK_ENTRIES; entry++) begin : g_victim_check
-    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen || test_enable)
       !(held_valid & held_victim_valid & valid_q[entry] & (bucket_q[entry] == held_victim_bucket)));
   end
 

@@ -4,6 +4,7 @@ module fpi_steering
 (
   input  logic                              clk,
   input  logic                              rst_n,
+  input  logic                              test_enable,      // for the assertions only
 
   // LANE HEADS
   input  logic [1:0]                        head_valid,
@@ -148,8 +149,9 @@ module fpi_steering
                         & !(same_bucket & !older_pop);
   assign hold_wait = lane1_first ? {older_wait, younger_wait} : {younger_wait, older_wait};
 
-  // The check waits for a first reset, since registers may start at any value. The flag drives
-  // nothing else, so synthesis removes it.
+  // The checks wait for a first reset, since registers may start at any value. The flag drives
+  // nothing else, so synthesis removes it. In test mode the clock gates pass clk and the lane
+  // registers reload at every edge, so the mark's check is off.
   logic reset_seen = 1'b0;
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -158,7 +160,7 @@ module fpi_steering
   end
 
   // A marked head never passes an older entry of its bucket: the mark waited for those.
-  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen || test_enable)
     !((|(hold_write & blocked)) | (hold_write[younger] & same_bucket & !older_pop)));
 
   // A younger head never enters a queue ahead of an older head of its bucket.

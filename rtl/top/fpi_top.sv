@@ -307,6 +307,7 @@ module fpi_top
   fpi_steering u_steering (
     .clk             (clk),
     .rst_n           (logic_reset_n),
+    .test_enable     (test_enable),
     .head_valid      (head_valid),
     .head_word       (head_word),
     .head_older      (head_older),
