@@ -360,8 +360,12 @@ group balance (flow/common/clock_balance.tcl) then brings every group of
 spine registers, behind a gate or on a tap's ungated tree, to the slices'
 mean late register arrival plus 15 ps at SS with pad buffers, and the
 global route stage evens out the leaves on the guides
-(flow/common/grt_balance.tcl). The specification's section Clock tree gives
-the plan with its arrivals at SS and FF. The figures below are those of
+(flow/common/grt_balance.tcl). The lane checks of the lock table and the hold
+buffer (``locked``, ``locked_index``, ``second_locked_q`` and ``in_hold``)
+are the exception. They capture the request ports' compares, so they get
+leaves of their own after the balance and are clocked about 40 ps later than
+the other spine registers (flow/top/late_leaves.tcl). The specification's
+section Clock tree gives the plan with its arrivals at SS and FF. The figures below are those of
 release 1.1's tree.
 
 .. list-table:: Tap arrivals of top layout 2 (``make clock-figures``)

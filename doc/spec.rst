@@ -1079,6 +1079,13 @@ An offset o at SS moves the spine by 0.65 o at FF, so the FF offset is
 15 ps ahead of it at FF. The offset enters the clock terms of the port
 budgets (`Clock terms`_).
 
+The lane checks are the one planned exception. The request ports' budget
+counts from the mean register arrival, and the compare of a port's word with
+the lock table's entries takes most of the cycle that the budget leaves, so
+these registers are clocked 40 ps after the spine's target at SS (about 26 ps
+at FF). Their own outputs feed only the steering, with over 100 ps of slack
+at the tree stage, and their arrival stays inside the spine's spread.
+
 .. list-table:: Planned register arrivals (ps) on the placed top of release 1.1
    :header-rows: 1
    :widths: 40 15 15 15 15

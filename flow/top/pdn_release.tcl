@@ -5,3 +5,5 @@ foreach obstruction $::top_pdn_keepouts {
 puts "pdn: [llength $::top_pdn_keepouts] M5 keep-outs released"
 
 source $::env(TOP_FLOW)/pdn_feeds.tcl
+
+source $::env(TOP_FLOW)/bands.tcl
