@@ -500,6 +500,14 @@ Both levels together (``make flat-timing``, ``make clock-figures`` and
   ahead of the slices' (``make clock-leaves``)
 - the slice port budgets, with 697 failures at SS and 1,565 at FF
 
+Main branch (routed top of commit b863812 before its ECO, with the slice of
+the rebuild, record Top layout with the lane checks): flat timing misses
+setup at SS by 61.1 ps at ``rsp0_valid``, 45.1 ps inside the spine and
+19.9 ps at a lane check from the request ports, and passes the other modes
+and corners. Register skew is 121.8 ps at SS, set by the lane checks that the
+tree clocks late for their input compares. The budget check fails 258 times
+at SS and 317 at FF.
+
 Other open items:
 
 - the throughput run ``workload_recent`` gives 1.892 requests per cycle

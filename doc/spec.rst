@@ -1082,9 +1082,11 @@ budgets (`Clock terms`_).
 The lane checks are the one planned exception. The request ports' budget
 counts from the mean register arrival, and the compare of a port's word with
 the lock table's entries takes most of the cycle that the budget leaves, so
-these registers are clocked 40 ps after the spine's target at SS (about 26 ps
-at FF). Their own outputs feed only the steering, with over 100 ps of slack
-at the tree stage, and their arrival stays inside the spine's spread.
+these registers are clocked about 40 ps after the spine's target at SS. Their
+own outputs feed only the steering, with over 100 ps of slack at the tree
+stage. On the routed top they are the latest registers of the block, and the
+register skew exceeds its limit (integration notes, Known limits and open
+items).
 
 .. list-table:: Planned register arrivals (ps) on the placed top of release 1.1
    :header-rows: 1

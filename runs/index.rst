@@ -550,3 +550,13 @@ Areas are placed standard cells without taps and fill, macros excluded.
      - n/a
      - 92,677 um2 at placement (design area, 83%)
      - early_check.rst
+   * - top with the lane checks, bands kept free and late leaves (commit b863812; synthesis to the ECO)
+     - fpi_top
+     - detailed route, 0 markers; ECO route in place running
+     - +1.5 at global route (flow); -61.1 routed before the ECO (flat timing); -20.4 after the ECO's sizing (ECO's reading)
+     - not read
+     - +3.8 at FF before the ECO (ECO's reading); flat timing passes at FF
+     - 0 at global route
+     - flow report 0 markers
+     - 32,648.6 um2 with the eight slices (make cell-mix)
+     - top_lane_checks.rst

@@ -14,12 +14,10 @@ one set of slice port budgets with the clock terms derived once, the supply feed
 floorplan grid, a second reset register stage to each slice and a flush walk that starts only while
 the slice is idle. It also lets a lane go on beside the other lane's request to the same slice
 when that request writes no queue, routes the H-tree on M6 and M7 alone and keeps the supply feeds'
-V7 cuts clear of pdngen's stacks. Its slice is rebuilt and gives SIGNOFF PASS. Its top was last
-signed off before those three changes, on the earlier rebuild, and failed on setup (-28.5 ps at
-SS), two clock pins' slew (63.1 ps at TT) and 48 V7 markers in the supply grid's via arrays. The
-top with the changes is routed and meets the clock plan, but misses setup by 41.7 ps before its ECO
-(below). The design of the main branch is not signed off, and the table therefore still gives
-release 1.1's figures.
+V7 cuts clear of pdngen's stacks. Its slice is rebuilt and gives SIGNOFF PASS. Its top (commit
+b863812) is routed with 0 markers, but before its ECO it misses setup at SS by 61.1 ps and the
+register skew limit by 21.8 ps (below), and it has no sign-off run. The design of the main branch is
+not signed off, and the table therefore still gives release 1.1's figures.
 
 <img src="doc/images/fpi_top_release.png" width="460" alt="fpi_top as released: eight slice outlines in two columns, the spine's cells and clock nets between them, the H-tree in white down the spine to each row of slices, and coloured bars over the pin spans on the die edges and the slices' edges">
 
@@ -61,32 +59,30 @@ Closed: setup and hold at both levels and flat in both modes, the top's IR drop,
 routing at both levels, clock insertion and tap spread, cell mix and the scan shift, each by the run
 that the table names. How each closed is told in the run records (`runs/index.rst` lists them).
 
-On the latest build (record `runs/steering_htree.rst`):
+On the latest build:
 
 - The slice, built again from its RTL through its seven ECO rounds, gives SIGNOFF PASS with 29
   checks, setup +4.5 ps at SS and hold +3.0 ps at FF (`signoff run signoff/fpi_slice.toml
-  --record`).
-- The routed top has the eight H-tree nets on M6 and M7, apart from pin access jogs of at most
-  3.9 um a net. On it, `make clock-figures` gives 527.8 ps of insertion, 77.1 ps of register skew
-  and 6.5 ps of tap spread at SS (64.4 ps of skew at FF), all met (record
+  --record`, record `runs/steering_htree.rst`).
+- The RTL registers the lock and hold buffer checks of each lane head a cycle ahead, so the
+  steering lets a younger lane head go on beside an older head of its slice whenever the older head
+  writes no queue, from the first cycle of its stall (review row D1, record `runs/early_check.rst`).
+- The top of commit b863812 keeps the placer's logic out of the bands beside the columns and clocks
+  the lane checks about 50 ps late for the request ports' compares. Its global route ends with no
+  overflow, and its detailed route with 0 markers (record `runs/top_lane_checks.rst`).
+- On that routed top before its ECO, read through sign-off's own export and extraction, flat
+  timing fails setup at SS by 61.1 ps at `rsp0_valid` (from the clk reset synchronizer at the south
+  edge to the north pin), by 45.1 ps inside the spine and by 19.9 ps at a lane check; the other
+  modes and corners pass. `make clock-figures` gives 579.5 ps of insertion and 5.5 ps of tap spread
+  (met) and 121.8 ps of register skew at SS (65.8 ps at FF), the lane checks being the latest
+  registers. `make cell-mix` passes (SLVT 13.01%, hold cells 9.50%). The budget check fails 258
+  times at SS and 317 at FF, mostly the token inputs of u_slice_e0 and u_slice_w0.
+- The top's ECO sized setup to -20.4 ps in its own reading. The top has no sign-off run on this
+  build.
+- The routed top of commit 6831b1b, with the earlier steering, has the eight H-tree nets on M6 and
+  M7 apart from pin access jogs of at most 3.9 um a net, and `make clock-figures` on it gives
+  527.8 ps of insertion, 77.1 ps of register skew and 6.5 ps of tap spread at SS (record
   `runs/routed_top_htree.rst`).
-- On the same routed top, flat timing fails setup at SS by 41.7 ps, from the lane heads through the
-  lock table's compare into the request queues' state, and by 12.6 ps at a response merge register.
-  The other modes and corners pass, and so do `make cell-mix`, `make scan-shift` and sign-off's
-  drc on its default windows, with no V7 marker left in the supply grid. The budget check fails
-  236 times at SS and 310 at FF, mostly the token inputs of u_slice_e0 and u_slice_w0.
-- The top's ECO sized setup to -25.9 ps in its own reading, and its route in place stopped on a pin
-  without an access point and had not converged when it was stopped. The top has no sign-off run
-  on this build.
-- The layout above has the steering of commit 6831b1b. The RTL of the main branch registers the
-  lock and hold buffer checks of each lane head a cycle ahead, so the steering lets a younger lane
-  head go on beside an older head of its slice whenever the older head writes no queue, from the
-  first cycle of its stall (review row D1). The path that fails flat timing above then starts at
-  registers. The top placed with this RTL reads +2.1 ps of setup at SS after placement's repair,
-  and -17.7 ps on the lane check registers at its tree stage after hold repair, which later stages
-  have not yet repaired. Its global route did not clear the overflow in the north of the spine,
-  where the lanes' ingress, the lock table and the hold buffer are placed, and was stopped (record
-  `runs/early_check.rst`). The top has not been routed with it.
 
 On the earlier release 1.2 rebuild (record `runs/rebuild_1_2.rst`):
 
