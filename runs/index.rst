@@ -552,7 +552,7 @@ Areas are placed standard cells without taps and fill, macros excluded.
      - early_check.rst
    * - top with the lane checks, bands kept free and late leaves (commit b863812; synthesis to the ECO)
      - fpi_top
-     - detailed route, 0 markers; ECO route in place running
+     - detailed route, 0 markers; ECO stopped in its route in place (DRT-1231, retry not converging)
      - +1.5 at global route (flow); -61.1 routed before the ECO (flat timing); -20.4 after the ECO's sizing (ECO's reading)
      - not read
      - +3.8 at FF before the ECO (ECO's reading); flat timing passes at FF

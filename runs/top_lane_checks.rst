@@ -159,15 +159,24 @@ ECO
 ---
 
 ``make top-eco`` read the routed top at SS -48.7 ps in its own reading (sign-off's extraction,
-hold +23.5 ps at SS and +3.8 ps at FF) and sized it to -20.4 ps, with 205 cells resized, 15 long
-wire buffers and 32 output port buffers; the worst endpoints left are ``rsp0_valid`` and the
-response merge's ``rsp_data`` registers. Its route in place started from 12,986 markers after its
-first pass.
+hold +23.5 ps at SS and +3.8 ps at FF) and sized it to -20.4 ps. It resized 157 cells and added 48 (15 long wire
+buffers, 32 output port buffers and one delay cell). The worst endpoints left are ``rsp0_valid`` and the
+response merge's ``rsp_data`` registers. Its route in place read 12,986 markers after its first
+pass and 1,540 after its second, then stopped on a pin without an access point::
+
+   [ERROR DRT-1231] Pin u_lock_table.g_entry\[8\].stored_q\[15\]$_DFF_P_/SE does not have access point
+   ECO route stopped at u_lock_table.g_entry\[8\].stored_q\[15\]$_DFF_P_ without an access point; retry 1 with 32 wires taken out around it
+
+The retry read 14,552 markers after its first pass and 5,896 at 80% of its second. It was not
+converging, so we stopped it at 05:25, about 1 h 30 min after the route in place began. This is
+the same failure as on the routed top of commit 6831b1b (record Routed top with the H-tree on M6
+and M7), again in the lock table's entry registers. Why those pins lose their access points was
+not read. The ECO has no result, and its sizing figures are its own reading before routing.
 
 Not run
 -------
 
-Sign-off has not run on this top, and the project's scripts have not run on its ECO. The late
+Sign-off has not run on this top, and the ECO ended without a layout. The late
 leaves trade the register skew limit for the request ports' setup and met neither on the routed
 top. Closing both needs the lane checks' compare out of the request ports' cycle or a shorter one,
 or an input budget that the specification does not give; no such change was tried. The response

@@ -77,8 +77,9 @@ On the latest build:
   (met) and 121.8 ps of register skew at SS (65.8 ps at FF), the lane checks being the latest
   registers. `make cell-mix` passes (SLVT 13.01%, hold cells 9.50%). The budget check fails 258
   times at SS and 317 at FF, mostly the token inputs of u_slice_e0 and u_slice_w0.
-- The top's ECO sized setup to -20.4 ps in its own reading. The top has no sign-off run on this
-  build.
+- The top's ECO sized setup to -20.4 ps in its own reading, but its route in place stopped on a
+  pin without an access point in the lock table's entries and its retry did not converge, so it
+  was stopped. The top has no sign-off run on this build.
 - The routed top of commit 6831b1b, with the earlier steering, has the eight H-tree nets on M6 and
   M7 apart from pin access jogs of at most 3.9 um a net, and `make clock-figures` on it gives
   527.8 ps of insertion, 77.1 ps of register skew and 6.5 ps of tap spread at SS (record
