@@ -37,7 +37,7 @@ TOP_FLOORPLAN_INPUTS = flow/top/config.mk flow/top/outline.tcl flow/top/floorpla
   flow/top/pdn_release.tcl flow/top/pdn_feeds.tcl flow/top/bands.tcl flow/common/scan_replace.tcl $(TOP_PLACE_VIEWS)
 TOP_PLACE_INPUTS := flow/top/config.mk flow/top/place_buffers.tcl flow/common/scan_stitch.tcl flow/common/repair_setup.tcl \
   flow/common/connect_supplies.tcl
-TOP_CTS_INPUTS = flow/top/layout.mk flow/top/htree.tcl flow/common/clock_balance.tcl flow/top/late_leaves.tcl flow/top/port_hold.tcl flow/common/post_cts.tcl constraints/fpi_top.sdc $(TOP_FINAL_VIEWS)
+TOP_CTS_INPUTS = flow/top/layout.mk flow/top/htree.tcl flow/common/clock_balance.tcl flow/top/port_hold.tcl flow/common/post_cts.tcl constraints/fpi_top.sdc $(TOP_FINAL_VIEWS)
 TOP_GRT_INPUTS := flow/top/layout.mk flow/top/global_route.tcl flow/common/grt_balance.tcl flow/common/clock_balance.tcl
 TOP_ROUTE_INPUTS := flow/top/layout.mk
 TOP_FINAL_INPUTS := flow/top/layout.mk flow/top/top_layer_rc.tcl flow/common/unique_names.tcl

@@ -4,10 +4,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(COMMON_FLOW_DIR)/post_cts.tcl
 # The slices' token inputs from the top's ports then get their hold delay from SLVT buffers, ahead of
 # the stage's hold repair (flow/top/port_hold.tcl).
-export TREE_ADJUST_TCL = $(COMMON_FLOW_DIR)/clock_balance.tcl $(TOP_FLOW)/late_leaves.tcl $(TOP_FLOW)/port_hold.tcl
-# The lane checks take the request ports' compares and are clocked later than the spine (useful skew).
-export CLOCK_LATE_REGISTERS = u_lock_table.locked* u_lock_table.second_locked_q* u_hold_buffer.in_hold*
-export CLOCK_LATE_OFFSET = 40
+export TREE_ADJUST_TCL = $(COMMON_FLOW_DIR)/clock_balance.tcl $(TOP_FLOW)/port_hold.tcl
 export PORT_HOLD_PORTS = tok_w_in[*] tok_e_in[*]
 export PORT_HOLD_PINS = u_slice_*/tok_in*
 export PORT_HOLD_BUFFER = BUFx2_ASAP7_75t_SL

@@ -17,7 +17,7 @@ module fpi_hold_buffer
   input  logic [1:0][LOCK_INDEX_BITS-1:0]  locked_index,
   input  logic [1:0]                       to_hold,            // only the hold lane, at most one per cycle
   input  logic                             hold_lane,          // registered: which head may be written
-  output logic [1:0]                       in_hold,            // registered, for the heads
+  output logic [1:0]                       in_hold,            // from registers, for the heads
   output logic                             space,
 
   // LOCK FREES
@@ -45,7 +45,11 @@ module fpi_hold_buffer
   logic [ENTRIES-1:0]                           writer_match;
   logic [ENTRIES-1:0]                           staying;
   logic [1:0][2:0][BUCKET_BITS-1:0]             next_bucket;   // the head, the second entry, the port
-  logic [1:0][2:0]                              next_hold;
+  logic [1:0][1:0]                              next_hold;     // the head, the second entry
+  logic [1:0][ENTRIES:0]                        port_hold;     // the port's compare with each entry and the writer
+  logic [1:0][ENTRIES:0]                        port_hold_q;
+  logic [1:0]                                   in_hold_q;     // the head's check when it did not come from the port
+  logic [1:0]                                   head_from_port_q;
   logic [ENTRIES-1:0]                           free_slots;
   logic [ENTRIES-1:0]                           free_slot;
   logic [ENTRIES-1:0]                           leaving;
@@ -65,37 +69,46 @@ module fpi_hold_buffer
 
   // BUCKET CHECK FOR BOTH LANES
   // Formed one cycle ahead, for the word that will be the head, against the entries as they will be,
-  // and picked last by pop. A released entry still counts in the cycle in which it leaves.
+  // and picked last by pop. A released entry still counts in the cycle in which it leaves. The port's
+  // word arrives late in the cycle, so its compare with each entry is registered as it is and
+  // reduced in the next cycle, when the head takes it if it was loaded from the port.
   assign staying = valid_q & ~leaving;
 
   always_comb begin
     for (int lane = 0; lane < 2; lane++) begin
       next_bucket[lane] = {port_bucket[lane], second_bucket[lane], head_word[lane][BUCKET_BITS-1:0]};
-      for (int word = 0; word < 3; word++) begin
+      for (int word = 0; word < 2; word++) begin
         next_hold[lane][word] = write_one & (writer_word[BUCKET_BITS-1:0] == next_bucket[lane][word]);
         for (int entry = 0; entry < ENTRIES; entry++) begin
           next_hold[lane][word] = next_hold[lane][word]
                                   | (staying[entry] & (word_q[entry][BUCKET_BITS-1:0] == next_bucket[lane][word]));
         end
       end
+      port_hold[lane][ENTRIES] = write_one & (writer_word[BUCKET_BITS-1:0] == port_bucket[lane]);
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        port_hold[lane][entry] = staying[entry] & (word_q[entry][BUCKET_BITS-1:0] == port_bucket[lane]);
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      in_hold <= '0;
+      in_hold_q <= '0;
+      head_from_port_q <= '0;
     end else begin
       for (int lane = 0; lane < 2; lane++) begin
-        if (head_stays[lane]) begin
-          in_hold[lane] <= next_hold[lane][0];
-        end else if (second_valid[lane]) begin
-          in_hold[lane] <= next_hold[lane][1];
-        end else begin
-          in_hold[lane] <= next_hold[lane][2];
-        end
+        in_hold_q[lane] <= head_stays[lane] ? next_hold[lane][0] : next_hold[lane][1];
+        head_from_port_q[lane] <= !head_stays[lane] & !second_valid[lane];
       end
     end
   end
+
+  always_ff @(posedge clk) begin
+    port_hold_q <= port_hold;
+  end
+
+  assign in_hold[0] = head_from_port_q[0] ? (|port_hold_q[0]) : in_hold_q[0];
+  assign in_hold[1] = head_from_port_q[1] ? (|port_hold_q[1]) : in_hold_q[1];
 
   // The checks wait for a first reset, since registers may start at any value. The flag drives
   // nothing else, so synthesis removes it. In test mode the clock gates pass clk, the entries reload

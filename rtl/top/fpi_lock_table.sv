@@ -34,6 +34,10 @@ module fpi_lock_table
   output logic                                   empty
 );
 
+  localparam int PORT_GROUPS = 4;
+  localparam int GROUP_SIZE = LOCK_ENTRIES / PORT_GROUPS;
+  localparam int GROUP_INDEX_BITS = $clog2(GROUP_SIZE);
+
   logic [LOCK_ENTRIES-1:0]                  valid_q;
   logic [LOCK_ENTRIES-1:0][BUCKET_BITS-1:0] bucket_q;
   logic [SLICES-1:0]                        unlock_valid_q;
@@ -53,8 +57,24 @@ module fpi_lock_table
   logic [LOCK_INDEX_BITS-1:0]               held_victim_index;
   logic [LOCK_INDEX_BITS-1:0]               next_fill_index;
   logic [LOCK_INDEX_BITS-1:0]               next_victim_index;
+  logic [1:0]                               locked_q;           // the head's check when it did not come from the port
+  logic [1:0][LOCK_INDEX_BITS-1:0]          locked_index_q;
   logic [1:0]                               second_locked_q;
   logic [1:0][LOCK_INDEX_BITS-1:0]          second_index_q;
+  logic [1:0]                               second_locked;
+  logic [1:0][LOCK_INDEX_BITS-1:0]          second_index;
+  logic [1:0]                               head_from_port_q;   // the head was loaded from the port
+  logic [1:0]                               second_from_port_q;
+  logic [1:0][PORT_GROUPS-1:0]              port_group_q;       // the port's compare, reduced by groups of entries
+  logic [1:0][PORT_GROUPS-1:0][GROUP_INDEX_BITS-1:0] port_low_q;
+  logic [1:0]                               port_extra_q;       // the port's bucket is allocated by the grant
+  logic [1:0][LOCK_INDEX_BITS-1:0]          port_extra_index_q;
+  logic [1:0][PORT_GROUPS-1:0]              port_group;
+  logic [1:0][PORT_GROUPS-1:0][GROUP_INDEX_BITS-1:0] port_low;
+  logic [1:0]                               port_extra;
+  logic [1:0][LOCK_INDEX_BITS-1:0]          port_extra_index;
+  logic [1:0]                               port_check;         // the port's check, in the next cycle
+  logic [1:0][LOCK_INDEX_BITS-1:0]          port_check_index;
   logic [1:0][1:0][BUCKET_BITS-1:0]         kept_bucket;        // the head, the second entry
   logic [1:0][1:0]                          kept_locked_q;
   logic [1:0][1:0][LOCK_INDEX_BITS-1:0]     kept_index_q;
@@ -65,8 +85,6 @@ module fpi_lock_table
   logic [1:0][LOCK_ENTRIES-1:0]             port_hit;
   logic [1:0]                               port_fill_hit;
   logic [1:0]                               port_victim_hit;
-  logic [1:0]                               port_locked;
-  logic [1:0][LOCK_INDEX_BITS-1:0]          port_index;
   logic [LOCK_ENTRIES-1:0]                  match;
   logic [LOCK_ENTRIES-1:0]                  free_slots;
   logic [LOCK_ENTRIES-1:0]                  first_free;
@@ -135,8 +153,8 @@ module fpi_lock_table
   always_comb begin
     for (int lane = 0; lane < 2; lane++) begin
       kept_bucket[lane] = {second_bucket[lane], head_bucket[lane]};
-      kept_locked_q[lane] = {second_locked_q[lane], locked[lane]};
-      kept_index_q[lane] = {second_index_q[lane], locked_index[lane]};
+      kept_locked_q[lane] = {second_locked[lane], locked[lane]};
+      kept_index_q[lane] = {second_index[lane], locked_index[lane]};
       for (int word = 0; word < 2; word++) begin
         kept_fill_hit[lane][word] = grant_next & (held_fill_bucket == kept_bucket[lane][word]);
         kept_victim_hit[lane][word] = grant_next & held_victim_valid & (held_victim_bucket == kept_bucket[lane][word]);
@@ -153,54 +171,84 @@ module fpi_lock_table
     end
   end
 
-  // The port's word arrives late in the cycle, so it meets no select before its compare.
+  // The port's word arrives late in the cycle, so its compare meets no select and is registered
+  // before it is reduced: by groups of entries, with each group's hit encoded within the group, and
+  // with the grant's allocation apart. The next cycle completes the check from these registers, and
+  // the head or the second entry takes it if it was loaded from the port. A bucket is in at most one
+  // entry, and a bucket that the grant allocates is in none, so at most one group or the grant hits
+  // and the index is the OR of the parts.
   always_comb begin
     for (int lane = 0; lane < 2; lane++) begin
       for (int entry = 0; entry < LOCK_ENTRIES; entry++) begin
         port_hit[lane][entry] = valid_after_free[entry] & (bucket_q[entry] == port_bucket[lane]);
       end
+      for (int group = 0; group < PORT_GROUPS; group++) begin
+        port_group[lane][group] = |port_hit[lane][group*GROUP_SIZE +: GROUP_SIZE];
+        port_low[lane][group] = '0;
+        for (int entry = 0; entry < GROUP_SIZE; entry++) begin
+          port_low[lane][group] = port_low[lane][group]
+                                  | (port_hit[lane][group*GROUP_SIZE + entry] ? GROUP_INDEX_BITS'(entry) : '0);
+        end
+      end
       port_fill_hit[lane] = held_allocates & (held_fill_bucket == port_bucket[lane]);
       port_victim_hit[lane] = held_allocates & held_victim_valid & (held_victim_bucket == port_bucket[lane]);
-      port_locked[lane] = (|port_hit[lane]) | port_fill_hit[lane] | port_victim_hit[lane];
-      port_index[lane] = '0;
-      for (int entry = 0; entry < LOCK_ENTRIES; entry++) begin
-        port_index[lane] = port_index[lane] | (port_hit[lane][entry] ? LOCK_INDEX_BITS'(entry) : '0);
-      end
-      port_index[lane] = port_index[lane] | (port_fill_hit[lane] ? held_fill_index : '0);
-      port_index[lane] = port_index[lane] | (port_victim_hit[lane] ? held_victim_index : '0);
+      port_extra[lane] = port_fill_hit[lane] | port_victim_hit[lane];
+      port_extra_index[lane] = (port_fill_hit[lane] ? held_fill_index : '0)
+                               | (port_victim_hit[lane] ? held_victim_index : '0);
     end
   end
 
+  always_ff @(posedge clk) begin
+    port_group_q <= port_group;
+    port_low_q <= port_low;
+    port_extra_q <= port_extra;
+    port_extra_index_q <= port_extra_index;
+  end
+
+  always_comb begin
+    for (int lane = 0; lane < 2; lane++) begin
+      port_check[lane] = (|port_group_q[lane]) | port_extra_q[lane];
+      port_check_index[lane] = port_extra_index_q[lane];
+      for (int group = 0; group < PORT_GROUPS; group++) begin
+        port_check_index[lane] = port_check_index[lane]
+                                 | (port_group_q[lane][group]
+                                    ? LOCK_INDEX_BITS'((group * GROUP_SIZE) | int'(port_low_q[lane][group])) : '0);
+      end
+    end
+  end
+
+  assign locked[0] = head_from_port_q[0] ? port_check[0] : locked_q[0];
+  assign locked[1] = head_from_port_q[1] ? port_check[1] : locked_q[1];
+  assign locked_index[0] = head_from_port_q[0] ? port_check_index[0] : locked_index_q[0];
+  assign locked_index[1] = head_from_port_q[1] ? port_check_index[1] : locked_index_q[1];
+  assign second_locked[0] = second_from_port_q[0] ? port_check[0] : second_locked_q[0];
+  assign second_locked[1] = second_from_port_q[1] ? port_check[1] : second_locked_q[1];
+  assign second_index[0] = second_from_port_q[0] ? port_check_index[0] : second_index_q[0];
+  assign second_index[1] = second_from_port_q[1] ? port_check_index[1] : second_index_q[1];
+
   // CHECK REGISTERS
-  // The head keeps its word, loads the second entry or loads the port's word; pop picks last.
+  // The head keeps its word, loads the second entry or loads the port's word; pop picks last. A word
+  // from the port takes the port's registered compare above.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      locked <= '0;
+      locked_q <= '0;
       second_locked_q <= '0;
+      head_from_port_q <= '0;
+      second_from_port_q <= '0;
     end else begin
       for (int lane = 0; lane < 2; lane++) begin
-        if (head_stays[lane]) begin
-          locked[lane] <= kept_locked[lane][0];
-        end else if (second_valid[lane]) begin
-          locked[lane] <= kept_locked[lane][1];
-        end else begin
-          locked[lane] <= port_locked[lane];
-        end
-        second_locked_q[lane] <= second_valid[lane] ? kept_locked[lane][1] : port_locked[lane];
+        locked_q[lane] <= head_stays[lane] ? kept_locked[lane][0] : kept_locked[lane][1];
+        second_locked_q[lane] <= kept_locked[lane][1];
+        head_from_port_q[lane] <= !head_stays[lane] & !second_valid[lane];
+        second_from_port_q[lane] <= !second_valid[lane];
       end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < 2; lane++) begin
-      if (head_stays[lane]) begin
-        locked_index[lane] <= kept_index[lane][0];
-      end else if (second_valid[lane]) begin
-        locked_index[lane] <= kept_index[lane][1];
-      end else begin
-        locked_index[lane] <= port_index[lane];
-      end
-      second_index_q[lane] <= second_valid[lane] ? kept_index[lane][1] : port_index[lane];
+      locked_index_q[lane] <= head_stays[lane] ? kept_index[lane][0] : kept_index[lane][1];
+      second_index_q[lane] <= kept_index[lane][1];
     end
   end
 
@@ -257,7 +305,7 @@ module fpi_lock_table
     assert property (@(posedge clk) disable iff (!rst_n || !reset_seen || test_enable)
       !head_valid[lane] | !locked[lane] | index_holds(head_bucket[lane], locked_index[lane]));
     assert property (@(posedge clk) disable iff (!rst_n || !reset_seen || test_enable)
-      !second_valid[lane] | (second_locked_q[lane] == table_holds(second_bucket[lane])));
+      !second_valid[lane] | (second_locked[lane] == table_holds(second_bucket[lane])));
     assert property (@(posedge clk) disable iff (!rst_n || !reset_seen || test_enable)
       (port_hit[lane] & (port_hit[lane] - 1'b1)) == '0);
   end

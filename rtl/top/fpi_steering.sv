@@ -12,7 +12,7 @@ module fpi_steering
   input  logic [1:0][1:0]                   head_older,
   input  logic [1:0][BUCKET_BITS-1:0]       second_bucket,
 
-  // CHECKS, REGISTERED FOR THE HEADS
+  // CHECKS, FORMED FROM REGISTERS FOR THE HEADS
   input  logic [1:0]                        locked,
   input  logic [1:0]                        in_hold,
 
@@ -121,7 +121,7 @@ module fpi_steering
                           & ((release_same[1] | same_slice) ? queue_space_two[slice[1]] : queue_space_one[slice[1]]);
 
   // OLDER AND YOUNGER HEAD
-  // The lock and hold buffer checks come from registers, so older_to_queue is known early enough to
+  // The lock and hold buffer checks are formed from registers, so older_to_queue is known early enough to
   // steer the queues' data. A marked head goes only to the hold buffer, or waits unmarked for a
   // cycle once its lock has gone.
   assign older = lane1_first;
