@@ -361,10 +361,9 @@ spine registers, behind a gate or on a tap's ungated tree, to the slices'
 mean late register arrival plus 15 ps at SS with pad buffers, and the
 global route stage evens out the leaves on the guides
 (flow/common/grt_balance.tcl). The lane checks of the lock table and the hold
-buffer (``locked``, ``locked_index``, ``second_locked_q`` and ``in_hold``)
-are the exception. They capture the request ports' compares, so they get
-leaves of their own after the balance and are clocked about 40 ps later than
-the other spine registers (flow/top/late_leaves.tcl). The specification's
+buffer are balanced with the other spine registers. The script that clocked
+them about 40 ps late (flow/top/late_leaves.tcl) stays in the tree outside
+the flow; it runs at commit b863812. The specification's
 section Clock tree gives the plan with its arrivals at SS and FF. The figures below are those of
 release 1.1's tree.
 

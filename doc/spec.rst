@@ -400,7 +400,17 @@ one of the three results last.
 
 The request inputs arrive 450 ps into the cycle. The port's word is
 therefore compared on its own, with no select in front of its compare, and
-only the OR over the entries and the final pick follow the compare.
+its compare is registered before it is reduced. The lock table registers,
+for each lane, one hit bit for each group of eight entries with the hit's
+index within the group, and the grant's allocation apart with its index. The
+hold buffer registers the compare with each of its eight entries and with
+the request written in that cycle. In the next cycle an OR of these
+registers completes the port's check, and a select takes it for the head or
+the skid entry if that word was loaded from the port, or the registered
+check otherwise. The steering's cycle thus carries an OR of five or nine
+bits and a select ahead of its decisions, and the port's cycle ends at the
+compare. The checks are the same in every cycle as those of a compare made
+in the port's cycle and reduced there.
 Assertions in both units check that each registered result equals the
 compare of the head with the entries in its own cycle, that the lock entry
 index of a locked head holds its bucket, and that the port's word matches at
@@ -1079,14 +1089,9 @@ An offset o at SS moves the spine by 0.65 o at FF, so the FF offset is
 15 ps ahead of it at FF. The offset enters the clock terms of the port
 budgets (`Clock terms`_).
 
-The lane checks are the one planned exception. The request ports' budget
-counts from the mean register arrival, and the compare of a port's word with
-the lock table's entries takes most of the cycle that the budget leaves, so
-these registers are clocked about 40 ps after the spine's target at SS. Their
-own outputs feed only the steering, with over 100 ps of slack at the tree
-stage. On the routed top they are the latest registers of the block, and the
-register skew exceeds its limit (integration notes, Known limits and open
-items).
+The lane checks take no exception: the port's compares end at their
+registers (`Lane checks`_), and these registers are balanced with the other
+spine registers.
 
 .. list-table:: Planned register arrivals (ps) on the placed top of release 1.1
    :header-rows: 1
