@@ -35,7 +35,7 @@ TOP_RTL := $(if $(TOP_VERILOG),$(TOP_VERILOG),$(sort $(wildcard rtl/common/*.sv 
 TOP_SYNTH_INPUTS = $(TOP_RTL) constraints/fpi_top.sdc /opt/signoff/sdc.tcl flow/top/config.mk $(TOP_PLACE_VIEWS)
 TOP_FLOORPLAN_INPUTS = flow/top/config.mk flow/top/outline.tcl flow/top/floorplan.tcl flow/top/pdn.tcl \
   flow/top/pdn_release.tcl flow/top/pdn_feeds.tcl flow/top/bands.tcl flow/common/scan_replace.tcl $(TOP_PLACE_VIEWS)
-TOP_PLACE_INPUTS := flow/top/config.mk flow/top/place_buffers.tcl flow/common/scan_stitch.tcl flow/common/repair_setup.tcl \
+TOP_PLACE_INPUTS := flow/top/config.mk flow/top/layout.mk flow/top/port_registers.tcl flow/top/place_buffers.tcl flow/common/scan_stitch.tcl flow/common/repair_setup.tcl \
   flow/common/connect_supplies.tcl
 TOP_CTS_INPUTS = flow/top/layout.mk flow/top/htree.tcl flow/common/clock_balance.tcl flow/top/port_hold.tcl flow/common/post_cts.tcl constraints/fpi_top.sdc $(TOP_FINAL_VIEWS)
 TOP_GRT_INPUTS := flow/top/layout.mk flow/top/global_route.tcl flow/common/grt_balance.tcl flow/common/clock_balance.tcl

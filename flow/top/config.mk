@@ -49,6 +49,8 @@ export POST_PDN_TCL = $(TOP_FLOW)/pdn_release.tcl
 export PLACE_DENSITY = 0.50
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+# The response port registers are held below their pins through global placement.
+export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW)/port_registers.tcl
 export POST_GLOBAL_PLACE_TCL = $(COMMON_FLOW_DIR)/scan_stitch.tcl
 export SCAN_CHAINS = clk {32 33 34} apb_pclk {35}
 export PRE_RESIZE_TCL = $(TOP_FLOW)/place_buffers.tcl

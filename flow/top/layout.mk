@@ -14,7 +14,9 @@ export CLOCK_BALANCE_TARGET = slices
 export SPINE_CLOCK_OFFSET = 15
 export CONSTRAINTS_FILE = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 10
-export SETUP_SLACK_MARGIN = 10
+# The routed top of commit b863812 read 25 to 61 ps worse in sign-off's extraction at SS than the
+# global route stage's estimates on its worst endpoints, so setup repair aims 25 ps above zero.
+export SETUP_SLACK_MARGIN = 25
 
 # GLOBAL ROUTE
 export SKIP_INCREMENTAL_REPAIR = 1

@@ -32,6 +32,21 @@ foreach blockage [$block getBlockages] {
 }
 puts "bands: $moved port buffers back beside their pins, soft blockages removed"
 
+# RESPONSE PORT REGISTERS
+# Held FIRM below their pins through global placement (port_registers.tcl); from here on they move like
+# any other cell.
+set freed 0
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "FIRM" && [regexp {^u_response_merge\.(rsp_data|port_valid_q)} [$inst getName]]} {
+    $inst setPlacementStatus PLACED
+    incr freed
+  }
+}
+if {$freed != 98} {
+  error "place_buffers: $freed response port registers held, 98 expected"
+}
+puts "port registers: $freed response port registers freed"
+
 # TEST MODE
 # Both modes hold test_mode constant, so buffer_ports leaves its port alone and repair_design skips its
 # net, which runs up the whole strip to the eight slices. The port gets a buffer here, and the constant
