@@ -499,13 +499,15 @@ Both levels together (``make flat-timing``, ``make clock-figures`` and
   ahead of the slices' (``make clock-leaves``)
 - the slice port budgets, with 697 failures at SS and 1,565 at FF
 
-Main branch (routed top of commit b863812 before its ECO, with the slice of
-the rebuild, record Top layout with the lane checks): flat timing misses
-setup at SS by 61.1 ps at ``rsp0_valid``, 45.1 ps inside the spine and
-19.9 ps at a lane check from the request ports, and passes the other modes
-and corners. Register skew is 121.8 ps at SS, set by the lane checks that the
-tree clocks late for their input compares. The budget check fails 258 times
-at SS and 317 at FF.
+Main branch (routed top of commit e36986d before its ECO, with the slice of
+the rebuild, record Top layout with the port compares registered): sign-off
+fails setup at SS by 45.7 ps on 28 endpoints, from the request ports into the
+lane checks' port compare registers, and hold at FF by 9.6 ps on 8 scan
+inputs; it also fails one clock pin's slew at TT (65.2 ps), two pins' slew at
+SS and the scan outputs' missing buffers, which the ECO adds. Flat timing
+misses setup at SS by 30.8 ps and 29.3 ps and hold at FF by 9.5 ps. Insertion,
+register skew and tap spread are met at both corners. The budget check fails
+162 times at SS and 380 at FF.
 
 Other open items:
 

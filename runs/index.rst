@@ -560,3 +560,13 @@ Areas are placed standard cells without taps and fill, macros excluded.
      - flow report 0 markers
      - 32,648.6 um2 with the eight slices (make cell-mix)
      - top_lane_checks.rst
+   * - top with the port compares registered and the response port registers below their pins (commit e36986d; synthesis to detailed route, sign-off before the ECO)
+     - fpi_top
+     - detailed route, 0 markers; SIGNOFF FAIL (25 passed; slack, clocks, electrical, levels, record failed); no ECO
+     - +25.2 at global route (flow); -45.7 in sign-off, -29.3 and -30.8 flat (make flat-timing)
+     - not read
+     - -9.6 at FF in sign-off (8 endpoints); -9.5 flat
+     - 0 at global route
+     - flow report 0 markers; sign-off drc passed
+     - 32,264.6 um2 with the eight slices (make cell-mix)
+     - top_port_registers.rst

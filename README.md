@@ -15,9 +15,9 @@ floorplan grid, a second reset register stage to each slice and a flush walk tha
 the slice is idle. It also lets a lane go on beside the other lane's request to the same slice
 when that request writes no queue, routes the H-tree on M6 and M7 alone and keeps the supply feeds'
 V7 cuts clear of pdngen's stacks. Its slice is rebuilt and gives SIGNOFF PASS. Its top (commit
-b863812) is routed with 0 markers, but before its ECO it misses setup at SS by 61.1 ps and the
-register skew limit by 21.8 ps (below), and it has no sign-off run. The design of the main branch is
-not signed off, and the table therefore still gives release 1.1's figures.
+e36986d) is routed with 0 markers and meets the clock figures, but before its ECO it misses setup at
+SS by 45.7 ps and gives SIGNOFF FAIL (below). The design of the main branch is not signed off, and
+the table therefore still gives release 1.1's figures.
 
 <img src="doc/images/fpi_top_release.png" width="460" alt="fpi_top as released: eight slice outlines in two columns, the spine's cells and clock nets between them, the H-tree in white down the spine to each row of slices, and coloured bars over the pin spans on the die edges and the slices' edges">
 
@@ -67,19 +67,29 @@ On the latest build:
 - The RTL registers the lock and hold buffer checks of each lane head a cycle ahead, so the
   steering lets a younger lane head go on beside an older head of its slice whenever the older head
   writes no queue, from the first cycle of its stall (review row D1, record `runs/early_check.rst`).
-- The top of commit b863812 keeps the placer's logic out of the bands beside the columns and clocks
-  the lane checks about 50 ps late for the request ports' compares. Its global route ends with no
-  overflow, and its detailed route with 0 markers (record `runs/top_lane_checks.rst`).
-- On that routed top before its ECO, read through sign-off's own export and extraction, flat
-  timing fails setup at SS by 61.1 ps at `rsp0_valid` (from the clk reset synchronizer at the south
-  edge to the north pin), by 45.1 ps inside the spine and by 19.9 ps at a lane check; the other
-  modes and corners pass. `make clock-figures` gives 579.5 ps of insertion and 5.5 ps of tap spread
-  (met) and 121.8 ps of register skew at SS (65.8 ps at FF), the lane checks being the latest
-  registers. `make cell-mix` passes (SLVT 13.01%, hold cells 9.50%). The budget check fails 258
-  times at SS and 317 at FF, mostly the token inputs of u_slice_e0 and u_slice_w0.
-- The top's ECO sized setup to -20.4 ps in its own reading, but its route in place stopped on a
-  pin without an access point in the lock table's entries and its retry did not converge, so it
-  was stopped. The top has no sign-off run on this build.
+  The request ports' compares are registered before their reduction (commit a6fbdbb), and the
+  lane checks are clocked with the rest of the spine.
+- The top of commit e36986d holds the response merge's port registers below their pins through
+  global placement and aims setup repair 25 ps above zero. Its global route ends with no overflow
+  and its detailed route with 0 markers (record `runs/top_port_registers.rst`).
+- `signoff run signoff/fpi_top.toml -D top_layout=base` on that routed top before its ECO gives
+  SIGNOFF FAIL with 25 checks passed. DRC, LVS, IR drop, routing, the bench, mutants and
+  gate-level simulation pass. It fails slack (setup -45.7 ps at SS on 28 endpoints, from
+  `req1_data[6]` into a hold buffer port compare register; hold -9.6 ps at FF on 8 scan inputs),
+  clocks (one memory unit register's clock pin at 65.2 ps of slew at TT), electrical (2 pins over
+  the slew limit, and the 32 scan outputs without the buffers that the ECO adds), levels (the
+  slice's sign-off report predates the top's RTL change) and record (release 1.1's figures).
+- The project's scripts on that top: `make clock-figures` passes at SS (insertion 552.3 ps,
+  register skew 95.1 ps, tap spread 5.8 ps) and at FF (register skew 64.1 ps), and `make
+  cell-mix` passes (SLVT 13.38%, hold cells 9.28%). Flat timing fails func at SS by 30.8 ps at a
+  request queue's clock gate enable and by 29.3 ps at a port compare register, and at FF by 9.5 ps
+  of hold at a scan input; shift passes. The budget check fails 162 times at SS and 380 at FF,
+  mostly the token inputs of u_slice_e0 and u_slice_w0.
+- The top's ECO has not run on this layout. On the routed top of commit b863812 its route in place
+  stopped on a pin without an access point in the lock table's entries, and its retry did not
+  converge (record `runs/top_lane_checks.rst`). That top clocked the lane checks about 50 ps late
+  with flow/top/late_leaves.tcl, which stays in the tree outside the flow and runs at commit
+  b863812.
 - The routed top of commit 6831b1b, with the earlier steering, has the eight H-tree nets on M6 and
   M7 apart from pin access jogs of at most 3.9 um a net, and `make clock-figures` on it gives
   527.8 ps of insertion, 77.1 ps of register skew and 6.5 ps of tap spread at SS (record
