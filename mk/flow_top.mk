@@ -81,26 +81,20 @@ top-route: top-grt
 top-final: top-route slice-eco7
 	$(call top_stage,final,$(TOP_STAMPS)/route $(TOP_FINAL_INPUTS) $(SLICE_FINAL_RESULTS)/6_final.gds,$(TOP_ORFS_FINAL) do-finish do-gds,6_final.gds)
 
-# The slice's ECO script serves the top too, on the routed top with sign-off's own extraction of it at
-# SS, TT and FF (signoff run --only parasitics on the base layout) and the slice's final views: sizing,
-# a BUFx12f per long net, a buffer at each scan output behind its test_mode gate, and delay cells for
-# hold within 8 ps, 30 ps at the slices' pins, routed in place. Endpoints under 4 ps of hold slack are
-# lifted to the margin in two passes, and a miss whose endpoint lacks setup slack takes its delay cell
-# further up its path; clock nets and neighbour nets of more than 8 pins keep their wires (record ECO,
-# third round: the leaner top ECO). The clock delay step of release 1.1 is left out, because it moved
-# registers off the balanced tree, and so is the delay cell before an input port's buffer, which
-# took the slices' share of the token inputs (specification, Budgets by port group). A stop of its
-# route on a pin without an access point frees every pin that it names with its own net (record Top
-# ECO and supply patch). The supply feeds are part of the floorplan's grid, so the ECO adds none. Its
-# result is in the variant eco, which sign-off reads. The settings are part of the stage's stamp.
+# The top's ECO works on the routed top with sign-off's own extraction of it at SS, TT and FF (signoff
+# run --only parasitics on the base layout) and the slice's final views. Setup misses take SLVT twins
+# of their cells, which keep every wire. Hold misses get a delay cell at their pin, a register far from
+# its clock leaf moves to it, and each scan output gets its buffer. Only the nets of those cells route
+# again (record Top threshold ECO). The route in place of the slice's ECO script, which also sizes
+# cells, stopped twice on the top on a lock table pin without an access point (record Top ECO and
+# supply patch). Its result is in the variant eco, which sign-off reads. The settings are part of the
+# stage's stamp.
 TOP_ECO_PARASITICS := $(TOP_WORK)/eco_parasitics
 TOP_ECO_RESULTS := $(TOP_WORK)/results/asap7/fpi_top/eco
-TOP_ECO_INPUTS = flow/top/layout.mk flow/slice/eco.tcl constraints/fpi_top.sdc $(call slice_views_of,$(SLICE_ABSTRACT))
-TOP_ECO_SETTINGS = ECO_HOLD_MARGIN=8 ECO_HOLD_MARGIN_BLOCK=30 ECO_HOLD_FILTER=4 ECO_HOLD_PASSES=2 \
-  ECO_BUFFER_OUTPUTS='scan_out*' ECO_PIN_LOCATION=1 \
-  ECO_SLEW_DRIVERS=1 ECO_WIRE_BUFFER=BUFx12f_ASAP7_75t_SL ECO_HOLD_CHAIN=1 ECO_HOLD_SETUP_CHECK=1 \
-  ECO_HOLD_PATH=1 ECO_KEEP_CLOCKS=1 ECO_NEIGHBOUR_MAX_PINS=8 ECO_PAD_NEW=1 \
-  ECO_ACCESS_RETRY=1 ECO_ACCESS_OWN_NETS=1
+TOP_ECO_INPUTS = flow/top/layout.mk flow/top/eco.tcl constraints/fpi_top.sdc $(call slice_views_of,$(SLICE_ABSTRACT))
+TOP_ECO_SETTINGS = ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=5 ECO_HOLD_CELL=HB1xp67_ASAP7_75t_R ECO_SLEW_LIMIT=320 \
+  ECO_LEAF_REGISTERS='u_memory_unit.g_column[1].g_row[0].u_row.word[268]' \
+  ECO_BUFFER_OUTPUTS='scan_out*' ECO_PORT_BUFFER=BUFx4_ASAP7_75t_L
 TOP_ORFS_ECO = $(call top_orfs,$(SLICE_ABSTRACT))
 
 top-eco-parasitics: top-final slice-abstract
@@ -110,11 +104,10 @@ top-eco-parasitics: top-final slice-abstract
 
 top-eco: top-eco-parasitics
 	$(call top_stage,eco,$(TOP_STAMPS)/eco_parasitics $(TOP_ECO_INPUTS),\
-	  $(TOP_ORFS_ECO) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/slice/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco \
+	  $(TOP_ORFS_ECO) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/top/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco \
 	    CORNERS='slow typical fast' \
 	    TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $(SLICE_ABSTRACT)/fpi_slice_typical.lib' \
-	    ECO_SPEF_DIR=$(TOP_ECO_PARASITICS)/parasitics $(TOP_ECO_SETTINGS) \
-	    ECO_BASE=$(TOP_RESULTS) ECO_BASE_DRC=$(TOP_WORK)/reports/asap7/fpi_top/base/5_route_drc.rpt && \
+	    ECO_SPEF_DIR=$(TOP_ECO_PARASITICS)/parasitics $(TOP_ECO_SETTINGS) ECO_BASE=$(TOP_RESULTS) && \
 	  $(TOP_ORFS_ECO) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds,../eco/6_final.gds,$(TOP_ECO_SETTINGS))
 
 # Bump feed points for the IR-drop analysis, as the [power] table of the top's sign-off configuration.

@@ -1,0 +1,365 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_BASE)/6_final.odb
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# EXTRACTION AND CONSTRAINTS
+# The SDC comes after sign-off's extraction of the base layout, so that the port budgets count from
+# the same reference register as in sign-off. Functional mode, with scan_en and test_mode held low.
+set ::clock_tree_built 1
+set ::sdc_mode func
+source $::env(PLATFORM_DIR)/setRC.tcl
+foreach {corner extraction} {slow SS typical TT fast FF} {
+  read_spef -corner $corner $::env(ECO_SPEF_DIR)/$extraction.spef
+}
+read_sdc $::env(CONSTRAINTS_FILE)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+set setup_margin $::env(ECO_SETUP_MARGIN)
+set hold_margin $::env(ECO_HOLD_MARGIN)
+
+proc report_state {stage} {
+  foreach corner {slow typical fast} {
+    puts [format "ECO %s %s: setup %.1f ps, hold %.1f ps" $stage $corner \
+      [sta::worst_slack -max -scene $corner] [sta::worst_slack -min -scene $corner]]
+  }
+  puts [format "ECO %s: %d slew violations" $stage [sta::max_slew_violation_count]]
+}
+report_state start
+
+remove_fillers
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+global_route -start_incremental
+
+# THRESHOLD TWINS
+# The R, L and SL flavours of a cell share one footprint and pin layout, so a swap keeps every wire.
+proc flavour_twin {cell flavour} {
+  if {![regexp {^(.+)_ASAP7_75t_(R|L|SL)$} [get_property $cell ref_name] -> base current]} {
+    return ""
+  }
+  if {$current eq $flavour || ![llength [get_lib_cells -quiet */${base}_ASAP7_75t_$flavour]]} {
+    return ""
+  }
+  return ${base}_ASAP7_75t_$flavour
+}
+
+proc is_register {cell} {
+  return [regexp {^(SDF|DFF|ICG|DHL|DLL)} [get_property $cell ref_name]]
+}
+
+# Cells that drive the data path of a path end, registers left out.
+proc path_drivers {path_end} {
+  set drivers {}
+  foreach point [get_property $path_end points] {
+    set pin [get_property $point pin]
+    if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} {
+      continue
+    }
+    set cell [get_cells -of_objects $pin]
+    if {![is_register $cell]} {
+      lappend drivers $cell
+    }
+  }
+  return $drivers
+}
+
+# SETUP
+# Each cell on a path under the setup margin at SS takes its SLVT twin. The misses of the base
+# layout end at the request ports' compare registers and at request queue clock gates, whose
+# paths run 230 um from the north ports through 43 compares.
+set to_slvt [dict create]
+for {set pass 1} {$pass <= 8} {incr pass} {
+  set candidates {}
+  foreach path_end [find_timing_paths -path_delay max -scenes slow -slack_max $setup_margin \
+      -group_path_count 2000 -endpoint_path_count 1] {
+    lappend candidates {*}[lmap cell [path_drivers $path_end] {get_full_name $cell}]
+  }
+  set found 0
+  foreach name [lsort -unique $candidates] {
+    set cell [get_cells $name]
+    set twin [flavour_twin $cell SL]
+    if {$twin ne ""} {
+      dict set to_slvt $name [get_property $cell ref_name]
+      replace_cell $cell $twin
+      incr found
+    }
+  }
+  puts "ECO setup pass $pass: $found cells to SLVT"
+  if {!$found} {
+    break
+  }
+}
+report_state slvt
+
+# A swapped cell on a path that now misses the hold margin at FF goes back to its own flavour.
+set candidates {}
+foreach path_end [find_timing_paths -path_delay min -scenes fast -slack_max $hold_margin \
+    -group_path_count 2000 -endpoint_path_count 1] {
+  lappend candidates {*}[lmap cell [path_drivers $path_end] {get_full_name $cell}]
+}
+set restored 0
+foreach name [lsort -unique $candidates] {
+  if {[dict exists $to_slvt $name]} {
+    replace_cell [get_cells $name] [dict get $to_slvt $name]
+    dict unset to_slvt $name
+    incr restored
+  }
+}
+puts "ECO setup: [dict size $to_slvt] cells to SLVT, $restored restored for hold"
+
+# SLEW
+# A driver over the slew limit takes its SLVT twin, and then steps up in drive strength within its
+# family while its pins stay over the limit.
+proc slew_pins {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+/\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
+      lappend pins $name
+    }
+  }
+  return [lsort -unique $pins]
+}
+proc over_slew {net} {
+  foreach pin [get_pins -of_objects $net] {
+    if {[get_property $pin slew_max] > $::env(ECO_SLEW_LIMIT)} {
+      return 1
+    }
+  }
+  return 0
+}
+set drive_steps {INV {x1 x2 x3 x4 x5 x6 x8 x11 x13} BUF {x2 x3 x4 x5 x6f x8 x10 x12 x16f}}
+set slew_drivers {}
+foreach name [slew_pins] {
+  set net [get_nets -of_objects [get_pins $name]]
+  set driver [get_pins -of_objects $net -filter direction==output]
+  if {[llength $driver] != 1} {
+    continue
+  }
+  set cell [get_cells -of_objects $driver]
+  if {[lsearch -exact $slew_drivers [get_full_name $cell]] >= 0} {
+    continue
+  }
+  lappend slew_drivers [get_full_name $cell]
+  set start [get_property $cell ref_name]
+  set twin [flavour_twin $cell SL]
+  if {$twin ne ""} {
+    replace_cell $cell $twin
+  }
+  if {[over_slew $net] && [regexp {^(INV|BUF)(x\d+f?)_(ASAP7_75t_SL)$} [get_property $cell ref_name] -> family size suffix]} {
+    set steps [dict get $drive_steps $family]
+    foreach larger [lrange $steps [expr {[lsearch $steps $size] + 1}] end] {
+      replace_cell $cell ${family}${larger}_$suffix
+      if {![over_slew $net]} {
+        break
+      }
+    }
+  }
+  puts [format "ECO slew: %s from %s to %s, %.1f ps at its worst pin" [get_full_name $cell] $start \
+    [get_property $cell ref_name] [tcl::mathfunc::max {*}[lmap pin [get_pins -of_objects $net] {get_property $pin slew_max}]]]
+}
+
+# HOLD
+# An endpoint under the hold margin at FF with ample setup slack takes a delay cell at its pin. The
+# base layout's misses are scan inputs behind HB4xp67 cells, where a chain crosses between branches of
+# the tree.
+set delay_cell $::env(ECO_HOLD_CELL)
+unset_dont_use [get_lib_cells */$delay_cell]
+set hold_cells 0
+foreach pass {1 2} {
+  set ends {}
+  foreach path_end [find_timing_paths -path_delay min -scenes fast -slack_max $hold_margin \
+      -group_path_count 500 -endpoint_path_count 1] {
+    set pin [get_property $path_end endpoint]
+    if {![$pin is_top_level_port]} {
+      lappend ends [get_full_name $pin] [get_property $path_end slack]
+    }
+  }
+  set short {}
+  foreach {name slack} $ends {
+    if {[get_property [get_pins $name] slack_max] < 100} {
+      puts "ECO hold: $name left at [format %.1f $slack] ps"
+    } else {
+      lappend short $name
+    }
+  }
+  foreach name $short {
+    set pin [get_pins $name]
+    set box [[sta::sta_to_db_pin $pin] getBBox]
+    insert_buffer -buffer_cell $delay_cell -load_pins $pin \
+      -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
+      -buffer_name eco_hold -net_name eco_hold_net
+    incr hold_cells
+  }
+}
+set_dont_use [get_lib_cells */$delay_cell]
+puts "ECO hold: $hold_cells delay cells"
+
+# CLOCK PIN SLEW
+# Each register named in ECO_LEAF_REGISTERS goes to the centre of the other sinks of its clock leaf,
+# so that the leaf net loses its long branch. Sign-off names such pins in its clock slew check at TT,
+# which this session can't single out from the SS slews. On the base layout
+# u_memory_unit.g_column[1].g_row[0].u_row.word[268] lay 68 um from its ten neighbours at 65.2 ps.
+set moved_registers 0
+foreach name $::env(ECO_LEAF_REGISTERS) {
+  set inst NULL
+  foreach candidate [$block getInsts] {
+    set plain [string map {\\ {}} [$candidate getName]]
+    if {$plain eq $name || [string first "$name\$" $plain] == 0} {
+      set inst $candidate
+      break
+    }
+  }
+  if {$inst eq "NULL"} {
+    error "ECO: no register $name"
+  }
+  set clock_net [[$inst findITerm CLK] getNet]
+  set x 0.0
+  set y 0.0
+  set count 0
+  foreach iterm [$clock_net getITerms] {
+    if {[$iterm getInst] ne $inst && [$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] other_x other_y
+      set x [expr {$x + $other_x}]
+      set y [expr {$y + $other_y}]
+      incr count
+    }
+  }
+  $inst setLocation [expr {round($x / $count)}] [expr {round($y / $count)}]
+  puts "ECO clock slew: $name moved to the centre of its $count leaf neighbours"
+  incr moved_registers
+}
+
+# SCAN OUTPUT BUFFERS
+# Scan outputs 0 to 31 leave the slices' chains through test_mode gates, which buffer_ports skips
+# because the functional mode holds them constant. Each buffer stands beside its gate and drives
+# the wire to the pin: placed at the pin, the buffers' inputs read up to 0.75 ns of slew at SS
+# behind 280 um of wire.
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  if {![string match $::env(ECO_BUFFER_OUTPUTS) [$bterm getName]]} {
+    continue
+  }
+  set driver [get_pins -quiet -of_objects [get_nets [[$bterm getNet] getName]] -filter direction==output]
+  if {$driver eq "" || [string match BUF* [get_property [get_cells -of_objects $driver] ref_name]]} {
+    continue
+  }
+  set box [[sta::sta_to_db_pin $driver] getBBox]
+  insert_buffer -buffer_cell $::env(ECO_PORT_BUFFER) -net [[$bterm getNet] getName] \
+    -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
+    -buffer_name eco_port_buffer -net_name eco_port_net
+  incr port_buffers
+}
+puts "ECO port buffers: $port_buffers"
+report_state edited
+
+# PLACEMENT
+# Only added, resized and moved cells are legalized, each with a free site on both sides.
+set changed_cells {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq
+      [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  } elseif {!([dict exists $cells_before $name] &&
+      [regexp {^(.+)_ASAP7_75t_(R|L|SL)$} [lindex [dict get $cells_before $name] 0] -> before] &&
+      [regexp {^(.+)_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> after] && $before eq $after &&
+      [lrange [dict get $cells_before $name] 1 2] eq [$inst getLocation])} {
+    lappend changed_cells $inst
+  }
+}
+if {[llength $changed_cells]} {
+  set_placement_padding -instances [get_cells [lmap inst $changed_cells {$inst getName}]] -left 1 -right 1
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_connect
+puts "ECO placement: [llength $changed_cells] cells placed, threshold swaps aside"
+
+# ROUTING
+# The nets of every placed cell lose their wires and route again. A stop on a pin without an access
+# point (DRT-1231) frees that pin's net and the nets within 2 um of it, and the route runs again.
+set rerouted 0
+foreach inst $changed_cells {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr rerouted
+    }
+  }
+}
+puts "ECO routing: $rerouted nets lose their wires"
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
+  -droute_end_iter 64 -drc_report_iter_step 5 -verbose 1]
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route {*}$route_args} message]
+  set log [utl::teeStringEnd]
+  set stops [regexp -all -inline {Pin (\S+)/(\S+) does not have access point} $log]
+  if {!$failed} {
+    break
+  }
+  if {$attempt > 3 || ![llength $stops]} {
+    error "ECO route: $message"
+  }
+  foreach {match inst_name pin_name} $stops {
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $inst_name]]
+    }
+    if {$inst eq "NULL"} {
+      error "ECO route: no instance $inst_name"
+    }
+    set box [$inst getBBox]
+    set freed 0
+    foreach other [$block getInsts] {
+      set other_box [$other getBBox]
+      if {[$other_box xMax] < [$box xMin] - 2 * $dbu || [$other_box xMin] > [$box xMax] + 2 * $dbu ||
+          [$other_box yMax] < [$box yMin] - 2 * $dbu || [$other_box yMin] > [$box yMax] + 2 * $dbu} {
+        continue
+      }
+      foreach iterm [$other getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          incr freed
+        }
+      }
+    }
+    puts "ECO route stopped at $inst_name/$pin_name, try $attempt: $freed nets around it route again"
+  }
+}
+if {[check_antennas]} {
+  repair_antennas
+  detailed_route {*}$route_args
+}
+check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas.log
+if {![design_is_routed]} {
+  error "ECO route: unrouted nets remain"
+}
+
+# FILL
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+foreach sdc {5_route.sdc 6_1_fill.sdc} {
+  file copy -force $::env(ECO_BASE)/6_final.sdc $::env(RESULTS_DIR)/$sdc
+}

@@ -1,0 +1,145 @@
+Top threshold ECO
+=================
+
+The routed top of commit e36986d (record Top layout with the port compares registered) missed
+setup at SS by 45.7 ps on 28 endpoints, nearly all of them the request ports' compare registers
+in the lock table and the hold buffer, and request queue clock gate enables. It also missed hold
+at FF by 9.6 ps on scan inputs, clock pin slew at TT on one memory unit register, the slew limit
+on two inverters, and it lacked buffers at the 32 scan outputs that leave the slices' chains.
+This run replaces the top's ECO stage with flow/top/eco.tcl and signs off its result.
+
+Cause and fix
+-------------
+
+The compare paths run 230 um from the north ports through the fan-out buffers of 43 compares.
+The extracted wires read about 50 ps slower than the global route's estimate, and the clock
+costs about 80 ps on these paths, so setup repair before routing aimed 25 ps above zero and
+still fell short. The cells on these paths were mostly RVT and LVT. The R, L and SL flavours of
+every kit cell share one footprint and pin layout (checked for all 424 pairs in the library), so
+a threshold swap needs no placement and no new wire.
+
+The earlier ECO sized cells as well. Every resized cell and its neighbours then routed again,
+about 4,600 nets, and the route in place stopped twice with DRT-1231 in the lock table (record
+Top layout with the lane checks). The new stage keeps the routed database and changes only:
+
+- setup: each driver cell on a path under 10 ps at SS takes its SLVT twin, in passes until none
+  is left; a swapped cell on a path under 5 ps of hold at FF goes back;
+- slew: a driver over the limit takes its SLVT twin, and steps up in drive only if that is not
+  enough;
+- hold: an endpoint under 5 ps at FF with at least 100 ps of setup slack gets an HB1xp67 at its
+  pin;
+- clock pin slew: the register that sign-off named moves to the centre of its leaf;
+- scan outputs: a buffer for each port whose driver is no buffer.
+
+Only the nets of added and moved cells lose their wires.
+
+ECO figures
+-----------
+
+Read in the ECO session against sign-off's own extraction of the base layout
+(``build/fpi_top/logs/asap7/fpi_top/eco/6_0_eco.log``)::
+
+   ECO start slow: setup -46.9 ps, hold 22.9 ps
+   ECO start fast: setup 193.6 ps, hold -9.6 ps
+   ECO start: 2 slew violations
+   ECO setup pass 1: 133 cells to SLVT
+   ECO setup pass 2: 28 cells to SLVT
+   ECO setup pass 3: 6 cells to SLVT
+   ECO slvt slow: setup 10.1 ps, hold 22.9 ps
+   ECO setup: 167 cells to SLVT, 0 restored for hold
+   ECO slew: _54947_ from INVx1_ASAP7_75t_R to INVx1_ASAP7_75t_SL, 251.0 ps at its worst pin
+   ECO slew: _73550_ from INVx1_ASAP7_75t_R to INVx1_ASAP7_75t_SL, 230.9 ps at its worst pin
+   ECO hold: 63 delay cells
+   ECO port buffers: 32
+   ECO edited fast: setup 224.3 ps, hold 5.0 ps
+   ECO placement: 96 cells placed, threshold swaps aside
+   ECO routing: 99 nets lose their wires
+
+Route in place
+--------------
+
+The first try of the route stopped in its second pass on two pins that the ECO had not touched::
+
+   [ERROR DRT-1231] Pin u_response_merge.g_lane\[0\].g_slice\[0\].u_queue.g_entry\[2\].stored_q\[18\]$_DFF_P_/SI does not have access point
+   [ERROR DRT-1231] Pin u_distribution.g_queue\[5\].u_queue.req_word\[11\]$_DFF_P_/D does not have access point
+   ECO route stopped at u_response_merge.g_lane\[0\].g_slice\[0\].u_queue.g_entry\[2\].stored_q\[18\]$_DFF_P_/SI, try 1: 159 nets around it route again
+   ECO route stopped at u_distribution.g_queue\[5\].u_queue.req_word\[11\]$_DFF_P_/D, try 1: 155 nets around it route again
+
+The second try passed that point and ran all 64 passes. Its markers fell from 6,557 to 1,185
+by the fifth pass and stayed there: metal spacing 1,137 (405 on M1, 727 on M2), shorts 23, cut
+spacing 15, others 10. As in the ECO of the release 1.2 rebuild, they sit between VDD or VSS and
+the nets from the clock gates' roots (``clknet_0_*gated_clk``), which carry the tree's
+non-default rules, at their buffers' pins. The base route left no marker on the same wires.
+Sign-off's DRC deck passed this layout. The stage ran from 22:11 to 00:26 at 12 threads, most of
+it in the two tries of the route.
+
+Sign-off of the first version
+-----------------------------
+
+The first version of the stage placed each scan output buffer at its pin (BUFx2_ASAP7_75t_L).
+``signoff run signoff/fpi_top.toml --record -j 10`` on its result gave SIGNOFF FAIL with 27 checks
+passed and two failed::
+
+   FAIL  electrical   7 of 13 items passed
+           fail slew/func/SS: 18 pins over; worst eco_port_buffer30805/A 0.7529 ns (at most 0.32), eco_port_buffer30806/A 0.7281 ns (at most 0.32)
+   PASS  slack        36 of 36 items passed
+   FAIL  routing      5 of 6 items passed
+           fail rules/Metal_Spacing/M6: 4 in .../routing/violations.txt: _43362_ and htree_row0 at 152.440 319.600 um, _43362_ and htree_row0 at 153.992 319.600 um, eco_port_net30803 and htree_row1 at 166.512 228.656 um and 1 more
+   PASS  clocks       16 of 16 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  levels       1 of 1 items passed
+
+Slack, clocks, DRC, LVS, IR drop, levels, the bench, coverage, mutants and gate-level simulation
+pass. The test_mode gates of scan outputs 0 to 31 stand up to 280 um from their pins, so a buffer
+at the pin takes the whole wire on its input. The second version of the stage (the committed
+flow/top/eco.tcl, ECO_PORT_BUFFER=BUFx4_ASAP7_75t_L) puts each buffer beside its gate, so that it
+drives the wire. Two of the four M6 spacing markers are on those port nets beside the H-tree's row
+wires. The other two are on ``_43362_`` by ``htree_row0``. The router's own check did not report
+them, because it holds the H-tree's nets to their non-default rule and sign-off holds them to the
+LEF's spacing.
+
+.. list-table:: Routed top before and after the ECO (first version), sign-off at SS and FF
+   :header-rows: 1
+
+   * - figure
+     - base layout (e36986d)
+     - after the ECO
+   * - setup at SS
+     - -45.7 ps, 28 endpoints
+     - +10.4 ps (``req0_data[19]`` to ``u_lock_table.port_group_q[0]``)
+   * - hold at FF
+     - -9.6 ps, 8 endpoints
+     - +2.8 ps (scan input)
+   * - clock pin slew at TT
+     - 65.2 ps
+     - 57.2 ps
+   * - pins over the slew limit at SS
+     - 2
+     - 18 (the scan output buffers' inputs)
+   * - scan outputs without a buffer
+     - 32
+     - 0
+   * - sign-off routing check
+     - pass
+     - 4 M6 spacing markers
+   * - cell area
+     - 11,302 um2
+     - 11,308 um2
+   * - static IR drop
+     - 1.42%
+     - 1.42%
+   * - leakage power at TT
+     - 0.289 mW
+     - 0.291 mW
+
+The project's scripts on the same layout (``make signoff-scripts-beside``): flat timing passes in
+both modes at SS and FF, ``make clock-figures`` passes (insertion 553.6 ps, register skew 96.3 ps,
+tap spread 5.8 ps at SS; register skew 65.1 ps at FF), ``make cell-mix`` passes (SLVT 13.45%, hold
+cells 9.29%), and the budget check fails 164 times at SS and 367 at FF.
+
+.. image:: ../doc/images/fpi_top_threshold_eco.png
+   :width: 460
+
+*The top after the first version of the ECO, drawn by ``make top-picture`` from sign-off's export.*
+
+SECOND_VERSION
