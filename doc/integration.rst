@@ -499,15 +499,17 @@ Both levels together (``make flat-timing``, ``make clock-figures`` and
   ahead of the slices' (``make clock-leaves``)
 - the slice port budgets, with 697 failures at SS and 1,565 at FF
 
-Main branch (routed top of commit e36986d before its ECO, with the slice of
-the rebuild, record Top layout with the port compares registered): sign-off
-fails setup at SS by 45.7 ps on 28 endpoints, from the request ports into the
-lane checks' port compare registers, and hold at FF by 9.6 ps on 8 scan
-inputs; it also fails one clock pin's slew at TT (65.2 ps), two pins' slew at
-SS and the scan outputs' missing buffers, which the ECO adds. Flat timing
-misses setup at SS by 30.8 ps and 29.3 ps and hold at FF by 9.5 ps. Insertion,
-register skew and tap spread are met at both corners. The budget check fails
-162 times at SS and 380 at FF.
+Main branch (top of commit e36986d after its ECO stage, first version, with
+the slice of the rebuild, record Top threshold ECO): sign-off meets setup at
+SS (+10.4 ps), hold at FF (+2.8 ps), the clock checks (57.2 ps of clock pin
+slew at TT), DRC, LVS and IR drop (1.42%). It fails the slew limit at 18
+inputs of the scan output buffers, which that version placed at the pins, and
+four M6 spacings between rerouted nets and the H-tree's row wires. The
+committed ECO stage puts the buffers beside their test_mode gates and was not
+signed off in this build. Flat timing passes in both modes at SS and FF.
+Insertion (553.6 ps), register skew (96.3 ps) and tap spread (5.8 ps) are met
+at SS, and register skew (65.1 ps) at FF. The budget check fails 164 times at
+SS and 367 at FF.
 
 Other open items:
 

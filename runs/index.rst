@@ -570,3 +570,13 @@ Areas are placed standard cells without taps and fill, macros excluded.
      - flow report 0 markers; sign-off drc passed
      - 32,264.6 um2 with the eight slices (make cell-mix)
      - top_port_registers.rst
+   * - top threshold ECO, first version with the scan output buffers at their pins (make top-eco on the top of commit e36986d; sign-off with --record)
+     - fpi_top
+     - ECO route in place, second try, 1,185 markers of the router's own check; SIGNOFF FAIL (27 passed; electrical, routing failed)
+     - +10.1 (ECO's reading); +10.4 in sign-off; flat timing passes
+     - 0
+     - +2.8 at FF in sign-off; flat timing passes
+     - n/a
+     - sign-off drc passed; routing check 4 M6 spacings
+     - 11,308.3 um2 (sign-off)
+     - top_threshold_eco.rst

@@ -105,9 +105,9 @@ Routed top
 ----------
 
 The detailed route took 1 h 55 min at 12 threads and ended with 0 markers in the flow's report
-(4th iteration: 2; then 0). We read the routed top through sign-off's own export and extraction
+(4th iteration: 2; then 0). The routed top was read through sign-off's own export and extraction
 (``signoff run --only parasitics -D top_layout=base``, the folder that ``make top-eco`` makes
-first) and ran the project's scripts on it with the signed-off slice, before the ECO:
+first), and the project's scripts ran on it with the signed-off slice, before the ECO:
 
 .. list-table:: Routed top before its ECO, against the routed top of commit 6831b1b
    :header-rows: 1
@@ -168,7 +168,7 @@ pass and 1,540 after its second, then stopped on a pin without an access point::
    ECO route stopped at u_lock_table.g_entry\[8\].stored_q\[15\]$_DFF_P_ without an access point; retry 1 with 32 wires taken out around it
 
 The retry read 14,552 markers after its first pass and 5,896 at 80% of its second. It was not
-converging, so we stopped it at 05:25, about 1 h 30 min after the route in place began. This is
+converging, so it was stopped at 05:25, about 1 h 30 min after the route in place began. This is
 the same failure as on the routed top of commit 6831b1b (record Routed top with the H-tree on M6
 and M7), again in the lock table's entry registers. Why those pins lose their access points was
 not read. The ECO has no result, and its sizing figures are its own reading before routing.

@@ -95,8 +95,8 @@ at the pin takes the whole wire on its input. The second version of the stage (t
 flow/top/eco.tcl, ECO_PORT_BUFFER=BUFx4_ASAP7_75t_L) puts each buffer beside its gate, so that it
 drives the wire. Two of the four M6 spacing markers are on those port nets beside the H-tree's row
 wires. The other two are on ``_43362_`` by ``htree_row0``. The router's own check did not report
-them, because it holds the H-tree's nets to their non-default rule and sign-off holds them to the
-LEF's spacing.
+them, and why has not been found. Sign-off notes that it holds nets with a non-default rule, such
+as the H-tree's, to the LEF's spacing.
 
 .. list-table:: Routed top before and after the ECO (first version), sign-off at SS and FF
    :header-rows: 1
@@ -142,4 +142,17 @@ cells 9.29%), and the budget check fails 164 times at SS and 367 at FF.
 
 *The top after the first version of the ECO, drawn by ``make top-picture`` from sign-off's export.*
 
-SECOND_VERSION
+Second version
+--------------
+
+The committed stage differs from the first version only in where it places the scan output
+buffers, and in their size. Its first run was stopped by the machine running out of memory while
+sign-off of the first version ran beside it. Its second run met the same figures as the first
+version up to its route, which stopped at the same two pins in the same pass (DRT-1231), so the
+stop repeats from run to run. Its retry was stopped at 02:23, before its end, so that the stage
+could land, and the committed stage has not been signed off. Its electrical and routing checks
+are not known.
+
+The four M6 spacings of the first version are expected again, since two of them lie on nets that
+both versions route the same way. Keeping the rerouted nets off M6 and M7, the H-tree's layers,
+is the next fix to try.

@@ -15,9 +15,10 @@ floorplan grid, a second reset register stage to each slice and a flush walk tha
 the slice is idle. It also lets a lane go on beside the other lane's request to the same slice
 when that request writes no queue, routes the H-tree on M6 and M7 alone and keeps the supply feeds'
 V7 cuts clear of pdngen's stacks. Its slice is rebuilt and gives SIGNOFF PASS. Its top (commit
-e36986d) is routed with 0 markers and meets the clock figures, but before its ECO it misses setup at
-SS by 45.7 ps and gives SIGNOFF FAIL (below). The design of the main branch is not signed off, and
-the table therefore still gives release 1.1's figures.
+e36986d) is routed with 0 markers, and its ECO stage now swaps cells to their SLVT twins in place.
+After the ECO the top meets setup, hold and the clock checks in sign-off, which still fails on the
+scan output buffers' input slew and four M6 spacings (below). The design of the main branch is not
+signed off, and the table therefore still gives release 1.1's figures.
 
 <img src="doc/images/fpi_top_release.png" width="460" alt="fpi_top as released: eight slice outlines in two columns, the spine's cells and clock nets between them, the H-tree in white down the spine to each row of slices, and coloured bars over the pin spans on the die edges and the slices' edges">
 
@@ -71,25 +72,27 @@ On the latest build:
   lane checks are clocked with the rest of the spine.
 - The top of commit e36986d holds the response merge's port registers below their pins through
   global placement and aims setup repair 25 ps above zero. Its global route ends with no overflow
-  and its detailed route with 0 markers (record `runs/top_port_registers.rst`).
-- `signoff run signoff/fpi_top.toml -D top_layout=base` on that routed top before its ECO gives
-  SIGNOFF FAIL with 25 checks passed. DRC, LVS, IR drop, routing, the bench, mutants and
-  gate-level simulation pass. It fails slack (setup -45.7 ps at SS on 28 endpoints, from
-  `req1_data[6]` into a hold buffer port compare register; hold -9.6 ps at FF on 8 scan inputs),
-  clocks (one memory unit register's clock pin at 65.2 ps of slew at TT), electrical (2 pins over
-  the slew limit, and the 32 scan outputs without the buffers that the ECO adds), levels (the
-  slice's sign-off report predates the top's RTL change) and record (release 1.1's figures).
-- The project's scripts on that top: `make clock-figures` passes at SS (insertion 552.3 ps,
-  register skew 95.1 ps, tap spread 5.8 ps) and at FF (register skew 64.1 ps), and `make
-  cell-mix` passes (SLVT 13.38%, hold cells 9.28%). Flat timing fails func at SS by 30.8 ps at a
-  request queue's clock gate enable and by 29.3 ps at a port compare register, and at FF by 9.5 ps
-  of hold at a scan input; shift passes. The budget check fails 162 times at SS and 380 at FF,
-  mostly the token inputs of u_slice_e0 and u_slice_w0.
-- The top's ECO has not run on this layout. On the routed top of commit b863812 its route in place
-  stopped on a pin without an access point in the lock table's entries, and its retry did not
-  converge (record `runs/top_lane_checks.rst`). That top clocked the lane checks about 50 ps late
-  with flow/top/late_leaves.tcl, which stays in the tree outside the flow and runs at commit
-  b863812.
+  and its detailed route with 0 markers. Before its ECO, sign-off fails setup at SS by 45.7 ps
+  from the request ports into the port compare registers, hold at FF by 9.6 ps on scan inputs,
+  one clock pin's slew at TT and the scan outputs' missing buffers (record
+  `runs/top_port_registers.rst`).
+- The top's ECO stage (flow/top/eco.tcl) keeps the routed database. It gives each cell on a path
+  under 10 ps of setup slack its SLVT twin (167 cells, same footprint and pins), adds 63 delay
+  cells for hold, moves the one register with too much clock pin slew to its leaf and buffers the
+  scan outputs. Only 99 nets route again (record `runs/top_threshold_eco.rst`).
+- `signoff run signoff/fpi_top.toml --record` on the first version of that stage gives SIGNOFF
+  FAIL with 27 checks passed: setup +10.4 ps at SS, hold +2.8 ps at FF, clock pin slew 57.2 ps at
+  TT, and DRC, LVS, IR drop (1.42%), levels, the bench, mutants and gate-level simulation pass.
+  It fails electrical, because its scan output buffers stood at the pins and took up to 0.75 ns
+  of slew on their inputs, and routing, with four M6 spacings to the H-tree's row wires. The
+  committed stage puts each buffer beside its gate. Its run was not signed off in this build.
+- The project's scripts on the first version: flat timing passes in both modes at SS and FF,
+  `make clock-figures` passes (insertion 553.6 ps, register skew 96.3 ps, tap spread 5.8 ps at
+  SS; 65.1 ps of skew at FF) and `make cell-mix` passes (SLVT 13.45%, hold cells 9.29%). The
+  budget check fails 164 times at SS and 367 at FF, mostly the token inputs of u_slice_e0 and
+  u_slice_w0.
+- The slice's sign-off was run again for the top's RTL change and gives SIGNOFF PASS, so the top's
+  levels check passes.
 - The routed top of commit 6831b1b, with the earlier steering, has the eight H-tree nets on M6 and
   M7 apart from pin access jogs of at most 3.9 um a net, and `make clock-figures` on it gives
   527.8 ps of insertion, 77.1 ps of register skew and 6.5 ps of tap spread at SS (record
