@@ -14,8 +14,13 @@ foreach {corner extraction} {slow SS typical TT fast FF} {
   read_spef -corner $corner $::env(ECO_SPEF_DIR)/$extraction.spef
 }
 read_sdc $::env(CONSTRAINTS_FILE)
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+# The nets that route again stay below the H-tree's layers (M6 and M7): sign-off's routing check
+# found rerouted M6 wires under the LEF's wide-wire spacing from the tree's non-default-rule wires,
+# where the router's own check reported none.
+set eco_top_layer $::env(ECO_MAX_ROUTING_LAYER)
+set ::eco_top_level [[[ord::get_db_tech] findLayer $eco_top_layer] getRoutingLevel]
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$eco_top_layer
+set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$eco_top_layer
 
 set setup_margin $::env(ECO_SETUP_MARGIN)
 set hold_margin $::env(ECO_HOLD_MARGIN)
@@ -166,6 +171,59 @@ foreach name [slew_pins] {
     [get_property $cell ref_name] [tcl::mathfunc::max {*}[lmap pin [get_pins -of_objects $net] {get_property $pin slew_max}]]]
 }
 
+# CLOCK PIN SLEW
+# Each register named in ECO_LEAF_REGISTERS goes to the centre of the other sinks of its clock leaf,
+# so that the leaf net loses its long branch. Sign-off names such pins in its clock slew check at TT,
+# which this session can't single out from the SS slews. On the base layout
+# u_memory_unit.g_column[1].g_row[0].u_row.word[268] lay 68 um from its ten neighbours at 65.2 ps.
+set moved_registers 0
+foreach name $::env(ECO_LEAF_REGISTERS) {
+  set inst NULL
+  foreach candidate [$block getInsts] {
+    set plain [string map {\\ {}} [$candidate getName]]
+    if {$plain eq $name || [string first "$name\$" $plain] == 0} {
+      set inst $candidate
+      break
+    }
+  }
+  if {$inst eq "NULL"} {
+    error "ECO: no register $name"
+  }
+  set clock_net [[$inst findITerm CLK] getNet]
+  set x 0.0
+  set y 0.0
+  set count 0
+  foreach iterm [$clock_net getITerms] {
+    if {[$iterm getInst] ne $inst && [$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] other_x other_y
+      set x [expr {$x + $other_x}]
+      set y [expr {$y + $other_y}]
+      incr count
+    }
+  }
+  $inst setLocation [expr {round($x / $count)}] [expr {round($y / $count)}]
+  puts "ECO clock slew: $name moved to the centre of its $count leaf neighbours"
+  incr moved_registers
+  # An input driven by a delay cell gets a buffer beside that cell, which drives the wire to the
+  # register's new place: a delay cell's output can't drive that wire within the slew limit, and
+  # this session, which reads the base layout's extraction, doesn't see the longer wire.
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter direction==input] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+      continue
+    }
+    set driver [get_pins -quiet -of_objects $net -filter direction==output]
+    if {[llength $driver] != 1 || ![regexp {^HB} [get_property [get_cells -of_objects $driver] ref_name]]} {
+      continue
+    }
+    set box [[sta::sta_to_db_pin $driver] getBBox]
+    insert_buffer -buffer_cell $::env(ECO_MOVE_BUFFER) -load_pins $pin \
+      -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
+      -buffer_name eco_move_buffer -net_name eco_move_net
+    puts "ECO clock slew: [get_full_name $pin] behind [get_full_name $driver] takes a $::env(ECO_MOVE_BUFFER) beside it"
+  }
+}
+
 # HOLD
 # An endpoint under the hold margin at FF with ample setup slack takes a delay cell at its pin. The
 # base layout's misses are scan inputs behind HB4xp67 cells, where a chain crosses between branches of
@@ -201,41 +259,6 @@ foreach pass {1 2} {
 }
 set_dont_use [get_lib_cells */$delay_cell]
 puts "ECO hold: $hold_cells delay cells"
-
-# CLOCK PIN SLEW
-# Each register named in ECO_LEAF_REGISTERS goes to the centre of the other sinks of its clock leaf,
-# so that the leaf net loses its long branch. Sign-off names such pins in its clock slew check at TT,
-# which this session can't single out from the SS slews. On the base layout
-# u_memory_unit.g_column[1].g_row[0].u_row.word[268] lay 68 um from its ten neighbours at 65.2 ps.
-set moved_registers 0
-foreach name $::env(ECO_LEAF_REGISTERS) {
-  set inst NULL
-  foreach candidate [$block getInsts] {
-    set plain [string map {\\ {}} [$candidate getName]]
-    if {$plain eq $name || [string first "$name\$" $plain] == 0} {
-      set inst $candidate
-      break
-    }
-  }
-  if {$inst eq "NULL"} {
-    error "ECO: no register $name"
-  }
-  set clock_net [[$inst findITerm CLK] getNet]
-  set x 0.0
-  set y 0.0
-  set count 0
-  foreach iterm [$clock_net getITerms] {
-    if {[$iterm getInst] ne $inst && [$iterm isInputSignal]} {
-      lassign [[$iterm getInst] getLocation] other_x other_y
-      set x [expr {$x + $other_x}]
-      set y [expr {$y + $other_y}]
-      incr count
-    }
-  }
-  $inst setLocation [expr {round($x / $count)}] [expr {round($y / $count)}]
-  puts "ECO clock slew: $name moved to the centre of its $count leaf neighbours"
-  incr moved_registers
-}
 
 # SCAN OUTPUT BUFFERS
 # Scan outputs 0 to 31 leave the slices' chains through test_mode gates, which buffer_ports skips
@@ -292,19 +315,55 @@ puts "ECO placement: [llength $changed_cells] cells placed, threshold swaps asid
 
 # ROUTING
 # The nets of every placed cell lose their wires and route again. A stop on a pin without an access
-# point (DRT-1231) frees that pin's net and the nets within 2 um of it, and the route runs again.
-set rerouted 0
+# point (DRT-1231) frees that pin's net and the nets around it, 2 um more on each try, and the route
+# runs again. Around the pin, nets with a non-default rule (the tree's root nets and the H-tree) and
+# nets whose guides reach above the ECO's top layer keep their wires, so that no freed net routes
+# beside the H-tree.
+proc free_net {net} {
+  if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} {
+    return 0
+  }
+  odb::dbWire_destroy [$net getWire]
+  return 1
+}
+proc keeps_wires {net} {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    return 1
+  }
+  foreach guide [$net getGuides] {
+    if {[[$guide getLayer] getRoutingLevel] > $::eco_top_level} {
+      return 1
+    }
+  }
+  return 0
+}
+proc find_inst {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [[ord::get_db_block] findInst [string map {\\ {}} $name]]
+  }
+  if {$inst eq "NULL"} {
+    error "ECO route: no instance $name"
+  }
+  return $inst
+}
+
+set rerouted {}
 foreach inst $changed_cells {
   foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr rerouted
+    if {[free_net [$iterm getNet]]} {
+      lappend rerouted [$iterm getNet]
     }
   }
 }
-puts "ECO routing: $rerouted nets lose their wires"
+puts "ECO routing: [llength $rerouted] nets lose their wires"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+set high [lmap net $rerouted {expr {[keeps_wires $net] ? [$net getName] : [continue]}}]
+puts "ECO routing: [llength $high] rerouted nets with a guide above $eco_top_layer or a non-default rule: $high"
+# The detailed route runs in the base route's range of layers, on the new guides, which lie below
+# the H-tree.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
   -droute_end_iter 64 -drc_report_iter_step 5 -verbose 1]
@@ -319,31 +378,32 @@ for {set attempt 1} {1} {incr attempt} {
   if {$attempt > 3 || ![llength $stops]} {
     error "ECO route: $message"
   }
+  set reach [expr {2 * $attempt * $dbu}]
   foreach {match inst_name pin_name} $stops {
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} {
-      set inst [$block findInst [string map {\\ {}} $inst_name]]
+    set inst [find_inst $inst_name]
+    set iterm [$inst findITerm [string map {\\ {}} $pin_name]]
+    if {$iterm eq "NULL"} {
+      error "ECO route: no pin $inst_name/$pin_name"
     }
-    if {$inst eq "NULL"} {
-      error "ECO route: no instance $inst_name"
-    }
+    set freed [free_net [$iterm getNet]]
+    set kept 0
     set box [$inst getBBox]
-    set freed 0
     foreach other [$block getInsts] {
       set other_box [$other getBBox]
-      if {[$other_box xMax] < [$box xMin] - 2 * $dbu || [$other_box xMin] > [$box xMax] + 2 * $dbu ||
-          [$other_box yMax] < [$box yMin] - 2 * $dbu || [$other_box yMin] > [$box yMax] + 2 * $dbu} {
+      if {[$other_box xMax] < [$box xMin] - $reach || [$other_box xMin] > [$box xMax] + $reach ||
+          [$other_box yMax] < [$box yMin] - $reach || [$other_box yMin] > [$box yMax] + $reach} {
         continue
       }
       foreach iterm [$other getITerms] {
         set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
-          incr freed
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL" && [keeps_wires $net]} {
+          incr kept
+        } else {
+          incr freed [free_net $net]
         }
       }
     }
-    puts "ECO route stopped at $inst_name/$pin_name, try $attempt: $freed nets around it route again"
+    puts "ECO route stopped at $inst_name/$pin_name, try $attempt: $freed nets around it route again, $kept keep their wires"
   }
 }
 if {[check_antennas]} {
