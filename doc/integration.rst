@@ -504,12 +504,17 @@ the slice of the rebuild, record Top threshold ECO): sign-off meets setup at
 SS (+10.4 ps), hold at FF (+2.8 ps), the clock checks (57.2 ps of clock pin
 slew at TT), DRC, LVS and IR drop (1.42%). It fails the slew limit at 18
 inputs of the scan output buffers, which that version placed at the pins, and
-four M6 spacings between rerouted nets and the H-tree's row wires. The
-committed ECO stage puts the buffers beside their test_mode gates and was not
-signed off in this build. Flat timing passes in both modes at SS and FF.
-Insertion (553.6 ps), register skew (96.3 ps) and tap spread (5.8 ps) are met
-at SS, and register skew (65.1 ps) at FF. The budget check fails 164 times at
-SS and 367 at FF.
+four M6 spacings between rerouted nets and the H-tree's row wires. On that
+layout, flat timing passes in both modes at SS and FF, insertion (553.6 ps),
+register skew (96.3 ps) and tap spread (5.8 ps) are met at SS, register skew
+(65.1 ps) at FF, and the budget check fails 164 times at SS and 367 at FF.
+With the buffers beside their test_mode gates (commit bce1456), ``make signoff`` fails
+the slew limit at SS on the scan input of
+``u_memory_unit.g_column[1].g_row[0].u_row.word[268]`` (0.4265 ns against
+0.32 ns) and on its delay cell ``hold22328`` (0.4251 ns), and five M6
+spacings beside the H-tree's row wires. The committed ECO stage buffers that
+register's weakly driven inputs, routes the changed nets below the H-tree and
+adds repeaters on the scan outputs' wires; it has not run on a routed top.
 
 Other open items:
 

@@ -580,3 +580,23 @@ Areas are placed standard cells without taps and fill, macros excluded.
      - sign-off drc passed; routing check 4 M6 spacings
      - 11,308.3 um2 (sign-off)
      - top_threshold_eco.rst
+   * - top threshold ECO, second version with the scan output buffers beside their gates (make signoff from a clean checkout of commit bce1456)
+     - fpi_top
+     - SIGNOFF FAIL: slew at SS on 2 pins (word[268]/SI 0.4265 ns, hold22328/Y 0.4251 ns), 5 M6 spacings beside the H-tree; other figures not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - n/a
+     - routing check 5 M6 spacings
+     - not recorded
+     - top_threshold_eco.rst
+   * - top threshold ECO, third version, edits and incremental global route on the base top's global route database with placement estimates (probe, no detailed route)
+     - fpi_top
+     - edits, placement and incremental global route (probe, placement and global route estimates); scan output pins at most 171.6 ps of slew at SS, new nets on M1 to M3
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - top_threshold_eco.rst

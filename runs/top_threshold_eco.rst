@@ -145,14 +145,113 @@ cells 9.29%), and the budget check fails 164 times at SS and 367 at FF.
 Second version
 --------------
 
-The committed stage differs from the first version only in where it places the scan output
-buffers, and in their size. Its first run was stopped by the machine running out of memory while
-sign-off of the first version ran beside it. Its second run met the same figures as the first
-version up to its route, which stopped at the same two pins in the same pass (DRT-1231), so the
-stop repeats from run to run. Its retry was stopped at 02:23, before its end, so that the stage
-could land, and the committed stage has not been signed off. Its electrical and routing checks
-are not known.
+The second version (commit bce1456) differs from the first only in where it places the scan output
+buffers, and in their size: a BUFx4 beside each test_mode gate. Its route in place stopped at the
+same two pins in the same pass as the first version's (DRT-1231), so the stop repeats from run to
+run. ``make signoff`` from a clean checkout of commit bce1456 failed the top on these items, which
+the pending list does not cover::
 
-The four M6 spacings of the first version are expected again, since two of them lie on nets that
-both versions route the same way. Keeping the rerouted nets off M6 and M7, the H-tree's layers,
-is the next fix to try.
+   fpi_top:electrical:slew/func/SS: 2 pins over; worst u_memory_unit.g_column[1].g_row[0].u_row.word[268]$_DFF_P_/SI 0.4265 ns (at most 0.32), hold22328/Y 0.4251 ns (at most 0.32)
+   fpi_top:electrical:slew/shift/SS: 2 pins over; worst u_memory_unit.g_column[1].g_row[0].u_row.word[268]$_DFF_P_/SI 0.4265 ns (at most 0.32), hold22328/Y 0.4251 ns (at most 0.32)
+   fpi_top:routing:rules/Metal_Spacing/M6: 5 in build/signoff/fpi_top/routing/violations.txt: _43362_ and htree_row0 at 152.440 319.600 um, _43362_ and htree_row0 at 153.992 319.600 um, htree_row1 and net22327 at 176.528 228.848 um and 2 more
+
+The scan output buffers' inputs no longer appear among the slew items. The other figures of that
+run are not in this record.
+
+Causes:
+
+- Slew: the stage moved ``word[268]`` 68 um to the centre of its clock leaf after its hold step,
+  and the base layout's delay cell ``hold22328`` (HB cell) was left to drive its scan input over
+  the new wire (``net22327``). The ECO session times against the base layout's extraction, so it
+  does not see a wire that a move makes longer.
+- M6 spacing: rerouted nets took M6 beside the H-tree's row wires, which are 0.16 um wide under
+  the non-default rule ``htree``. The LEF wants 0.072 um beside a wire wider than 0.033 um on M6.
+  ``net22327`` routed again because its register moved; ``_43362_`` routed again because the
+  DRT-1231 retry freed every net within 2 um of the stopped pins. The router's own check reported
+  none of these markers. Why it misses them has not been found.
+
+Third version
+-------------
+
+The committed stage (``flow/top/eco.tcl``) changes four things:
+
+- The leaf register moves before the hold step, so that any delay cell for it goes to its new pin.
+  Each of its inputs that a delay cell (HB*) or a cell of the weakest drive (x1 and below) drives
+  gets a BUFx4_ASAP7_75t_L beside that cell (``ECO_MOVE_BUFFER``), which then drives the wire to
+  the register.
+- The incremental global route routes the changed nets on M2 to M5 (``ECO_MAX_ROUTING_LAYER``),
+  below the H-tree. The range goes back to M2 to M7 for the detailed route, which follows the new
+  guides. The log counts rerouted nets with a guide above M5.
+- Each scan output gets repeaters (BUFx4_ASAP7_75t_L) on the straight line from its buffer to its
+  pin, at most 100 um apart (``ECO_PORT_SEGMENT``), since its wire of up to 280 um no longer
+  runs on M6 and M7.
+- A DRT-1231 retry frees the stopped pin's own net, and within 2 um (4 um on the second retry,
+  6 um on the third) only nets without a non-default rule and without a guide above M5. The
+  H-tree, the clock gates' root nets and nets on M6 and M7 keep their wires.
+
+Probe at global route
+~~~~~~~~~~~~~~~~~~~~~
+
+No routed top existed for this version: the build folder did not survive a change of machine, and
+both levels are being built again. A scratch copy of the stage ran its edits, placement and
+incremental global route on the base top's global route database (``5_1_grt.odb`` of the
+rebuild) with placement estimates in place of sign-off's extraction, the slew step's limit raised
+to 1,000 ps and the hold margin set to -40 ps, so that it added 25 delay cells rather than 1,000.
+It ran no detailed route. It read, at SS:
+
+.. list-table:: Moved register u_memory_unit.g_column[1].g_row[0].u_row.word[268], placement estimates
+   :header-rows: 1
+
+   * - pin
+     - driver
+     - slew before the move (ps)
+     - after the move (ps)
+     - after its buffer (ps)
+     - setup slack after (ps)
+   * - SI
+     - hold22328 (HB4xp67_ASAP7_75t_R)
+     - 35.9
+     - 312.7
+     - 64.4
+     - 716.6
+   * - D
+     - _82291_ (INVx1_ASAP7_75t_R)
+     - 71.4
+     - 241.2
+     - 66.2
+     - 426.8
+   * - SE
+     - place19934 (BUFx6f_ASAP7_75t_L)
+     - 156.4
+     - 179.1
+     - 179.1 (no buffer)
+     - not timed (constant)
+   * - CLK
+     - leaf buffer (BUFx16f_ASAP7_75t_SL)
+     - 45.0
+     - 20.5
+     - 20.5
+     - n/a
+
+With the layer range at M2 to M5, every new net's guides lie on M1 to M3, and the port nets'
+guides reach M6 and M7 only in the pin's own cell of the global route grid at the south edge,
+where the 16 scan outputs on M7 have their pins. With one buffer a port, the global route's
+estimate (``estimate_parasitics -global_routing``) gave up to 814.7 ps of slew at the scan output
+pins, 13 of them over 320 ps. With the repeaters (31 in all), the worst of them reads 171.6 ps. The
+worst pin on any changed net reads 231.6 ps: ``fill_row_data[357]``'s scan enable on net19933,
+the scan enable net of the moved register, which routes again on M2 to M5. The block's layer range
+read M2 to M7 again before the detailed route.
+
+The slew step of the stage chose ``htree_root`` in this probe, since the placement estimates put
+its load at 336 ps; in the probe's first run it resized that fixed buffer, and legalization then
+failed on its overlap with a neighbour (DPL-0033). Sign-off's extraction of the base layout named
+two inverters and not the H-tree's root, so the step is left as it is; it does not skip clock
+buffers, which is a weakness.
+
+Not run
+~~~~~~~
+
+The stage has not run on the routed top, so its route, the router's markers, sign-off and the
+project's scripts are not known for it. The risks left are the scan enable net above, the M6 and
+M7 via stacks at the scan output pins, which stand 9 to 13 um east of the clock pin (M7, x 153.6
+um), and a DRT-1231 stop, whose retry now frees fewer nets than before.

@@ -204,16 +204,18 @@ foreach name $::env(ECO_LEAF_REGISTERS) {
   $inst setLocation [expr {round($x / $count)}] [expr {round($y / $count)}]
   puts "ECO clock slew: $name moved to the centre of its $count leaf neighbours"
   incr moved_registers
-  # An input driven by a delay cell gets a buffer beside that cell, which drives the wire to the
-  # register's new place: a delay cell's output can't drive that wire within the slew limit, and
-  # this session, which reads the base layout's extraction, doesn't see the longer wire.
+  # An input driven by a delay cell or a cell of the weakest drive (x1 and below) gets a buffer
+  # beside that cell, which drives the wire to the register's new place. This session reads the
+  # base layout's extraction and doesn't see the longer wire. With placement estimates, the move
+  # took the scan input behind HB4xp67 hold22328 from 35.9 to 312.7 ps at SS and the data input
+  # behind an INVx1 from 71.4 to 241.2 ps (record Top threshold ECO).
   foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter direction==input] {
     set net [get_nets -quiet -of_objects $pin]
     if {$net eq ""} {
       continue
     }
     set driver [get_pins -quiet -of_objects $net -filter direction==output]
-    if {[llength $driver] != 1 || ![regexp {^HB} [get_property [get_cells -of_objects $driver] ref_name]]} {
+    if {[llength $driver] != 1 || ![regexp {^HB|x(1|p\d+)_ASAP7} [get_property [get_cells -of_objects $driver] ref_name]]} {
       continue
     }
     set box [[sta::sta_to_db_pin $driver] getBBox]
@@ -262,25 +264,41 @@ puts "ECO hold: $hold_cells delay cells"
 
 # SCAN OUTPUT BUFFERS
 # Scan outputs 0 to 31 leave the slices' chains through test_mode gates, which buffer_ports skips
-# because the functional mode holds them constant. Each buffer stands beside its gate and drives
-# the wire to the pin: placed at the pin, the buffers' inputs read up to 0.75 ns of slew at SS
-# behind 280 um of wire.
+# because the functional mode holds them constant. Each gate stands up to 280 um from its pin.
+# A buffer beside the gate and repeaters on the straight line to the pin, at most ECO_PORT_SEGMENT
+# um apart, drive the wire: on M2 to M5 behind one buffer, the pins read up to 815 ps of slew at SS
+# in the global route's estimate (record Top threshold ECO).
 set port_buffers 0
+set port_repeaters 0
 foreach bterm [$block getBTerms] {
   if {![string match $::env(ECO_BUFFER_OUTPUTS) [$bterm getName]]} {
     continue
   }
-  set driver [get_pins -quiet -of_objects [get_nets [[$bterm getNet] getName]] -filter direction==output]
+  set port_net [[$bterm getNet] getName]
+  set driver [get_pins -quiet -of_objects [get_nets $port_net] -filter direction==output]
   if {$driver eq "" || [string match BUF* [get_property [get_cells -of_objects $driver] ref_name]]} {
     continue
   }
   set box [[sta::sta_to_db_pin $driver] getBBox]
-  insert_buffer -buffer_cell $::env(ECO_PORT_BUFFER) -net [[$bterm getNet] getName] \
-    -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
+  set from_x [expr {[$box xMin] / double($dbu)}]
+  set from_y [expr {[$box yMin] / double($dbu)}]
+  insert_buffer -buffer_cell $::env(ECO_PORT_BUFFER) -net $port_net -location [list $from_x $from_y] \
     -buffer_name eco_port_buffer -net_name eco_port_net
   incr port_buffers
+  # Each repeater goes between the last one and the pin, so they are inserted from the gate on.
+  set pin_box [$bterm getBBox]
+  set to_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+  set to_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
+  set segments [expr {int(ceil((abs($to_x - $from_x) + abs($to_y - $from_y)) / $::env(ECO_PORT_SEGMENT)))}]
+  for {set k 1} {$k < $segments} {incr k} {
+    insert_buffer -buffer_cell $::env(ECO_PORT_BUFFER) -net $port_net \
+      -location [list [expr {$from_x + ($to_x - $from_x) * $k / $segments}] \
+        [expr {$from_y + ($to_y - $from_y) * $k / $segments}]] \
+      -buffer_name eco_port_repeater -net_name eco_port_net
+    incr port_repeaters
+  }
 }
-puts "ECO port buffers: $port_buffers"
+puts "ECO port buffers: $port_buffers, with $port_repeaters repeaters"
 report_state edited
 
 # PLACEMENT

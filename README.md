@@ -16,9 +16,10 @@ the slice is idle. It also lets a lane go on beside the other lane's request to 
 when that request writes no queue, routes the H-tree on M6 and M7 alone and keeps the supply feeds'
 V7 cuts clear of pdngen's stacks. Its slice is rebuilt and gives SIGNOFF PASS. Its top (commit
 e36986d) is routed with 0 markers, and its ECO stage now swaps cells to their SLVT twins in place.
-After the ECO the top meets setup, hold and the clock checks in sign-off, which still fails on the
-scan output buffers' input slew and four M6 spacings (below). The design of the main branch is not
-signed off, and the table therefore still gives release 1.1's figures.
+After the ECO the top meets setup, hold and the clock checks in sign-off, which still fails on two
+pins' slew and five M6 spacings beside the H-tree (below). The ECO stage has been changed for both
+and has not run since. The design of the main branch is not signed off, and the table therefore
+still gives release 1.1's figures.
 
 <img src="doc/images/fpi_top_release.png" width="460" alt="fpi_top as released: eight slice outlines in two columns, the spine's cells and clock nets between them, the H-tree in white down the spine to each row of slices, and coloured bars over the pin spans on the die edges and the slices' edges">
 
@@ -84,8 +85,21 @@ On the latest build:
   FAIL with 27 checks passed: setup +10.4 ps at SS, hold +2.8 ps at FF, clock pin slew 57.2 ps at
   TT, and DRC, LVS, IR drop (1.42%), levels, the bench, mutants and gate-level simulation pass.
   It fails electrical, because its scan output buffers stood at the pins and took up to 0.75 ns
-  of slew on their inputs, and routing, with four M6 spacings to the H-tree's row wires. The
-  committed stage puts each buffer beside its gate. Its run was not signed off in this build.
+  of slew on their inputs, and routing, with four M6 spacings to the H-tree's row wires.
+- `make signoff` from a clean checkout of commit bce1456, whose stage puts each scan output buffer
+  beside its gate, fails the top on the slew of `u_memory_unit.g_column[1].g_row[0].u_row.word[268]`'s
+  scan input (0.4265 ns at SS in both modes, limit 0.32 ns) and of the delay cell `hold22328` that
+  drives it (0.4251 ns), and on five M6 spacings between rerouted nets and the H-tree's row wires.
+  They stand as misses until the committed stage has run and been signed off.
+- The committed ECO stage moves that register before its hold step and puts a buffer after its
+  delay cell and its data input's inverter, routes the changed nets on M2 to M5, below the
+  H-tree, with repeaters on the scan outputs' wires, and keeps the nets on M6 and M7 when a
+  DRT-1231 retry frees the nets around a pin. It has not run on a
+  routed top. A probe of its edits and global route on the rebuilt top's global route database,
+  with placement estimates, read the moved register's scan input at 64.4 ps of slew behind its new
+  buffer (312.7 ps without it) and the scan output pins at up to 171.6 ps with their repeaters
+  (814.7 ps without them) at SS, and put every new net's guides on M1 to M3 (record
+  `runs/top_threshold_eco.rst`).
 - The project's scripts on the first version: flat timing passes in both modes at SS and FF,
   `make clock-figures` passes (insertion 553.6 ps, register skew 96.3 ps, tap spread 5.8 ps at
   SS; 65.1 ps of skew at FF) and `make cell-mix` passes (SLVT 13.45%, hold cells 9.29%). The
