@@ -173,7 +173,7 @@ Causes:
 Third version
 -------------
 
-The committed stage (``flow/top/eco.tcl``) changes four things:
+The committed stage (``flow/top/eco.tcl``) changes five things:
 
 - The leaf register moves before the hold step, so that any delay cell for it goes to its new pin.
   Each of its inputs that a delay cell (HB*) or a cell of the weakest drive (x1 and below) drives
@@ -188,6 +188,7 @@ The committed stage (``flow/top/eco.tcl``) changes four things:
 - A DRT-1231 retry frees the stopped pin's own net, and within 2 um (4 um on the second retry,
   6 um on the third) only nets without a non-default rule and without a guide above M5. The
   H-tree, the clock gates' root nets and nets on M6 and M7 keep their wires.
+- The slew step leaves a driver on the clock network with its cell, and logs it (below).
 
 Probe at global route
 ~~~~~~~~~~~~~~~~~~~~~
@@ -244,9 +245,12 @@ read M2 to M7 again before the detailed route.
 
 The slew step of the stage chose ``htree_root`` in this probe, since the placement estimates put
 its load at 336 ps; in the probe's first run it resized that fixed buffer, and legalization then
-failed on its overlap with a neighbour (DPL-0033). Sign-off's extraction of the base layout named
-two inverters and not the H-tree's root, so the step is left as it is; it does not skip clock
-buffers, which is a weakness.
+failed on its overlap with a neighbour (DPL-0033). The step now leaves every driver on the clock
+network as it is (``sta::is_clock`` on its output pin) and logs it. On the slice's tree-stage
+database with placement estimates and the limit set to 25 ps, a scratch copy of the step logged 114
+clock gates and clock buffers as kept and resized the data drivers; ``sta::is_clock`` agreed with
+the database's clock signal type on all 3,988 buffer and inverter outputs there. A clock driver
+over the limit therefore stays a miss for sign-off's electrical check.
 
 Not run
 ~~~~~~~

@@ -119,7 +119,8 @@ puts "ECO setup: [dict size $to_slvt] cells to SLVT, $restored restored for hold
 
 # SLEW
 # A driver over the slew limit takes its SLVT twin, and then steps up in drive strength within its
-# family while its pins stay over the limit.
+# family while its pins stay over the limit. A driver on the clock network keeps its cell, since a
+# new size would move the tree's fixed buffers and their balance; it is logged.
 proc slew_pins {} {
   sta::redirect_string_begin
   report_check_types -max_slew -violators
@@ -153,6 +154,10 @@ foreach name [slew_pins] {
     continue
   }
   lappend slew_drivers [get_full_name $cell]
+  if {[sta::is_clock $driver]} {
+    puts "ECO slew: [get_full_name $cell] drives the clock network and keeps its cell"
+    continue
+  }
   set start [get_property $cell ref_name]
   set twin [flavour_twin $cell SL]
   if {$twin ne ""} {

@@ -94,7 +94,8 @@ On the latest build:
 - The committed ECO stage moves that register before its hold step and puts a buffer after its
   delay cell and its data input's inverter, routes the changed nets on M2 to M5, below the
   H-tree, with repeaters on the scan outputs' wires, and keeps the nets on M6 and M7 when a
-  DRT-1231 retry frees the nets around a pin. It has not run on a
+  DRT-1231 retry frees the nets around a pin. Its slew step leaves drivers on the clock network
+  as they are. It has not run on a
   routed top. A probe of its edits and global route on the rebuilt top's global route database,
   with placement estimates, read the moved register's scan input at 64.4 ps of slew behind its new
   buffer (312.7 ps without it) and the scan output pins at up to 171.6 ps with their repeaters
