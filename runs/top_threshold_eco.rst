@@ -173,7 +173,7 @@ Causes:
 Third version
 -------------
 
-The committed stage (``flow/top/eco.tcl``) changes five things:
+The committed stage (``flow/top/eco.tcl``) changes six things:
 
 - The leaf register moves before the hold step, so that any delay cell for it goes to its new pin.
   Each of its inputs that a delay cell (HB*) or a cell of the weakest drive (x1 and below) drives
@@ -189,6 +189,10 @@ The committed stage (``flow/top/eco.tcl``) changes five things:
   6 um on the third) only nets without a non-default rule and without a guide above M5. The
   H-tree, the clock gates' root nets and nets on M6 and M7 keep their wires.
 - The slew step leaves a driver on the clock network with its cell, and logs it (below).
+- The incremental global route starts after the threshold swaps and the slew step, so that the
+  swapped cells' nets, which keep their wires, are not dirty for the router, whose grid then ends
+  at M5. A driver that the slew step gives a larger size has its pins connected again after the
+  start, so that its nets are dirty and route again.
 
 Probe at global route
 ~~~~~~~~~~~~~~~~~~~~~

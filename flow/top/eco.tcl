@@ -39,7 +39,6 @@ set cells_before [dict create]
 foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
-global_route -start_incremental
 
 # THRESHOLD TWINS
 # The R, L and SL flavours of a cell share one footprint and pin layout, so a swap keeps every wire.
@@ -174,6 +173,33 @@ foreach name [slew_pins] {
   }
   puts [format "ECO slew: %s from %s to %s, %.1f ps at its worst pin" [get_full_name $cell] $start \
     [get_property $cell ref_name] [tcl::mathfunc::max {*}[lmap pin [get_pins -of_objects $net] {get_property $pin slew_max}]]]
+}
+
+# The incremental global route starts after the threshold swaps, which keep every wire, so that
+# their nets are not dirty: the router's grid ends at the ECO's top layer, and taking out the usage
+# of a dirty net's wire on M6 or M7 stops it on an assertion in removeWireUsage. A driver that the
+# slew step gave a larger size has other pins, and its pins are connected again here so that the
+# router takes its nets as dirty.
+global_route -start_incremental
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name] ||
+      [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
+    continue
+  }
+  regexp {^(.+)_ASAP7_75t_(R|L|SL)$} [lindex [dict get $cells_before $name] 0] -> before
+  regexp {^(.+)_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> after
+  if {$before eq $after} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+  puts "ECO slew: the nets of [$inst getName] are marked for the global route"
 }
 
 # CLOCK PIN SLEW
