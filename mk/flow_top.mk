@@ -85,16 +85,18 @@ top-final: top-route slice-eco7
 # run --only parasitics on the base layout) and the slice's final views. Setup misses take SLVT twins
 # of their cells, which keep every wire. A register far from its clock leaf moves to it, with a buffer
 # after each weak cell or delay cell that drives it, hold misses get a delay cell at their pin, and each
-# scan output gets a buffer beside its gate and repeaters to its pin. Only the nets of those cells route again, on M2 to M5, below the H-tree (record Top
-# threshold ECO). Its result is in the variant eco, which sign-off reads. The settings are part of
-# the stage's stamp.
+# scan output gets a buffer beside its gate and repeaters to its pin. Only the nets of those cells
+# route again, on M2 to M5, below the H-tree, with the nets around the pins that stopped an earlier
+# route of this layout on DRT-1231 (ECO_ACCESS_PINS; record Top threshold ECO). Its result is in the
+# variant eco, which sign-off reads. The settings are part of the stage's stamp.
 TOP_ECO_PARASITICS := $(TOP_WORK)/eco_parasitics
 TOP_ECO_RESULTS := $(TOP_WORK)/results/asap7/fpi_top/eco
 TOP_ECO_INPUTS = flow/top/layout.mk flow/top/eco.tcl constraints/fpi_top.sdc $(call slice_views_of,$(SLICE_ABSTRACT))
 TOP_ECO_SETTINGS = ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=5 ECO_HOLD_CELL=HB1xp67_ASAP7_75t_R ECO_SLEW_LIMIT=320 \
   ECO_LEAF_REGISTERS='u_memory_unit.g_column[1].g_row[0].u_row.word[268]' \
   ECO_MOVE_BUFFER=BUFx4_ASAP7_75t_L ECO_BUFFER_OUTPUTS='scan_out*' ECO_PORT_BUFFER=BUFx4_ASAP7_75t_L ECO_PORT_SEGMENT=100 \
-  ECO_MAX_ROUTING_LAYER=M5
+  ECO_MAX_ROUTING_LAYER=M5 \
+  ECO_ACCESS_PINS='u_response_merge.g_lane[0].g_slice[0].u_queue.g_entry[2].stored_q[18]/SI u_distribution.g_queue[5].u_queue.req_word[11]/D'
 TOP_ORFS_ECO = $(call top_orfs,$(SLICE_ABSTRACT))
 
 top-eco-parasitics: top-final slice-abstract

@@ -600,3 +600,23 @@ Areas are placed standard cells without taps and fill, macros excluded.
      - n/a
      - n/a
      - top_threshold_eco.rst
+   * - rebuild of commit ef50baa, slice through ECO round 7 and make signoff-slice
+     - fpi_slice
+     - sign-off, SIGNOFF PASS (30 checks)
+     - +4.5 (SS)
+     - not recorded
+     - +3.0 (FF)
+     - n/a
+     - passed
+     - 2620.3
+     - top_threshold_eco.rst
+   * - rebuild of commit ef50baa, top through detailed route; top threshold ECO, third version (commit 7a62cc7)
+     - fpi_top
+     - base detailed route 0 markers; ECO edits and global route, then detailed route stopped on DRT-1231 at two pins, retry not ended
+     - -46.9 to +10.1 (SS, ECO's own reading)
+     - not recorded
+     - -9.6 to +5.0 (FF, ECO's own reading)
+     - n/a
+     - not known
+     - not recorded
+     - top_threshold_eco.rst

@@ -256,10 +256,37 @@ clock gates and clock buffers as kept and resized the data drivers; ``sta::is_cl
 the database's clock signal type on all 3,988 buffer and inverter outputs there. A clock driver
 over the limit therefore stays a miss for sign-off's electrical check.
 
+Run on the rebuilt top
+~~~~~~~~~~~~~~~~~~~~~~
+
+Both levels were built again from commit ef50baa in an empty build folder. The slice through its
+seven ECO rounds gives SIGNOFF PASS with 30 checks (``make signoff-slice``: setup +4.5 ps at SS,
+hold +3.0 ps at FF). The top's detailed route ended with 0 markers after 2 h 07 min at 12
+threads.
+
+``make top-eco`` with the stage of commit 7a62cc7 logged the same edits as the first version on
+the same base layout: 167 cells to SLVT (setup -46.9 to +10.1 ps at SS in its own reading), the
+two slew drivers ``_54947_`` and ``_73550_`` to their SLVT twins, the move of ``word[268]`` with a
+BUFx4 after ``_82291_`` (D) and after ``hold22328`` (SI), 63 delay cells (hold -9.6 to +5.0 ps at
+FF), 32 scan output buffers with 31 repeaters, 129 cells placed and 99 nets freed. The global
+route ended, and 14 rerouted nets have guides above M5, all of them scan outputs whose pins lie
+on M7. The detailed route stopped in its second optimization pass, about 55 minutes in, on
+DRT-1231 at two pins it had not touched::
+
+   u_response_merge.g_lane[0].g_slice[0].u_queue.g_entry[2].stored_q[18]$_DFF_P_/SI
+   u_distribution.g_queue[5].u_queue.req_word[11]$_DFF_P_/D
+
+The retry freed 158 nets around the first (1 kept its wires) and 150 around the second (5 kept).
+Its first pass read about 3,000 markers at 60%. It had not ended when this record was written,
+so the stage's markers, sign-off and the project's scripts are not known for it.
+
+``ECO_ACCESS_PINS`` (mk/flow_top.mk) names these two pins, and the stage frees them and the
+nets within 2 um of them, as on a first retry, before its route starts. That setting has not run.
+
 Not run
 ~~~~~~~
 
-The stage has not run on the routed top, so its route, the router's markers, sign-off and the
-project's scripts are not known for it. The risks left are the scan enable net above, the M6 and
-M7 via stacks at the scan output pins, which stand 9 to 13 um east of the clock pin (M7, x 153.6
-um), and a DRT-1231 stop, whose retry now frees fewer nets than before.
+Sign-off has not run on this version, so the electrical and routing items of the second version
+(the slew of ``word[268]``'s scan input and of ``hold22328``, and the M6 spacings) are not known
+for it. The risks left are the scan enable net above, the M6 and M7 via stacks at the scan output
+pins, which stand 9 to 13 um east of the clock pin (M7, x 153.6 um), and further DRT-1231 stops.

@@ -202,6 +202,17 @@ foreach inst [$block getInsts] {
   puts "ECO slew: the nets of [$inst getName] are marked for the global route"
 }
 
+# A register by its RTL name, which its cell's name continues with a '$' and the cell suffix.
+proc find_register {name} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    set plain [string map {\\ {}} [$inst getName]]
+    if {$plain eq $name || [string first "$name\$" $plain] == 0} {
+      return $inst
+    }
+  }
+  error "ECO: no register $name"
+}
+
 # CLOCK PIN SLEW
 # Each register named in ECO_LEAF_REGISTERS goes to the centre of the other sinks of its clock leaf,
 # so that the leaf net loses its long branch. Sign-off names such pins in its clock slew check at TT,
@@ -209,17 +220,7 @@ foreach inst [$block getInsts] {
 # u_memory_unit.g_column[1].g_row[0].u_row.word[268] lay 68 um from its ten neighbours at 65.2 ps.
 set moved_registers 0
 foreach name $::env(ECO_LEAF_REGISTERS) {
-  set inst NULL
-  foreach candidate [$block getInsts] {
-    set plain [string map {\\ {}} [$candidate getName]]
-    if {$plain eq $name || [string first "$name\$" $plain] == 0} {
-      set inst $candidate
-      break
-    }
-  }
-  if {$inst eq "NULL"} {
-    error "ECO: no register $name"
-  }
+  set inst [find_register $name]
   set clock_net [[$inst findITerm CLK] getNet]
   set x 0.0
   set y 0.0
@@ -414,6 +415,45 @@ puts "ECO routing: [llength $high] rerouted nets with a guide above $eco_top_lay
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
+# Frees the net of a pin and, within reach (database units) of its cell, every net that fails
+# keeps_wires; returns the counts of freed and kept nets.
+proc free_around {inst pin_name reach} {
+  set iterm [$inst findITerm [string map {\\ {}} $pin_name]]
+  if {$iterm eq "NULL"} {
+    error "ECO route: no pin [$inst getName]/$pin_name"
+  }
+  set freed [free_net [$iterm getNet]]
+  set kept 0
+  set box [$inst getBBox]
+  foreach other [[ord::get_db_block] getInsts] {
+    set other_box [$other getBBox]
+    if {[$other_box xMax] < [$box xMin] - $reach || [$other_box xMin] > [$box xMax] + $reach ||
+        [$other_box yMax] < [$box yMin] - $reach || [$other_box yMin] > [$box yMax] + $reach} {
+      continue
+    }
+    foreach iterm [$other getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL" && [keeps_wires $net]} {
+        incr kept
+      } else {
+        incr freed [free_net $net]
+      }
+    }
+  }
+  return [list $freed $kept]
+}
+
+# Pins named in ECO_ACCESS_PINS (a register's name without its cell suffix, then the pin) stopped
+# an earlier route of this layout on DRT-1231 after about an hour; they are freed as on a first
+# retry before the route starts.
+foreach name [expr {[info exists ::env(ECO_ACCESS_PINS)] ? $::env(ECO_ACCESS_PINS) : {}}] {
+  if {![regexp {^(.+)/([^/]+)$} $name -> register pin_name]} {
+    error "ECO route: $name in ECO_ACCESS_PINS is not a register and a pin"
+  }
+  lassign [free_around [find_register $register] $pin_name [expr {2 * $dbu}]] freed kept
+  puts "ECO route: $name, named in ECO_ACCESS_PINS: $freed nets around it route again, $kept keep their wires"
+}
+
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
   -droute_end_iter 64 -drc_report_iter_step 5 -verbose 1]
 for {set attempt 1} {1} {incr attempt} {
@@ -427,31 +467,8 @@ for {set attempt 1} {1} {incr attempt} {
   if {$attempt > 3 || ![llength $stops]} {
     error "ECO route: $message"
   }
-  set reach [expr {2 * $attempt * $dbu}]
   foreach {match inst_name pin_name} $stops {
-    set inst [find_inst $inst_name]
-    set iterm [$inst findITerm [string map {\\ {}} $pin_name]]
-    if {$iterm eq "NULL"} {
-      error "ECO route: no pin $inst_name/$pin_name"
-    }
-    set freed [free_net [$iterm getNet]]
-    set kept 0
-    set box [$inst getBBox]
-    foreach other [$block getInsts] {
-      set other_box [$other getBBox]
-      if {[$other_box xMax] < [$box xMin] - $reach || [$other_box xMin] > [$box xMax] + $reach ||
-          [$other_box yMax] < [$box yMin] - $reach || [$other_box yMin] > [$box yMax] + $reach} {
-        continue
-      }
-      foreach iterm [$other getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL" && [keeps_wires $net]} {
-          incr kept
-        } else {
-          incr freed [free_net $net]
-        }
-      }
-    }
+    lassign [free_around [find_inst $inst_name] $pin_name [expr {2 * $attempt * $dbu}]] freed kept
     puts "ECO route stopped at $inst_name/$pin_name, try $attempt: $freed nets around it route again, $kept keep their wires"
   }
 }

@@ -95,8 +95,12 @@ On the latest build:
   delay cell and its data input's inverter, routes the changed nets on M2 to M5, below the
   H-tree, with repeaters on the scan outputs' wires, and keeps the nets on M6 and M7 when a
   DRT-1231 retry frees the nets around a pin. Its slew step leaves drivers on the clock network
-  as they are. It has not run on a
-  routed top. A probe of its edits and global route on the rebuilt top's global route database,
+  as they are. On the rebuilt top (both levels built again from commit ef50baa; the slice gives
+  SIGNOFF PASS with 30 checks, and the top's detailed route ends with 0 markers), its edits and
+  global route ran, with 14 rerouted nets above M5, all scan outputs, but its detailed route
+  stopped on DRT-1231 at two untouched pins after about 55 minutes, and its retry had not ended
+  when this was written. The stage now frees those pins' nets before its route
+  (`ECO_ACCESS_PINS`); it has not been signed off. A probe of its edits and global route on the rebuilt top's global route database,
   with placement estimates, read the moved register's scan input at 64.4 ps of slew behind its new
   buffer (312.7 ps without it) and the scan output pins at up to 171.6 ps with their repeaters
   (814.7 ps without them) at SS, and put every new net's guides on M1 to M3 (record
